@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+# ==============================================================================
+#  check_model.py    Sanity checks of the lane model
+# ==============================================================================
+
+import numpy
+
+import agave_model
+import signals
+from agave_model import CTRL_ADAPT_ENABLE, CTRL_ENABLE, CTRL_RESTORE_ENABLE, LaneConfig, run_lane
+from generate_cases import STEP_LENGTHS, STEP_SHIFTS, residual_db, segments
+
+COUNT = 2048
+
+
+def config(delay, restore=True):
+    ctrl = CTRL_ENABLE | CTRL_ADAPT_ENABLE | (CTRL_RESTORE_ENABLE if restore else 0)
+    return LaneConfig(ctrl=ctrl, delay=delay, shifts=STEP_SHIFTS, lengths=STEP_LENGTHS,
+                      gain=signals.gain_table(), inv_gain=signals.inverse_gain_table())
+
+
+def scenario(states, delay=37, model_delay=None, restore=True, seed=7):
+    """Run the model on a synthetic lane; model_delay differs from delay only to provoke a failure."""
+    count = len(states)
+    reference = signals.reference_stream(count, seed)
+    channel = signals.leakage_channel(reference, seed + 1)
+    leakage = signals.leakage(reference, channel, delay, count)
+    rx = signals.rx_stream(leakage + signals.noise(count, seed + 2), states)
+    samples = [(int(value.real), int(value.imag)) for value in reference]
+    lane_delay = delay if model_delay is None else model_delay
+    outputs, lane = run_lane(config(lane_delay, restore), samples, rx)
+
+    gains = numpy.array(signals.gain_table(), dtype=float)[states] / agave_model.UNITY_GAIN
+    received = numpy.array([i + 1j * q for i, q, _, _ in rx])
+    cleaned = numpy.array([i + 1j * q for _, i, q in outputs]) / 65536.0
+    interference = leakage - (received - cleaned) / gains
+    return lane, interference
+
+
+# ------------------------------------------------------------------------------
+#  Checks
+# ------------------------------------------------------------------------------
+
+def check_convergence(delay=37, model_delay=None):
+    _, interference = scenario(numpy.full(COUNT, 8), delay, model_delay)
+    level = residual_db(interference, delay + 896, delay + 1024)
+    assert level <= -30.0, f"residual {level:.1f} dB after 1024 samples"
+    return f"residual {level:.1f} dB at samples {delay + 896}..{delay + 1023}"
+
+
+def check_restore():
+    states = segments(COUNT, [(0, 8), (1000, 10), (1500, 8)])
+    lane, _ = scenario(states)
+    kinds = [kind for _, _, _, kind in lane.switches]
+    assert kinds == ["rescale", "restore"], kinds
+    assert lane.valid & (1 << 8) and lane.valid & (1 << 10), f"valid {lane.valid:04x}"
+    last = lane.registers()["RECONVERGE_LAST"]
+    assert 64 <= last <= 1024, f"RECONVERGE_LAST {last}"
+    return f"RECONVERGE_LAST {last}, valid {lane.valid:04x}"
+
+
+def check_rescale():
+    lane = agave_model.Lane(config(0, restore=False))
+    lane.coefficients = [(0x12345 + 1000 * k, -0x0ABCD - 333 * k) for k in range(lane.config.taps)]
+    lane.gain_current = 8
+    lane.valid = 0xFFFF
+    before = list(lane.coefficients)
+    lane.switch_gain(10, before)
+    ratio = (lane.config.gain[10] * lane.config.inv_gain[8]) >> 12
+    assert ratio == 8192, ratio
+    for (old_i, old_q), (new_i, new_q) in zip(before, lane.coefficients):
+        assert new_i == ((old_i >> 8) * ratio) >> 4 and new_q == ((old_q >> 8) * ratio) >> 4
+
+    states = segments(COUNT, [(0, 8), (1000, 10), (1500, 8)])
+    lane, _ = scenario(states, restore=False)
+    kinds = [kind for _, _, _, kind in lane.switches]
+    assert kinds == ["rescale", "rescale"], kinds
+    last = lane.registers()["RECONVERGE_LAST"]
+    assert 64 <= last <= 1024, f"RECONVERGE_LAST {last}"
+    return f"ratio {ratio}, RECONVERGE_LAST {last}"
+
+
+def check_pairing():
+    reference = [(n % 2000 - 1000, 1000 - n % 1999) for n in range(600)]
+    rx = [(0, 0, 8, 0)] * 600
+    for delay in (0, 255):
+        lane = agave_model.Lane(config(delay))
+        for n in range(600):
+            lane.step(rx[n], reference[n])
+            expected = reference[n - delay] if n >= delay else (0, 0)
+            assert lane.tap_line[0] == expected, (delay, n, lane.tap_line[0], expected)
+    return "D = 0 pairs sample n, D = 255 pairs sample n - 255"
+
+
+def check_pairing_converges():
+    _, interference = scenario(numpy.full(COUNT, 8), delay=255)
+    level = residual_db(interference, 255 + 896, 255 + 1024)
+    assert level <= -30.0, f"D = 255 residual {level:.1f} dB"
+    return f"D = 255 residual {level:.1f} dB"
+
+
+CHECKS = (check_convergence, check_restore, check_rescale, check_pairing, check_pairing_converges)
+
+
+if __name__ == "__main__":
+    for check in CHECKS:
+        print(f"PASS  {check.__name__:24s}  {check()}")

@@ -1,0 +1,347 @@
+#!/usr/bin/env python3
+# ==============================================================================
+#  generate_cases.py    Writes every test case into tests/cases
+# ==============================================================================
+
+import dataclasses
+import pathlib
+import shutil
+import sys
+
+import numpy
+
+import agave_model
+import signals
+from agave_model import CTRL_ADAPT_ENABLE, CTRL_ENABLE, CTRL_RESTORE_ENABLE, LaneConfig
+
+CASES_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+LANES             = 8
+STEP_SHIFTS       = (6, 6, 7, 8)
+STEP_LENGTHS      = (256, 128, 32)
+CTRL_RUN          = CTRL_ENABLE | CTRL_ADAPT_ENABLE | CTRL_RESTORE_ENABLE
+CTRL_NO_RESTORE   = CTRL_ENABLE | CTRL_ADAPT_ENABLE
+
+# lane register addresses
+ADDR_DELAY        = 0x01
+ADDR_THRESHOLD    = 0x02
+ADDR_SHIFT        = 0x04
+ADDR_LENGTH       = 0x08
+ADDR_GAIN         = 0x20
+ADDR_INV_GAIN     = 0x30
+
+
+# ------------------------------------------------------------------------------
+#  Case description
+# ------------------------------------------------------------------------------
+
+@dataclasses.dataclass
+class LaneSetup:
+    config:        LaneConfig
+    states:        numpy.ndarray
+    overrange:     numpy.ndarray = None
+    blocker:       numpy.ndarray = None
+    flag_clipping: bool = True
+
+
+@dataclasses.dataclass
+class Case:
+    name:       str
+    count:      int
+    seed:       int
+    lanes:      list
+    full_setup: bool = True
+
+
+def lane_config(ctrl=CTRL_RUN, delay=0, threshold=0x7FFF, lengths=STEP_LENGTHS):
+    return LaneConfig(ctrl=ctrl, delay=delay, threshold=threshold, shifts=STEP_SHIFTS,
+                      lengths=lengths, gain=signals.gain_table(), inv_gain=signals.inverse_gain_table())
+
+
+def segments(count, changes):
+    """State per sample from [(first_sample, state), ...]."""
+    states = numpy.empty(count, dtype=int)
+    for index, (start, state) in enumerate(changes):
+        end = changes[index + 1][0] if index + 1 < len(changes) else count
+        states[start:end] = state
+    return states
+
+
+def mask(count, ranges):
+    flags = numpy.zeros(count, dtype=bool)
+    for start, end in ranges:
+        flags[start:end] = True
+    return flags
+
+
+def tone_bursts(count, ranges, amplitude, frequency):
+    blocker = numpy.zeros(count, dtype=complex)
+    for start, end in ranges:
+        index = numpy.arange(start, end)
+        blocker[start:end] = amplitude * numpy.exp(2j * numpy.pi * frequency * index)
+    return blocker
+
+
+# ------------------------------------------------------------------------------
+#  Cases
+# ------------------------------------------------------------------------------
+
+def case_short():
+    count = 64
+    delays = (0, 255, 3, 17, 40, 63, 64, 1)
+    lanes = [LaneSetup(LaneConfig(ctrl=CTRL_RUN, delay=delay), numpy.full(count, 8)) for delay in delays]
+    return Case("short", count, 101, lanes, full_setup=False)
+
+
+def case_workload():
+    count = 4096
+    delays = (0, 255, 37, 100, 5, 200, 64, 1)
+    switching = {1: (8, 6), 3: (6, 8), 5: (7, 9), 7: (8, 10)}
+    steady = {0: 8, 2: 7, 4: 9, 6: 8}
+    flagged = {2: (1500, 2300, 3100), 4: (1031, 2777, 3901), 6: (700, 2049, 3500)}
+    lanes = []
+    for lane, delay in enumerate(delays):
+        if lane in switching:
+            pair = switching[lane]
+            states = segments(count, [(start, pair[(start // 512) % 2]) for start in range(0, count, 512)])
+        else:
+            states = numpy.full(count, steady[lane])
+        overrange = mask(count, [(n, n + 1) for n in flagged.get(lane, ())])
+        lanes.append(LaneSetup(lane_config(delay=delay), states, overrange))
+    return Case("workload", count, 202, lanes)
+
+
+def case_capacity():
+    count = 600
+    delays = (3, 250, 17, 0, 99, 128, 42, 7)
+    state_sets = ((4, 6, 8, 10), (5, 7, 9, 6), (10, 8, 6, 4), (6, 7, 8, 9),
+                  (4, 5, 6, 7), (7, 8, 9, 10), (8, 6, 10, 4), (9, 5, 7, 8))
+    lanes = []
+    for lane, (delay, cycle) in enumerate(zip(delays, state_sets)):
+        # Odd lanes never settle in their last state, so it stays invalid and is rescaled.
+        warmed = cycle if lane % 2 == 0 else cycle[:3]
+        warm_length = 200 // len(warmed)
+        changes = [(index * warm_length, state) for index, state in enumerate(warmed)]
+        changes += [(start, cycle[(start // 10) % 4]) for start in range(200, count, 10)]
+        lanes.append(LaneSetup(lane_config(delay=delay, lengths=(4, 4, 4)), segments(count, changes)))
+    return Case("capacity", count, 303, lanes)
+
+
+def case_restore():
+    count = 2800
+    delays = (12, 200, 0, 255, 77, 31, 150, 9)
+    low_states = (2, 2, 4, 6, 8, 5, 7, 6)
+    lanes = []
+    for lane, (delay, low) in enumerate(zip(delays, low_states)):
+        high = low + 4 if lane < 2 else low + 2
+        changes = [(0, low), (1000, high), (1500, low), (2000, high), (2400, low)]
+        lanes.append(LaneSetup(lane_config(delay=delay), segments(count, changes)))
+    return Case("restore", count, 404, lanes)
+
+
+def case_rescale():
+    count = 2200
+    delays = (5, 60, 255, 0, 18, 133, 90, 240)
+    sequences = ((6, 8, 10, 9), (10, 8, 6, 4), (7, 9, 8, 6), (5, 3, 7, 9),
+                 (8, 6, 8, 6), (6, 8, 6, 8), (9, 7, 9, 7), (4, 6, 4, 2))
+    lanes = []
+    for lane, (delay, sequence) in enumerate(zip(delays, sequences)):
+        ctrl = CTRL_RUN if lane < 4 else CTRL_NO_RESTORE
+        changes = list(zip((0, 800, 1300, 1800), sequence))
+        lanes.append(LaneSetup(lane_config(ctrl=ctrl, delay=delay), segments(count, changes)))
+    return Case("rescale", count, 505, lanes)
+
+
+def case_saturation():
+    count = 2048
+    delays = (20, 0, 255, 64, 100, 7, 180, 33)
+    lanes = []
+
+    # overrange bursts, flag held over the whole burst
+    bursts = [(700, 730), (1100, 1140), (1500, 1510)]
+    lanes.append(LaneSetup(lane_config(delay=delays[0]), numpy.full(count, 8), mask(count, bursts),
+                           tone_bursts(count, bursts, 40000.0, 0.11)))
+
+    # gain switches inside and at the start of a burst
+    bursts = [(700, 760), (1600, 1630)]
+    states = segments(count, [(0, 8), (720, 6), (1300, 8), (1600, 7)])
+    lanes.append(LaneSetup(lane_config(delay=delays[1]), states, mask(count, bursts),
+                           tone_bursts(count, bursts, 30000.0, -0.23)))
+
+    # overrange flag stuck for 300 samples, with a gain switch while stuck
+    states = segments(count, [(0, 8), (950, 6), (1600, 8)])
+    lanes.append(LaneSetup(lane_config(delay=delays[2]), states, mask(count, [(800, 1100)])))
+
+    # magnitude threshold on leakage peaks
+    lanes.append(LaneSetup(lane_config(delay=delays[3], threshold=7700), numpy.full(count, 8)))
+
+    # magnitude threshold on blocker bursts that stay below clipping
+    bursts = [(800, 820), (1200, 1300)]
+    lanes.append(LaneSetup(lane_config(delay=delays[4], threshold=16384), numpy.full(count, 8),
+                           blocker=tone_bursts(count, bursts, 12000.0, 0.31)))
+
+    # clipping without the overrange flag, only -32768 exceeds the default threshold
+    bursts = [(900, 940), (1700, 1710)]
+    lanes.append(LaneSetup(lane_config(delay=delays[5]), numpy.full(count, 8),
+                           blocker=tone_bursts(count, bursts, 36000.0, 0.05), flag_clipping=False))
+
+    # single flagged samples, some right before a gain switch
+    singles = list(range(700, 2000, 100))
+    states = segments(count, [(0, 8), (901, 6), (1102, 8), (1300, 7)])
+    lanes.append(LaneSetup(lane_config(delay=delays[6]), states, mask(count, [(n, n + 1) for n in singles])))
+
+    # saturation from the first sample, before any convergence
+    bursts = [(0, 50), (1400, 1430)]
+    lanes.append(LaneSetup(lane_config(delay=delays[7]), numpy.full(count, 9), mask(count, bursts),
+                           tone_bursts(count, bursts, 50000.0, 0.17)))
+
+    return Case("saturation", count, 606, lanes)
+
+
+CASES = (case_short, case_workload, case_capacity, case_restore, case_rescale, case_saturation)
+
+
+# ------------------------------------------------------------------------------
+#  Vector files
+# ------------------------------------------------------------------------------
+
+def setup_writes(case):
+    writes = []
+    for lane, setup in enumerate(case.lanes):
+        hop = lane + 1
+        config = setup.config
+        writes.append((hop, ADDR_DELAY, config.delay))
+        if not case.full_setup:
+            continue
+        writes.append((hop, ADDR_THRESHOLD, config.threshold))
+        writes += [(hop, ADDR_SHIFT + stage, shift) for stage, shift in enumerate(config.shifts)]
+        writes += [(hop, ADDR_LENGTH + stage, length) for stage, length in enumerate(config.lengths)]
+        writes += [(hop, ADDR_GAIN + state, gain) for state, gain in enumerate(config.gain)]
+        writes += [(hop, ADDR_INV_GAIN + state, gain) for state, gain in enumerate(config.inv_gain)]
+    return writes
+
+
+def write_lines(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def reference_word(sample):
+    i, q = sample
+    return f"{(q & 0xFFF) << 12 | (i & 0xFFF):06x}"
+
+
+def rx_word(sample):
+    i, q, gain, overrange = sample
+    return f"{overrange << 36 | gain << 32 | (q & 0xFFFF) << 16 | (i & 0xFFFF):010x}"
+
+
+def output_word(sample):
+    gain, i, q = sample
+    return f"{gain << 64 | (q & 0xFFFFFFFF) << 32 | (i & 0xFFFFFFFF):017x}"
+
+
+# ------------------------------------------------------------------------------
+#  Case generation
+# ------------------------------------------------------------------------------
+
+def residual_db(interference, start, end):
+    """Input-referred residual interference over a window, relative to the leakage."""
+    window = interference[max(start, 0):end]
+    if len(window) == 0:
+        return float("nan")
+    power = numpy.mean(numpy.abs(window) ** 2)
+    return 10 * numpy.log10(max(power, 1e-12) / signals.LEAKAGE_RMS ** 2)
+
+
+def settling(error_power, event, window=64, before=256):
+    """Samples after an event until a window mean of the input-referred error
+    power is back within 1 dB of its mean before the event."""
+    level = numpy.mean(error_power[max(event - before, 0):event])
+    for end in range(event + 1, len(error_power) + 1):
+        if numpy.mean(error_power[max(end - window, event + 1):end]) <= level * 10 ** 0.1:
+            return end - event - 1
+    return None
+
+
+def build_case(case):
+    reference = signals.reference_stream(case.count, case.seed)
+    reference_samples = [(int(sample.real), int(sample.imag)) for sample in reference]
+    gains = numpy.array(signals.gain_table(), dtype=float) / agave_model.UNITY_GAIN
+
+    results = []
+    for lane, setup in enumerate(case.lanes):
+        channel = signals.leakage_channel(reference, case.seed * 16 + lane, setup.config.taps)
+        leakage = signals.leakage(reference, channel, setup.config.delay, case.count)
+        input_signal = leakage + signals.noise(case.count, case.seed * 16 + 8 + lane)
+        if setup.blocker is not None:
+            input_signal = input_signal + setup.blocker
+        rx = signals.rx_stream(input_signal, setup.states, setup.overrange, setup.flag_clipping)
+
+        outputs, state = agave_model.run_lane(setup.config, reference_samples, rx)
+
+        received = numpy.array([i + 1j * q for i, q, _, _ in rx])
+        cleaned = numpy.array([i + 1j * q for _, i, q in outputs]) / 65536.0
+        interference = leakage - (received - cleaned) / gains[setup.states]
+        error_power = numpy.abs(cleaned / gains[setup.states]) ** 2
+        results.append((rx, outputs, state, interference, error_power))
+    return reference_samples, results
+
+
+def write_case(case, reference_samples, results):
+    directory = CASES_DIR / case.name
+    if directory.exists():
+        shutil.rmtree(directory)
+    directory.mkdir(parents=True)
+
+    write_lines(directory / "setup.hex", [f"{hop:01x}{addr:02x}{data:04x}" for hop, addr, data in setup_writes(case)])
+    write_lines(directory / "enable.hex", [f"{(1 << LANES) - 1:02x}"])
+    write_lines(directory / "ctrl.hex", [f"{setup.config.ctrl | CTRL_ENABLE:04x}" for setup in case.lanes])
+    write_lines(directory / "ref.hex", [reference_word(sample) for sample in reference_samples])
+
+    status = []
+    for lane, (rx, outputs, state, *_) in enumerate(results):
+        write_lines(directory / f"rx_{lane}.hex", [rx_word(sample) for sample in rx])
+        write_lines(directory / f"out_{lane}.hex", [output_word(sample) for sample in outputs])
+        registers = state.registers()
+        status += [f"{registers[name]:04x}" for name in ("RECONVERGE_LAST", "SNAPSHOT_VALID", "SAMPLE_COUNT")]
+    write_lines(directory / "status.hex", status)
+
+    counts = [len(reference_samples)] + [len(rx) for rx, *_ in results] + [len(outputs) for _, outputs, *_ in results]
+    write_lines(directory / "counts.hex", [f"{count:04x}" for count in counts])
+
+
+def summarize(case, results, detail):
+    print(f"{case.name}: {case.count} samples per lane")
+    for lane, (rx, outputs, state, interference, error_power) in enumerate(results):
+        registers = state.registers()
+        threshold = case.lanes[lane].config.threshold
+        flagged = sum(1 for i, q, _, overrange in rx if overrange or max(abs(i), abs(q)) > threshold)
+        restores = sum(1 for switch in state.switches if switch[3] == "restore")
+        rescales = len(state.switches) - restores
+        early = residual_db(interference, 768, 1024)
+        tail = residual_db(interference, case.count - 256, case.count)
+        print(f"  lane {lane}  D {case.lanes[lane].config.delay:3d}  over {flagged:4d}"
+              f"  restore {restores:2d}  rescale {rescales:2d}"
+              f"  reconverge_last {registers['RECONVERGE_LAST']:4d}  valid {registers['SNAPSHOT_VALID']:04x}"
+              f"  residual {early:6.1f} {tail:6.1f} dB")
+        if detail:
+            counted = dict(state.reconvergences)
+            for sample, old, new, kind in state.switches:
+                print(f"      {sample:5d}  {old:2d} -> {new:2d}  {kind:7s}  counter {counted.get(sample, '-')!s:>4}"
+                      f"  settling {settling(error_power, sample)!s:>4}")
+
+
+def main(arguments):
+    detail = "--detail" in arguments
+    names = [argument for argument in arguments if not argument.startswith("--")]
+    for build in CASES:
+        case = build()
+        if names and case.name not in names:
+            continue
+        reference_samples, results = build_case(case)
+        write_case(case, reference_samples, results)
+        summarize(case, results, detail)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
