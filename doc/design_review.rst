@@ -1,0 +1,120 @@
+=======================
+AGAVE-SIC Design Review
+=======================
+
+---------
+1. Result
+---------
+
+The plan of AGAVE-SIC was reviewed by reading before design work began. The
+review worked concrete cases through the plan for ordinary operation, for
+limits and mode changes, and for budgets, and reported only faults that it
+could show with a failing case. Findings R1 to R11 come from that review.
+Cases S1 to S5 come from the review of the later changes to the architecture.
+Every finding is fixed in the AGAVE-SIC Specification, and the sections cited
+below are sections of that document.
+
+The findings are listed in the following table, with the testbench run or the
+flow run that covers each of them.
+
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| ID  | Failing case                         | Severity | Fix                                    | Covering test or run   |
++=====+======================================+==========+========================================+========================+
+| R1  | A reset of one side alone left the   | serious  | Each reset is synchronized into the    | reset_alone,           |
+|     | other side's FIFO pointer or         |          | far side of every crossing it touches  | reset_sweep            |
+|     | handshake toggle in place, giving    |          | and clears both sides, no transfer is  |                        |
+|     | stale reads and a spurious register  |          | accepted until both sides are out of   |                        |
+|     | write.                               |          | reset, and the minimum lengths cover   |                        |
+|     |                                      |          | the far synchronizer (section 10).     |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R2  | The reference row depended on the    | serious  | Pairing by count, with one reference   | phases, workload       |
+|     | core cycle of the read, so a restore |          | FIFO per lane popped once per rx       |                        |
+|     | or the synchronizer phase shifted    |          | sample, row w written and row w - D    |                        |
+|     | the pairing and D = 255 read an      |          | read in the same schedule (section     |                        |
+|     | overwritten row.                     |          | 5.2).                                  |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R3  | Restore stalls of 41 and 25 cycles   | serious  | No stall. The sample is popped four    | capacity, overflow     |
+|     | on gain steps ten samples apart      |          | cycles ahead of slot 0, the snapshot   |                        |
+|     | passed the 72-cycle limit and, after |          | is refreshed in the background, and an |                        |
+|     | about 12 steps, overflowed the       |          | overflow drops the sample and stops    |                        |
+|     | 16-entry FIFO.                       |          | adaptation (sections 4.1 and 11).      |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R4  | Delayed updates applied errors of    | serious  | Each error carries the flags and gain  | saturation, restore    |
+|     | clipped samples, or errors made at   |          | state of its sample, and an update is  |                        |
+|     | the old gain, at the largest step    |          | applied only for an unflagged error of |                        |
+|     | just as reconvergence began.         |          | the current state outside sequences    |                        |
+|     |                                      |          | and saturation (section 5.5).          |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R5  | A gain step inside an overrange      | moderate | The background refresh keeps the row   | saturation             |
+|     | burst lost the converged set, and a  |          | from before the saturation, and the    |                        |
+|     | stuck overrange flag re-enabled      |          | schedule is held at its start until    |                        |
+|     | adaptation at every switch.          |          | saturation ends (sections 5.7 and      |                        |
+|     |                                      |          | 5.8).                                  |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R6  | Each level synchronized ring_rst_n   | moderate | Shared resets are synchronized once at | release                |
+|     | itself, so the top node and lane 0   |          | the top and distributed through equal  |                        |
+|     | left reset a cycle apart and a       |          | pipelines, and the node at the port    |                        |
+|     | packet lost its framing.             |          | leaves reset last (section 10).        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R7  | A residual in rx units never came    | moderate | The residual and reconverge_samples    | restore, rescale       |
+|     | within 1 dB after a +6 dB switch and |          | are input-referred, scaled by the      |                        |
+|     | passed at once after a -6 dB switch. |          | inverse gain of each sample's state    |                        |
+|     |                                      |          | (section 5.9).                         |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R8  | A fixed 2,192-sample check failed on | moderate | The symbol timer counts reference      | symbol                 |
+|     | every long-prefix symbol, and a      |          | samples and accepts both ring-         |                        |
+|     | count of core cycles gave 40,136 or  |          | programmed lengths within one sample   |                        |
+|     | 40,137.                              |          | (section 8).                           |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R9  | Hold buffers at the top for SRAM     | serious  | SRAM clock pins lead by about 100 ps   | flat timing run in     |
+|     | inputs, scan hops and lane-to-bank   |          | at SS, top registers are held within   | both modes at SS, TT   |
+|     | paths at 100 ps skew needed well     |          | 30 ps of lane registers, the output    | and FF, with the hold- |
+|     | over 10 % of the top's area.         |          | bank is clocked 40 ps early and lane-  | buffer area per level  |
+|     |                                      |          | feeding launches 40 ps late, and the   |                        |
+|     |                                      |          | top's size is restated from its        |                        |
+|     |                                      |          | content (sections 6 and 14).           |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R10 | A 750 ps stage budget left out scan  | moderate | Budgets restated as about 630 ps per   | placement run          |
+|     | clock-to-output, setup, derate and   |          | stage and 420 ps of top wiring, with   |                        |
+|     | skew, which leave about 630 ps per   |          | the pipelining sized to them (section  |                        |
+|     | stage and 420 ps of top wiring.      |          | 16).                                   |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R11 | A lane 66 um high gave 5 + 66 + 50 + | moderate | The lane height is a whole number of   | placement run          |
+|     | 66 + 5 = 192 um in a 191 um die, and |          | rows, and the lane and die are resized |                        |
+|     | at 65.34 um the lane was at 58.0 %   |          | from the first synthesis, keeping 2:1  |                        |
+|     | with no margin.                      |          | (section 13).                          |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| S1  | An rx or ref reset, or a reference   | serious  | Treated as lost pairing like an rx     | reset_alone, overflow  |
+|     | FIFO overflow, broke the pairing     |          | overflow. The fault is flagged, both   |                        |
+|     | with no flag while adaptation went   |          | FIFOs are flushed, and adaptation      |                        |
+|     | on.                                  |          | stops until re-enable (section 11).    |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| S2  | The written-since-reset bit was held | serious  | The bit is dropped. A saturating count | phases, reset_alone    |
+|     | in the delay SRAM, which no reset    |          | of reference samples written since     |                        |
+|     | clears, so rows from before a reset  |          | enable, in resettable flops, decides   |                        |
+|     | or re-enable counted as written.     |          | whether row w - D counts (section      |                        |
+|     |                                      |          | 5.2).                                  |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| S3  | After an event a row kept its valid  | moderate | The valid bit is cleared at the first  | restore, rescale       |
+|     | bit while the refresh overwrote it   |          | refresh write after each event and set |                        |
+|     | tap by tap, so a switch in that pass |          | only when all TAPS coefficients are    |                        |
+|     | restored a mix of two sets.          |          | written. All valid bits clear on       |                        |
+|     |                                      |          | enable, a DELAY write and a pairing    |                        |
+|     |                                      |          | fault (section 5.8).                   |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| S4  | Filtering the first sample at a new  | serious  | The first sample is filtered with the  | capacity, restore,     |
+|     | gain state with the new set needed   |          | old set. The restore or rescale, and   | rescale                |
+|     | the ratio, from two table reads and  |          | the ratio, are formed in that sample's |                        |
+|     | a pipelined multiply, before         |          | own schedule, where no update uses the |                        |
+|     | coefficient 0 was rescaled three     |          | update multiplier, and the new set is  |                        |
+|     | cycles ahead of slot 0, with the     |          | in place for the next sample.          |                        |
+|     | sample popped only four cycles       |          | restore_cycles stays under 72 (section |                        |
+|     | ahead.                               |          | 5.6).                                  |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| S5  | The M6 and M7 straps planned over    | serious  | The keep-out is blocked for cells,     | top floorplan run,     |
+|     | the whole die crossed the 40 x 25 um |          | routing and power straps on every      | power-grid run,        |
+|     | keep-out that holds the chip's       |          | layer, straps end at its boundary, it  | floorplan check        |
+|     | process monitor and thermal sensor.  |          | stays empty in LEF and GDS, and IR     |                        |
+|     |                                      |          | drop is checked with the opening       |                        |
+|     |                                      |          | (sections 13 and 15).                  |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+

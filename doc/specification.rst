@@ -1,0 +1,790 @@
+=======================
+AGAVE-SIC Specification
+=======================
+
+---------
+1. Design
+---------
+
+AGAVE-SIC is an eight-lane self-interference canceller for an 8T8R
+subband-full-duplex radio SoC, built in ASAP7 with a 1.125 GHz core clock.
+Each lane takes the samples of one receive chain, estimates the downlink
+leakage from a 12-bit reference of the transmitted signal with a complex LMS
+filter, and subtracts it. When the receive AGC switches gain or the converter
+saturates, the lane freezes adaptation, loads the coefficients stored for the
+new gain state or rescales its current set by the gain ratio, and then resumes
+with a restarted step schedule.
+
+The design has two levels. The lane partition ``agave_lane`` is hardened once
+and placed eight times in ``agave_top`` as ``u_lane_0`` to ``u_lane_7``. The
+top holds the sixteen SRAM macros, the eight reference FIFOs, the symbol timer,
+the register ring master with the top registers, the output register bank, the
+clock muxes, the reset synchronizers with their distribution pipelines, and
+the scan control. Ports, registers and the ring protocol are given in the
+AGAVE-SIC Interface Specification.
+
+--------------------
+2. Levels and sizing
+--------------------
+
+The planned sizes are listed in the following table.
+
+==========  =========  ================================  ======================
+Level       Instances  Planned cells                     Macros
+==========  =========  ================================  ======================
+agave_lane  8          24,000 each                       none
+agave_top   1          18,000 (13,000 from its content)  16 x fakeram7_256x32
+Total                  about 210,000                     16
+==========  =========  ================================  ======================
+
+The sizing parameter is ``TAPS``, the number of filter taps per lane. It is
+planned at 16 and may lie between 12 and 16. The schedule keeps 18 slots for
+every value. After the first lane synthesis, ``TAPS`` is set to the value whose
+cell count comes nearest 24,000. If 16 taps still fall short, 16 is kept and
+the planned lane size above is corrected. Logic is never added to reach a
+count. The top instantiates the lanes with no parameter override, so the
+default of ``TAPS`` is the chosen value.
+
+The cell count of the lane for each value of ``TAPS`` is recorded in the
+following table.
+
+====  ==================================  ==================================
+TAPS  Lane cells                          Lane cell area (um2)
+====  ==================================  ==================================
+12    to be measured at first synthesis   to be measured at first synthesis
+13    to be measured at first synthesis   to be measured at first synthesis
+14    to be measured at first synthesis   to be measured at first synthesis
+15    to be measured at first synthesis   to be measured at first synthesis
+16    to be measured at first synthesis   to be measured at first synthesis
+====  ==================================  ==================================
+
+The size of the top from its own content is also to be measured at first
+synthesis.
+
+-------------------
+3. Clocks and modes
+-------------------
+
+The clocks are listed in the following table. Each name is both the SDC
+clock and the top port. Inside ``agave_lane`` the clock ports are
+``core_clk``, ``rx_clk`` and ``ring_clk``.
+
+====================  ==========  ===========  =====================  ==========================
+Clock                 Frequency   Period (ns)  Source                 Reaches
+====================  ==========  ===========  =====================  ==========================
+core_clk              1.125 GHz   0.888        baseband PLL           top and all lanes
+rx_clk_0 to rx_clk_7  122.88 MHz  8.138        JESD204C link of lane  that lane only
+ref_clk               122.88 MHz  8.138        transmit DFE           top reference FIFOs
+ring_clk              100 MHz     10.0         register ring          top ring node, every lane
+scan_clk              100 MHz     10.0         tester                 every flop in shift
+====================  ==========  ===========  =====================  ==========================
+
+All functional clocks are asynchronous to each other. The two modes are
+``func`` and ``shift``. One clock mux per functional clock root (core_clk,
+the eight rx clocks, ref_clk and ring_clk, eleven in all) is placed at the top
+beside its port and selects scan_clk while ``scan_mode`` is high. In shift
+mode every flop is therefore clocked by scan_clk through its own functional
+tree.
+
+Samples arrive at 61.44 Msps, on every second cycle of rx_clk and ref_clk.
+This gives 18.31 core cycles per sample against a schedule of 18 cycles, which
+is a capacity margin of 1.7 %.
+
+-----------------
+4. Lane data flow
+-----------------
+
+The received samples of a lane pass the rx FIFO, the transient detector, the
+engine and the output register. The reference enters through the lane's
+reference FIFO at the top and passes the lane's delay SRAM into the tap line.
+The lane units are listed in the following table.
+
+==========================  =====================================================
+Unit                        Function
+==========================  =====================================================
+engine                      time-multiplexed complex filter multiplier and update
+                            multiplier, coefficient bank, one-cycle
+                            add-and-saturate into the coefficient registers
+reconvergence controller    freeze, background snapshot refresh, restore or
+                            rescale, resume
+step schedule               four stages of power-of-two step size, restarted
+                            after each event
+transient detector          gain change between samples, overrange flag,
+                            magnitude over threshold
+reference delay             one reference sample popped per rx sample, written to
+                            delay row w, row w - D read into the tap line
+rx FIFO                     asynchronous FIFO, 16 entries of 37 bits, rx_clk to
+                            core_clk, Gray pointers
+residual monitor            input-referred error power, converged level and
+                            reconvergence counter
+ring node                   one ring_clk stage, handshake into the core_clk
+                            register file
+output stage                cleaned sample, valid and gain tag
+==========================  =====================================================
+
+4.1 Sample schedule
+~~~~~~~~~~~~~~~~~~~
+
+The engine runs an 18-cycle schedule for each sample. Slots 0 to TAPS - 1
+handle one tap each on both multipliers, slot 16 forms the error power on the
+filter multiplier, and slot 17 holds the bookkeeping, including the snapshot
+refresh write. A schedule starts when an rx sample and a reference sample are
+both available. While both FIFOs hold data, consecutive schedules start exactly
+18 cycles apart, across gain switches as well, because a gain switch never
+stalls the engine.
+
+The engine pops each sample four cycles before its slot 0, so the detector
+sees the new gain state before the schedule begins. In every slot the filter
+reads a coefficient before the update writes it. Both multipliers are
+pipelined, and only the add-and-saturate into the coefficient register is
+fixed at one cycle.
+
+4.2 Enable
+~~~~~~~~~~
+
+A lane works while ``CTRL.ENABLE`` is set. While it is clear, the lane discards
+every rx sample and every reference sample that becomes readable, produces no
+output, and holds its state. At the rising edge of ``ENABLE`` the coefficients,
+tap line, sample counts, step stage, residual power, refresh index, snapshot
+valid bits and ``PAIRING_FAULT`` are cleared and both FIFOs are flushed. The
+next rx sample and the next reference sample that become readable are then
+sample 0 of their streams. The pairing is exact only if both streams are idle
+when the lane is enabled.
+
+-------------
+5. Arithmetic
+-------------
+
+This section is bit exact. The reference model and the RTL implement it
+alike, and the testbench compares every cleaned sample with the model.
+
+5.1 Formats
+~~~~~~~~~~~
+
+The number formats are given in the following table.
+
+=====================  ==========================================================
+Quantity               Format
+=====================  ==========================================================
+rx sample d            16-bit two's complement integer per component
+reference x            12-bit two's complement integer per component
+coefficient c24        24-bit two's complement per component, Q4.19
+filter coefficient     c16 = c24 >>> 8, 16 bits per component, Q4.11, used by
+                       the filter and stored in the snapshot
+gain, inv_gain         16-bit unsigned Q4.12 per gain state (4096 is 1.0)
+cleaned sample o       32-bit two's complement per component, Q16.16
+error e                16-bit two's complement per component
+=====================  ==========================================================
+
+In the rules below ``>>>`` is an arithmetic shift right (a floor), ``satN(v)``
+limits v to the range of an N-bit two's complement number, and n counts the rx
+samples consumed since enable, starting at 0. C(n) is the coefficient set in
+force for sample n, and D is the ``DELAY`` register.
+
+5.2 Reference pairing
+~~~~~~~~~~~~~~~~~~~~~
+
+For each rx sample n the lane consumes one reference sample r(n), writes it
+to delay row n mod 256, and then reads row (n - D) mod 256. A saturating count
+of the reference samples written since enable, held in resettable flops and
+limited to 256, decides whether that row counts as written. After sample n is
+written the row counts only if the count is greater than D, that is, when
+n - D >= 0. Otherwise zero enters the tap line. No bit in the delay SRAM marks
+a row as written, because the macro keeps its contents through a reset and a
+re-enable.
+
+With R(j) = r(j) for j >= 0 and R(j) = 0 for j < 0, the tap line holds::
+
+    x_k(n) = R(n - D - k)        k = 0 .. TAPS + 1
+
+The tap line has TAPS + 2 entries, because the delayed update uses taps 2 to
+TAPS + 1, and it is cleared at enable. Rx sample n thus meets reference sample
+n - D by count and not by arrival time.
+
+5.3 Detector
+~~~~~~~~~~~~
+
+For sample n, g(n) is the gain state and ovr(n) the overrange flag. The
+detector forms::
+
+    mag(n)     = max(|d_i|, |d_q|)                  |-32768| = 32768
+    over(n)    = ovr(n) or mag(n) > THRESHOLD
+    change(n)  = (n > 0) and (g(n) != g_cur)
+    flagged(n) = over(n) or change(n)
+
+At n = 0 the current state g_cur is set to g(0), and no event is raised. Note
+that the reset value of ``THRESHOLD`` (0x7FFF) flags only a component at
+-32768.
+
+5.4 Estimate, output and error
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate is a full-precision complex sum over the taps, with c16 taken
+from C(n) and x_k = x_k(n)::
+
+    y_i = sum over k < TAPS of (c16_i,k * x_i,k - c16_q,k * x_q,k)
+    y_q = sum over k < TAPS of (c16_i,k * x_q,k + c16_q,k * x_i,k)
+
+The cleaned sample and the error are, per component::
+
+    o(n) = sat32((d << 16) - (y << 5))
+    e(n) = sat16(o(n) >>> 16)
+
+The output carries gain tag g(n). One cleaned sample leaves for each consumed
+rx sample while the lane is enabled.
+
+5.5 Update
+~~~~~~~~~~
+
+The update is delayed LMS with an adaptation delay of two samples. During
+sample n the lane applies the error of sample m = n - 2 and forms C(n + 1), so
+the error of sample m first affects the filter of sample m + 3. Every error
+carries the flags and gain state of its own sample through the delay. The
+update is applied only if all of the following hold:
+
+- ``ADAPT_ENABLE`` is set and ``PAIRING_FAULT`` is clear,
+- n >= 2,
+- flagged(m) is false,
+- g(m) equals g_cur, the state of the set being adapted (before the change of
+  section 5.6 takes effect),
+- change(n) and over(n) are both false.
+
+For every k < TAPS, with e = e(m) and x = x_k(m) = R(m - D - k), which is tap
+k + 2 during sample n::
+
+    p_i = e_i * x_i + e_q * x_q
+    p_q = e_q * x_i - e_i * x_q
+    c24_k = sat24(c24_k + (p >>> SHIFT[st]))       per component
+
+The add-and-saturate is the one-cycle step of the design. SHIFT[st] is the
+shift of the stage in effect for sample n.
+
+5.6 Gain switch
+~~~~~~~~~~~~~~~
+
+A sample with change(n) is filtered with the old set C(n). The restore or the
+rescale then takes place inside that sample's own schedule. No update is
+applied in that schedule, so the update multiplier is free for the rescale and
+the gain ratio is formed there too. The new set is in place as C(n + 1).
+
+If ``RESTORE_ENABLE`` is set and the snapshot row of g(n) is valid, the set is
+restored. The I half of the snapshot word is bits 15:0 and the Q half bits
+31:16::
+
+    c24_k = sign_extend(snapshot[16 * g(n) + k]) << 8           per component
+
+Otherwise the set is rescaled, with c16 taken from C(n)::
+
+    ratio = min(65535, (gain[g(n)] * inv_gain[g_cur]) >> 12)    unsigned Q4.12
+    c24_k = sat24((c16_k * ratio) >>> 4)                         per component
+
+After either, g_cur becomes g(n). A saturation event only freezes adaptation
+and restarts the schedule, with no restore.
+
+5.7 Step schedule
+~~~~~~~~~~~~~~~~~
+
+The schedule has a stage st from 0 to 3 and a count cnt, both 0 at enable. The
+step shift of sample n is SHIFT[st]. After sample n:
+
+- if change(n) or over(n), st and cnt return to 0, so the schedule is held at
+  its start during a saturation burst and restarts when the burst ends,
+- otherwise, if st < 3, cnt is incremented, and when cnt reaches
+  max(LENGTH[st], 1) the stage advances and cnt returns to 0.
+
+Stage 3 has no length and lasts until the next event.
+
+5.8 Snapshot refresh and valid bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the lane is converged it refreshes the snapshot row of g_cur in the
+background, one coefficient per sample in slot 17. A refresh write happens in
+sample n when the update of section 5.5 is applied in that sample and st = 3.
+It stores {c16_q, c16_i} of coefficient ridx, the refresh index, as the filter
+read it during sample n (from C(n)) at address 16 * g_cur + ridx, and then
+advances ridx to (ridx + 1) mod TAPS.
+
+Sixteen valid bits, one per gain state, are held in flops. Enable and every
+event (change or over) set ridx to 0 and mark the next refresh pass as the
+first. The first
+refresh write after an event clears the valid bit of g_cur. The write with
+ridx = TAPS - 1 sets it and ends the first pass. A row is therefore valid only
+when all TAPS coefficients of the current pass are in it. All valid bits are
+cleared at enable, on a write to ``DELAY`` and on a pairing fault.
+
+A refresh write never meets a restore read in one cycle, because a restore
+happens only in the schedule of a gain-change sample, where no update and
+therefore no refresh takes place.
+
+5.9 Residual monitor and reconvergence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The residual is input-referred, so that a gain switch does not change its
+scale. For each sample that is not flagged::
+
+    f   = sat16((e(n) * inv_gain[g(n)]) >>> 12)       per component
+    pwr = f_i * f_i + f_q * f_q                        unsigned, at most 2^31
+    P   = P + ((pwr - P) >>> 6)                         33-bit signed temporary
+
+P is 0 at enable and is held in 32 bits. ``RESIDUAL`` reads P[31:16].
+
+At a sample with change(n) the monitor sets P_ref to P (before sample n has
+any effect), clears rcnt, and starts counting. For each later sample while
+counting, rcnt is incremented, P is updated if the sample is not flagged, and
+then, if P <= P_ref + (P_ref >> 2), counting stops and ``RECONVERGE_LAST``
+takes rcnt, limited to 65535. The factor 1.25 is 0.97 dB, inside the 1 dB of
+the target. A new gain change restarts the count.
+
+5.10 Symbol start
+~~~~~~~~~~~~~~~~~
+
+At each symbol-start pulse from the top, ``SYMBOL_RESIDUAL`` takes P[31:16]
+and ``SYMBOL_COUNT`` is incremented.
+
+-----------
+6. Memories
+-----------
+
+Each lane owns two fakeram7_256x32 macros at the top, so no two lanes contend
+for a memory and the restore bound holds without arbitration. They are placed
+behind the wrapper ``agave_sram_256x32`` as ``u_sram_delay_k`` and
+``u_sram_snapshot_k`` (macro ``u_macro``) and are connected straight to the
+lane's registered SRAM ports. Every read takes two cycles from the lane's
+address register to its data register. The two memories of a lane are
+described in the following table.
+
+==============  ====  ===========================  ===============================
+Memory          Rows  Word                         Use
+==============  ====  ===========================  ===============================
+delay SRAM      256   {8'b0, q[11:0], i[11:0]}     reference alignment, one write
+                                                   then one read per sample
+snapshot SRAM   256   {q16, i16}                   one row per gain state and tap
+                                                   (16 * state + tap)
+==============  ====  ===========================  ===============================
+
+The design never uses the read data of a write cycle. A macro is disabled
+(``ce_in`` low) in shift mode.
+
+The macro has only a typical Liberty view, with 50 ps setup and hold on every
+input and 218 ps clock-to-output, derated by 10 % in sign-off. Its clock pin is
+hung on the core_clk tree at a tap that arrives about 100 ps before the lane
+registers at SS and about 60 ps before them at FF. This planned useful skew
+lets the macro inputs meet hold without buffers and keeps the read data well
+clear of the hold edge of the lane's data register. The resulting margins at
+the macro are given in the following table, before wiring delay and register
+hold time. They come from the typical model alone, so they are estimates.
+
+==================================  =====================================  =========
+Check                               Derivation                             Margin
+==================================  =====================================  =========
+input setup at SS                   888.9 - 100 lead - 25 - 50 setup       714 ps
+                                    (for lane output and wiring)
+input hold at FF                    60 lead - 50 hold - 8, plus the        2 ps
+                                    lane's clock-to-output and wiring
+read data setup at SS               888.9 - 25 - (240 - 100)               724 ps
+                                    (for wiring and the lane input)
+read data hold at FF                196 (218 derated early) - 60 lead - 8  128 ps
+==================================  =====================================  =========
+
+------------------
+7. Register ring
+------------------
+
+The register ring carries every configuration and status access. It runs from
+the top node (hop 0) at the west end of the spine through lanes 0 to 7 in
+index order and back to ``ring_out`` through one top register stage, so every
+hop joins neighbouring blocks. Each node is one ring_clk stage. A node that is
+addressed performs the access in the core_clk register file through a toggle
+request and acknowledge, each passed through a two-flop synchronizer, with the
+held data qualified by the toggle. While the node's core side is in reset it
+answers at once with a not-ready response. The packet format, the opcodes and
+the response latency are given in the AGAVE-SIC Interface Specification.
+
+---------------
+8. Symbol timer
+---------------
+
+The symbol timer at the top counts reference samples between symbol strobes.
+A 4-bit Gray counter of ``txref_valid`` samples in ref_clk is synchronized into
+core_clk, and each step of it is one reference sample. The count cnt saturates
+at 65535, and ``sym_strobe`` is registered at its port. The first strobe after
+reset only arms the timer (cnt returns to 0 and a symbol-start pulse is sent).
+Each later strobe has the outcome given in the following table, with L =
+``SYMBOL_LENGTH`` and LL = ``SYMBOL_LENGTH_LONG``.
+
+=======================================  ========  ============  ============
+Count at the strobe                      Accepted  Flag set      SYMBOL_COUNT
+=======================================  ========  ============  ============
+abs(cnt - L) <= 1 or abs(cnt - LL) <= 1  yes       none          incremented
+cnt < L - 1                              no        EARLY_STROBE  held
+any other count                          no        none          held
+=======================================  ========  ============  ============
+
+At every strobe after the first, ``STROBE_INTERVAL`` takes cnt, cnt returns to
+0, and a symbol-start pulse goes to all lanes. If cnt reaches LL + 2 with no
+strobe, ``MISSING_STROBE`` is set, a symbol-start pulse is sent and cnt returns
+to 0, so the timer runs on the long length until the next strobe. Counting
+reference samples rather than core cycles keeps the check exact, and the two
+lengths (2,192 samples, and 2,224 for the long-prefix symbol that comes every
+14th) are both accepted within one sample.
+
+-------------
+9. Crossings
+-------------
+
+Every crossing uses one of the schemes in the following table.
+
+=================  ========  ==================================  ===============================
+From               To        Where                               Scheme
+=================  ========  ==================================  ===============================
+rx_clk_k           core_clk  lane rx FIFO                        Gray pointers through two-flop
+                                                                 synchronizers, words qualified
+ref_clk            core_clk  eight reference FIFOs at the top    same as the rx FIFO
+ref_clk            core_clk  symbol timer                        4-bit Gray sample counter
+                                                                 through two-flop synchronizers
+ring_clk           core_clk  every ring node                     toggle request and acknowledge
+                                                                 through synchronizers, held
+                                                                 data qualified
+reset ports        each      top for shared resets, lane for rx  reset synchronizer, also into
+                   domain                                        the far side of each crossing
+=================  ========  ==================================  ===============================
+
+A FIFO writer judges fullness from its synchronized copy of the read pointer,
+so a word that arrives while the FIFO reads full is dropped even if the reader
+has just popped. Overflow is reported to the read side through a synchronized
+toggle.
+
+----------
+10. Resets
+----------
+
+Each domain has its own active-low reset port. The reset synchronizers have two
+flops with synchronous assertion and release, and every other flop has a
+synchronous reset or none, because ASAP7 has no scan flop with an asynchronous
+reset. The shared resets (``core_rst_n``, ``ring_rst_n``, ``ref_rst_n``) are
+synchronized once at the top and reach every lane through pipelines of three
+registers, so all levels leave reset in the same cycle. The top ring node,
+which accepts from the ``ring_in`` port, leaves reset one ring_clk cycle after
+the lanes. ``rx_rst_n_k`` is synchronized inside lane k. In ``scan_mode`` the
+synchronizer outputs are bypassed from the reset ports.
+
+What each reset does when asserted alone, and its minimum length, are given in
+the following table.
+
+===========  ============================================  ================================
+Reset        Effect when asserted alone                    Minimum length
+===========  ============================================  ================================
+core_rst_n   All core_clk logic of top and lanes returns   40 ns, which is 4 ring_clk,
+             to its reset values. Synchronized into        4 rx_clk or ref_clk and 45
+             rx_clk_k and ref_clk, it clears the write     core_clk cycles
+             side of every rx and reference FIFO.
+             Synchronized into ring_clk in every ring
+             node, it drops a pending request, which is
+             answered not-ready. Ring forwarding keeps
+             running.
+rx_rst_n_k   The write side of lane k's rx FIFO is         4 rx_clk cycles (32.6 ns), which
+             cleared. Synchronized into core_clk, it       is 36 core_clk cycles
+             clears the read side and sets RX_RESET and
+             PAIRING_FAULT of lane k.
+ref_rst_n    The write side of all eight reference FIFOs   4 ref_clk cycles (32.6 ns),
+             and the symbol timer's sample counter are     which is 36 core_clk cycles
+             cleared. Synchronized into core_clk, it
+             clears their read sides and sends a
+             reference fault to every lane.
+ring_rst_n   The ring side of every ring node and of the   4 ring_clk cycles (40 ns), which
+             top node is cleared. Synchronized into        is 45 core_clk cycles
+             core_clk, it clears the core side of every
+             ring handshake. Registers keep their
+             contents.
+===========  ============================================  ================================
+
+Each minimum covers the two-flop synchronizer in the slowest domain that the
+reset must clear, which needs the reset across two of its edges plus one for
+an arbitrary phase. The distribution pipelines pass the reset unchanged in
+length, so they do not lengthen the minimum. Counting from the first edge at
+which the reset port is sampled high, every port accepts transfers again
+within 8 cycles of the slowest clock that the reset clears.
+
+Every crossing is cleared by either of its two resets, because each reset is
+also synchronized into the far domain of every crossing that it touches. One
+reset alone thus clears both pointers of a FIFO, or both toggles and the held
+word of a handshake. A crossing accepts no transfer until both its sides are
+out of reset, and no port accepts a transfer while the logic behind it is in
+reset:
+
+- an rx sample is dropped while either side of its FIFO is in reset,
+- a reference sample is dropped while either side of its FIFO is in reset,
+- a ring request is answered not-ready while the addressed node's core side is
+  in reset, and ignored while its ring side is in reset,
+- ``sym_strobe`` is ignored and no cleaned sample leaves while core_clk logic
+  is in reset.
+
+A transfer that meets a reset is either accepted whole or refused as above,
+and never partly accepted.
+
+------------------------------
+11. Lost pairing and faults
+------------------------------
+
+Four events break the pairing of a lane's two streams: an rx FIFO overflow (the
+write side is full when a valid sample arrives, and the sample is dropped), an
+overflow of the lane's reference FIFO at the top, an rx reset of the lane, and
+a ref reset. Each sets its own sticky ``STATUS`` bit (``RX_OVERFLOW``,
+``REF_FAULT`` for both reference events, ``RX_RESET``) and ``PAIRING_FAULT``.
+
+At the event the lane flushes its rx FIFO and its reference FIFO once, so no
+backlog stands, and clears all snapshot valid bits. While ``PAIRING_FAULT`` is
+set the lane applies no update and no refresh, and it keeps producing cleaned
+samples, which are not bit exact because the pairing is undefined.
+``PAIRING_FAULT`` clears only at the next rising edge of ``ENABLE``, which also
+clears the coefficients and restarts both counts as in section 4.2.
+``RX_OVERFLOW``, ``REF_FAULT`` and ``RX_RESET`` stay set through a re-enable and
+are cleared by writing one to them.
+
+--------
+12. Scan
+--------
+
+The design has eight scan chains. Chain c runs from ``scan_in[c]`` through the
+top's own flops and then through lanes 0 to 7 in ring order to
+``scan_out[c]``. Each lane holds one segment of every chain, with its flops
+ordered by clock domain and a lockup latch at each change of domain and at the
+segment end. Flops are swapped to scan flops and stitched by location in a
+project script after synthesis, because the flow's scan insertion does not work
+on ASAP7. Clock gates are ICG cells behind the wrapper ``agave_clock_gate`` with
+the test enable tied to ``scan_en``. In RTL the lane's ``scan_out`` is tied low.
+The chain lengths are to be measured after stitching.
+
+-------------
+13. Floorplan
+-------------
+
+The outline is a 2:1 rectangle with the lanes in two rows of four and the SRAMs
+and shared logic in the spine between them. The first lane outline follows
+from 24,000 cells at an assumed 0.12 um2 each, or 2,880 um2 of cells, which at
+58 % utilization needs 4,966 um2. With a height of 242 rows of 0.27 um
+(65.34 um) and a width of 76 um, the lane is 4,966 um2 at 58.0 %. The lane
+height is always a whole number of rows.
+
+The die follows from the lanes, channels, spine, centre column and margins:
+
+- width = 5 + 76 + 10 + 76 + 48 + 76 + 10 + 76 + 5 = 382 um,
+- height = 5 + 65.34 + 50 + 65.34 + 5 = 190.68 um, rounded up to 191 um.
+
+The first die is therefore 382 x 191 um, a 2:1 rectangle. The first synthesis
+replaces the area assumption, and the lane and die outlines are then resized
+from it, keeping 2:1 and whole rows. The regions are listed in the following
+table.
+
+=================  ============  =====================================================
+Region             Size (um)     Contents
+=================  ============  =====================================================
+lanes              76 x 65.34    south row lanes 0 to 3 west to east (R0), north row
+                                 lanes 4 to 7 east to west (R180)
+plain channels     10 wide       between lanes 0-1, 2-3, 4-5 and 6-7, repeaters only
+spine              382 x 50      sixteen SRAMs in facing pairs, each pair beside the
+                                 lane it serves, with that lane's reference FIFO
+centre column      48 wide       keep-out at the north edge with the output register
+                                 bank below it, reference input with the ref_clk and
+                                 core_clk roots at the south end
+west end of spine                ring master, symbol timer, scan control
+margins            5             die edge to lanes
+=================  ============  =====================================================
+
+A fakeram7_256x32 macro is 8.36 x 42 um with its pins on M4 along one long
+edge. The macros stand upright in the 50 um spine, and the two macros of a
+lane face each other across a 10 um pin channel, so a pair is 26.7 um wide.
+The two pairs of a lane column (one for the south lane, one for the north
+lane) take 53.4 um of the column's 76 um. Outside the macros, their pin
+channels and the keep-out, the spine and the centre column leave about
+15,400 um2 for the top's own cells, which take 2,160 um2 at the assumed cell
+size. The top is therefore limited by wiring and not by area.
+
+All lane signal pins lie on the lane's inner edge, which faces the spine in
+both rows, except the ring pins. These lie at the ends of the side edges
+nearest the spine, ``ring_in`` on the west side and ``ring_out`` on the east
+side of the unrotated lane, so that the ring passes the lanes in index order.
+Top signals cross a lane only on M6 and M7.
+
+The keep-out (40 x 25 um at the middle of the north edge) holds the chip's
+process monitor and thermal sensor. It is blocked for cells, routing and power
+straps on every layer. Straps end at its boundary, it stays empty in LEF and
+GDS, and the IR drop is analysed with the opening in the grid.
+
+----------------
+14. Clock trees
+----------------
+
+core_clk runs from its port to a root buffer at the centre of the spine and
+then along a balanced trunk to each lane column, where it feeds both lanes'
+clock pins, the SRAM clock pins and the top's registers. The tree targets are
+given in the following table.
+
+=======================================  ========
+Target at every corner                   Value
+=======================================  ========
+core_clk insertion inside a lane         350 ps
+core_clk insertion from the top root     600 ps
+rx_clk insertion inside its lane         350 ps
+skew inside a lane                       80 ps
+skew across levels                       100 ps
+top registers against lane registers     30 ps
+=======================================  ========
+
+Two planned offsets stay inside the 100 ps across levels. The output bank is
+clocked about 40 ps early, and the launch registers that feed the lanes
+(reference FIFO read data, symbol start and reset pipelines) about 40 ps late.
+The SRAM clock offset is given in section 6. Each rx_clk_k feeds only lane k.
+ring_clk is balanced at all lane pins, so that neighbouring lanes' arrivals
+differ by less than the ring hop hold margin, which each lane budgets at its
+ring inputs.
+
+---------
+15. Power
+---------
+
+Lanes route on M1 to M5, with rails on M1 and M2 and straps and power pins on
+M5. The top routes on M1 to M7, with M6 and M7 straps over the die except the
+keep-out, a macro grid over each SRAM pair, and its supply fed from above on
+M7. The 3 % static IR drop per rail is shared out between the levels, because
+their drops add, as given in the following table.
+
+======================  ======================================
+Level                   Static IR drop limit
+======================  ======================================
+agave_lane              1 % of the supply
+agave_top               2 % of the supply, 1.0 mW per SRAM
+======================  ======================================
+
+The Vt mix is LVT, with SLVT only on critical paths and at most 32 % of cells.
+The power of the workload run is to be measured.
+
+------------------
+16. Timing budgets
+------------------
+
+Setup is signed off at SS (0.63 V, 100 C) with 5 % OCV, and hold at SS, TT and
+FF, in both modes. The setup uncertainty is 25 ps on core_clk and 3 % of the
+period on the other clocks, and the hold uncertainty is 8 ps everywhere. Every
+lane signal port has a register at the port.
+
+A core_clk register-to-register stage has about 630 ps of logic, derived as
+in the following table. The late derate applies to the launched path, so the
+logic L satisfies 1.05 x (70 + L) = 888.9 - 25 - 80 - 25 - 17.5.
+
+==========================================================  ==========
+Item                                                        ps
+==========================================================  ==========
+period                                                      888.9
+setup uncertainty                                           -25
+skew inside a lane                                          -80
+setup time                                                  -25
+scan flop clock-to-output                                   -70
+5 % late derate on clock-to-output and logic                -35.3
+5 % early derate on the capture clock (350 ps insertion)    -17.5
+logic per stage                                             636
+==========================================================  ==========
+
+The multipliers and the coefficient read are pipelined to this figure from the
+first RTL, and only the add-and-saturate into the coefficient register is one
+cycle.
+
+A lane output pin must be reached within 150 ps of the lane's clock, and an
+input pin may use 200 ps up to the register, setup included. A core_clk path
+between the levels then has 888.9 - 25 uncertainty - 100 skew - 150 - 200 =
+414 ps, which is the budget of about 420 ps for the top's wiring between the
+levels, derate included. The top's own port registers are held to the same
+150 ps and 200 ps.
+
+Hold buffers and delay cells stay under 8 % of cell area in a lane and under
+10 % at the top. The known hold consumers are the scan shift hops (a delay cell
+for about one flop in four), lane to output bank, and top to lane launches. The
+clock offsets of sections 6 and 14 are chosen so that these fit.
+
+-----------------------
+17. Verification plan
+-----------------------
+
+A bit-exact Python model of the lane comes first and implements section 5. It
+writes the test vectors of every case into the project's test cases. The
+self-checking top-level testbench is written from this specification by someone
+other than the RTL's author and compares every cleaned sample of every lane
+with the model. Timing figures (restore cycles, sample spacing) are measured by
+the testbench, not by the model. The simulation model of fakeram7_256x32 used
+by the testbench stores a write as written, because the kit's behavioural
+model ORs a write into the old contents.
+
+The testbench runs are listed in the following table.
+
+=============  ==================================================================
+Run            Checks
+=============  ==================================================================
+workload       all eight lanes at the rated rate, DELAY 0, 255 and mid values,
+               gain switches and overrange samples, bit exact, giving the
+               activity for power
+capacity       input faster than rated with gain steps every ten samples,
+               giving sample_cycles and restore_cycles
+restore        restore from valid rows, +6 dB and -6 dB switches, bit exact,
+               giving reconverge_samples and restore_cycles
+rescale        rows not valid and RESTORE_ENABLE clear, bit exact
+saturation     overrange bursts, a gain switch inside a burst, a stuck overrange
+               flag, magnitude events, bit exact
+ring           every register of every node, walking ones, read-only and unmapped
+               addresses, one request outstanding, response latency
+symbol         13 normal and 1 long symbol, a missing and an early strobe
+reset_alone    each reset alone in mid-traffic at its minimum length, status bits,
+               no stale, lost or duplicated sample, an access in the first cycle
+               after each reset
+reset_sweep    minimum-length resets alone and together from a random start state,
+               swept over each cycle of an rx, a reference and a ring transfer
+overflow       rx and reference FIFO overflow, sticky bits, stop of adaptation,
+               recovery after re-enable
+release        ring and core resets released with a packet arriving in the release
+               cycle, at several phases
+phases         DELAY 0, 255 and mid with several rx and reference clock phases,
+               rx leading and lagging, bit exact
+=============  ==================================================================
+
+The testbench prints three figures, which are held to the goals in the
+following table.
+
+==================  =========================================================  ========
+Figure              Meaning                                                    Goal
+==================  =========================================================  ========
+sample_cycles       core cycles between consecutive outputs of a lane whose    <= 18
+                    FIFO is not empty
+restore_cycles      core cycles from the first sample at a new gain state      <= 72
+                    becoming readable in the rx FIFO (visible through the
+                    synchronized write pointer) to the last restored or
+                    rescaled coefficient written (RESTORE_MAX)
+reconverge_samples  samples from a gain switch until the input-referred        <= 1,024
+                    residual is within 1 dB of its level before the event
+                    (RECONVERGE_LAST)
+==================  =========================================================  ========
+
+Note that restore_cycles includes the time the sample waits behind earlier
+samples in the rx FIFO. At the rated rate at most one sample waits ahead of
+it, and each further waiting sample adds 18 cycles. A run that keeps the FIFO
+backlogged must therefore keep its bursts short enough that a gain-change
+sample has at most one sample ahead of it. The figures themselves are to be
+measured, and none of the runs above has yet been run on the RTL.
+
+The project's own scripts cover what the sign-off command does not measure: a
+scan shift simulation through every chain, a short four-state simulation
+(Icarus) in which no control output is unknown after reset, flat timing across
+the hierarchy in both modes at SS, TT and FF, insertion delay and skew per
+level, hold-buffer area per level, the SLVT share, utilization and channel
+widths, and a floorplan check of the placed design against the floorplan and
+scan targets.
+
+-------------
+18. Sign-off
+-------------
+
+Each level is signed off by the sign-off command with its own configuration,
+``signoff/agave_lane.toml`` and ``signoff/agave_top.toml``, each including its
+locked limits. The modes are ``func`` and ``shift``. The design is signed off
+when one full rebuild from a clean checkout gives SIGNOFF PASS at every level
+and the project's own scripts pass, with the hold-buffer budget met at all
+three corners. Until then each miss stands in ``signoff/pending`` with its
+figure.
