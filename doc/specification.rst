@@ -329,11 +329,20 @@ scale. For each sample that is not flagged::
 P is 0 at enable and is held in 32 bits. ``RESIDUAL`` reads P[31:16].
 
 At a sample with change(n) the monitor sets P_ref to P (before sample n has
-any effect), clears rcnt, and starts counting. For each later sample while
-counting, rcnt is incremented, P is updated if the sample is not flagged, and
-then, if P <= P_ref + (P_ref >> 2), counting stops and ``RECONVERGE_LAST``
-takes rcnt, limited to 65535. The factor 1.25 is 0.97 dB, inside the 1 dB of
-the target. A new gain change restarts the count.
+any effect), clears rcnt and the block sum, and starts counting. The switching
+sample itself is not counted. For each later sample while counting, rcnt is
+incremented (limited to 65535), and a sample that is not flagged updates P and
+adds its pwr to the block sum. When 64 samples have entered the block, the
+block is compared::
+
+    block_sum <= 64 * (P_ref + (P_ref >> 2))        38-bit block sum
+
+If it holds, counting stops and ``RECONVERGE_LAST`` takes rcnt. Otherwise the
+block sum is cleared and the next block starts. The factor 1.25 is 0.97 dB,
+inside the 1 dB of the target. Whole blocks are compared because the slow
+average P alone returns below the bound on the first sample after almost any
+switch. The figure therefore has a resolution of 64 samples. A new gain change
+restarts the count.
 
 5.10 Symbol start
 ~~~~~~~~~~~~~~~~~
