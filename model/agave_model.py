@@ -5,7 +5,7 @@
 import collections
 import dataclasses
 
-TAPS              = 16
+TAPS              = 12
 GAIN_STATES       = 16
 DELAY_ROWS        = 256
 UNITY_GAIN        = 4096
