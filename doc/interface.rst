@@ -200,9 +200,10 @@ the whole loop once. The addressed node's turnaround, from taking the last
 request beat to sending the first response beat, is 6 ring_clk cycles, or 7
 when a synchronizer resolves late. It covers the request toggle into core_clk,
 the register access and the acknowledge back into ring_clk. Forwarding adds
-one cycle per node, one for the top output register and one for the input
-register at ``ring_in``. The last response beat therefore leaves ``ring_out``
-at most 21 ring_clk cycles after the last request beat enters ``ring_in``. A
+two cycles per node (its input register and its output register), one for the
+top output register and one for the input register at ``ring_in``. The last
+response beat therefore leaves ``ring_out`` at most 30 ring_clk cycles after
+the last request beat enters ``ring_in``. A
 not-ready response starts in the cycle after the last request beat and
 arrives sooner. A register write takes effect in the core cycle after the
 handshake reaches the core side.

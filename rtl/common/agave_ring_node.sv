@@ -132,30 +132,42 @@ module agave_ring_node (
 
     assign ring_active = ring_reset_n & ~ring_hold & ~core_reset_at_ring & ~core_hold_at_ring;
 
+    // Input stage
+    // Beats are registered at the port before any decode, so a hop between
+    // neighbouring nodes is a plain flop-to-flop path. The stage has no reset
+    // because framing after a ring reset must see a packet already under way.
+    logic [7:0] beat_data;
+    logic       beat_valid;
+
+    always_ff @(posedge ring_clk) begin
+        beat_valid <= in_valid;
+        beat_data  <= in_data;
+    end
+
     // Packet framing
     // A packet that is already under way when the ring reset ends is ignored
     // whole instead of being framed from its middle. The node takes beats from
     // the first idle cycle on, which may be the last cycle of the reset.
     always_ff @(posedge ring_clk) begin
         if (!ring_reset_n) begin
-            in_armed <= ~in_valid;
-        end else if (!in_valid) begin
+            in_armed <= ~beat_valid;
+        end else if (!beat_valid) begin
             in_armed <= 1'b1;
         end
     end
 
-    assign in_taken = in_valid & in_armed;
+    assign in_taken = beat_valid & in_armed;
 
     // Beat decode
-    assign in_op = in_data[7:4];
-    assign in_hop = in_data[3:0];
+    assign in_op = beat_data[7:4];
+    assign in_hop = beat_data[3:0];
     assign in_first = in_taken & (in_beat == 2'd0);
     assign in_request = (in_op == OP_WRITE) | (in_op == OP_READ);
     assign in_for_node = in_request & (in_hop == 4'd0);
     assign consume_beat = in_taken & (in_first ? in_for_node : consume_packet);
     assign ring_idle = (ring_state == RING_IDLE);
     assign packet_complete = consume_beat & (in_beat == 2'd3) & capture_packet & ring_idle;
-    assign forward_data = (in_first & in_request) ? {in_op, in_hop - 4'd1} : in_data;
+    assign forward_data = (in_first & in_request) ? {in_op, in_hop - 4'd1} : beat_data;
 
     // A gap in valid restarts the beat count
     always_ff @(posedge ring_clk) begin
@@ -187,9 +199,9 @@ module agave_ring_node (
         end else if (consume_beat & ring_idle) begin
             case (in_beat)
                 2'd0: request_write <= (in_op == OP_WRITE);
-                2'd1: request_addr <= in_data;
-                2'd2: request_data[15:8] <= in_data;
-                default: request_data[7:0] <= in_data;
+                2'd1: request_addr <= beat_data;
+                2'd2: request_data[15:8] <= beat_data;
+                default: request_data[7:0] <= beat_data;
             endcase
         end
     end

@@ -206,9 +206,13 @@ module agave_lane_registers (
     logic ref_fault_status;
     logic rx_reset_status;
     logic far_reset_seen;
+    logic rx_reset_event;
     logic fault_event;
 
-    assign fault_event = rx_overflow | ref_fault | (rx_far_reset & ~far_reset_seen);
+    // Only a rising edge of the rx side's reset counts. The FIFO's view of the
+    // far side starts as in reset after a core reset, which is no rx reset.
+    assign rx_reset_event = rx_far_reset & ~far_reset_seen;
+    assign fault_event    = rx_overflow | ref_fault | rx_reset_event;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -216,7 +220,7 @@ module agave_lane_registers (
             ref_fault_status   <= 1'b0;
             rx_reset_status    <= 1'b0;
             pairing_fault      <= 1'b0;
-            far_reset_seen     <= 1'b0;
+            far_reset_seen     <= 1'b1;
             flush_request      <= 1'b0;
         end else begin
             far_reset_seen <= rx_far_reset;
@@ -231,12 +235,12 @@ module agave_lane_registers (
             end else if (write_status && reg_wdata[1]) begin
                 ref_fault_status <= 1'b0;
             end
-            if (rx_far_reset) begin
+            if (rx_reset_event) begin
                 rx_reset_status <= 1'b1;
             end else if (write_status && reg_wdata[2]) begin
                 rx_reset_status <= 1'b0;
             end
-            if (rx_overflow || ref_fault || rx_far_reset) begin
+            if (fault_event) begin
                 pairing_fault <= 1'b1;
             end else if (clear) begin
                 pairing_fault <= 1'b0;

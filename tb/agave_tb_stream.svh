@@ -1,0 +1,403 @@
+// ==============================================================================
+//  agave_tb_stream.svh    Vector streams, output checkers and case handling
+// ==============================================================================
+
+  // ------------------------------------------------------------------------------
+  //  Lane streams and checkers
+  // ------------------------------------------------------------------------------
+
+  for (genvar k = 0; k < 8; k++) begin : lane
+
+    logic [39:0] rx_vector  [MAX_SAMPLES];
+    logic [67:0] out_vector [MAX_SAMPLES];
+    real         rx_capture [MAX_SAMPLES];
+    bit          rx_skip = 1'b0;
+
+    // A burst holds a gain-change sample until at most one sample is ahead of
+    // it, so restore_cycles carries no queueing behind a backlog.
+    function automatic bit burst_may_send();
+      int index;
+      if (rx_sent[k] - out_seen[k] >= BURST_LIMIT) return 1'b0;
+      index = rx_sent[k] % rx_length[k];
+      if (index > 0 && rx_vector[index][35:32] != rx_vector[index - 1][35:32]) return rx_sent[k] - out_seen[k] <= 1;
+      return 1'b1;
+    endfunction
+
+    // Vector load
+    always @(load_request) begin
+      for (int index = 0; index < MAX_SAMPLES; index++) begin
+        rx_vector[index]  = '0;
+        out_vector[index] = '0;
+      end
+      $readmemh($sformatf("%s/rx_%0d.hex", case_path, k), rx_vector, 0, case_rx_count[k] - 1);
+      $readmemh($sformatf("%s/out_%0d.hex", case_path, k), out_vector, 0, case_out_count[k] - 1);
+      lanes_loaded[k] = 1'b1;
+    end
+
+    // Stream driver
+    always @(negedge rx_clk[k]) begin
+      bit send;
+      int index;
+      send = 1'b0;
+      if (rx_mode[k] != STREAM_IDLE && rx_sent[k] < rx_limit[k]) begin
+        case (rx_mode[k])
+          STREAM_RATED: send = !rx_skip;
+          STREAM_BURST: send = burst_may_send();
+          default:      send = 1'b1;
+        endcase
+      end
+      rx_skip = send;
+      if (send) begin
+        index       = rx_sent[k] % rx_length[k];
+        rx_i[k]     <= rx_vector[index][15:0];
+        rx_q[k]     <= rx_vector[index][31:16];
+        rx_gain[k]  <= rx_vector[index][35:32];
+        rx_ovr[k]   <= rx_vector[index][36];
+        rx_valid[k] <= 1'b1;
+        rx_sent[k]++;
+      end else begin
+        rx_valid[k] <= 1'b0;
+      end
+    end
+
+    // Capture times
+    always @(posedge rx_clk[k]) begin
+      if (rx_valid[k]) begin
+        if (rx_captured[k] < MAX_SAMPLES) rx_capture[rx_captured[k]] = $realtime;
+        rx_captured[k]++;
+      end
+    end
+
+    // Output checker
+    always @(negedge core_clk) begin
+      logic [67:0] got;
+      int          index;
+      longint      bound;
+      if (out_monitor_on && out_valid[k]) begin
+        got   = {out_gain[k], out_q[k], out_i[k]};
+        index = out_seen[k];
+        if (check_mode[k] == CHECK_EXACT && $realtime < check_until[k]) begin
+          if (index >= out_expected[k]) begin
+            if (mismatches[k] == 0)
+              fail($sformatf("lane %0d: output %0d beyond the %0d expected", k, index, out_expected[k]));
+            mismatches[k]++;
+          end else if (got !== out_vector[index]) begin
+            if (mismatches[k] == 0)
+              fail($sformatf("lane %0d sample %0d: expected gain %h q %h i %h, got gain %h q %h i %h",
+                             k, index, out_vector[index][67:64], out_vector[index][63:32],
+                             out_vector[index][31:0], got[67:64], got[63:32], got[31:0]));
+            mismatches[k]++;
+          end
+
+          // The first sample at a new gain state is filtered with the old set,
+          // so only the output of the sample after it proves the restore done.
+          if (index >= 2 && index < rx_captured[k] && index - 1 < MAX_SAMPLES &&
+              rx_vector[index - 1][35:32] != rx_vector[index - 2][35:32]) begin
+            bound = longint'(($realtime - rx_capture[index - 1]) / core_period);
+            if (bound > port_bound[k]) port_bound[k] = bound;
+          end
+        end
+
+        if (measure_gaps && index >= 1 && index < rx_captured[k] && index < ref_captured && index < MAX_SAMPLES &&
+            rx_capture[index] <= last_out_time[k] - BACKLOG_CYCLES * core_period &&
+            ref_capture[index] <= last_out_time[k] - BACKLOG_CYCLES * core_period &&
+            core_cycle - last_out_cycle[k] > gap_max[k])
+          gap_max[k] = core_cycle - last_out_cycle[k];
+
+        last_out_cycle[k] = core_cycle;
+        last_out_time[k]  = $realtime;
+        quiet_since       = core_cycle;
+        out_seen[k]++;
+      end
+    end
+
+  end
+
+  // ------------------------------------------------------------------------------
+  //  Reference stream
+  // ------------------------------------------------------------------------------
+
+  bit ref_skip = 1'b0;
+
+  function automatic bit ref_room();
+    for (int k = 0; k < 8; k++)
+      if (ref_watch[k] && ref_sent - out_seen[k] >= BURST_LIMIT) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  always @(negedge ref_clk) begin
+    bit          send;
+    logic [23:0] word;
+    send = 1'b0;
+    if (ref_mode != STREAM_IDLE && ref_sent < ref_limit) begin
+      case (ref_mode)
+        STREAM_RATED: send = !ref_skip;
+        STREAM_BURST: send = ref_room();
+        default:      send = 1'b1;
+      endcase
+    end
+    ref_skip = send;
+    if (send) begin
+      word        = case_ref_count > 0 ? ref_vector[ref_sent % case_ref_count] : 24'h000000;
+      txref_i     <= word[11:0];
+      txref_q     <= word[23:12];
+      txref_valid <= 1'b1;
+      ref_sent++;
+    end else begin
+      txref_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge ref_clk) begin
+    if (txref_valid) begin
+      if (ref_captured < MAX_SAMPLES) ref_capture[ref_captured] = $realtime;
+      ref_captured++;
+    end
+  end
+
+  // ------------------------------------------------------------------------------
+  //  Case files
+  // ------------------------------------------------------------------------------
+
+  task automatic load_case(input string name);
+    case_name = name;
+    case_path = {"tests/cases/", name};
+
+    for (int index = 0; index < 17; index++) case_counts[index] = 16'hFFFF;
+    for (int index = 0; index < MAX_SETUP; index++) case_setup[index] = '1;
+    $readmemh({case_path, "/counts.hex"}, case_counts);
+    $readmemh({case_path, "/setup.hex"}, case_setup);
+    $readmemh({case_path, "/enable.hex"}, case_enable);
+    $readmemh({case_path, "/ctrl.hex"}, case_ctrl);
+    $readmemh({case_path, "/status.hex"}, case_status);
+
+    case_ref_count = int'(case_counts[0]);
+    if (case_ref_count > MAX_SAMPLES) begin
+      fail($sformatf("case %s has %0d reference samples, the bench holds %0d", name, case_ref_count, MAX_SAMPLES));
+      case_ref_count = MAX_SAMPLES;
+    end
+    for (int k = 0; k < 8; k++) begin
+      case_rx_count[k]  = int'(case_counts[1 + k]);
+      case_out_count[k] = int'(case_counts[9 + k]);
+      if (case_rx_count[k] > MAX_SAMPLES || case_out_count[k] > MAX_SAMPLES) begin
+        fail($sformatf("case %s lane %0d is longer than the bench holds", name, k));
+        case_rx_count[k]  = MAX_SAMPLES;
+        case_out_count[k] = MAX_SAMPLES;
+      end
+    end
+    $readmemh({case_path, "/ref.hex"}, ref_vector, 0, case_ref_count - 1);
+
+    case_setup_count = 0;
+    while (case_setup_count < MAX_SETUP && case_setup[case_setup_count][27:24] != 4'hF)
+      case_setup_count++;
+
+    lanes_loaded = '0;
+    -> load_request;
+    wait (lanes_loaded == 8'hFF);
+  endtask
+
+  // Last value that the case setup writes to a register, else its reset value.
+  function automatic logic [15:0] setup_value(input int hop, input logic [7:0] address, input logic [15:0] reset_value);
+    logic [15:0] value;
+    value = reset_value;
+    for (int index = 0; index < case_setup_count; index++)
+      if (int'(case_setup[index][27:24]) == hop && case_setup[index][23:16] == address) value = case_setup[index][15:0];
+    return value;
+  endfunction
+
+  // Reset value of a configuration register, or -1 where there is none.
+  function automatic int reset_value_of(input int hop, input logic [7:0] address);
+    if (hop == 0) return address == TOP_SYMBOL_LENGTH ? 2192 : address == TOP_SYMBOL_LENGTH_LONG ? 2224 : -1;
+    if (address == LANE_DELAY) return 0;
+    if (address == LANE_THRESHOLD) return 32'h7FFF;
+    if (address >= LANE_SHIFT && address <= LANE_SHIFT + 3) return address == LANE_SHIFT + 3 ? 12 : 8 + int'(address) - int'(LANE_SHIFT);
+    if (address >= LANE_LENGTH && address <= LANE_LENGTH + 2) return 128 << (address - LANE_LENGTH);
+    if (address >= LANE_GAIN && address <= LANE_INV_GAIN + 15) return 4096;
+    return -1;
+  endfunction
+
+  // Setup lines for one node, or for every node with hop -1. A line that
+  // writes the reset value into a register untouched since reset is left
+  // out, because each ring access costs over 200 ns of simulated time.
+  task automatic write_case_setup(input int hop);
+    int          node;
+    logic [7:0]  address;
+    logic [15:0] data;
+    for (int index = 0; index < case_setup_count; index++) begin
+      node    = int'(case_setup[index][27:24]);
+      address = case_setup[index][23:16];
+      data    = case_setup[index][15:0];
+      if (hop >= 0 && node != hop) continue;
+      if (registers_at_reset && reset_value_of(node, address) == int'(data)) continue;
+      ring_write(node, address, data);
+    end
+    registers_at_reset = 1'b0;
+  endtask
+
+  // Lanes are disabled before setup and enabled after it, with the streams
+  // idle, so each pairing starts at sample 0 of both streams.
+  task automatic apply_case_setup();
+    for (int k = 0; k < 8; k++)
+      if (lane_ctrl_shadow[k][0]) lane_ctrl_write(k, lane_ctrl_shadow[k] & ~CTRL_ENABLE);
+    write_case_setup(-1);
+    for (int k = 0; k < 8; k++)
+      if (case_enable[0][k]) lane_ctrl_write(k, case_ctrl[k]);
+  endtask
+
+  // Re-enable with status cleared, for lanes in the mask.
+  task automatic reenable_lanes(input logic [7:0] mask);
+    for (int k = 0; k < 8; k++) begin
+      if (!mask[k]) continue;
+      lane_ctrl_write(k, case_ctrl[k] & ~CTRL_ENABLE);
+      ring_write(k + 1, LANE_STATUS, 16'h000F);
+    end
+    for (int k = 0; k < 8; k++)
+      if (mask[k]) lane_ctrl_write(k, case_ctrl[k]);
+  endtask
+
+  task automatic disable_lanes(input logic [7:0] mask);
+    for (int k = 0; k < 8; k++)
+      if (mask[k] && lane_ctrl_shadow[k][0]) lane_ctrl_write(k, lane_ctrl_shadow[k] & ~CTRL_ENABLE);
+  endtask
+
+  // ------------------------------------------------------------------------------
+  //  Stream control
+  // ------------------------------------------------------------------------------
+
+  // Counters restart for a new pass over the vectors. limit -1 takes the case
+  // length. Lanes outside the mask send nothing.
+  task automatic prepare_streams(input logic [7:0] mask, input int limit);
+    for (int k = 0; k < 8; k++) begin
+      rx_mode[k]      = STREAM_IDLE;
+      rx_sent[k]      = 0;
+      rx_captured[k]  = 0;
+      rx_length[k]    = case_rx_count[k] > 0 ? case_rx_count[k] : 1;
+      rx_limit[k]     = !mask[k] ? 0 : limit < 0 ? case_rx_count[k] : limit;
+      out_seen[k]     = 0;
+      out_expected[k] = !mask[k] ? 0 : limit < 0 ? case_out_count[k] : limit;
+      mismatches[k]   = 0;
+      check_mode[k]   = CHECK_EXACT;
+      check_until[k]  = 1.0e12;
+      gap_max[k]      = 0;
+      port_bound[k]   = 0;
+    end
+    ref_mode     = STREAM_IDLE;
+    ref_sent     = 0;
+    ref_captured = 0;
+    ref_limit    = limit < 0 ? case_ref_count : limit;
+    ref_watch    = mask;
+  endtask
+
+  // rx_lead_ns above zero starts the rx streams first, below zero the reference.
+  task automatic start_streams(input logic [7:0] mask, input int mode, input real rx_lead_ns);
+    if (rx_lead_ns >= 0.0) begin
+      for (int k = 0; k < 8; k++) if (mask[k]) rx_mode[k] = mode;
+      if (rx_lead_ns > 0.0) #(rx_lead_ns);
+      ref_mode = mode;
+    end else begin
+      ref_mode = mode;
+      #(-rx_lead_ns);
+      for (int k = 0; k < 8; k++) if (mask[k]) rx_mode[k] = mode;
+    end
+  endtask
+
+  function automatic bit streams_sent(input logic [7:0] mask);
+    if (ref_sent < ref_limit) return 1'b0;
+    for (int k = 0; k < 8; k++) if (mask[k] && rx_sent[k] < rx_limit[k]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit outputs_complete(input logic [7:0] mask);
+    for (int k = 0; k < 8; k++) if (mask[k] && out_seen[k] < out_expected[k]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Waits for every expected output, then for a quiet spell that would show
+  // any extra one.
+  real outputs_done_time = 0.0;
+
+  task automatic wait_outputs(input logic [7:0] mask, input real timeout_ns);
+    real limit_time;
+    limit_time = $realtime + timeout_ns;
+    while (!(streams_sent(mask) && outputs_complete(mask)) && $realtime < limit_time) #20.0;
+    outputs_done_time = $realtime;
+    if (!outputs_complete(mask) || !streams_sent(mask)) begin
+      for (int k = 0; k < 8; k++)
+        if (mask[k] && out_seen[k] < out_expected[k])
+          fail($sformatf("case %s lane %0d: %0d of %0d outputs, %0d of %0d rx samples and %0d of %0d reference samples sent",
+                         case_name, k, out_seen[k], out_expected[k], rx_sent[k], rx_limit[k], ref_sent, ref_limit));
+    end
+    wait_quiet(200);
+    stop_streams();
+  endtask
+
+  task automatic wait_quiet(input int cycles);
+    quiet_since = core_cycle;
+    while (core_cycle - quiet_since < longint'(cycles)) @(negedge core_clk);
+  endtask
+
+  task automatic stop_streams();
+    for (int k = 0; k < 8; k++) rx_mode[k] = STREAM_IDLE;
+    ref_mode = STREAM_IDLE;
+    @(negedge ref_clk);
+  endtask
+
+  // Counts and mismatches of a finished pass.
+  task automatic check_outputs(input logic [7:0] mask, input string label);
+    for (int k = 0; k < 8; k++) begin
+      if (!mask[k]) continue;
+      if (out_seen[k] != out_expected[k])
+        fail($sformatf("%s lane %0d: %0d outputs, expected %0d", label, k, out_seen[k], out_expected[k]));
+      if (mismatches[k] > 1)
+        fail($sformatf("%s lane %0d: %0d mismatching outputs in all", label, k, mismatches[k]));
+    end
+  endtask
+
+  // Expected register values of a finished case.
+  task automatic check_case_status(input logic [7:0] mask);
+    for (int k = 0; k < 8; k++) begin
+      if (!mask[k]) continue;
+      ring_expect(k + 1, LANE_STATUS, 16'h0000, $sformatf("%s lane %0d STATUS", case_name, k));
+      ring_expect(k + 1, LANE_RECONVERGE_LAST, case_status[3 * k],
+                  $sformatf("%s lane %0d RECONVERGE_LAST", case_name, k));
+      ring_expect(k + 1, LANE_SNAPSHOT_VALID, case_status[3 * k + 1],
+                  $sformatf("%s lane %0d SNAPSHOT_VALID", case_name, k));
+      ring_expect(k + 1, LANE_SAMPLE_COUNT, case_status[3 * k + 2],
+                  $sformatf("%s lane %0d SAMPLE_COUNT", case_name, k));
+    end
+  endtask
+
+  // RESTORE_MAX of every lane, held against the port timing of its switches.
+  task automatic read_restore_max(input logic [7:0] mask, output int largest);
+    logic [15:0] value;
+    largest = 0;
+    for (int k = 0; k < 8; k++) begin
+      if (!mask[k]) continue;
+      ring_read(k + 1, LANE_RESTORE_MAX, value);
+      if (int'(value) > largest) largest = int'(value);
+      if (longint'(value) > port_bound[k])
+        fail($sformatf("lane %0d RESTORE_MAX %0d exceeds the %0d cycles from the rx port write of a switch sample to the output after it",
+                       k, value, port_bound[k]));
+    end
+  endtask
+
+  function automatic longint largest_port_bound();
+    longint largest = 0;
+    for (int k = 0; k < 8; k++) if (port_bound[k] > largest) largest = port_bound[k];
+    return largest;
+  endfunction
+
+  function automatic real pass_timeout(input int samples, input int mode);
+    return real'(samples) * (mode == STREAM_RATED ? 2.0 * RX_PERIOD : 20.0 * core_period) + 20000.0;
+  endfunction
+
+  // A whole case, from setup to the compare of every output.
+  task automatic run_case_pass(input int mode, input real rx_lead_ns);
+    int longest;
+    longest = case_ref_count;
+    for (int k = 0; k < 8; k++) if (case_rx_count[k] > longest) longest = case_rx_count[k];
+    prepare_streams(case_enable[0], -1);
+    start_streams(case_enable[0], mode, rx_lead_ns);
+    wait_outputs(case_enable[0], pass_timeout(longest, mode));
+    check_outputs(case_enable[0], case_name);
+  endtask
