@@ -1,0 +1,73 @@
+# ==============================================================================
+# agave_lane_shift.sdc  agave_lane scan shift mode
+# ==============================================================================
+
+set_units -time ps -capacitance fF
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+# The top selects scan_clk onto every functional root in scan mode, so one
+# clock enters on all three clock ports.
+create_clock -name scan_clk -period 10000 [get_ports {core_clk rx_clk ring_clk}]
+
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold  8   [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks scan_clk]
+}
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+# Shift holds scan mode and scan enable high: reset synchronizers are bypassed
+# and every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Variation, drivers and loads
+# ------------------------------------------------------------------------------
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+# The 300 ps setup uncertainty of scan_clk exceeds the 200 ps input window,
+# so the port delays give back the excess over core_clk's 25 ps.
+set scan_edge [at_mean_arrival scan_clk]
+
+set_input_delay  {*}$scan_edge -max 9525 [get_ports {scan_in[*]}]
+set_input_delay  {*}$scan_edge -min 0    [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_edge -max 9575 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_edge -min 0    [get_ports {scan_out[*]}]
+
+# ------------------------------------------------------------------------------
+# Functional ports
+# ------------------------------------------------------------------------------
+# Every port still meets a top register that shift clocks from scan_clk, so
+# the functional budgets stand at the scan period. rx_rst_n reaches the rx
+# flops directly here because the synchronizer is bypassed.
+set data_inputs [get_ports {rx_rst_n core_reset_n ring_reset_n ring_core_reset_n
+    rx_i[*] rx_q[*] rx_gain[*] rx_ovr rx_valid
+    ref_data[*] ref_valid ref_fault dly_rdata[*] snap_rdata[*] sym_start
+    ring_in_data[*] ring_in_valid}]
+set data_outputs [get_ports {ref_pop ref_flush
+    dly_ce dly_we dly_addr[*] dly_wdata[*]
+    snap_ce snap_we snap_addr[*] snap_wdata[*]
+    out_i[*] out_q[*] out_gain[*] out_valid
+    ring_out_data[*] ring_out_valid}]
+
+set_input_delay  {*}$scan_edge -max 9525 $data_inputs
+set_input_delay  {*}$scan_edge -min 0    $data_inputs
+set_output_delay {*}$scan_edge -max 9575 $data_outputs
+set_output_delay {*}$scan_edge -min 0    $data_outputs

@@ -1,0 +1,144 @@
+# ==============================================================================
+# agave_lane.toml  sign-off of the lane partition
+# ==============================================================================
+
+include = "signoff/agave_lane.limits.toml"
+design  = "designs/agave_lane.json"
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+[files]
+synth = "build/agave_lane/synth.v"
+odb   = "build/agave_lane/final.odb"
+gds   = "build/agave_lane/final.gds"
+
+# The macros stand at the top. The lane is tested there, so the SRAM wrapper
+# and its model are part of the simulated design.
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/agave_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/agave_lane_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+# Every lane signal port has a register at the pin. On core_clk the lane may
+# use 200 ps after an input pin and must reach an output pin within 150 ps of
+# the clock, so the top keeps the rest of the period. On rx_clk, ring_clk and
+# scan_clk the lane keeps 420 to 475 ps at its pins.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name     = "rx_*"
+modes    = ["func"]
+input_ns = [0.0, 7.718]
+
+[[timing.port]]
+name     = "ring_in_*"
+modes    = ["func"]
+input_ns = [0.0, 9.525]
+
+[[timing.port]]
+name     = "ring_reset_n"
+modes    = ["func"]
+input_ns = [0.0, 9.525]
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["func"]
+output_ns = [0.0, 9.575]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.688]
+output_ns = [0.0, 0.738]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 9.525]
+output_ns = [0.0, 9.575]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched by location after synthesis, so scan_out is tied low in the RTL"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*.u_wr_pointer_sync.d*", "*.rd_gray*", "*.rd_binary*"]
+reason = "rx FIFO Gray pointers, one bit changes per word (synthesis names the top bit after the binary pointer it equals)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*.wr_reset_flag*", "*.wr_hold*", "*.rd_reset_flag*", "*.rd_hold*"]
+reason = "rx FIFO reset and hold levels, held longer than the far synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*.u_overflow_sync.d*"]
+reason = "rx FIFO overflow toggle, at most one change per rx_clk sample"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*.ring_reset_flag*", "*.ring_hold*", "*.core_reset_flag*", "*.core_hold*"]
+reason = "ring node reset and hold levels, held longer than the far synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*.request_toggle*", "*.ack_toggle*"]
+reason = "ring node request and acknowledge toggles"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*.entry*"]
+reason = "rx FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*.request_write*", "*.request_addr*", "*.request_data*", "*.read_data*"]
+reason = "ring request and read data, held from the toggle until the acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rx_rst_n"]
+modes  = ["func"]
+reason = "rx reset port, synchronized into rx_clk inside the lane"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_mode"]
+reason = "test mode select, held for a whole test session"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_en"]
+reason = "scan enable, held low in functional operation and high through shift"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+[power]
+workload = "test=workload"

@@ -1,0 +1,208 @@
+# ==============================================================================
+# agave_top.toml  sign-off of the top level
+# ==============================================================================
+
+include  = "signoff/agave_top.limits.toml"
+design   = "designs/agave_top.json"
+patience = 2
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+[files]
+synth = "build/agave_top/synth.v"
+odb   = "build/agave_top/final.odb"
+gds   = "build/agave_top/final.gds"
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "agave_lane"
+lef  = "build/agave_top/lane_views/agave_lane.lef"
+gds  = "build/agave_lane/final.gds"
+lib  = { slow = "build/agave_top/lane_views/agave_lane_SS.lib", typical = "build/agave_top/lane_views/agave_lane_TT.lib", fast = "build/agave_top/lane_views/agave_lane_FF.lib" }
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/agave_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/agave_top_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+# The specification's budgets for lane samples and cleaned samples, once for
+# each lane, because signoff reads only * as a wildcard in a port name.
+[[timing.port]]
+name     = "rx0_*"
+modes    = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name     = "rx1_*"
+modes    = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name     = "rx2_*"
+modes    = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name     = "rx3_*"
+modes    = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name     = "rx4_*"
+modes    = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name     = "rx5_*"
+modes    = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name     = "rx6_*"
+modes    = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name     = "rx7_*"
+modes    = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "out0_*"
+modes     = ["func"]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name      = "out1_*"
+modes     = ["func"]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name      = "out2_*"
+modes     = ["func"]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name      = "out3_*"
+modes     = ["func"]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name      = "out4_*"
+modes     = ["func"]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name      = "out5_*"
+modes     = ["func"]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name      = "out6_*"
+modes     = ["func"]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name      = "out7_*"
+modes     = ["func"]
+output_ns = [0.0, 0.36]
+
+# Scan ports, and every other port while the chains shift, are timed against
+# scan_clk with 30 % of its period outside the chip.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched by location after synthesis, so the chains pass the lanes only in the layout"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*.u_wr_pointer_sync.d*", "*.rd_gray*", "*.rd_binary*"]
+reason = "reference FIFO Gray pointers, one bit changes per word (synthesis names the top bit after the binary pointer it equals)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*.wr_reset_flag*", "*.wr_hold*", "*.rd_reset_flag*", "*.rd_hold*"]
+reason = "reference FIFO reset and hold levels, held longer than the far synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*.u_overflow_sync.d*"]
+reason = "reference FIFO overflow toggle, at most one change per ref_clk sample"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*.sample_gray*", "*.sample_binary*"]
+reason = "symbol timer count of reference samples, Gray coded in ref_clk (the top bit is named after the binary count it equals)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*.ring_reset_flag*", "*.ring_hold*", "*.core_reset_flag*", "*.core_hold*"]
+reason = "ring master node reset and hold levels, held longer than the far synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*.request_toggle*", "*.ack_toggle*"]
+reason = "ring master node request and acknowledge toggles"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*.entry*"]
+reason = "reference FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*.request_write*", "*.request_addr*", "*.request_data*", "*.read_data*"]
+reason = "ring request and read data, held from the toggle until the acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ref_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "shared reset ports, each synchronized once at the top into every domain that it clears"
+
+[[crossing]]
+scheme = "other"
+from   = ["rx_rst_n_*"]
+reason = "rx reset ports pass straight to the lane pins, and each lane synchronizes its own into rx_clk"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_mode"]
+reason = "test mode select, held for a whole test session"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_en"]
+reason = "scan enable, held low in functional operation and high through shift"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+[power]
+workload = "test=workload"
