@@ -1,0 +1,99 @@
+# ==============================================================================
+# Makefile  AGAVE-SIC implementation flow
+# ==============================================================================
+
+SHELL     := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# ABC hangs when TMPDIR is long.
+export TMPDIR := /tmp
+
+YOSYS    := yosys -q -c
+OPENROAD := openroad -threads 4 -no_init -exit
+RUN      := scripts/run_stage.sh
+STAMP    := scripts/stamp.sh
+
+.PHONY: all lane lane-synth lane-floorplan lane-pdn lane-place lane-taps clean-lane FORCE
+all: lane
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Kit views
+# ------------------------------------------------------------------------------
+# Run-time copies of the kit's Liberty, unpacked once outside the checkout.
+KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LIBS := build/kit/lib/unpacked.stamp
+
+$(KIT_LIBS):
+	mkdir -p $(@D)
+	for vt in LVT SLVT RVT; do for corner in SS TT FF; do \
+	    for group in AO_$${vt}_$${corner}_nldm_211120 OA_$${vt}_$${corner}_nldm_211120 \
+	                 SIMPLE_$${vt}_$${corner}_nldm_211120 INVBUF_$${vt}_$${corner}_nldm_220122; do \
+	        gunzip -c $(KIT_NLDM)/asap7sc7p5t_$$group.lib.gz > $(@D)/asap7sc7p5t_$$group.lib || exit 1; \
+	    done; \
+	    cp $(KIT_NLDM)/asap7sc7p5t_SEQ_$${vt}_$${corner}_nldm_220123.lib $(@D)/ || exit 1; \
+	done; done
+	touch $@
+
+# ------------------------------------------------------------------------------
+# agave_lane
+# ------------------------------------------------------------------------------
+LANE      := build/agave_lane
+LANE_RTL  := $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv))
+LANE_RUN  := BLOCK=agave_lane
+OPEN_LIB  := flow/lib/kit.tcl flow/lib/open.tcl flow/agave_lane/setup.tcl
+
+lane: lane-place
+lane-synth: $(LANE)/synth.v
+lane-floorplan: $(LANE)/3_pdn.odb
+lane-pdn: $(LANE)/3_pdn.odb
+lane-place: $(LANE)/4_place.odb $(LANE)/place.png
+lane-taps: $(LANE)/taps_sweep.txt
+
+# Synthesis
+$(LANE)/synth.stamp: FORCE
+	@$(STAMP) $@ $(LANE_RTL) flow/lib/kit.tcl flow/lib/synth.tcl flow/agave_lane/setup.tcl
+
+$(LANE)/synth.v: $(LANE)/synth.stamp $(KIT_LIBS)
+	$(RUN) $(LANE)/logs/1_synth.log env $(LANE_RUN) SYNTH_OUT=$(LANE) $(YOSYS) flow/lib/synth.tcl
+	grep -E ' cells$$|Chip area' $(LANE)/synth_stat.txt
+
+# Floorplan and power grid
+$(LANE)/floorplan.stamp: FORCE
+	@$(STAMP) $@ $(OPEN_LIB) flow/lib/pins.tcl flow/agave_lane/floorplan.tcl constraints/agave_lane_func.sdc
+
+$(LANE)/2_floorplan.odb: $(LANE)/floorplan.stamp $(LANE)/synth.v
+	$(RUN) $(LANE)/logs/2_floorplan.log env $(LANE_RUN) $(OPENROAD) flow/agave_lane/floorplan.tcl
+	cat $(LANE)/reports/floorplan.txt
+
+$(LANE)/pdn.stamp: FORCE
+	@$(STAMP) $@ $(OPEN_LIB) flow/agave_lane/pdn.tcl
+
+$(LANE)/3_pdn.odb: $(LANE)/pdn.stamp $(LANE)/2_floorplan.odb
+	$(RUN) $(LANE)/logs/3_pdn.log env $(LANE_RUN) $(OPENROAD) flow/agave_lane/pdn.tcl
+
+# Placement
+$(LANE)/place.stamp: FORCE
+	@$(STAMP) $@ $(OPEN_LIB) flow/lib/place.tcl constraints/agave_lane_func.sdc
+
+$(LANE)/4_place.odb: $(LANE)/place.stamp $(LANE)/3_pdn.odb
+	$(RUN) $(LANE)/logs/4_place.log env $(LANE_RUN) $(OPENROAD) flow/lib/place.tcl
+	cat $(LANE)/reports/place_timing.txt $(LANE)/reports/place_cells.txt
+
+$(LANE)/place.png: $(LANE)/4_place.odb flow/lib/picture.tcl
+	$(RUN) $(LANE)/logs/4_picture.log env $(LANE_RUN) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/picture.tcl
+
+# TAPS sweep
+TAPS_VALUES := 12 13 14 15 16
+
+$(LANE)/taps/%/synth_stat.txt: $(LANE)/synth.stamp $(KIT_LIBS)
+	$(RUN) $(LANE)/logs/taps_$*.log env $(LANE_RUN) SYNTH_OUT=$(LANE)/taps/$* \
+	    SYNTH_PARAMETERS=TAPS=$* $(YOSYS) flow/lib/synth.tcl
+
+$(LANE)/taps_sweep.txt: $(foreach taps,$(TAPS_VALUES),$(LANE)/taps/$(taps)/synth_stat.txt)
+	scripts/taps_table.sh $^ > $@
+	cat $@
+
+clean-lane:
+	rm -rf $(LANE)

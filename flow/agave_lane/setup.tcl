@@ -1,0 +1,29 @@
+# ==============================================================================
+# setup.tcl  agave_lane block settings
+# ==============================================================================
+
+set design           agave_lane
+set threads          4
+set sdc_func         constraints/agave_lane_func.sdc
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+set sources          [lsort [glob rtl/common/*.sv rtl/lane/*.sv]]
+
+# ABC's target covers only the gates between flops: the 888 ps period less
+# clock-to-output (70), setup (25), uncertainty (25), in-lane skew (80) and
+# the 5 % derate.
+set logic_budget_ps  630
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+set utilization      0.58
+set aspect_ratio     [expr {65.3 / 76.0}]
+set core_margin      1.08
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set place_density    0.70
