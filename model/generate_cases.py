@@ -2,6 +2,19 @@
 # ==============================================================================
 #  generate_cases.py    Writes every test case into tests/cases
 # ==============================================================================
+#
+# Each case directory holds plain text files for $readmemh, one hex value per
+# line and no prefix:
+#
+#   setup.hex    ring writes before enable, {hop[3:0], addr[7:0], data[15:0]}
+#   enable.hex   one line, bit k enables lane k
+#   ctrl.hex     CTRL value per lane, lane 0 first
+#   ref.hex      reference samples, {q[11:0], i[11:0]}
+#   rx_K.hex     rx samples of lane K, {ovr, gain[3:0], q[15:0], i[15:0]}
+#   out_K.hex    cleaned samples of lane K, {gain[3:0], q[31:0], i[31:0]}
+#   counts.hex   reference samples, then rx samples per lane, then outputs per lane
+#   status.hex   four registers per lane after the run, lane 0 first, in the
+#                order RECONVERGE_LAST, SNAPSHOT_VALID, SAMPLE_COUNT, RESIDUAL
 
 import dataclasses
 import pathlib
@@ -21,6 +34,8 @@ STEP_SHIFTS       = (6, 6, 7, 8)
 STEP_LENGTHS      = (256, 128, 32)
 CTRL_RUN          = CTRL_ENABLE | CTRL_ADAPT_ENABLE | CTRL_RESTORE_ENABLE
 CTRL_NO_RESTORE   = CTRL_ENABLE | CTRL_ADAPT_ENABLE
+
+STATUS_REGISTERS  = ("RECONVERGE_LAST", "SNAPSHOT_VALID", "SAMPLE_COUNT", "RESIDUAL")
 
 # lane register addresses
 ADDR_DELAY        = 0x01
@@ -128,13 +143,19 @@ def case_capacity():
 
 
 def case_restore():
-    count = 2800
+    count = 3000
     delays = (12, 200, 0, 255, 77, 31, 150, 9)
     low_states = (2, 2, 4, 6, 8, 5, 7, 6)
+
+    # The refresh after the switch at 2400 begins 417 samples later, at the
+    # first sample in the last step stage. Leaving after four of its writes
+    # must clear the low row, so the return at 2900 rescales.
+    refresh_start = 2400 + sum(STEP_LENGTHS) + 1
     lanes = []
     for lane, (delay, low) in enumerate(zip(delays, low_states)):
         high = low + 4 if lane < 2 else low + 2
-        changes = [(0, low), (1000, high), (1500, low), (2000, high), (2400, low)]
+        changes = [(0, low), (1000, high), (1500, low), (2000, high), (2400, low), (refresh_start + 4, high),
+                   (2900, low)]
         lanes.append(LaneSetup(lane_config(delay=delay), segments(count, changes)))
     return Case("restore", count, 404, lanes)
 
@@ -303,7 +324,7 @@ def write_case(case, reference_samples, results):
         write_lines(directory / f"rx_{lane}.hex", [rx_word(sample) for sample in rx])
         write_lines(directory / f"out_{lane}.hex", [output_word(sample) for sample in outputs])
         registers = state.registers()
-        status += [f"{registers[name]:04x}" for name in ("RECONVERGE_LAST", "SNAPSHOT_VALID", "SAMPLE_COUNT")]
+        status += [f"{registers[name]:04x}" for name in STATUS_REGISTERS]
     write_lines(directory / "status.hex", status)
 
     counts = [len(reference_samples)] + [len(rx) for rx, *_ in results] + [len(outputs) for _, outputs, *_ in results]

@@ -86,7 +86,7 @@
     check_outputs(case_enable[0], case_name);
 
     check_case_status(case_enable[0]);
-    read_restore_max(case_enable[0], restore_largest);
+    check_restore_figures(case_enable[0], restore_largest);
     $display("workload: %0d lanes, %0d outputs compared", $countones(case_enable[0]), out_seen[0] * $countones(case_enable[0]));
   endtask
 
@@ -113,7 +113,7 @@
     if (spacing > 18) fail($sformatf("sample spacing %0d cycles with a backlog, limit 18", spacing));
 
     check_case_status(case_enable[0]);
-    read_restore_max(case_enable[0], restore_largest);
+    check_restore_figures(case_enable[0], restore_largest);
     $display("FIGURE restore_cycles %0d", restore_largest);
     if (restore_largest > 72) fail($sformatf("restore took %0d cycles, limit 72", restore_largest));
     $display("restore bound from port timing %0d cycles, backlog queueing included", largest_port_bound());
@@ -135,11 +135,12 @@
 
     check_case_status(case_enable[0]);
     for (int k = 0; k < 8; k++)
-      if (case_enable[0][k] && int'(case_status[3 * k]) > reconverge_max) reconverge_max = int'(case_status[3 * k]);
-    read_restore_max(case_enable[0], restore_largest);
+      if (case_enable[0][k] && int'(case_status[4 * k]) > reconverge_max) reconverge_max = int'(case_status[4 * k]);
+    check_restore_figures(case_enable[0], restore_largest);
     $display("FIGURE reconverge_samples %0d", reconverge_max);
     $display("FIGURE restore_cycles %0d", restore_largest);
     $display("restore bound from port timing %0d cycles", largest_port_bound());
+    check_restore_max_clear(case_enable[0]);
   endtask
 
   // ------------------------------------------------------------------------------
@@ -154,7 +155,7 @@
     apply_case_setup();
     run_case_pass(STREAM_RATED, -RX_PERIOD * random_fraction());
     check_case_status(case_enable[0]);
-    read_restore_max(case_enable[0], restore_largest);
+    check_restore_figures(case_enable[0], restore_largest);
   endtask
 
   // ------------------------------------------------------------------------------
@@ -789,7 +790,33 @@
     while (!all_lanes[lane_index]) lane_index = (lane_index + 1) % 8;
     apply_case_setup();
 
+    // Every rx FIFO full, then each stream paused with the FIFO still full.
+    // Only a sample that arrives while full is an overflow.
+    prepare_streams(all_lanes, -1);
+    for (int k = 0; k < 8; k++) begin
+      rx_limit[k] = all_lanes[k] ? RX_FIFO_DEPTH : 0;
+      rx_mode[k]  = STREAM_RATED;
+    end
+    for (int k = 0; k < 8; k++) while (rx_sent[k] < rx_limit[k]) #100.0;
+    wait_ring(20);
+    for (int k = 0; k < 8; k++) begin
+      if (!all_lanes[k]) continue;
+      if (out_seen[k] != 0) fail($sformatf("full rx FIFO lane %0d: %0d outputs without reference samples", k, out_seen[k]));
+      expect_status(k, 4'h0, 4'hF, "full rx FIFO, stream paused");
+    end
+
+    // Drained in bursts, so the FIFO never takes a sample while full
+    for (int k = 0; k < 8; k++) begin
+      rx_limit[k] = all_lanes[k] ? case_rx_count[k] : 0;
+      rx_mode[k]  = STREAM_BURST;
+    end
+    ref_mode = STREAM_BURST;
+    wait_outputs(all_lanes, pass_timeout(case_ref_count, STREAM_BURST));
+    check_outputs(all_lanes, "full rx FIFO, stream paused");
+    for (int k = 0; k < 8; k++) if (all_lanes[k]) expect_status(k, 4'h0, 4'hF, "full rx FIFO, drained");
+
     // rx overflow, with a sample on every rx_clk cycle of one lane
+    reenable_lanes(all_lanes);
     prepare_streams(all_lanes, -1);
     check_mode[lane_index] = CHECK_COUNT;
     rx_limit[lane_index]   = 40;

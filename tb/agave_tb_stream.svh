@@ -358,26 +358,59 @@
     for (int k = 0; k < 8; k++) begin
       if (!mask[k]) continue;
       ring_expect(k + 1, LANE_STATUS, 16'h0000, $sformatf("%s lane %0d STATUS", case_name, k));
-      ring_expect(k + 1, LANE_RECONVERGE_LAST, case_status[3 * k],
+      ring_expect(k + 1, LANE_RECONVERGE_LAST, case_status[4 * k],
                   $sformatf("%s lane %0d RECONVERGE_LAST", case_name, k));
-      ring_expect(k + 1, LANE_SNAPSHOT_VALID, case_status[3 * k + 1],
+      ring_expect(k + 1, LANE_SNAPSHOT_VALID, case_status[4 * k + 1],
                   $sformatf("%s lane %0d SNAPSHOT_VALID", case_name, k));
-      ring_expect(k + 1, LANE_SAMPLE_COUNT, case_status[3 * k + 2],
+      ring_expect(k + 1, LANE_SAMPLE_COUNT, case_status[4 * k + 2],
                   $sformatf("%s lane %0d SAMPLE_COUNT", case_name, k));
+      ring_expect(k + 1, LANE_RESIDUAL, case_status[4 * k + 3],
+                  $sformatf("%s lane %0d RESIDUAL", case_name, k));
     end
   endtask
 
-  // RESTORE_MAX of every lane, held against the port timing of its switches.
-  task automatic read_restore_max(input logic [7:0] mask, output int largest);
-    logic [15:0] value;
+  // RESTORE_LAST and RESTORE_MAX of every lane. A lane that saw a switch
+  // holds both between the smallest possible restore and the port timing of
+  // its switches, and a lane without one still reads zero.
+  task automatic check_restore_figures(input logic [7:0] mask, output int largest);
+    logic [15:0] last;
+    logic [15:0] most;
     largest = 0;
     for (int k = 0; k < 8; k++) begin
       if (!mask[k]) continue;
-      ring_read(k + 1, LANE_RESTORE_MAX, value);
-      if (int'(value) > largest) largest = int'(value);
-      if (longint'(value) > port_bound[k])
+      ring_read(k + 1, LANE_RESTORE_LAST, last);
+      ring_read(k + 1, LANE_RESTORE_MAX, most);
+      if (int'(most) > largest) largest = int'(most);
+      if (port_bound[k] == 0) begin
+        if (last != 16'h0000 || most != 16'h0000)
+          fail($sformatf("lane %0d RESTORE_LAST %0d and RESTORE_MAX %0d without a gain switch", k, last, most));
+        continue;
+      end
+      if (longint'(most) > port_bound[k])
         fail($sformatf("lane %0d RESTORE_MAX %0d exceeds the %0d cycles from the rx port write of a switch sample to the output after it",
-                       k, value, port_bound[k]));
+                       k, most, port_bound[k]));
+      if (int'(last) < RESTORE_CYCLES_MIN || last > most)
+        fail($sformatf("lane %0d RESTORE_LAST %0d outside %0d to RESTORE_MAX %0d", k, last, RESTORE_CYCLES_MIN, most));
+    end
+  endtask
+
+  // Reads and writes elsewhere leave RESTORE_MAX alone, and any write to it
+  // clears it. The lanes are idle, so no restore lands in between.
+  task automatic check_restore_max_clear(input logic [7:0] mask);
+    logic [15:0] held;
+    logic [15:0] last;
+    for (int k = 0; k < 8; k++) begin
+      if (!mask[k]) continue;
+      ring_read(k + 1, LANE_RESTORE_MAX, held);
+      if (held == 16'h0000) fail($sformatf("lane %0d RESTORE_MAX is zero after its switches", k));
+      ring_read(k + 1, LANE_RESTORE_LAST, last);
+      ring_expect(k + 1, LANE_RESTORE_MAX, held, "RESTORE_MAX read twice");
+      ring_write(k + 1, LANE_RESTORE_LAST, 16'hFFFF);
+      ring_write(k + 1, LANE_RECONVERGE_LAST, 16'h0000);
+      ring_expect(k + 1, LANE_RESTORE_MAX, held, "RESTORE_MAX after writes to other registers");
+      ring_write(k + 1, LANE_RESTORE_MAX, 16'h5A5A);
+      ring_expect(k + 1, LANE_RESTORE_MAX, 16'h0000, "RESTORE_MAX after a write");
+      ring_expect(k + 1, LANE_RESTORE_LAST, last, "RESTORE_LAST after a RESTORE_MAX write");
     end
   endtask
 

@@ -44,6 +44,12 @@ module agave_top_tb;
   // That covers the FIFO crossing and an output latency of up to 70 cycles.
   localparam int BACKLOG_CYCLES = 80;
 
+  // Every restore or rescale writes one coefficient per slot, and TAPS is
+  // at least 12, so no restore figure can be smaller.
+  localparam int RESTORE_CYCLES_MIN = 12;
+
+  localparam int RX_FIFO_DEPTH  = 16;
+
   localparam logic [3:0] OP_WRITE      = 4'h1;
   localparam logic [3:0] OP_READ       = 4'h2;
   localparam logic [3:0] OP_WRITE_RESP = 4'h9;
@@ -145,7 +151,7 @@ module agave_top_tb;
   logic [27:0] case_setup  [MAX_SETUP];
   logic [7:0]  case_enable [1];
   logic [15:0] case_ctrl   [8];
-  logic [15:0] case_status [24];
+  logic [15:0] case_status [32];
   logic [23:0] ref_vector  [MAX_SAMPLES];
   int          case_ref_count  = 0;
   int          case_rx_count  [8];
