@@ -97,3 +97,51 @@ $(LANE)/taps_sweep.txt: $(foreach taps,$(TAPS_VALUES),$(LANE)/taps/$(taps)/synth
 
 clean-lane:
 	rm -rf $(LANE)
+
+# ------------------------------------------------------------------------------
+# agave_top
+# ------------------------------------------------------------------------------
+include flow/agave_top/top.mk
+
+# ------------------------------------------------------------------------------
+# CI
+# ------------------------------------------------------------------------------
+# The steps run side by side and all of them run, so one failure does not
+# hide another.
+CI_OUT     := build/ci
+SIGNOFF    := signoff run -j 5
+CI_CHECKS  := lock,design,bench,mutants
+LANE_VIEWS := $(foreach corner,SS TT FF,build/agave_top/lane_views/agave_lane_$(corner).lib)
+
+.PHONY: ci ci-lane ci-top ci-lane-early ci-top-early ci-lane-floorplan
+
+ci:
+	$(MAKE) -k -j 3 ci-lane ci-top ci-lane-early ci-top-early ci-lane-floorplan
+
+ci-lane:
+	$(SIGNOFF) signoff/agave_lane.toml --only $(CI_CHECKS) --out $(CI_OUT)/agave_lane
+
+ci-top:
+	$(SIGNOFF) signoff/agave_top.toml --only $(CI_CHECKS) --out $(CI_OUT)/agave_top
+
+ci-lane-early: $(LANE)/4_place.odb
+	$(SIGNOFF) signoff/agave_lane.toml --early $(LANE)/4_place.odb --out $(CI_OUT)/agave_lane.early
+
+# The top is judged with the placed lane's timing views at all three corners,
+# since a partial set of views stops the run.
+ci-top-early: build/agave_top/synth.v $(LANE_VIEWS)
+	$(SIGNOFF) signoff/agave_top.toml --early build/agave_top/synth.v --out $(CI_OUT)/agave_top.early
+
+ci-lane-floorplan: $(LANE)/4_place.odb
+	BLOCK=agave_lane DATABASE=$(LANE)/4_place.odb FLOORPLAN=$(LANE)/2_floorplan.odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# Every check on both levels. The flow ends at placement for now, so the
+# layout, timing and deck checks fail until routing and GDS exist.
+.PHONY: signoff
+signoff: lane top
+	-signoff run signoff/agave_lane.toml -j 8 --out build/signoff/agave_lane
+	signoff run signoff/agave_top.toml -j 8 --out build/signoff/agave_top

@@ -92,9 +92,9 @@ set_output_delay {*}$outside -min 0    [get_ports ring_out_*]
 # that no port is left without one, and their paths are cut. The shift mode
 # times them against scan_clk.
 set outside [at_mean_arrival core_clk]
-set_input_delay  {*}$outside -max 0 [get_ports scan_in*]
+set_input_delay  {*}$outside -max 100 [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_false_path -from [get_ports scan_in*]
 set_false_path -to   [get_ports scan_out*]

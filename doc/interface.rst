@@ -118,8 +118,8 @@ ref_pop            out  1      core_clk     one-cycle pulse, consumes the head
 ref_flush          out  1      core_clk     one-cycle pulse, empties the reference FIFO
 dly_ce, dly_we     out  1      core_clk     delay SRAM enable and write
 dly_addr           out  8      core_clk     delay SRAM row
-dly_wdata          out  32     core_clk     {8'b0, q[11:0], i[11:0]}
-dly_rdata          in   32     core_clk     delay SRAM read data
+dly_wdata          out  24     core_clk     {q[11:0], i[11:0]}; the top writes the macro's top byte as 0
+dly_rdata          in   24     core_clk     delay SRAM read data, bits 23:0
 snap_ce, snap_we   out  1      core_clk     snapshot SRAM enable and write
 snap_addr          out  8      core_clk     16 * gain state + tap
 snap_wdata         out  32     core_clk     {q16, i16}

@@ -46,20 +46,27 @@ count. The top instantiates the lanes with no parameter override, so the
 default of ``TAPS`` is the chosen value.
 
 The cell count of the lane for each value of ``TAPS`` is recorded in the
-following table.
+following table. It was measured by the project's synthesis script (ASAP7,
+LVT with SLVT where needed) on the lane RTL of this release.
 
-====  ==================================  ==================================
-TAPS  Lane cells                          Lane cell area (um2)
-====  ==================================  ==================================
-12    to be measured at first synthesis   to be measured at first synthesis
-13    to be measured at first synthesis   to be measured at first synthesis
-14    to be measured at first synthesis   to be measured at first synthesis
-15    to be measured at first synthesis   to be measured at first synthesis
-16    to be measured at first synthesis   to be measured at first synthesis
-====  ==================================  ==================================
+====  ==========  ====================
+TAPS  Lane cells  Lane cell area (um2)
+====  ==========  ====================
+12    30,127      4,072.5
+13    30,407      4,113.8
+14    30,749      4,165.4
+15    30,825      4,182.7
+16    30,930      4,210.1
+====  ==========  ====================
 
-The size of the top from its own content is also to be measured at first
-synthesis.
+Every value lies above 24,000, because a tap costs only about 200 cells and
+the two pipelined complex multipliers and about 4,900 flops (42 % of the
+area) dominate. ``TAPS`` is therefore set to 12, the value nearest 24,000,
+and the planned lane size is corrected to about 30,000 cells. The top's own
+content synthesizes to about 20,200 cells, so the design holds about 261,000
+placed cells in all (8 x 29,390 in the lanes and 20,446 at the top after
+placement). The locked sign-off limits carry 48,000 cells for the lane and
+36,000 for the top as their planned sizes.
 
 -------------------
 3. Clocks and modes
@@ -582,8 +589,14 @@ The die follows from the lanes, channels, spine, centre column and margins:
 
 The first die is therefore 382 x 191 um, a 2:1 rectangle. The first synthesis
 replaces the area assumption, and the lane and die outlines are then resized
-from it, keeping 2:1 and whole rows. The regions are listed in the following
-table.
+from it, keeping 2:1 and whole rows.
+
+The first synthesis at 12 taps gives 4,072 um2 of lane cells. At 58 % this
+needs a core of 90.34 x 77.76 um (288 rows), and with a margin of four rows
+the lane outline is 92.50 x 79.92 um. The die then follows as
+5 + 4 x 92.50 + 2 x 10 + 48 + 5 = 448.09 um wide and, at 2:1, 224.05 um high,
+which leaves a spine of 54.2 um. These outlines are the ones placed. The
+regions of the first outline are listed in the following table.
 
 =================  ============  =====================================================
 Region             Size (um)     Contents

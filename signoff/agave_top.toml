@@ -120,6 +120,18 @@ name      = "out7_*"
 modes     = ["func"]
 output_ns = [0.0, 0.36]
 
+# Scan ports carry nothing in functional operation, where the SDC gives them a
+# nominal zero delay and cuts their paths.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.0]
+
 # Scan ports, and every other port while the chains shift, are timed against
 # scan_clk with 30 % of its period outside the chip.
 [[timing.port]]

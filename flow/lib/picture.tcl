@@ -13,3 +13,7 @@ save_image -width 1600 build/$design/place_grid.png
 # Cells and pins alone
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     build/$design/place.png
+
+# Small picture for the run records
+save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    build/$design/place_small.png

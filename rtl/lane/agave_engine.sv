@@ -37,7 +37,7 @@ module agave_engine #(
     output logic         dly_ce,
     output logic         dly_we,
     output logic [7:0]   dly_addr,
-    output logic [31:0]  dly_wdata,
+    output logic [23:0]  dly_wdata,
     input  logic [23:0]  dly_rdata,
 
     output logic         snap_ce,

@@ -29,8 +29,8 @@ module agave_lane #(
     output logic        dly_ce,
     output logic        dly_we,
     output logic [7:0]  dly_addr,
-    output logic [31:0] dly_wdata,
-    input  logic [31:0] dly_rdata,
+    output logic [23:0] dly_wdata,
+    input  logic [23:0] dly_rdata,
 
     output logic        snap_ce,
     output logic        snap_we,
@@ -121,7 +121,7 @@ module agave_lane #(
 
     always_ff @(posedge core_clk) begin
         ref_data_q   <= ref_data;
-        dly_rdata_q  <= dly_rdata[23:0];
+        dly_rdata_q  <= dly_rdata;
         snap_rdata_q <= snap_rdata;
     end
 

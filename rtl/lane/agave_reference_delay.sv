@@ -21,7 +21,7 @@ module agave_reference_delay (
     output logic        dly_ce,
     output logic        dly_we,
     output logic [7:0]  dly_addr,
-    output logic [31:0] dly_wdata,
+    output logic [23:0] dly_wdata,
     input  logic [23:0] dly_rdata,
 
     output logic [23:0] tap_data
@@ -111,7 +111,7 @@ module agave_reference_delay (
             dly_ce    <= 1'b1;
             dly_we    <= 1'b1;
             dly_addr  <= write_row;
-            dly_wdata <= {8'h00, ref_data};
+            dly_wdata <= ref_data;
         end else if (read_next) begin
             dly_ce    <= 1'b1;
             dly_we    <= 1'b0;

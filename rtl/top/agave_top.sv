@@ -159,8 +159,15 @@ module agave_top (
     logic [LANES-1:0]       lane_dly_ce;
     logic [LANES-1:0]       lane_dly_we;
     logic [LANES-1:0][7:0]  lane_dly_addr;
-    logic [LANES-1:0][31:0] lane_dly_wdata;
-    logic [LANES-1:0][31:0] lane_dly_rdata;
+    logic [LANES-1:0][23:0] lane_dly_wdata;
+    logic [LANES-1:0][23:0] lane_dly_rdata;
+    logic [LANES-1:0][31:0] delay_read;
+
+    // Delay words hold 24 reference bits, so the top byte is written as zero
+    // and its read data is left unused.
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_delay_read
+        assign lane_dly_rdata[lane] = delay_read[lane][23:0];
+    end
     logic [LANES-1:0]       lane_snap_ce;
     logic [LANES-1:0]       lane_snap_we;
     logic [LANES-1:0][7:0]  lane_snap_addr;
@@ -874,8 +881,8 @@ module agave_top (
         .ce        (lane_dly_ce[0]),
         .we        (lane_dly_we[0]),
         .addr      (lane_dly_addr[0]),
-        .wdata     (lane_dly_wdata[0]),
-        .rdata     (lane_dly_rdata[0])
+        .wdata     ({8'h00, lane_dly_wdata[0]}),
+        .rdata     (delay_read[0])
     );
 
     agave_sram_256x32 u_sram_snapshot_0 (
@@ -894,8 +901,8 @@ module agave_top (
         .ce        (lane_dly_ce[1]),
         .we        (lane_dly_we[1]),
         .addr      (lane_dly_addr[1]),
-        .wdata     (lane_dly_wdata[1]),
-        .rdata     (lane_dly_rdata[1])
+        .wdata     ({8'h00, lane_dly_wdata[1]}),
+        .rdata     (delay_read[1])
     );
 
     agave_sram_256x32 u_sram_snapshot_1 (
@@ -914,8 +921,8 @@ module agave_top (
         .ce        (lane_dly_ce[2]),
         .we        (lane_dly_we[2]),
         .addr      (lane_dly_addr[2]),
-        .wdata     (lane_dly_wdata[2]),
-        .rdata     (lane_dly_rdata[2])
+        .wdata     ({8'h00, lane_dly_wdata[2]}),
+        .rdata     (delay_read[2])
     );
 
     agave_sram_256x32 u_sram_snapshot_2 (
@@ -934,8 +941,8 @@ module agave_top (
         .ce        (lane_dly_ce[3]),
         .we        (lane_dly_we[3]),
         .addr      (lane_dly_addr[3]),
-        .wdata     (lane_dly_wdata[3]),
-        .rdata     (lane_dly_rdata[3])
+        .wdata     ({8'h00, lane_dly_wdata[3]}),
+        .rdata     (delay_read[3])
     );
 
     agave_sram_256x32 u_sram_snapshot_3 (
@@ -954,8 +961,8 @@ module agave_top (
         .ce        (lane_dly_ce[4]),
         .we        (lane_dly_we[4]),
         .addr      (lane_dly_addr[4]),
-        .wdata     (lane_dly_wdata[4]),
-        .rdata     (lane_dly_rdata[4])
+        .wdata     ({8'h00, lane_dly_wdata[4]}),
+        .rdata     (delay_read[4])
     );
 
     agave_sram_256x32 u_sram_snapshot_4 (
@@ -974,8 +981,8 @@ module agave_top (
         .ce        (lane_dly_ce[5]),
         .we        (lane_dly_we[5]),
         .addr      (lane_dly_addr[5]),
-        .wdata     (lane_dly_wdata[5]),
-        .rdata     (lane_dly_rdata[5])
+        .wdata     ({8'h00, lane_dly_wdata[5]}),
+        .rdata     (delay_read[5])
     );
 
     agave_sram_256x32 u_sram_snapshot_5 (
@@ -994,8 +1001,8 @@ module agave_top (
         .ce        (lane_dly_ce[6]),
         .we        (lane_dly_we[6]),
         .addr      (lane_dly_addr[6]),
-        .wdata     (lane_dly_wdata[6]),
-        .rdata     (lane_dly_rdata[6])
+        .wdata     ({8'h00, lane_dly_wdata[6]}),
+        .rdata     (delay_read[6])
     );
 
     agave_sram_256x32 u_sram_snapshot_6 (
@@ -1014,8 +1021,8 @@ module agave_top (
         .ce        (lane_dly_ce[7]),
         .we        (lane_dly_we[7]),
         .addr      (lane_dly_addr[7]),
-        .wdata     (lane_dly_wdata[7]),
-        .rdata     (lane_dly_rdata[7])
+        .wdata     ({8'h00, lane_dly_wdata[7]}),
+        .rdata     (delay_read[7])
     );
 
     agave_sram_256x32 u_sram_snapshot_7 (
