@@ -33,7 +33,7 @@ flow run that covers each of them.
 |     | the pairing and D = 255 read an      |          | read in the same schedule (section     |                        |
 |     | overwritten row.                     |          | 5.2).                                  |                        |
 +-----+--------------------------------------+----------+----------------------------------------+------------------------+
-| R3  | Restore stalls of 41 and 25 cycles   | serious  | No stall. The sample is popped four    | capacity, overflow     |
+| R3  | Restore stalls of 41 and 25 cycles   | serious  | No stall. The sample is popped five    | capacity, overflow     |
 |     | on gain steps ten samples apart      |          | cycles ahead of slot 0, the snapshot   |                        |
 |     | passed the 72-cycle limit and, after |          | is refreshed in the background, and an |                        |
 |     | about 12 steps, overflowed the       |          | overflow drops the sample and stops    |                        |
@@ -118,3 +118,14 @@ flow run that covers each of them.
 |     |                                      |          | drop is checked with the opening       |                        |
 |     |                                      |          | (sections 13 and 15).                  |                        |
 +-----+--------------------------------------+----------+----------------------------------------+------------------------+
+
+---------------------
+2. Status of the runs
+---------------------
+
+Every testbench run named in the table passes at commit 18f71e2, under the
+sign-off tool's bench check. The placement runs lane_place_2 and top_place_2
+cover R10 and R11 (see the run register). The flat timing run that covers R9
+needs clock trees and routed parasitics and has not been run. For S5 the
+keep-out is blocked for cells, routing and straps in the top placement, but the
+IR drop with the opening in the grid has not been analysed yet.

@@ -140,7 +140,7 @@ both available. While both FIFOs hold data, consecutive schedules start exactly
 18 cycles apart, across gain switches as well, because a gain switch never
 stalls the engine.
 
-The engine pops each sample four cycles before its slot 0, so the detector
+The engine pops each sample five cycles before its slot 0, so the detector
 sees the new gain state before the schedule begins. In every slot the filter
 reads a coefficient before the update writes it. Both multipliers are
 pipelined, and only the add-and-saturate into the coefficient register is
