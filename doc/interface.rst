@@ -203,7 +203,9 @@ the register access and the acknowledge back into ring_clk. Forwarding adds
 two cycles per node (its input register and its output register), one for the
 top output register and one for the input register at ``ring_in``. The last
 response beat therefore leaves ``ring_out`` at most 30 ring_clk cycles after
-the last request beat enters ``ring_in``. A
+the last request beat enters ``ring_in``, and never sooner than 28 cycles,
+counted from the ring_clk edge that captures the last request beat. A write
+or read response that arrives sooner has left before the core access. A
 not-ready response starts in the cycle after the last request beat and
 arrives sooner. A register write takes effect in the core cycle after the
 handshake reaches the core side.

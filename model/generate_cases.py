@@ -202,7 +202,9 @@ def case_saturation():
                            blocker=tone_bursts(count, bursts, 12000.0, 0.31)))
 
     # clipping without the overrange flag, only -32768 exceeds the default threshold
-    bursts = [(900, 940), (1700, 1710)]
+    # The last burst runs to the end, so the residual power read after the
+    # case is close to full scale.
+    bursts = [(900, 940), (1700, 1710), (1948, 2048)]
     lanes.append(LaneSetup(lane_config(delay=delays[5]), numpy.full(count, 8),
                            blocker=tone_bursts(count, bursts, 36000.0, 0.05), flag_clipping=False))
 

@@ -46,6 +46,17 @@ moves the restore figure by one cycle (the specification gives no exact value),
 97 weakens a check that another already makes, and 107 changes a shift that is
 latched again before it is used.
 
+The lane's own draw (the same bench, mutants in the lane's modules alone) first
+caught 25 of 30 over all modules, under the 85 % bar. The ring run now fails a
+write or read response that arrives sooner than 28 ring_clk cycles, which a
+response sent before the core access does, and the saturation case runs its
+unflagged clipping burst to the end, so RESIDUAL reaches bit 13 and a stuck
+high bit of the residual power shows. The lane's draw then caught 28 of 30
+over all modules and 17 of 20 in control logic. Its survivors 7 and 26 move the
+restore figure by four cycles (no exact value is specified) and change the
+residual monitor's queue only when two records wait at once, which the
+18-cycle sample spacing does not produce.
+
 ----------------------
 3. Bench time
 ----------------------

@@ -15,6 +15,7 @@
   longint      ring_resp_cycle   = 0;
   longint      ring_last_beat    = 0;
   int          ring_latency_max  = 0;
+  int          ring_latency_min  = 0;
   int          ring_not_ready    = 0;
   int          ring_accesses     = 0;
 
@@ -98,6 +99,12 @@
     if (latency > RING_LATENCY_LIMIT)
       fail($sformatf("ring response to hop %0d address %h after %0d cycles, limit %0d",
                      hop, address, latency, RING_LATENCY_LIMIT));
+    if (resp_op == OP_WRITE_RESP || resp_op == OP_READ_RESP) begin
+      if (ring_latency_min == 0 || latency < ring_latency_min) ring_latency_min = latency;
+      if (latency < RING_LATENCY_FLOOR)
+        fail($sformatf("ring response to hop %0d address %h after %0d cycles, turnaround too short for the handshake",
+                       hop, address, latency));
+    end
     if ((resp_op == OP_WRITE_RESP || resp_op == OP_READ_RESP || resp_op == OP_NOT_READY) &&
         (ring_resp_hop != 4'h0 || ring_resp_address != address))
       fail($sformatf("ring response hop %0d address %h to a request for hop %0d address %h",

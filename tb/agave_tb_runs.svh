@@ -297,8 +297,8 @@
     end
 
     if (ring_not_ready != 0) fail($sformatf("%0d NOT_READY answers outside reset", ring_not_ready));
-    $display("ring: %0d accesses, walking ones in lane %0d, response latency at most %0d ring_clk cycles",
-             ring_accesses, walk_hop - 1, ring_latency_max);
+    $display("ring: %0d accesses, walking ones in lane %0d, response latency %0d to %0d ring_clk cycles",
+             ring_accesses, walk_hop - 1, ring_latency_min, ring_latency_max);
   endtask
 
   // ------------------------------------------------------------------------------

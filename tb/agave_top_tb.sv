@@ -56,7 +56,11 @@ module agave_top_tb;
   localparam logic [3:0] OP_READ_RESP  = 4'hA;
   localparam logic [3:0] OP_NOT_READY  = 4'hC;
 
+  // Latency is counted from the edge that captures the last request beat.
+  // The addressed node needs at least 6 ring_clk cycles for the handshake,
+  // which gives 28 here, so a faster answer left before the core access.
   localparam int RING_LATENCY_LIMIT = 30;
+  localparam int RING_LATENCY_FLOOR = 28;
   localparam int RING_TIMEOUT       = 40;
 
   localparam logic [7:0] LANE_CTRL            = 8'h00;
