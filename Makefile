@@ -14,7 +14,8 @@ OPENROAD := openroad -threads 4 -no_init -exit
 RUN      := scripts/run_stage.sh
 STAMP    := scripts/stamp.sh
 
-.PHONY: all lane lane-synth lane-floorplan lane-pdn lane-place lane-taps clean-lane FORCE
+.PHONY: all lane lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-groute lane-route lane-final \
+        lane-taps clean-lane FORCE
 all: lane
 FORCE:
 
@@ -36,6 +37,10 @@ $(KIT_LIBS):
 	done; done
 	touch $@
 
+KIT_DIR   := $(FLOW_HOME)/platforms/asap7
+$(foreach vt,L SL R,$(eval KIT_LEF_$(vt) := $(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef))
+$(foreach vt,L SL R,$(eval KIT_GDS_$(vt) := $(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds))
+
 # ------------------------------------------------------------------------------
 # agave_lane
 # ------------------------------------------------------------------------------
@@ -44,7 +49,7 @@ LANE_RTL  := $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv))
 LANE_RUN  := BLOCK=agave_lane
 OPEN_LIB  := flow/lib/kit.tcl flow/lib/open.tcl flow/agave_lane/setup.tcl
 
-lane: lane-place
+lane: lane-final
 lane-synth: $(LANE)/synth.v
 lane-floorplan: $(LANE)/3_pdn.odb
 lane-pdn: $(LANE)/3_pdn.odb
@@ -61,7 +66,7 @@ $(LANE)/synth.v: $(LANE)/synth.stamp $(KIT_LIBS)
 
 # Floorplan and power grid
 $(LANE)/floorplan.stamp: FORCE
-	@$(STAMP) $@ $(OPEN_LIB) flow/lib/pins.tcl flow/agave_lane/floorplan.tcl constraints/agave_lane_func.sdc
+	@$(STAMP) $@ $(OPEN_LIB) flow/lib/pins.tcl flow/lib/scan.tcl flow/agave_lane/floorplan.tcl constraints/agave_lane_func.sdc
 
 $(LANE)/2_floorplan.odb: $(LANE)/floorplan.stamp $(LANE)/synth.v
 	$(RUN) $(LANE)/logs/2_floorplan.log env $(LANE_RUN) $(OPENROAD) flow/agave_lane/floorplan.tcl
@@ -75,7 +80,7 @@ $(LANE)/3_pdn.odb: $(LANE)/pdn.stamp $(LANE)/2_floorplan.odb
 
 # Placement
 $(LANE)/place.stamp: FORCE
-	@$(STAMP) $@ $(OPEN_LIB) flow/lib/place.tcl constraints/agave_lane_func.sdc
+	@$(STAMP) $@ $(OPEN_LIB) flow/lib/place.tcl flow/lib/scan.tcl flow/agave_lane/scan.tcl constraints/agave_lane_func.sdc
 
 $(LANE)/4_place.odb: $(LANE)/place.stamp $(LANE)/3_pdn.odb
 	$(RUN) $(LANE)/logs/4_place.log env $(LANE_RUN) $(OPENROAD) flow/lib/place.tcl
@@ -83,6 +88,47 @@ $(LANE)/4_place.odb: $(LANE)/place.stamp $(LANE)/3_pdn.odb
 
 $(LANE)/place.png: $(LANE)/4_place.odb flow/lib/picture.tcl
 	$(RUN) $(LANE)/logs/4_picture.log env $(LANE_RUN) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/picture.tcl
+
+# Clock trees and timing repair
+LANE_LATE := $(LANE_RUN) CORNERS="SS FF"
+
+$(LANE)/cts.stamp: FORCE
+	@$(STAMP) $@ $(OPEN_LIB) flow/lib/cts.tcl flow/agave_lane/clock.tcl constraints/agave_lane_func.sdc
+
+$(LANE)/5_cts.odb: $(LANE)/cts.stamp $(LANE)/4_place.odb
+	$(RUN) $(LANE)/logs/5_cts.log env $(LANE_LATE) $(OPENROAD) flow/lib/cts.tcl
+	cat $(LANE)/reports/cts_timing.txt $(LANE)/reports/cts_hold_worst.txt
+
+# Routing
+$(LANE)/groute.stamp: FORCE
+	@$(STAMP) $@ $(OPEN_LIB) flow/lib/groute.tcl constraints/agave_lane_func.sdc
+
+$(LANE)/6_groute.odb: $(LANE)/groute.stamp $(LANE)/5_cts.odb
+	$(RUN) $(LANE)/logs/6_groute.log env $(LANE_LATE) $(OPENROAD) flow/lib/groute.tcl
+	cat $(LANE)/reports/groute_timing.txt
+
+$(LANE)/droute.stamp: FORCE
+	@$(STAMP) $@ $(OPEN_LIB) flow/lib/droute.tcl
+
+$(LANE)/7_route.odb: $(LANE)/droute.stamp $(LANE)/6_groute.odb
+	$(RUN) $(LANE)/logs/7_route.log env $(LANE_LATE) $(OPENROAD) flow/lib/droute.tcl
+
+# Final views
+$(LANE)/final.stamp: FORCE
+	@$(STAMP) $@ $(OPEN_LIB) flow/lib/final.tcl constraints/agave_lane_func.sdc
+
+$(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef &: $(LANE)/final.stamp $(LANE)/7_route.odb
+	$(RUN) $(LANE)/logs/8_final.log env $(LANE_LATE) $(OPENROAD) flow/lib/final.tcl
+	cat $(LANE)/reports/final_timing.txt $(LANE)/reports/final_hold_worst.txt
+
+$(LANE)/final.gds: $(LANE)/final.def scripts/stream_gds.sh
+	$(RUN) $(LANE)/logs/9_gds.log scripts/stream_gds.sh agave_lane $(abspath $(LANE)/final.def) \
+	    $(abspath $@) "$(foreach vt,L SL R,$(KIT_LEF_$(vt)))" "$(foreach vt,L SL R,$(KIT_GDS_$(vt)))"
+
+lane-cts: $(LANE)/5_cts.odb
+lane-groute: $(LANE)/6_groute.odb
+lane-route: $(LANE)/7_route.odb
+lane-final: $(LANE)/final.odb $(LANE)/final.gds
 
 # TAPS sweep
 TAPS_VALUES := 12 13 14 15 16
@@ -115,8 +161,9 @@ LANE_VIEWS := $(foreach corner,SS TT FF,build/agave_top/lane_views/agave_lane_$(
 
 .PHONY: ci ci-lane ci-top ci-lane-early ci-top-early ci-lane-floorplan
 
+# CI takes the top's lane views from the placed lane, since it does not route.
 ci:
-	$(MAKE) -k -j 3 ci-lane ci-top ci-lane-early ci-top-early ci-lane-floorplan
+	$(MAKE) -k -j 3 TOP_LANE_DB=$(LANE)/4_place.odb ci-lane ci-top ci-lane-early ci-top-early ci-lane-floorplan
 
 ci-lane:
 	$(SIGNOFF) signoff/agave_lane.toml --only $(CI_CHECKS) --out $(CI_OUT)/agave_lane
@@ -139,9 +186,15 @@ ci-lane-floorplan: $(LANE)/4_place.odb
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# Every check on both levels. The flow ends at placement for now, so the
-# layout, timing and deck checks fail until routing and GDS exist.
-.PHONY: signoff
-signoff: lane top
-	-signoff run signoff/agave_lane.toml -j 8 --out build/signoff/agave_lane
-	signoff run signoff/agave_top.toml -j 8 --out build/signoff/agave_top
+# Every check on both levels, the lane first, since the top's run reads the
+# lane's. Each run records its figures in runs/signoff.csv. The project's own
+# checks follow; every step runs even when one before it fails.
+.PHONY: signoff signoff-lane signoff-top
+signoff:
+	$(MAKE) -k signoff-lane signoff-top checks
+
+signoff-lane: lane
+	signoff run signoff/agave_lane.toml -j 8 --record --out build/signoff/agave_lane
+
+signoff-top: top
+	signoff run signoff/agave_top.toml -j 8 --record --out build/signoff/agave_top

@@ -131,3 +131,15 @@ set_false_path -hold -from [get_clocks ref_clk]  -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ref_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# ------------------------------------------------------------------------------
+# Scan hops between clocks
+# ------------------------------------------------------------------------------
+# The top's own chain segments pass from ring_clk to ref_clk flops, and a lane
+# segment's core_clk lockup latch feeds the next lane's ring_clk or rx_clk
+# flops. Only scan shift uses these hops. Functionally they join asynchronous
+# clocks, so they keep the crossings' bound and no hold check.
+set_max_delay 888 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks ref_clk]
+set_max_delay 888 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk_*]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks ref_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk_*]

@@ -62,6 +62,18 @@ name      = "ring_out_*"
 modes     = ["func"]
 output_ns = [0.0, 9.575]
 
+# Scan ports carry nothing in functional operation, where the SDC gives them
+# a nominal zero delay and cuts their paths.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.0]
+
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
@@ -81,7 +93,14 @@ output_ns = [0.0, 9.575]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped and stitched by location after synthesis, so scan_out is tied low in the RTL"
+reason = "scan flops are swapped and stitched by location before and after global placement, so scan_out is tied low in the RTL"
+
+# The lockup latches that the stitching script adds at each change of clock
+# domain and at each chain segment's end.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, transparent while the launching clock is low, so a hop between clock trees has half a scan period of hold margin"
 
 # ------------------------------------------------------------------------------
 # Crossings

@@ -149,6 +149,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched by location after synthesis, so the chains pass the lanes only in the layout"
 
+# The lockup latches that the stitching script adds at each change of clock
+# domain and at each chain segment's end.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, transparent while the launching clock is low, so a hop between clock trees has half a scan period of hold margin"
+
 # ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------

@@ -4,11 +4,19 @@
 
 source flow/lib/open.tcl
 source flow/lib/pins.tcl
+source flow/lib/scan.tcl
 
 read_kit_lefs
 read_verilog $build_dir/synth.v
 link_design $design
 apply_constraints
+
+# ------------------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------------------
+# Flops are swapped before the outline is sized, so the starting utilization
+# counts the scan flops.
+scan_swap
 
 # ------------------------------------------------------------------------------
 # Outline

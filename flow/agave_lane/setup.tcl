@@ -27,3 +27,19 @@ set core_margin      1.08
 # Placement
 # ------------------------------------------------------------------------------
 set place_density    0.70
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+# Flat timing reads hold inside a block a few picoseconds worse than the
+# block alone, so hold is repaired with 10 ps to spare.
+set setup_margin         0
+set hold_margin          10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+set signal_layers        M2-M5
+set clock_layers         M4-M5
+set layer_adjustment     0.25
+set route_threads        8

@@ -4,6 +4,7 @@
 
 source flow/lib/open.tcl
 source flow/lib/pins.tcl
+source flow/lib/scan.tcl
 
 read_liberty [lane_liberty SS]
 read_liberty $sram_lib
@@ -13,6 +14,11 @@ read_lef $lane_lef
 read_verilog $build_dir/synth.v
 link_design $design
 apply_constraints
+
+# ------------------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------------------
+scan_swap
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]

@@ -29,16 +29,26 @@ set lines [split [read $source] "\n"]
 close $source
 set copy $lane_views/agave_lane_views.sdc
 set stream [open $copy w]
+# The functional constraints cut the scan port paths, which would leave the
+# view without the arcs that shift timing at the top needs, so the cuts are
+# dropped from the copy too.
 foreach line $lines {
-    if {![string match set_driving_cell* [string trim $line]]} {
-        puts $stream $line
-    }
+    set line [string trim $line]
+    if {[string match set_driving_cell* $line]} continue
+    if {[regexp {^set_false_path -(from|to) \[get_ports \{scan_} $line]} continue
+    puts $stream $line
 }
 close $stream
 
 read_sdc $copy
 source $kit_dir/setRC.tcl
-estimate_parasitics -placement
+# A routed lane is timed from its extracted parasitics, a placed one from
+# placement estimates.
+if {[info exists ::env(LANE_SPEF)]} {
+    read_spef $::env(LANE_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------------------------
 # Views

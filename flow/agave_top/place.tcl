@@ -42,19 +42,13 @@ foreach box $blockages {
 }
 
 # ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+source flow/agave_top/scan.tcl
+
+# ------------------------------------------------------------------------------
 # Design repair
 # ------------------------------------------------------------------------------
-# repair_design passes over nets under case analysis, which would leave the
-# die-wide scan_mode and scan_en nets and the gates behind them unbuffered.
-# Both ports are released for the repair and then held low again, as the
-# functional constraints hold them.
-proc repair_with_scan_controls {} {
-    estimate_parasitics -placement
-    unset_case_analysis [get_ports {scan_mode scan_en}]
-    repair_design
-    set_case_analysis 0 [get_ports {scan_mode scan_en}]
-}
-
 repair_with_scan_controls
 repair_tie_fanout -separation 0.5 [lindex $kit_tie_low 0]/[lindex $kit_tie_low 1]
 repair_tie_fanout -separation 0.5 [lindex $kit_tie_high 0]/[lindex $kit_tie_high 1]
@@ -76,6 +70,7 @@ global_connect
 
 save_stage 4_place
 file copy -force $build_dir/4_place.odb $build_dir/placed.odb
+write_verilog $build_dir/placed.v
 
 # ------------------------------------------------------------------------------
 # Timing by clock and across the lane and SRAM boundaries

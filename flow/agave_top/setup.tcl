@@ -52,3 +52,18 @@ set core_margin      2.16
 # ------------------------------------------------------------------------------
 set place_density    0.60
 set routing_layers   {M2 M7}
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+set setup_margin     0
+set hold_margin      10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Top signals cross the lanes on M6 and M7, above the lanes' own layers.
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set layer_adjustment 0.25
+set route_threads    8

@@ -7,11 +7,12 @@ TOP_RTL     := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
 TOP_RUN     := BLOCK=agave_top
 TOP_OPEN    := flow/lib/kit.tcl flow/lib/open.tcl flow/agave_top/setup.tcl
 TOP_VIEWS   := $(TOP)/lane_views
-TOP_LANE_DB ?= build/agave_lane/4_place.odb
+TOP_LANE_DB ?= build/agave_lane/final.odb
+TOP_LANE_VIEW_SPEF := $(if $(filter %final.odb,$(TOP_LANE_DB)),LANE_SPEF=$(TOP_LANE_DB:.odb=.spef))
 
-.PHONY: top top-views top-synth top-floorplan top-place clean-top
+.PHONY: top top-views top-synth top-floorplan top-place top-cts top-groute top-route top-final clean-top
 
-top: top-place
+top: top-final
 top-views: $(TOP_VIEWS)/agave_lane.lef $(TOP_VIEWS)/agave_lane_TT.lib $(TOP_VIEWS)/agave_lane_FF.lib
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/3_pdn.odb
@@ -26,32 +27,37 @@ $(TOP)/views.stamp: FORCE
 	    constraints/agave_lane_func.sdc
 
 $(TOP_VIEWS)/agave_lane.lef $(TOP_VIEWS)/agave_lane_SS.lib &: $(TOP)/views.stamp $(TOP_LANE_DB) $(KIT_LIBS)
-	$(RUN) $(TOP)/logs/0_views_SS.log env $(TOP_RUN) CORNER=SS LANE_DATABASE=$(TOP_LANE_DB) \
+	$(RUN) $(TOP)/logs/0_views_SS.log env $(TOP_RUN) CORNER=SS LANE_DATABASE=$(TOP_LANE_DB) $(TOP_LANE_VIEW_SPEF) \
 	    $(OPENROAD) flow/agave_top/lane_views.tcl
 
 $(TOP_VIEWS)/agave_lane_TT.lib $(TOP_VIEWS)/agave_lane_FF.lib: $(TOP_VIEWS)/agave_lane_%.lib: \
 	    $(TOP)/views.stamp $(TOP_LANE_DB) $(KIT_LIBS)
-	$(RUN) $(TOP)/logs/0_views_$*.log env $(TOP_RUN) CORNER=$* LANE_DATABASE=$(TOP_LANE_DB) \
+	$(RUN) $(TOP)/logs/0_views_$*.log env $(TOP_RUN) CORNER=$* LANE_DATABASE=$(TOP_LANE_DB) $(TOP_LANE_VIEW_SPEF) \
 	    $(OPENROAD) flow/agave_top/lane_views.tcl
 
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
+# The lane's view gives synthesis only the lane's ports, which its RTL
+# sets, so the view is needed first but a new one does not redo synthesis.
 $(TOP)/synth.stamp: FORCE
-	@$(STAMP) $@ $(TOP_RTL) flow/lib/kit.tcl flow/lib/synth.tcl flow/agave_top/setup.tcl \
-	    flow/agave_top/synth.tcl
+	@$(STAMP) $@ $(TOP_RTL) rtl/lane/agave_lane.sv flow/lib/kit.tcl flow/lib/synth.tcl \
+	    flow/agave_top/setup.tcl flow/agave_top/synth.tcl
 
-$(TOP)/synth.v: $(TOP)/synth.stamp $(KIT_LIBS) $(TOP_VIEWS)/agave_lane_SS.lib
+$(TOP)/synth.v: $(TOP)/synth.stamp $(KIT_LIBS) | $(TOP_VIEWS)/agave_lane_SS.lib
 	$(RUN) $(TOP)/logs/1_synth.log env $(TOP_RUN) SYNTH_OUT=$(TOP) $(YOSYS) flow/agave_top/synth.tcl
 	grep -E ' cells$$|Chip area' $(TOP)/synth_stat.txt
 
 # ------------------------------------------------------------------------------
 # Floorplan and power grid
 # ------------------------------------------------------------------------------
-$(TOP)/floorplan.stamp: FORCE
-	@$(STAMP) $@ $(TOP_OPEN) flow/lib/pins.tcl flow/agave_top/floorplan.tcl constraints/agave_top_func.sdc
+# The floorplan follows the lane abstract's content, not its date, because
+# the abstract is written again with every new lane database.
+$(TOP)/floorplan.stamp: FORCE $(TOP_VIEWS)/agave_lane.lef
+	@$(STAMP) $@ $(TOP_OPEN) flow/lib/pins.tcl flow/lib/scan.tcl flow/agave_top/floorplan.tcl \
+	    constraints/agave_top_func.sdc $(TOP_VIEWS)/agave_lane.lef
 
-$(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp $(TOP)/synth.v $(TOP_VIEWS)/agave_lane.lef
+$(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp $(TOP)/synth.v
 	$(RUN) $(TOP)/logs/2_floorplan.log env $(TOP_RUN) $(OPENROAD) flow/agave_top/floorplan.tcl
 	cat $(TOP)/reports/floorplan.txt
 
@@ -65,7 +71,7 @@ $(TOP)/3_pdn.odb: $(TOP)/pdn.stamp $(TOP)/2_floorplan.odb
 # Placement
 # ------------------------------------------------------------------------------
 $(TOP)/place.stamp: FORCE
-	@$(STAMP) $@ $(TOP_OPEN) flow/agave_top/place.tcl constraints/agave_top_func.sdc
+	@$(STAMP) $@ $(TOP_OPEN) flow/lib/scan.tcl flow/agave_top/scan.tcl flow/agave_top/place.tcl constraints/agave_top_func.sdc
 
 $(TOP)/4_place.odb: $(TOP)/place.stamp $(TOP)/3_pdn.odb
 	$(RUN) $(TOP)/logs/4_place.log env $(TOP_RUN) $(OPENROAD) flow/agave_top/place.tcl
@@ -74,6 +80,54 @@ $(TOP)/4_place.odb: $(TOP)/place.stamp $(TOP)/3_pdn.odb
 $(TOP)/place.png: $(TOP)/4_place.odb flow/agave_top/picture.tcl
 	$(RUN) $(TOP)/logs/4_picture.log env $(TOP_RUN) QT_QPA_PLATFORM=offscreen $(OPENROAD) \
 	    flow/agave_top/picture.tcl
+
+# ------------------------------------------------------------------------------
+# Clock trees, routing and final views
+# ------------------------------------------------------------------------------
+# The stages from the clock tree on load the lanes' views and the SRAM's
+# typical view at the slow and the fast corner.
+TOP_LATE := $(TOP_RUN) CORNERS="SS FF" \
+    BLOCK_LIBERTY="$(TOP_VIEWS)/agave_lane_CORNER.lib $(KIT_DIR)/lib/NLDM/fakeram7_256x32.lib"
+TOP_LATE_VIEWS := $(TOP_VIEWS)/agave_lane_SS.lib $(TOP_VIEWS)/agave_lane_FF.lib
+
+$(TOP)/cts.stamp: FORCE
+	@$(STAMP) $@ $(TOP_OPEN) flow/lib/cts.tcl flow/agave_top/clock.tcl constraints/agave_top_func.sdc
+
+$(TOP)/5_cts.odb: $(TOP)/cts.stamp $(TOP)/4_place.odb $(TOP_LATE_VIEWS)
+	$(RUN) $(TOP)/logs/5_cts.log env $(TOP_LATE) $(OPENROAD) flow/lib/cts.tcl
+	cat $(TOP)/reports/cts_timing.txt $(TOP)/reports/cts_hold_worst.txt
+
+$(TOP)/groute.stamp: FORCE
+	@$(STAMP) $@ $(TOP_OPEN) flow/lib/groute.tcl constraints/agave_top_func.sdc
+
+$(TOP)/6_groute.odb: $(TOP)/groute.stamp $(TOP)/5_cts.odb
+	$(RUN) $(TOP)/logs/6_groute.log env $(TOP_LATE) $(OPENROAD) flow/lib/groute.tcl
+	cat $(TOP)/reports/groute_timing.txt
+
+$(TOP)/droute.stamp: FORCE
+	@$(STAMP) $@ $(TOP_OPEN) flow/lib/droute.tcl
+
+$(TOP)/7_route.odb: $(TOP)/droute.stamp $(TOP)/6_groute.odb
+	$(RUN) $(TOP)/logs/7_route.log env $(TOP_LATE) $(OPENROAD) flow/lib/droute.tcl
+
+$(TOP)/final.stamp: FORCE
+	@$(STAMP) $@ $(TOP_OPEN) flow/lib/final.tcl constraints/agave_top_func.sdc
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.stamp $(TOP)/7_route.odb
+	$(RUN) $(TOP)/logs/8_final.log env $(TOP_LATE) $(OPENROAD) flow/lib/final.tcl
+	cat $(TOP)/reports/final_timing.txt $(TOP)/reports/final_hold_worst.txt
+
+# The kit ships no layout for the SRAM, so it stays an empty cell in the GDS.
+$(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds scripts/stream_gds.sh
+	$(RUN) $(TOP)/logs/9_gds.log env GDS_ALLOW_EMPTY='fakeram7_256x32' \
+	    scripts/stream_gds.sh agave_top $(abspath $(TOP)/final.def) $(abspath $@) \
+	    "$(foreach vt,L SL R,$(KIT_LEF_$(vt))) $(KIT_DIR)/lef/fakeram7_256x32.lef $(abspath $(TOP_VIEWS)/agave_lane.lef)" \
+	    "$(foreach vt,L SL R,$(KIT_GDS_$(vt))) $(abspath $(LANE)/final.gds)"
+
+top-cts: $(TOP)/5_cts.odb
+top-groute: $(TOP)/6_groute.odb
+top-route: $(TOP)/7_route.odb
+top-final: $(TOP)/final.odb $(TOP)/final.gds
 
 clean-top:
 	rm -rf $(TOP)

@@ -11,14 +11,36 @@ file mkdir $report_dir
 set_thread_count $threads
 
 # ------------------------------------------------------------------------------
-# Setup corner
+# Corners
 # ------------------------------------------------------------------------------
+# Placement works at the setup corner alone. From the clock tree on, the
+# stages load the slow and the fast corner together, so that timing repair
+# sees setup at SS and hold at both ends.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS"}]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+
 # The kit's Liberty puts a few timing groups on output pins, which OpenSTA
 # reports and ignores.
 suppress_message STA 1212
+
+# Reads a view for every loaded corner, with CORNER in the file name
+# replaced by the corner's name.
+proc read_corner_liberty {template} {
+    foreach corner $::corners {
+        set file [string map [list CORNER $corner] $template]
+        if {[llength $::corners] > 1} {
+            read_liberty -corner $corner $file
+        } else {
+            read_liberty $file
+        }
+    }
+}
+
 foreach vt [list $kit_vt_main $kit_vt_fast $kit_vt_named] {
-    foreach lib [kit_liberty SS $vt] {
-        read_liberty $lib
+    foreach file [kit_liberty CORNER $vt] {
+        read_corner_liberty $file
     }
 }
 
@@ -41,9 +63,28 @@ proc apply_constraints {} {
     set_dont_use [get_lib_cells *_ASAP7_75t_R]
 }
 
+# From the clock tree on, scan_en is left free, so that the scan paths
+# between flops get hold repair along with the functional ones. Sign-off
+# holds it by case analysis in each mode.
+proc flow_constraints {} {
+    apply_constraints
+    unset_case_analysis [get_ports scan_en]
+}
+
 proc open_stage {name} {
     read_db $::build_dir/$name.odb
     apply_constraints
+}
+
+# repair_design passes over nets under case analysis, which would leave the
+# scan_mode and scan_en nets and the gates behind them unbuffered. Both ports
+# are released for the repair and then held low again, as the functional
+# constraints hold them.
+proc repair_with_scan_controls {} {
+    estimate_parasitics -placement
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+    repair_design
+    set_case_analysis 0 [get_ports {scan_mode scan_en}]
 }
 
 proc save_stage {name} {

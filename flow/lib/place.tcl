@@ -25,10 +25,14 @@ foreach port {scan_mode scan_en} {
 global_placement -timing_driven -density $place_density
 
 # ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+source flow/$::env(BLOCK)/scan.tcl
+
+# ------------------------------------------------------------------------------
 # Design repair
 # ------------------------------------------------------------------------------
-estimate_parasitics -placement
-repair_design
+repair_with_scan_controls
 repair_tie_fanout -separation 0.5 [lindex $kit_tie_low 0]/[lindex $kit_tie_low 1]
 repair_tie_fanout -separation 0.5 [lindex $kit_tie_high 0]/[lindex $kit_tie_high 1]
 
@@ -37,6 +41,11 @@ repair_tie_fanout -separation 0.5 [lindex $kit_tie_high 0]/[lindex $kit_tie_high
 # ------------------------------------------------------------------------------
 detailed_placement
 optimize_mirroring
+
+# Legalization stretches a few nets past the slew limit, so the repair runs
+# once more on the legal placement.
+repair_with_scan_controls
+detailed_placement
 check_placement -verbose
 
 # Port buffers and repair buffers join the supply rules kept in the database.
@@ -44,6 +53,7 @@ global_connect
 
 save_stage 4_place
 file copy -force $build_dir/4_place.odb $build_dir/placed.odb
+write_verilog $build_dir/placed.v
 
 # ------------------------------------------------------------------------------
 # Reports

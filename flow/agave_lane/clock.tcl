@@ -1,0 +1,14 @@
+# ==============================================================================
+# clock.tcl  agave_lane clock tree settings
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+# The lane's three trees stay inside 350 ps of insertion with x4 and x8
+# buffers below an x12 root. Clusters of 20 flops within 30 um keep the
+# leaf nets short enough for the 60 ps clock slew limit.
+set cts_root_buffer      BUFx12f_ASAP7_75t_L
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set cts_cluster_size     20
+set cts_cluster_diameter 30

@@ -1,0 +1,74 @@
+# ==============================================================================
+# cts.tcl  clock trees and timing repair
+# ==============================================================================
+
+source flow/lib/open.tcl
+if {[info exists ::env(BLOCK_LIBERTY)]} {
+    foreach template $::env(BLOCK_LIBERTY) {
+        read_corner_liberty $template
+    }
+}
+open_stage 4_place
+flow_constraints
+source flow/$::env(BLOCK)/clock.tcl
+
+# ------------------------------------------------------------------------------
+# Tree settings
+# ------------------------------------------------------------------------------
+# The platform takes clock wires at 51 ohm/um. The trees are routed on M4
+# and above, where M5 has 19, so the tree is estimated with M5's values.
+set_wire_rc -clock -layer M5
+
+if {[info procs before_clock_tree] ne ""} {
+    before_clock_tree
+}
+
+clock_tree_synthesis \
+    -root_buf $cts_root_buffer \
+    -buf_list $cts_buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -balance_levels \
+    -repair_clock_nets
+
+if {[info procs after_clock_tree] ne ""} {
+    after_clock_tree
+}
+
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+# The constraints are read again once the tree stands, so the port delays
+# count from the mean clock arrival at the port registers.
+set ::clock_tree_built 1
+flow_constraints
+estimate_parasitics -placement
+report_slack_by_group $report_dir/cts_timing_before.txt
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+save_stage 5_cts
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+report_cells $report_dir/cts_cells.txt
+report_slack_by_group $report_dir/cts_timing.txt
+foreach corner $corners {
+    report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded \
+        -digits 1 > $report_dir/cts_hold_$corner.txt
+}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
+    > $report_dir/cts_paths.txt
+report_clock_skew > $report_dir/cts_skew.txt
+report_worst_slack -min > $report_dir/cts_hold_worst.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_electrical.txt

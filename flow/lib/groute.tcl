@@ -1,0 +1,51 @@
+# ==============================================================================
+# groute.tcl  global routing and repair on routed estimates
+# ==============================================================================
+
+source flow/lib/open.tcl
+if {[info exists ::env(BLOCK_LIBERTY)]} {
+    foreach template $::env(BLOCK_LIBERTY) {
+        read_corner_liberty $template
+    }
+}
+set ::clock_tree_built 1
+open_stage 5_cts
+flow_constraints
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $report_dir/groute_congestion.rpt
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_slack_by_group $report_dir/groute_timing_before.txt
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_final.rpt
+check_placement -verbose
+global_connect
+
+save_stage 6_groute
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_cells $report_dir/groute_cells.txt
+report_slack_by_group $report_dir/groute_timing.txt
+foreach corner $corners {
+    report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 \
+        > $report_dir/groute_hold_$corner.txt
+}
+report_checks -path_delay max -group_path_count 5 -digits 1 > $report_dir/groute_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/groute_electrical.txt
