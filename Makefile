@@ -99,11 +99,19 @@ $(LANE)/5_cts.odb: $(LANE)/cts.stamp $(LANE)/4_place.odb
 	$(RUN) $(LANE)/logs/5_cts.log env $(LANE_LATE) $(OPENROAD) flow/lib/cts.tcl
 	cat $(LANE)/reports/cts_timing.txt $(LANE)/reports/cts_hold_worst.txt
 
+# Hold repair in scan shift
+$(LANE)/hold.stamp: FORCE
+	@$(STAMP) $@ $(OPEN_LIB) flow/lib/hold_shift.tcl constraints/agave_lane_shift.sdc
+
+$(LANE)/5_hold.odb: $(LANE)/hold.stamp $(LANE)/5_cts.odb
+	$(RUN) $(LANE)/logs/5_hold.log env $(LANE_LATE) $(OPENROAD) flow/lib/hold_shift.tcl
+	cat $(LANE)/reports/hold_shift_before.txt $(LANE)/reports/hold_shift.txt
+
 # Routing
 $(LANE)/groute.stamp: FORCE
 	@$(STAMP) $@ $(OPEN_LIB) flow/lib/groute.tcl constraints/agave_lane_func.sdc
 
-$(LANE)/6_groute.odb: $(LANE)/groute.stamp $(LANE)/5_cts.odb
+$(LANE)/6_groute.odb: $(LANE)/groute.stamp $(LANE)/5_hold.odb
 	$(RUN) $(LANE)/logs/6_groute.log env $(LANE_LATE) $(OPENROAD) flow/lib/groute.tcl
 	cat $(LANE)/reports/groute_timing.txt
 
@@ -198,3 +206,16 @@ signoff-lane: lane
 
 signoff-top: top
 	signoff run signoff/agave_top.toml -j 8 --record --out build/signoff/agave_top
+
+# ------------------------------------------------------------------------------
+# Project checks
+# ------------------------------------------------------------------------------
+# What the sign-off command does not measure: flat timing across the levels,
+# clock insertion and skew, hold-buffer area, SLVT share, utilization and
+# channels, the scan shift simulation and the four-state reset simulation.
+include scripts/measure.mk
+include scripts/checks.mk
+
+.PHONY: checks
+checks:
+	$(MAKE) -k measure check-scan-lane check-scan-top check-reset-lane check-reset-top

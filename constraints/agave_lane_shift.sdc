@@ -43,20 +43,23 @@ source /opt/signoff/sdc.tcl
 # Scan chains
 # ------------------------------------------------------------------------------
 # The 300 ps setup uncertainty of scan_clk exceeds the 200 ps input window,
-# so the port delays give back the excess over core_clk's 25 ps.
+# so the port delays give back the excess over core_clk's 25 ps. Each
+# segment ends on a lockup latch that opens on the falling edge, so scan_out
+# is budgeted from the falling edge: the lane keeps the same 150 ps after it.
 set scan_edge [at_mean_arrival scan_clk]
 
 set_input_delay  {*}$scan_edge -max 9525 [get_ports {scan_in[*]}]
 set_input_delay  {*}$scan_edge -min 0    [get_ports {scan_in[*]}]
-set_output_delay {*}$scan_edge -max 9575 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_edge -max 4575 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_edge -min 0    [get_ports {scan_out[*]}]
 
 # ------------------------------------------------------------------------------
 # Functional ports
 # ------------------------------------------------------------------------------
-# Every port still meets a top register that shift clocks from scan_clk, so
-# the functional budgets stand at the scan period. rx_rst_n reaches the rx
-# flops directly here because the synchronizer is bypassed.
+# Every flop takes its scan input while the chains shift, so nothing that
+# enters on a functional input or leaves on a functional output is captured.
+# The ports keep a nominal delay and their paths are cut. rx_rst_n would
+# reach the rx flops directly here, because the synchronizer is bypassed.
 set data_inputs [get_ports {rx_rst_n core_reset_n ring_reset_n ring_core_reset_n
     rx_i[*] rx_q[*] rx_gain[*] rx_ovr rx_valid
     ref_data[*] ref_valid ref_fault dly_rdata[*] snap_rdata[*] sym_start
@@ -67,7 +70,7 @@ set data_outputs [get_ports {ref_pop ref_flush
     out_i[*] out_q[*] out_gain[*] out_valid
     ring_out_data[*] ring_out_valid}]
 
-set_input_delay  {*}$scan_edge -max 9525 $data_inputs
-set_input_delay  {*}$scan_edge -min 0    $data_inputs
-set_output_delay {*}$scan_edge -max 9575 $data_outputs
-set_output_delay {*}$scan_edge -min 0    $data_outputs
+set_input_delay  {*}$scan_edge 0 $data_inputs
+set_output_delay {*}$scan_edge 0 $data_outputs
+set_false_path -from $data_inputs
+set_false_path -to $data_outputs

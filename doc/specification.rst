@@ -566,10 +566,26 @@ top's own flops and then through lanes 0 to 7 in ring order to
 ``scan_out[c]``. Each lane holds one segment of every chain, with its flops
 ordered by clock domain and a lockup latch at each change of domain and at the
 segment end. Flops are swapped to scan flops and stitched by location in a
-project script after synthesis, because the flow's scan insertion does not work
-on ASAP7. Clock gates are ICG cells behind the wrapper ``agave_clock_gate`` with
-the test enable tied to ``scan_en``. In RTL the lane's ``scan_out`` is tied low.
-The chain lengths are to be measured after stitching.
+project script, because the flow's scan insertion does not work on ASAP7. The
+swap replaces every DFFHQN flop with the SDFH flop of the same drive before the
+lane outline is sized, so the starting utilization counts the scan flops. The
+stitching follows global placement. Clock gates are ICG cells behind the
+wrapper ``agave_clock_gate`` with the test enable tied to ``scan_en``. In RTL
+the lane's ``scan_out`` is tied low.
+
+The stitching cuts a level's flops by x into one column for each chain. Within
+its column a chain passes the ring_clk flops, then the rx_clk (or ref_clk) flops
+and then the core_clk flops, each group along a snake of 2.7 um bands from the
+north edge, where the lane's scan pins lie. A lockup latch (DLLx1, transparent
+while its clock is low) follows each change of domain, clocked with the flop
+before it, and ends each segment beside the pin that it drives, so that every
+hop between trees has half a scan clock period of hold margin. The SDFH flop
+has only an inverted output, so every flop inverts the shifted data.
+
+In functional operation ``scan_en`` is low, so no flop takes its scan input and
+nothing that leaves on ``scan_out`` is used. The scan ports are then cut in
+the lane's constraints and timed in shift. A scan hop between two clocks of
+the functional mode keeps the crossing bound of section 9.
 
 -------------
 13. Floorplan
@@ -788,8 +804,7 @@ Note that restore_cycles includes the time the sample waits behind earlier
 samples in the rx FIFO. At the rated rate at most one sample waits ahead of
 it, and each further waiting sample adds 18 cycles. A run that keeps the FIFO
 backlogged must therefore keep its bursts short enough that a gain-change
-sample has at most one sample ahead of it. The figures themselves are to be
-measured, and none of the runs above has yet been run on the RTL.
+sample has at most one sample ahead of it.
 
 The project's own scripts cover what the sign-off command does not measure: a
 scan shift simulation through every chain, a short four-state simulation

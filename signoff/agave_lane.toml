@@ -80,11 +80,24 @@ modes     = ["func"]
 input_ns  = [0.0, 0.688]
 output_ns = [0.0, 0.738]
 
+# In shift the scan ports keep the lane's 200 ps and 150 ps, scan_out from
+# the falling edge at which its lockup latch opens. Every flop takes its scan
+# input, so the functional ports carry nothing and their paths are cut.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [0.0, 9.525]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 4.575]
+
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 9.525]
-output_ns = [0.0, 9.575]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 # ------------------------------------------------------------------------------
 # Scan

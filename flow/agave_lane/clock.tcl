@@ -12,3 +12,4 @@ set cts_root_buffer      BUFx12f_ASAP7_75t_L
 set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set cts_cluster_size     20
 set cts_cluster_diameter 30
+set cts_options          {}

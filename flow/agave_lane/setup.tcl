@@ -5,6 +5,7 @@
 set design           agave_lane
 set threads          4
 set sdc_func         constraints/agave_lane_func.sdc
+set sdc_shift        constraints/agave_lane_shift.sdc
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -34,6 +35,9 @@ set place_density    0.70
 # Flat timing reads hold inside a block a few picoseconds worse than the
 # block alone, so hold is repaired with 10 ps to spare.
 set setup_margin         0
+# The resizer stops with an error once its buffers pass this share of the
+# instances, which would end the stage before its reports.
+set hold_buffer_percent  40
 set hold_margin          10
 
 # ------------------------------------------------------------------------------

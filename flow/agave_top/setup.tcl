@@ -57,6 +57,8 @@ set routing_layers   {M2 M7}
 # Timing repair
 # ------------------------------------------------------------------------------
 set setup_margin     0
+set hold_buffer_percent 40
+set setup_after_hold    1
 set hold_margin      10
 
 # ------------------------------------------------------------------------------

@@ -23,7 +23,7 @@ top-place: top-views $(TOP)/4_place.odb $(TOP)/place.png
 # ------------------------------------------------------------------------------
 # Abstract and timing views of the placed lane, one corner per session.
 $(TOP)/views.stamp: FORCE
-	@$(STAMP) $@ flow/lib/kit.tcl flow/agave_top/setup.tcl flow/agave_top/lane_views.tcl \
+	@$(STAMP) $@ =$(TOP_LANE_DB) flow/lib/kit.tcl flow/agave_top/setup.tcl flow/agave_top/lane_views.tcl \
 	    constraints/agave_lane_func.sdc
 
 $(TOP_VIEWS)/agave_lane.lef $(TOP_VIEWS)/agave_lane_SS.lib &: $(TOP)/views.stamp $(TOP_LANE_DB) $(KIT_LIBS)
@@ -97,10 +97,17 @@ $(TOP)/5_cts.odb: $(TOP)/cts.stamp $(TOP)/4_place.odb $(TOP_LATE_VIEWS)
 	$(RUN) $(TOP)/logs/5_cts.log env $(TOP_LATE) $(OPENROAD) flow/lib/cts.tcl
 	cat $(TOP)/reports/cts_timing.txt $(TOP)/reports/cts_hold_worst.txt
 
+$(TOP)/hold.stamp: FORCE
+	@$(STAMP) $@ $(TOP_OPEN) flow/lib/hold_shift.tcl constraints/agave_top_shift.sdc
+
+$(TOP)/5_hold.odb: $(TOP)/hold.stamp $(TOP)/5_cts.odb
+	$(RUN) $(TOP)/logs/5_hold.log env $(TOP_LATE) $(OPENROAD) flow/lib/hold_shift.tcl
+	cat $(TOP)/reports/hold_shift_before.txt $(TOP)/reports/hold_shift.txt
+
 $(TOP)/groute.stamp: FORCE
 	@$(STAMP) $@ $(TOP_OPEN) flow/lib/groute.tcl constraints/agave_top_func.sdc
 
-$(TOP)/6_groute.odb: $(TOP)/groute.stamp $(TOP)/5_cts.odb
+$(TOP)/6_groute.odb: $(TOP)/groute.stamp $(TOP)/5_hold.odb
 	$(RUN) $(TOP)/logs/6_groute.log env $(TOP_LATE) $(OPENROAD) flow/lib/groute.tcl
 	cat $(TOP)/reports/groute_timing.txt
 

@@ -23,14 +23,18 @@ if {[info procs before_clock_tree] ne ""} {
     before_clock_tree
 }
 
+set clustering {}
+if {$cts_cluster_size ne ""} {
+    lappend clustering -sink_clustering_size $cts_cluster_size \
+        -sink_clustering_max_diameter $cts_cluster_diameter
+}
 clock_tree_synthesis \
     -root_buf $cts_root_buffer \
     -buf_list $cts_buffers \
     -sink_clustering_enable \
-    -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter \
-    -balance_levels \
-    -repair_clock_nets
+    {*}$clustering \
+    -repair_clock_nets \
+    {*}$cts_options
 
 if {[info procs after_clock_tree] ne ""} {
     after_clock_tree
@@ -47,10 +51,17 @@ detailed_placement
 set ::clock_tree_built 1
 flow_constraints
 estimate_parasitics -placement
+save_stage 5_cts_tree
 report_slack_by_group $report_dir/cts_timing_before.txt
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Hold buffers on the shared trunk of a wide net can break setup on its other
+# loads, so a block can ask for one more setup pass after the hold repair.
+if {[info exists setup_after_hold] && $setup_after_hold} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -33,7 +33,7 @@ report_slack_by_group $report_dir/final_timing.txt
 foreach corner $corners {
     report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 \
         > $report_dir/final_hold_$corner.txt
-    report_worst_slack -min -corner $corner >> $report_dir/final_hold_worst.txt
 }
+report_worst_slack -min > $report_dir/final_hold_worst.txt
 report_checks -path_delay max -group_path_count 5 -digits 1 > $report_dir/final_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.txt

@@ -9,7 +9,7 @@ if {[info exists ::env(BLOCK_LIBERTY)]} {
     }
 }
 set ::clock_tree_built 1
-open_stage 5_cts
+open_stage 5_hold
 flow_constraints
 
 # ------------------------------------------------------------------------------
@@ -29,7 +29,13 @@ report_slack_by_group $report_dir/groute_timing_before.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Hold buffers on the shared trunk of a wide net can break setup on its other
+# loads, so a block can ask for one more setup pass after the hold repair.
+if {[info exists setup_after_hold] && $setup_after_hold} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_final.rpt
 check_placement -verbose

@@ -1,0 +1,40 @@
+# ==============================================================================
+# hold_shift.tcl  hold repair in scan shift
+# ==============================================================================
+
+source flow/lib/open.tcl
+if {[info exists ::env(BLOCK_LIBERTY)]} {
+    foreach template $::env(BLOCK_LIBERTY) {
+        read_corner_liberty $template
+    }
+}
+set ::clock_tree_built 1
+read_db $build_dir/5_cts.odb
+
+# ------------------------------------------------------------------------------
+# Shift constraints
+# ------------------------------------------------------------------------------
+# In shift one scan_clk runs through every functional tree, so paths that
+# cross between two functional clocks, and cut for hold there, are timed
+# for hold here across trees of different delay. The session holds the shift
+# constraints alone, because OpenSTA keeps one mode at a time.
+read_sdc $sdc_shift
+source $kit_dir/setRC.tcl
+foreach pattern $kit_dont_use {
+    set_dont_use [get_lib_cells $pattern]
+}
+set_dont_use [get_lib_cells *_ASAP7_75t_R]
+
+estimate_parasitics -placement
+report_worst_slack -min > $report_dir/hold_shift_before.txt
+
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+global_connect
+
+save_stage 5_hold
+
+estimate_parasitics -placement
+report_worst_slack -min > $report_dir/hold_shift.txt
+report_worst_slack -max >> $report_dir/hold_shift.txt
