@@ -87,12 +87,16 @@ set_output_delay {*}$ring_edge -min 0    $ring_outputs
 # Each chain segment ends on a lockup latch that opens on the falling edge,
 # so scan_out cannot meet a functional output budget. Functional operation
 # holds scan_en low, so no flop ever takes a value from a scan input and
-# nothing that leaves on scan_out is used. The ports keep a nominal delay
-# and their paths are cut. The shift constraints time them at scan_clk.
+# nothing that leaves on scan_out is used. The ports keep a nominal delay,
+# and their paths, which reach flops of all three clocks, keep the crossing
+# bound of one core_clk period with no hold check. The shift constraints
+# time them at scan_clk.
 set_input_delay  {*}$core_edge 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_edge 0 [get_ports {scan_out[*]}]
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+set_max_delay 888 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 888 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # ------------------------------------------------------------------------------
 # Asynchronous reset
@@ -122,11 +126,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 set_max_delay 888 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
-# Chains pass from ring_clk flops to rx_clk flops through a lockup latch.
+# Chains pass from rx_clk flops to ring_clk flops through a lockup latch.
 # Scan shift alone uses that hop; in functional operation it joins two
 # asynchronous clocks and keeps the same bound.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks rx_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks rx_clk]
+set_max_delay 888 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks ring_clk]
 
 # Acknowledge toggle and read data back into the ring side.
 set_max_delay 888 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -89,15 +89,19 @@ set_output_delay {*}$outside -min 0    [get_ports ring_out_*]
 # ------------------------------------------------------------------------------
 # The scan ports carry nothing in functional operation, where scan_en holds
 # every scan input unselected. They get a nominal delay against core_clk, so
-# that no port is left without one, and their paths are cut. The shift mode
-# times them against scan_clk.
+# that no port is left without one. Their paths reach flops of several clocks
+# across the die, so they keep a crossing bound of one scan_clk period, the
+# fastest that they change, with no hold check. The shift mode times them
+# against scan_clk.
 set outside [at_mean_arrival core_clk]
 set_input_delay  {*}$outside -max 100 [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-set_false_path -from [get_ports scan_in*]
-set_false_path -to   [get_ports scan_out*]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay 10000 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -from [get_ports scan_in*]
+set_false_path -hold -to [get_ports scan_out*]
 
 # ------------------------------------------------------------------------------
 # Asynchronous reset ports
@@ -135,11 +139,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # ------------------------------------------------------------------------------
 # Scan hops between clocks
 # ------------------------------------------------------------------------------
-# The top's own chain segments pass from ring_clk to ref_clk flops, and a lane
-# segment's core_clk lockup latch feeds the next lane's ring_clk or rx_clk
-# flops. Only scan shift uses these hops. Functionally they join asynchronous
-# clocks, so they keep the crossings' bound and no hold check.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks ref_clk]
-set_max_delay 888 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk_*]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks ref_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk_*]
+# The top's own chain segments pass from ref_clk to ring_clk flops, and each
+# segment's lockup latch feeds the next lane, whose first flop can be on
+# another clock. Only scan shift uses these hops. Functionally they join
+# asynchronous clocks, so they keep the crossings' bound and no hold check.
+set_max_delay 888 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks ring_clk]
+set_max_delay 888 -ignore_clock_latency -through [get_pins u_lane_*/scan_in*]
+set_false_path -hold -through [get_pins u_lane_*/scan_in*]

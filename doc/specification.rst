@@ -574,9 +574,13 @@ wrapper ``agave_clock_gate`` with the test enable tied to ``scan_en``. In RTL
 the lane's ``scan_out`` is tied low.
 
 The stitching cuts a level's flops by x into one column for each chain. Within
-its column a chain passes the ring_clk flops, then the rx_clk (or ref_clk) flops
-and then the core_clk flops, each group along a snake of 2.7 um bands from the
-north edge, where the lane's scan pins lie. A lockup latch (DLLx1, transparent
+its column a chain passes the core_clk flops, then the rx_clk flops (ref_clk
+at the top) and then the ring_clk flops, each group along a snake of 2.7 um
+bands from the north edge, where the lane's scan pins lie. Every segment starts
+on a core_clk flop, whose clock arrives near the mean arrival that the shift
+constraints time ``scan_in`` against. The first stage of every synchronizer
+stays a plain flop and is left out of the chains, because it must feed its
+second stage and nothing else. A lockup latch (DLLx1, transparent
 while its clock is low) follows each change of domain, clocked with the flop
 before it, and ends each segment beside the pin that it drives, so that every
 hop between trees has half a scan clock period of hold margin. The SDFH flop
@@ -676,6 +680,19 @@ The SRAM clock offset is given in section 6. Each rx_clk_k feeds only lane k.
 ring_clk is balanced at all lane pins, so that neighbouring lanes' arrivals
 differ by less than the ring hop hold margin, which each lane budgets at its
 ring inputs.
+
+The first routed pass departs from this plan in three ways, each found in the
+clock tree runs of the top. The top's registers are balanced with the lane
+clock pins rather than with the lane registers, so the whole top runs ahead of
+the lane registers by the lane's own tree (120 to 290 ps at SS). Most paths
+between the levels run from a lane into the top, and an early capture keeps
+their hold. Each SRAM pair hangs on the tree net one level above its lane's
+clock pin, which gives the planned lead over the lane registers without a
+delay chain. The tree from the core_clk port is built by the tree builder as
+an H-tree over the die, not as the planned trunk from the spine centre, and
+its skew between top register groups is far over the 100 ps target. The
+planned trunk is the next change. These changes have not been through a
+review of their own.
 
 ---------
 15. Power

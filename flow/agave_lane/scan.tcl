@@ -35,9 +35,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # ------------------------------------------------------------------------------
 # Chains
 # ------------------------------------------------------------------------------
-# Domains run ring_clk, rx_clk, core_clk along the order, so most segments
-# hold one domain and the segment end is clocked from core_clk.
-scan_stitch {ring_clk rx_clk core_clk} $starts $ends
+# Domains run core_clk, rx_clk, ring_clk along the order, so most segments
+# hold one domain. Every segment starts on a core_clk flop, whose clock
+# arrives near the mean that the shift constraints time scan_in against; a
+# ring_clk flop there arrives about 190 ps early and missed setup from the
+# port (run lane_route_2).
+scan_stitch {core_clk rx_clk ring_clk} $starts $ends
 
 # Every scan port gets a buffer at its pin.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

@@ -24,7 +24,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # ------------------------------------------------------------------------------
 # Chains
 # ------------------------------------------------------------------------------
-scan_stitch {ring_clk ref_clk core_clk} $starts $ends
+# Every segment starts on a core_clk flop, whose clock arrives near the mean
+# that the shift constraints time scan_in against.
+scan_stitch {core_clk ref_clk ring_clk} $starts $ends
 
 # Every scan output port gets a buffer at its pin.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

@@ -15,6 +15,9 @@ set scan_band_um     2.7
 # Each DFFHQN flop is replaced by the SDFH flop of the same drive and flavour,
 # under the same name, with its scan enable on the scan_en port net. The scan
 # input stays open until the chains are stitched after global placement.
+# The first stage of every synchronizer stays a plain flop and off the
+# chains, because a metastable first stage must feed its second stage and
+# nothing else.
 proc scan_swap {} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -23,6 +26,7 @@ proc scan_swap {} {
     foreach inst [$block getInsts] {
         set master_name [[$inst getMaster] getName]
         if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|SL)$} $master_name -> drive flavour]} continue
+        if {[string match *first_stage* [$inst getName]]} continue
         set new_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
         set name [$inst getName]
         set nets {}

@@ -1,0 +1,90 @@
+=================
+Lane routing
+=================
+
+----------------
+1. lane_route_1
+----------------
+
+The first routed lane took the flow from the scan swap through the clock tree,
+global and detailed routing, fill and GDS. Detailed routing on eight threads
+took 31 minutes and ended clean:
+
+.. code-block:: text
+
+   Completing 100% with 0 violations.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The flow's final report (extracted with the kit's RCX rules, SS and FF loaded
+together) gave the following figures.
+
+=============================  ==================
+Figure                         lane_route_1
+=============================  ==================
+core_clk setup WNS, SS         +9.8 ps
+rx_clk, ring_clk setup WNS     +56.3 ps, +24.8 ps
+hold WNS (SS and FF)           -16.4 ps
+cells                          32,269
+cell area                      4,695.1 um2
+routed utilization             62.1 %
+SLVT share                     8.3 %
+=============================  ==================
+
+Its first fill step stopped, because the fillers were given in one threshold
+flavour and the rows of SLVT cells found none (DPL-0050), so the run was
+repeated with the fillers of all three flavours and a database saved before
+fill.
+
+A sign-off run on this layout (``signoff run signoff/agave_lane.toml``) passed
+placement, size, structure, design, parasitics, electrical, corners, grid,
+LVS, equivalence, clocks, sdc, exceptions, routing and coverage. Functional
+timing missed only hold at FF, by 1.8 ps on three endpoints. It failed on
+these items:
+
+.. code-block:: text
+
+   fail output_setup/shift/SS: -5.004 ns, scan_lockup_0_30361/Q to scan_out[0]
+   fail setup/shift/SS: -0.71292 ns, rx_rst_n to u_rx_fifo.entry[2][12]$_DFFE_PP_/D
+   fail hold/shift/SS: -0.13698 ns, u_rx_fifo.wr_reset_flag$_DFF_P_/QN to
+        u_rx_fifo.u_wr_state_sync.first_stage[1]$_SDFF_PN1_/D
+   fail synchroniser/*.u_wr_pointer_sync.d*: ... stage 1 of 2
+        (u_rx_fifo.u_rd_pointer_sync.first_stage[0]) must feed one flip-flop of
+        its own clock and nothing else, and feeds scan_lockup_3_30367, ...
+   fail crossings/func: core_clk to rx_clk: no bound on the paths to
+        rx_sample[12]$_DFF_P_/SI, ...
+
+Each has its own cause and fix:
+
+- The shift constraints held every functional port to the scan-clock budget,
+  and a segment's lockup latch, which opens on the falling edge, cannot meet a
+  budget counted from the rising edge. In shift every flop takes its scan
+  input, so the functional ports are now cut there, and ``scan_out`` is
+  budgeted from the falling edge.
+- In shift one scan clock runs through the rx, ring and core trees, so a path
+  that crosses between two functional clocks, with no hold check in func, is
+  timed for hold across trees that differ by 150 ps. A new stage
+  (``flow/lib/hold_shift.tcl``) repairs hold with the shift constraints after
+  the clock tree.
+- The stitching had put synchronizer first stages on the chains. The first
+  stage of every synchronizer is now left a plain flop and off the chains.
+- The functional constraints cut the scan ports with false paths, and the
+  paths from ``scan_in`` reach flops of all three clocks. They now keep the
+  crossing bound of one core_clk period with no hold check.
+
+An ECO stage on this database (repair with extracted parasitics, incremental
+global routing and detailed routing) added 146 hold buffers, left the
+global route congested (GRT-0116, then allowed), and its detailed routing
+found 876,892 violations and stopped with a crash (exit 139) after 12 minutes.
+The ECO script was dropped, and the shift hold stage was put ahead of global
+routing instead.
+
+----------------
+2. lane_route_2
+----------------
+
+With the shift hold stage, hold in shift went from -176.5 ps to +10.4 ps with
+859 more buffers (2,119 from the functional repair). Setup in shift then missed
+by 107.9 ps from ``scan_in[7]`` to ``ring_out_data[1]``'s scan input: the
+chains began with ring_clk flops, whose clock arrives 190 ps before the mean
+of the scan clock that the port is timed against. Every segment now starts on
+a core_clk flop, and the run was stopped after the clock tree.

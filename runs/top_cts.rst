@@ -1,0 +1,78 @@
+==================
+Top clock tree
+==================
+
+The top's clock tree stage (``flow/lib/cts.tcl`` with
+``flow/agave_top/clock.tcl``) was run several times on the placed top with
+lane timing views written from a routed or globally routed lane. Each run
+builds the trees, repairs setup at SS and hold at SS and FF with placement
+estimates, and reports hold buffers, slack and skew. The runs are listed in the
+following table.
+
+==========  ==========================================  ===========  ============  ===========
+Run         Change                                      Hold         Setup WNS     Hold WNS
+                                                        buffers      (ps)          (ps)
+==========  ==========================================  ===========  ============  ===========
+top_cts_0   views of a lane without a tree              stopped      -9,772        -10,298
+top_cts_1   views of the globally routed lane, tree     6,931,       -0.0          not reached
+            balanced to lane registers, SRAM pair       stopped
+            behind six buffers from the lane pin        (RSZ-0060)
+top_cts_2   top registers balanced to lane pins,        7,830        -0.0          +9.7
+            SRAM pair behind one buffer at the lane
+            pin
+top_cts_3   SRAM pair behind one buffer, one tree       6,210        -0.0          met
+            level above the lane pin
+top_cts_4   SRAM pair straight on that net              1,071        -109.7        -136.7
+top_cts_5   as top_cts_4, clock mux select gate         2,920        -157.1        +9.8
+            AO22x2 LVT in place of AO22x1 RVT
+top_cts_6   as top_cts_5, buffers every 60 um           6,394        -34.0         +1.5
+top_cts_7   as top_cts_5, views of the routed lane      7,372        -218.1        -2.4
+top_cts_8   as top_cts_7, clustering left to the        5,582        -0.0          +9.6
+            tree builder
+==========  ==========================================  ===========  ============  ===========
+
+top_cts_0 read lane views written from a lane that had no clock tree. The
+tree-less clock port loads the whole clock net, so the views gave the lane's
+clock pin 1,459 fF at FF, and the top tree stalled at it. The views are now
+written from a lane with its tree, and the make rule for them follows the
+database they come from.
+
+In top_cts_1 the SRAM clock pins came out late, not early: six buffers from the
+lane pin took longer than the lane's own tree to its SRAM port registers at FF,
+so every write-data and address pin missed hold. The hold repair ran out of
+its buffer allowance:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 2445 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 6931 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+From top_cts_2 on, the top's registers are balanced with the lane clock pins
+(``-no_insertion_delay``), so they run ahead of the lane registers by the
+lane's own tree. Most paths between the levels run from a lane into the top
+(the output bank and the reference FIFO pops), and an early capture holds them
+without buffers. Hanging the SRAM pairs one level above the lane pin
+(top_cts_4) removed the SRAM write-data hold misses and cut the hold buffers
+from 6,210 to 1,071.
+
+The tree itself is the open problem. Its arrival at the top registers spread
+from 475 to 1,101 ps at SS in top_cts_7, and lane pins arrived up to 1,141 ps
+after the core_clk port:
+
+.. code-block:: text
+
+   Clock core_clk
+   1141.09 source latency u_lane_4/core_clk ^
+   -444.63 target latency out4_q[21]$_DFF_P_/CLK ^
+    674.01 setup skew
+
+The tree builder's H-tree spans the whole die from the south-edge port, with
+an average sink wire of 220 to 260 um and leaf clusters legalized far from
+their taps. Hold repair then strings buffers on shared reset and pointer nets,
+which breaks setup on their other loads (top_cts_5: twelve hold buffers on
+``rd_binary[0]``, setup -157 ps). The plan's own trunk (a root at the spine
+centre and a balanced trunk to each lane column) has not been built yet. It is
+the next change to the top tree. top_cts_8 is the setting in use: it closed
+setup and hold at the stage, with 5,582 hold buffers, about 12 % of the top's
+cell area against the 10 % target.
