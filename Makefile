@@ -164,7 +164,7 @@ include flow/agave_top/top.mk
 # hide another.
 CI_OUT     := build/ci
 SIGNOFF    := signoff run -j 5
-CI_CHECKS  := lock,design,bench,mutants
+CI_CHECKS  := lock,design,bench,mutants,coverage
 LANE_VIEWS := $(foreach corner,SS TT FF,build/agave_top/lane_views/agave_lane_$(corner).lib)
 
 .PHONY: ci ci-lane ci-top ci-lane-early ci-top-early ci-lane-floorplan
@@ -219,3 +219,12 @@ include scripts/checks.mk
 .PHONY: checks
 checks:
 	$(MAKE) -k measure check-scan-lane check-scan-top check-reset-lane check-reset-top
+
+# ------------------------------------------------------------------------------
+# Pictures of the routed levels
+# ------------------------------------------------------------------------------
+build/%/final.png: build/%/final.odb flow/lib/route_picture.tcl
+	$(RUN) build/$*/logs/9_picture.log env BLOCK=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/route_picture.tcl
+
+.PHONY: pictures
+pictures: $(LANE)/final.png build/agave_top/final.png

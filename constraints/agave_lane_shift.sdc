@@ -72,5 +72,7 @@ set data_outputs [get_ports {ref_pop ref_flush
 
 set_input_delay  {*}$scan_edge 0 $data_inputs
 set_output_delay {*}$scan_edge 0 $data_outputs
+
+# Nothing on a functional port is captured while the chains shift.
 set_false_path -from $data_inputs
 set_false_path -to $data_outputs

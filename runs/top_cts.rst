@@ -29,6 +29,9 @@ top_cts_6   as top_cts_5, buffers every 60 um           6,394        -34.0      
 top_cts_7   as top_cts_5, views of the routed lane      7,372        -218.1        -2.4
 top_cts_8   as top_cts_7, clustering left to the        5,582        -0.0          +9.6
             tree builder
+top_cts_9   as top_cts_8, own core_clk trunk: root at   5,213        +25.1         +9.4
+            the spine centre, two branches, four
+            column taps, a subtree under each tap
 ==========  ==========================================  ===========  ============  ===========
 
 top_cts_0 read lane views written from a lane that had no clock tree. The
@@ -72,7 +75,22 @@ an average sink wire of 220 to 260 um and leaf clusters legalized far from
 their taps. Hold repair then strings buffers on shared reset and pointer nets,
 which breaks setup on their other loads (top_cts_5: twelve hold buffers on
 ``rd_binary[0]``, setup -157 ps). The plan's own trunk (a root at the spine
-centre and a balanced trunk to each lane column) has not been built yet. It is
-the next change to the top tree. top_cts_8 is the setting in use: it closed
-setup and hold at the stage, with 5,582 hold buffers, about 12 % of the top's
-cell area against the 10 % target.
+centre and a balanced trunk to each lane column) was built in top_cts_9
+(``build_core_trunk`` in ``flow/agave_top/clock.tcl``). The trunk itself is
+balanced: its four taps arrive within 30 ps of each other at FF, and the
+subtrees under them have average sink wires of 33 to 113 um against 220 to
+260 um before. Setup at the stage rose to +25.1 ps, but the hold buffers fell
+only from 5,582 to 5,213. Two causes remain, both in the trees that the tree
+builder grows:
+
+.. code-block:: text
+
+   189.6  432.8 ^ clkbuf_2_3_0_core_trunk_tap_0_net/Y (BUFx12f_ASAP7_75t_L)
+    21.0  233.9 ^ clkbuf_2_2_0_core_trunk_tap_0_net/Y (BUFx12f_ASAP7_75t_L)
+
+One branch of a tap's subtree is 170 ps slower than its sibling, so scan hops
+between the two (413 scan inputs) and functional paths across them (204) miss
+hold. The ref_clk tree, still the builder's H-tree over 3,639 sinks, clocks the
+``txref_*`` port registers 120 ps after the mean arrival that the port delays
+count from. top_cts_9 is the setting in use, at about 11 % of the top's cell
+area in hold buffers against the 10 % target.

@@ -160,6 +160,12 @@ modes  = ["func"]
 reason = "rx reset port, synchronized into rx_clk inside the lane"
 
 [[crossing]]
+scheme = "other"
+from   = ["scan_lockup_*"]
+modes  = ["func"]
+reason = "the lockup latch that ends each chain segment drives the segment's scan output, which nothing uses while scan_en is low"
+
+[[crossing]]
 scheme = "static"
 from   = ["scan_mode"]
 reason = "test mode select, held for a whole test session"

@@ -211,6 +211,12 @@ from   = ["rx_rst_n_*"]
 reason = "rx reset ports pass straight to the lane pins, and each lane synchronizes its own into rx_clk"
 
 [[crossing]]
+scheme = "other"
+from   = ["scan_lockup_*"]
+modes  = ["func"]
+reason = "the lockup latch that ends each chain segment drives the segment's scan output, which nothing uses while scan_en is low"
+
+[[crossing]]
 scheme = "static"
 from   = ["scan_mode"]
 reason = "test mode select, held for a whole test session"

@@ -210,11 +210,14 @@ foreach level {1 2 3 4 5 6 7} {
 # Rows and taps
 # ------------------------------------------------------------------------------
 # Rows are cut around the lanes and SRAMs by tapcell, but not around a
-# blockage, so the rows that cross the keep-out are split here first.
+# blockage, so the rows that cross the keep-out, or end within the halo below
+# it, are split here first. The grid cuts the rails of a row that ends just
+# below the keep-out, which left a tap there without ground (run
+# top_route_2).
 set halo [to_dbu $macro_halo]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= [lindex $keepout 1] || [$box xMax] <= [lindex $keepout 0] || [$box xMin] >= [lindex $keepout 2]} continue
+    if {[$box yMax] <= [lindex $keepout 1] - $halo || [$box xMax] <= [lindex $keepout 0] || [$box xMin] >= [lindex $keepout 2]} continue
     set site  [$row getSite]
     set pitch [$site getWidth]
     set name  [$row getName]

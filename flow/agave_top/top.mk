@@ -105,7 +105,7 @@ $(TOP)/5_hold.odb: $(TOP)/hold.stamp $(TOP)/5_cts.odb
 	cat $(TOP)/reports/hold_shift_before.txt $(TOP)/reports/hold_shift.txt
 
 $(TOP)/groute.stamp: FORCE
-	@$(STAMP) $@ $(TOP_OPEN) flow/lib/groute.tcl constraints/agave_top_func.sdc
+	@$(STAMP) $@ $(TOP_OPEN) flow/lib/groute.tcl flow/agave_top/route.tcl constraints/agave_top_func.sdc
 
 $(TOP)/6_groute.odb: $(TOP)/groute.stamp $(TOP)/5_hold.odb
 	$(RUN) $(TOP)/logs/6_groute.log env $(TOP_LATE) $(OPENROAD) flow/lib/groute.tcl
@@ -138,3 +138,20 @@ top-final: $(TOP)/final.odb $(TOP)/final.gds
 
 clean-top:
 	rm -rf $(TOP)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# GDS, abstract, netlist, parasitics, constraints of both modes and a timing
+# view at each corner, written one corner per session.
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: $(foreach corner,SS TT FF,$(HANDOFF)/agave_top_$(corner).lib)
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(HANDOFF)/
+	cp constraints/agave_top_func.sdc constraints/agave_top_shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
+
+$(HANDOFF)/agave_top_%.lib: $(TOP)/final.odb $(TOP)/final.spef flow/agave_top/handoff.tcl
+	$(RUN) $(TOP)/logs/10_handoff_$*.log env $(TOP_RUN) CORNER=$* HANDOFF=$(HANDOFF) \
+	    $(OPENROAD) flow/agave_top/handoff.tcl

@@ -17,7 +17,11 @@ flow_constraints
 # ------------------------------------------------------------------------------
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-global_route -congestion_iterations 50 -verbose \
+set groute_options {-congestion_iterations 50}
+if {[file exists flow/$::env(BLOCK)/route.tcl]} {
+    source flow/$::env(BLOCK)/route.tcl
+}
+global_route {*}$groute_options -verbose \
     -congestion_report_file $report_dir/groute_congestion.rpt
 
 # ------------------------------------------------------------------------------
