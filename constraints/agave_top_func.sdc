@@ -139,11 +139,17 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # ------------------------------------------------------------------------------
 # Scan hops between clocks
 # ------------------------------------------------------------------------------
-# The top's own chain segments pass from ref_clk to ring_clk flops, and each
-# segment's lockup latch feeds the next lane, whose first flop can be on
-# another clock. Only scan shift uses these hops. Functionally they join
+# Each chain segment's lockup latch feeds the next lane, whose first flop can
+# be on another clock. Only scan shift uses these hops. Functionally they join
 # asynchronous clocks, so they keep the crossings' bound and no hold check.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks ring_clk]
 set_max_delay 888 -ignore_clock_latency -through [get_pins u_lane_*/scan_in*]
 set_false_path -hold -through [get_pins u_lane_*/scan_in*]
+
+# The top's own segments pass from ref_clk to ring_clk flops. They exist
+# once the chains are stitched after placement, so the synthesized netlist
+# has no such hop.
+if {[llength [get_cells -quiet scan_lockup_*]]} {
+    # ref_clk to ring_clk scan hop, bounded like the crossings above
+    set_max_delay 888 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks ring_clk]
+    set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks ring_clk]
+}

@@ -123,9 +123,18 @@ flow run that covers each of them.
 2. Status of the runs
 ---------------------
 
-Every testbench run named in the table passes at commit 18f71e2, under the
-sign-off tool's bench check. The placement runs lane_place_2 and top_place_2
-cover R10 and R11 (see the run register). The flat timing run that covers R9
-needs clock trees and routed parasitics and has not been run. For S5 the
-keep-out is blocked for cells, routing and straps in the top placement, but the
-IR drop with the opening in the grid has not been analysed yet.
+Every testbench run named in the table passes in the sign-off tool's bench
+check at commit c66ccb0, on the RTL and on the synthesized and routed lane
+netlists. The placement runs lane_place_2 and top_place_2 cover R10 and R11
+(see the run register). R9 is covered by the flat timing run of the routed
+levels (``make measure-flat``), with the hold-buffer area of each level and the
+clock arrival of each register group. That run and its result are recorded in
+the run register under top_route_3. For S5 the keep-out is blocked for cells,
+routing and straps in the routed top, and the top's static IR-drop check runs
+on the grid with the opening.
+
+The first routed pass changed the clock plan of sections 6 and 14 of the
+specification in three ways (the top's registers balanced with the lane clock
+pins, each SRAM pair hung one tree level above its lane's clock pin, and a
+tree-builder subtree under each column tap of an own trunk). These changes
+have not been reviewed in the way the plan was.

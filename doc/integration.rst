@@ -25,8 +25,9 @@ following table.
 Clock                 Edge        Mux                 Tree
 ====================  ==========  ==================  ==============================
 core_clk              south       beside the port     root buffer at the centre of
-                      centre                          the spine, balanced trunk to
-                                                      each lane column
+                      centre                          the spine, trunk to a tap in
+                                                      each lane column, subtrees
+                                                      under the taps
 rx_clk_0 to rx_clk_7  south       beside each port    lane k only
 ref_clk               south       beside the port     reference FIFOs and symbol
                       centre                          timer at the top
@@ -75,8 +76,11 @@ Within each lane segment the flops are ordered by clock domain, with a lockup
 latch at each change of domain and at the segment end, so a chain can be
 shifted although its flops sit on different functional trees. Shift runs at
 scan_clk (100 MHz) with ``scan_mode`` and ``scan_en`` high. The SRAM macros
-are disabled in shift mode and are not on any chain. The chain lengths are to
-be measured after stitching.
+are disabled in shift mode and are not on any chain. Each lane segment holds
+580 or 581 flops with two or three lockup latches, and the first stage of each
+synchronizer is not on a chain. Every flop inverts the shifted data, so a
+chain's output is its input inverted once for each flop it passes. The
+lengths of the whole chains are printed by ``make check-scan-top``.
 
 ------------
 5. Keep-out
@@ -125,8 +129,11 @@ own drop comes on top of these. The analysis assumes 1.0 mW for each SRAM.
 -------------------
 
 The views delivered for each level are listed in the following table. The
-Makefile builds the views from the project's checkout, and the testbench
-prints the figures.
+Makefile builds the views from the project's checkout (``make handoff`` for
+the top, the lane's views under ``build/agave_top/lane_views``), and the
+testbench prints the figures. Each Liberty view is written in a session with
+one corner loaded and from constraints without a driving cell on the clock
+ports.
 
 =========================  =================================  ==================
 View                       Contents                           Levels

@@ -615,8 +615,13 @@ The first synthesis at 12 taps gives 4,072 um2 of lane cells. At 58 % this
 needs a core of 90.34 x 77.76 um (288 rows), and with a margin of four rows
 the lane outline is 92.50 x 79.92 um. The die then follows as
 5 + 4 x 92.50 + 2 x 10 + 48 + 5 = 448.09 um wide and, at 2:1, 224.05 um high,
-which leaves a spine of 54.2 um. These outlines are the ones placed. The
-regions of the first outline are listed in the following table.
+which leaves a spine of 54.2 um. The scan flops are larger than the flops
+that they replace. Swapped before the outline is sized, 4,641 scan flops bring
+the lane's cells to 4,410.8 um2, which at 58 % needs a core of 94.23 x
+80.73 um (299 rows), so the lane outline is 96.39 x 82.89 um. The die is then
+463.64 um wide and, at 2:1, 231.82 um high, with a spine of 56.05 um and
+channels of 9.98 to 10.03 um. These are the outlines routed. The regions of
+the first outline are listed in the following table.
 
 =================  ============  =====================================================
 Region             Size (um)     Contents
@@ -842,3 +847,9 @@ when one full rebuild from a clean checkout gives SIGNOFF PASS at every level
 and the project's own scripts pass, with the hold-buffer budget met at all
 three corners. Until then each miss stands in ``signoff/pending`` with its
 figure.
+
+The RTL is frozen at commit c66ccb0. Later changes to it follow the ECO rules
+of the requirements, as a patch applied to a copy by the build, with a sign-off
+configuration of their own. At freeze the lane outline is 96.39 x 82.89 um
+(58 % starting utilization of the synthesized cells with scan flops) and the
+die outline is 463.64 x 231.82 um (107,483 um2).

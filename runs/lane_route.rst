@@ -88,3 +88,54 @@ by 107.9 ps from ``scan_in[7]`` to ``ring_out_data[1]``'s scan input: the
 chains began with ring_clk flops, whose clock arrives 190 ps before the mean
 of the scan clock that the port is timed against. Every segment now starts on
 a core_clk flop, and the run was stopped after the clock tree.
+
+----------------
+3. lane_route_3
+----------------
+
+The lane of record. Its stages placed 1,865 hold buffers after the clock tree,
+719 more in the shift hold stage (which took shift hold from -127.0 ps to
++4.7 ps), and 20 after global routing. Global routing had no overflow, with
+189,864 um of wire, and detailed routing ended clean after 28 minutes. The
+synchronizer first stages stayed plain flops, so 4,641 flops are on the
+chains, and the synthesized area fell enough that the lane outline is one
+site pair narrower than in lane_route_1 (96.39 x 82.89 um).
+
+The full sign-off run (``signoff run signoff/agave_lane.toml``, figures in
+``runs/signoff.csv``) is given in the following table against lane_route_1.
+
+=============================  ====================  ====================
+Item                           lane_route_1          lane_route_3
+=============================  ====================  ====================
+setup, func, SS                met                   -0.05 ps, 1 endpoint
+hold, func, SS / TT / FF       met / met / -1.8 ps   -21.8 / -16.2 / -16.1
+                                                     ps, 2 endpoints
+setup, shift, SS               -5,004 ps, 680        met
+                               endpoints
+hold, shift, SS / TT / FF      -137 / -106 / -88 ps  -16.6 / -10.6 / -10.8
+                                                     ps, 1 endpoint
+crossings                      first stage on chain  scan_out unlisted
+constrained                    scan ports unbounded  pass
+exceptions                     pass                  2 without reason
+rtl                            975 registers differ  see pending
+placement, routing, DRC, LVS   pass                  pass
+grid, IR, power                pass                  pass
+bench, coverage, equivalence   pass                  pass
+=============================  ====================  ====================
+
+The two remaining functional hold misses are the ``snap_rdata`` input port
+registers, whose clock arrives later than the mean arrival that the port
+delay counts from, and the shift miss is a hop from ``scan_in[0]``. All
+three grew by 15 to 25 ps in detailed routing after the repair at global
+routing met them, and an ECO stage on the routed database is still to be
+written (the first one crashed, section 1). The crossings and exceptions
+misses were configuration faults: the chain segments now end on ring_clk or
+rx_clk latches, which needed a crossing entry for ``scan_lockup_*``, and two
+cut paths in the shift constraints had their reason one statement too far up.
+Both were mended in the configuration after the run.
+
+The project's own lane checks on this layout all passed: scan shift through
+all eight chains (580 or 581 flops, two or three lockup latches each), the
+four-state reset simulation, hold buffers at 3.99 % of cell area, SLVT at
+8.25 %, core_clk insertion 218 ps and skew 25 ps at SS, rx_clk 91 ps and
+6 ps.
