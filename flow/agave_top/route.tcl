@@ -21,3 +21,9 @@ foreach net [[ord::get_db_block] getNets] {
 # The route is kept after ten iterations with its overflow reported, and
 # detailed routing resolves what is left.
 set groute_options {-congestion_iterations 10 -allow_congestion}
+
+# repair_design on the routed estimates of the top's 34,000 nets had not
+# finished its first pass after 12 minutes (run top_route_2). The top keeps
+# the repair of the clock tree and shift hold stages and goes on to detailed
+# routing.
+set groute_repair 0

@@ -98,7 +98,7 @@ $(TOP)/5_cts.odb: $(TOP)/cts.stamp $(TOP)/4_place.odb $(TOP_LATE_VIEWS)
 	cat $(TOP)/reports/cts_timing.txt $(TOP)/reports/cts_hold_worst.txt
 
 $(TOP)/hold.stamp: FORCE
-	@$(STAMP) $@ $(TOP_OPEN) flow/lib/hold_shift.tcl constraints/agave_top_shift.sdc
+	@$(STAMP) $@ $(TOP_OPEN) flow/lib/hold_shift.tcl flow/agave_top/hold.tcl constraints/agave_top_shift.sdc
 
 $(TOP)/5_hold.odb: $(TOP)/hold.stamp $(TOP)/5_cts.odb
 	$(RUN) $(TOP)/logs/5_hold.log env $(TOP_LATE) $(OPENROAD) flow/lib/hold_shift.tcl

@@ -18,6 +18,7 @@ flow_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 set groute_options {-congestion_iterations 50}
+set groute_repair 1
 if {[file exists flow/$::env(BLOCK)/route.tcl]} {
     source flow/$::env(BLOCK)/route.tcl
 }
@@ -30,18 +31,21 @@ global_route {*}$groute_options -verbose \
 estimate_parasitics -global_routing
 report_slack_by_group $report_dir/groute_timing_before.txt
 
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-
-# Hold buffers on the shared trunk of a wide net can break setup on its other
-# loads, so a block can ask for one more setup pass after the hold repair.
-if {[info exists setup_after_hold] && $setup_after_hold} {
+if {$groute_repair} {
+    global_route -start_incremental
+    repair_design
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+    # Hold buffers on the shared trunk of a wide net can break setup on its
+    # other loads, so a block can ask for one more setup pass after the hold
+    # repair.
+    if {[info exists setup_after_hold] && $setup_after_hold} {
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_final.rpt
 }
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_final.rpt
 check_placement -verbose
 global_connect
 

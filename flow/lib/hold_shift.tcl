@@ -28,7 +28,13 @@ set_dont_use [get_lib_cells *_ASAP7_75t_R]
 estimate_parasitics -placement
 report_worst_slack -min > $report_dir/hold_shift_before.txt
 
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set shift_hold_repair 1
+if {[file exists flow/$::env(BLOCK)/hold.tcl]} {
+    source flow/$::env(BLOCK)/hold.tcl
+}
+if {$shift_hold_repair} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -8,4 +8,4 @@ source flow/$::env(BLOCK)/setup.tcl
 read_db build/$design/final.odb
 
 set hidden {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
-save_image -width 800 {*}$hidden build/$design/final.png
+save_image -width 640 {*}$hidden build/$design/final.png
