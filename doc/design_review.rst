@@ -128,8 +128,14 @@ check at commit c66ccb0, on the RTL and on the synthesized and routed lane
 netlists. The placement runs lane_place_2 and top_place_2 cover R10 and R11
 (see the run register). R9 is covered by the flat timing run of the routed
 levels (``make measure-flat``), with the hold-buffer area of each level and the
-clock arrival of each register group. That run and its result are recorded in
-the run register under top_route_3. For S5 the keep-out is blocked for cells,
+clock arrival of each register group, on the layouts of lane_route_3 and
+top_route_4. R9 is not yet met there. The hold buffers fit (3.99 % of the
+lane's cell area, 8.80 % of the top's), but against the mean lane register at
+SS the SRAM clock pins arrive 224 ps early (planned about 100), the output
+bank 167 ps early (planned 40), the lane-feeding launch registers 179 ps early
+(planned 40 late) and the other top registers 203 ps early (planned within
+30). Flat hold then misses by 137.6 ps at SS on launches into the lanes, which
+the top's own run, timing the lanes by their models, does not show. For S5 the keep-out is blocked for cells,
 routing and straps in the routed top, and the top's static IR-drop check runs
 on the grid with the opening.
 

@@ -6,29 +6,44 @@ AGAVE-SIC Run Register
 1. Runs
 ---------
 
-Every run that decided something is listed in the following table. WNS and TNS
-are setup figures of core_clk at SS (0.63 V, 100 C) with 5 % OCV and the
-specification's uncertainty, from the flow's own timing report with ideal
-clocks. Hold is not analysed before the clock tree exists. Overflow is the
-global-route estimate, and DRC is not run before routing.
+Every run that decided something is listed in the following table. Placement
+rows give core_clk setup at SS (0.63 V, 100 C) with 5 % OCV and ideal clocks
+from the flow's own report. Routed rows give the sign-off command's worst
+setup and hold over both modes and all corners, and clock tree rows the flow's
+figures after the stage's repair, with placement estimates (the ten top clock tree runs are tabled in top_cts.rst). Overflow is the
+global route's, and DRC is the sign-off deck's.
 
-==================  ==========  ============  ========  ========  ======  ========  =====  ==========
-Run                 Level       Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Cell area
-                                                                                           (um2)
-==================  ==========  ============  ========  ========  ======  ========  =====  ==========
-lane_place_1        agave_lane  placement     -5.8      -32.3     n/a     not run   n/a    4,028.1
-lane_place_2        agave_lane  placement     -6.3      -24.7     n/a     not run   n/a    4,036.9
-top_place_1         agave_top   placement     +168.6    0         n/a     0         n/a    2,907.6
-top_place_2         agave_top   placement     +187.5    0         n/a     not run   n/a    2,909.2
-==================  ==========  ============  ========  ========  ======  ========  =====  ==========
+==================  ==========  ============  ========  ========  ========  ========  =====  ==========
+Run                 Level       Stage         WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Cell area
+                                                                  (ps)                         (um2)
+==================  ==========  ============  ========  ========  ========  ========  =====  ==========
+lane_place_1        agave_lane  placement     -5.8      -32.3     n/a       not run   n/a    4,028.1
+lane_place_2        agave_lane  placement     -6.3      -24.7     n/a       not run   n/a    4,036.9
+top_place_1         agave_top   placement     +168.6    0         n/a       0         n/a    2,907.6
+top_place_2         agave_top   placement     +187.5    0         n/a       not run   n/a    2,909.2
+lane_route_1        agave_lane  GDS           -5,004    -413,620  -137      0         pass   4,695.1
+lane_route_2        agave_lane  clock tree    -107.9    n/a       +10.4     not run   n/a    n/a
+lane_route_3        agave_lane  GDS           -0.05     -0.05     -21.8     0         pass   4,716.3
+top_cts_0 to _9     agave_top   clock tree    n/a       n/a       n/a       n/a       n/a    n/a
+top_route_1         agave_top   global route  n/a       n/a       n/a       stopped   n/a    n/a
+top_route_2         agave_top   global route  n/a       n/a       n/a       12,701    n/a    n/a
+top_route_3         agave_top   global route  -662.8    -69,397   n/a       1,692     n/a    n/a
+top_route_4         agave_top   GDS           +51.2     0         -223.7    0         pass   3,844.3
+==================  ==========  ============  ========  ========  ========  ========  =====  ==========
 
 The records are:
 
 - ``taps_sweep.rst``: the TAPS choice from the first lane synthesis,
 - ``lane_place.rst``: lane_place_1 and lane_place_2,
 - ``top_place.rst``: top_place_1 and top_place_2,
+- ``lane_route.rst``: lane_route_1 to lane_route_3,
+- ``top_cts.rst``: the top's clock tree runs top_cts_0 to top_cts_9,
+- ``top_route.rst``: top_route_1 to top_route_3,
 - ``bench.rst``: the testbench, coverage and mutant rounds.
 
 The layout pictures of the placed lane and top are ``agave_lane_place.png``
-and ``agave_top_place.png``. Both were written by the flow's picture step
-(``flow/lib/picture.tcl``, ``flow/agave_top/picture.tcl``).
+and ``agave_top_place.png``, written by the flow's picture steps
+(``flow/lib/picture.tcl``, ``flow/agave_top/picture.tcl``), and those of the
+routed lane and top are ``agave_lane_route.png`` and ``agave_top_route.png``,
+written by ``flow/lib/route_picture.tcl``. ``signoff.csv`` holds the figures
+of the last recorded sign-off run of each level.

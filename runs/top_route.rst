@@ -77,3 +77,44 @@ data inputs, which take nothing while the chains shift. The top's shift hold
 stage now leaves the repair to the clock tree stage, and the top's shift hold
 misses on such paths stand as found in its sign-off. Detailed routing was
 stopped and started again from the clock tree database.
+
+----------------
+4. top_route_4
+----------------
+
+Started again from the clock tree database (top_cts_9) without the shift hold
+repair, the top's global route had no overflow on any layer, and its timing
+at global routing met setup with +37.9 ps on core_clk. Its clock tree stage
+had placed 4,638 hold buffers. It went on to detailed routing.
+
+Detailed routing on twelve threads ended clean after 38 minutes. The full
+sign-off run of this layout (``signoff run signoff/agave_top.toml``, figures
+in ``runs/signoff.csv``) passed lock, size, structure, design, bench, coverage,
+mutants, gatesim, grid, parasitics, placement, corners, macros, power,
+constrained, exceptions, routing, IR drop (1.49 %), DRC and goals. It failed
+these checks, each listed with its figure in ``signoff/pending``:
+
+.. code-block:: text
+
+   FAIL  crossings    56 lane-to-lane scan hops with no [[crossing]] entry
+   FAIL  equiv        8 of 1880 macro inputs differ: u_lane_0/scan_in[7:0]
+   FAIL  electrical   slew/func/SS: 214 pins over; worst 0.374 ns (at most 0.32)
+   FAIL  slack        hold/func/FF: -0.01889 ns, 5 of 11260 endpoints
+                      hold/shift/SS: -0.2237 ns, 276 of 11270 endpoints
+   FAIL  clocks       port_skew/func/SS/core_clk: 0.047636 ns (at most 0.0444)
+                      slew/func/TT: 178.59 ps (at most 60), 26 of 4885 pins
+   FAIL  rtl          the same 8 lane 0 scan inputs
+   FAIL  lvs          16 shorts: lane_out_q[32] to lane_out_q[33] to ...
+   FAIL  levels       the lane's own run says FAIL
+
+Setup met in both modes at every corner (+51.2 ps func at SS). The
+functional hold misses are under 19 ps. The shift hold misses are the
+ref_clk to core_clk paths of section 3. The LVS shorts come from the lane:
+its synthesis merged the registers of ``out_i[4:0]`` and ``out_q[4:0]``, whose
+next states are equal, so five lane output pins share one driver, and the top
+sees its five nets joined through the lane. The slew misses follow from
+skipping the repair after global routing. The project's own top checks
+passed: scan shift through all eight whole chains (5,231 to 5,240 flops, with
+the lanes modelled by their traced chains), the four-state reset simulation,
+hold buffers at 8.80 % of the top's cell area, SLVT at 6.5 %, and channels of
+9.98 to 10.03 um with no logic in them.

@@ -145,9 +145,10 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # The top constraints time each lane by its model, so they bound none of the
-# rx FIFO crossings inside the lanes. Flat timing gives every copy the bounds
-# of the lane's own functional constraints: one core_clk period each way,
-# with no hold check.
+# rx FIFO crossings inside the lanes, nor the scan hop from a lane's rx_clk
+# lockup latch to its ring_clk flops. Flat timing gives every copy the bounds
+# of the lane's own functional constraints: one core_clk period, with no hold
+# check.
 if {$design eq "agave_top" && $mode eq "func"} {
     set period [get_property [get_clocks core_clk] period]
     foreach lane $lanes {
@@ -155,6 +156,8 @@ if {$design eq "agave_top" && $mode eq "func"} {
         set_max_delay $period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk_$lane]
         set_false_path -hold -from [get_clocks rx_clk_$lane] -to [get_clocks core_clk]
         set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk_$lane]
+        set_max_delay $period -ignore_clock_latency -from [get_clocks rx_clk_$lane] -to [get_clocks ring_clk]
+        set_false_path -hold -from [get_clocks rx_clk_$lane] -to [get_clocks ring_clk]
     }
 }
 

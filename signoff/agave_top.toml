@@ -212,6 +212,12 @@ reason = "rx reset ports pass straight to the lane pins, and each lane synchroni
 
 [[crossing]]
 scheme = "other"
+from   = ["u_lane_*.scan_out*"]
+modes  = ["func"]
+reason = "a lane's scan output feeds the next lane's first scan flop, which takes nothing while scan_en is low"
+
+[[crossing]]
+scheme = "other"
 from   = ["scan_lockup_*"]
 modes  = ["func"]
 reason = "the lockup latch that ends each chain segment drives the segment's scan output, which nothing uses while scan_en is low"
