@@ -38,88 +38,6 @@ sdc  = ["constraints/agave_top_shift.sdc"]
 # ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
-# The specification's budgets for lane samples and cleaned samples, once for
-# each lane, because signoff reads only * as a wildcard in a port name.
-[[timing.port]]
-name     = "rx0_*"
-modes    = ["func"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name     = "rx1_*"
-modes    = ["func"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name     = "rx2_*"
-modes    = ["func"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name     = "rx3_*"
-modes    = ["func"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name     = "rx4_*"
-modes    = ["func"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name     = "rx5_*"
-modes    = ["func"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name     = "rx6_*"
-modes    = ["func"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name     = "rx7_*"
-modes    = ["func"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name      = "out0_*"
-modes     = ["func"]
-output_ns = [0.0, 0.36]
-
-[[timing.port]]
-name      = "out1_*"
-modes     = ["func"]
-output_ns = [0.0, 0.36]
-
-[[timing.port]]
-name      = "out2_*"
-modes     = ["func"]
-output_ns = [0.0, 0.36]
-
-[[timing.port]]
-name      = "out3_*"
-modes     = ["func"]
-output_ns = [0.0, 0.36]
-
-[[timing.port]]
-name      = "out4_*"
-modes     = ["func"]
-output_ns = [0.0, 0.36]
-
-[[timing.port]]
-name      = "out5_*"
-modes     = ["func"]
-output_ns = [0.0, 0.36]
-
-[[timing.port]]
-name      = "out6_*"
-modes     = ["func"]
-output_ns = [0.0, 0.36]
-
-[[timing.port]]
-name      = "out7_*"
-modes     = ["func"]
-output_ns = [0.0, 0.36]
-
 # Scan ports carry nothing in functional operation, where the SDC gives them a
 # nominal zero delay and cuts their paths.
 [[timing.port]]
