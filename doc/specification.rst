@@ -383,23 +383,26 @@ The design never uses the read data of a write cycle. A macro is disabled
 
 The macro has only a typical Liberty view, with 50 ps setup and hold on every
 input and 218 ps clock-to-output, derated by 10 % in sign-off. Its clock pin is
-hung on the core_clk tree at a tap that arrives about 100 ps before the lane
-registers at SS and about 60 ps before them at FF. This planned useful skew
-lets the macro inputs meet hold without buffers and keeps the read data well
-clear of the hold edge of the lane's data register. The resulting margins at
-the macro are given in the following table, before wiring delay and register
-hold time. They come from the typical model alone, so they are estimates.
+fed from the core_clk trunk root through a delay line that arrives 130 ps
+before the mean lane register at SS and about 75 ps before it at FF (section
+14.1). This planned useful skew lets the macro inputs meet hold without
+buffers and keeps the read data well clear of the hold edge of the lane's data
+register. The resulting margins at the macro are given in the following table,
+before wiring delay and register hold time. The lane's SRAM port registers can
+be clocked up to 20 ps before the lane mean at FF, which their clock-to-output
+of about 25 ps covers. The margins come from the typical model alone, so they
+are estimates.
 
 ==================================  =====================================  =========
 Check                               Derivation                             Margin
 ==================================  =====================================  =========
-input setup at SS                   888.9 - 100 lead - 25 - 50 setup       714 ps
+input setup at SS                   888.9 - 130 lead - 25 - 55 setup       679 ps
                                     (for lane output and wiring)
-input hold at FF                    60 lead - 50 hold - 8, plus the        2 ps
+input hold at FF                    75 lead - 55 hold - 8, plus the        12 ps
                                     lane's clock-to-output and wiring
-read data setup at SS               888.9 - 25 - (240 - 100)               724 ps
+read data setup at SS               888.9 - 25 - (240 - 130)               754 ps
                                     (for wiring and the lane input)
-read data hold at FF                196 (218 derated early) - 60 lead - 8  128 ps
+read data hold at FF                196 (218 derated early) - 75 lead - 8  113 ps
 ==================================  =====================================  =========
 
 ------------------
@@ -561,9 +564,10 @@ are cleared by writing one to them.
 12. Scan
 --------
 
-The design has eight scan chains. Chain c runs from ``scan_in[c]`` through the
-top's own flops and then through lanes 0 to 7 in ring order to
-``scan_out[c]``. Each lane holds one segment of every chain, with its flops
+The design has eight scan chains. Chain c runs from ``scan_in[c]`` through
+lanes 0 to 7 in ring order and then through the top's own flops to
+``scan_out[c]``, so every lane's scan inputs keep the nets that synthesis gave
+them. Each lane holds one segment of every chain, with its flops
 ordered by clock domain and a lockup latch at each change of domain and at the
 segment end. Flops are swapped to scan flops and stitched by location in a
 project script, because the flow's scan insertion does not work on ASAP7. The
@@ -662,10 +666,10 @@ GDS, and the IR drop is analysed with the opening in the grid.
 14. Clock trees
 ----------------
 
-core_clk runs from its port to a root buffer at the centre of the spine and
-then along a balanced trunk to each lane column, where it feeds both lanes'
-clock pins, the SRAM clock pins and the top's registers. The tree targets are
-given in the following table.
+Every tree at the top is a designed trunk from its port to fixed taps, with the
+tree builder growing subtrees only below register group roots, and only for
+the top's own registers. The lane's trees are built inside the lane. The
+targets are given in the following table.
 
 =======================================  ========
 Target at every corner                   Value
@@ -678,26 +682,96 @@ skew across levels                       100 ps
 top registers against lane registers     30 ps
 =======================================  ========
 
-Two planned offsets stay inside the 100 ps across levels. The output bank is
-clocked about 40 ps early, and the launch registers that feed the lanes
-(reference FIFO read data, symbol start and reset pipelines) about 40 ps late.
-The SRAM clock offset is given in section 6. Each rx_clk_k feeds only lane k.
-ring_clk is balanced at all lane pins, so that neighbouring lanes' arrivals
-differ by less than the ring hop hold margin, which each lane budgets at its
-ring inputs.
+The last row holds for the other top registers and the output bank. The
+launch registers and the SRAM clock pins have the planned offsets of
+section 14.1.
 
-The first routed pass departs from this plan in three ways, each found in the
-clock tree runs of the top. The top's registers are balanced with the lane
-clock pins rather than with the lane registers, so the whole top runs ahead of
-the lane registers by the lane's own tree (120 to 290 ps at SS). Most paths
-between the levels run from a lane into the top, and an early capture keeps
-their hold. Each SRAM pair hangs on the tree net one level above its lane's
-clock pin, which gives the planned lead over the lane registers without a
-delay chain. The tree from the core_clk port is built by the tree builder as
-an H-tree over the die, not as the planned trunk from the spine centre, and
-its skew between top register groups is far over the 100 ps target. The
-planned trunk is the next change. These changes have not been through a
-review of their own.
+14.1 core_clk
+-------------
+
+The core_clk port enters at the south end of the centre column and passes the
+clock mux (section 3) to a root buffer at the centre of the spine. The root
+drives one branch buffer for each half of the die, midway between that half's
+two lane columns, and each branch drives one tap buffer on the spine at the
+mean x of its column's two lane clock pins. The die is symmetric about its
+centre, so the four taps see equal trunk delays. The root, branch and tap nets
+are driven by x16 buffers and routed on M4 to M7 with twice the width and
+spacing. No other clock net keeps a non-default rule.
+
+A tap drives the clock pins of its column's two lanes (lane k in the south row
+and lane 7-k in the north row) with no buffer between, and the delay lines of
+two register groups of the column: the launch registers, which drive a lane
+input, and every other top register of the column. The output bank, which
+stands in the centre column, and the four SRAM pairs of each column are fed
+from the trunk root through delay lines of their own. The tree builder grows a
+subtree below the end of each register group's delay line and nowhere else.
+
+A register joins a group by its connections, traced through buffers and
+inverters. A register that drives an ``out*`` port belongs to the output bank,
+in the column of that port's lane. A register that captures from a lane output
+joins the output bank too, one that drives a lane input is a launch register
+of that lane's column, and one that does both, or serves lanes of several
+columns, is an other top register. Every other top register is clocked from
+the column nearest to it in x.
+
+Every offset counts from the mean arrival of the lane registers, which is the
+mean of the eight lane clock pin arrivals plus the mean register arrival of the
+lane's own timing at that corner, written with the lane's timing views. Each
+delay line is a chain of x4 buffers whose length the flow sets after the
+subtrees are built, from the arrivals at SS with placement estimates, so that
+each group's mean arrival is within 7 ps (half the delay of one line buffer)
+of its planned offset. The planned offsets are given in the following table.
+
+=====================  ==============  ===================================================
+Group                  Offset at SS    Reason
+=====================  ==============  ===================================================
+SRAM clock pins        -130 ps         a lead of about 75 ps at FF for the macro's 50 ps
+                                       input hold (section 6)
+output bank            0               the ``out*`` output hold counts from the mean, and
+                                       lane outputs into the bank hold by the lane's
+                                       clock-to-output
+launch registers       +15 ps          top outputs into the lanes keep hold margin
+other top registers    0               port budgets count from the mean
+=====================  ==============  ===================================================
+
+Skew across levels is the spread of the clock arrival over every flip-flop and
+latch of both levels, SRAM clock pins excepted, since their lead is planned.
+With a lane spread of about 40 ps at SS, group spreads under 20 ps and the
++15 ps launch offset, it stays within 100 ps. The offsets shrink at FF with the
+tree delays, and are reported at SS, TT and FF from the flat timing run,
+together with hold on the SRAM inputs and on the launches into the lanes.
+
+The top's share of the insertion, from the core_clk port to a lane clock pin,
+is budgeted at 320 ps at SS, which leaves 280 ps for the lane's own tree and
+the launch offset under the 600 ps from the top root. The lane's own tree takes
+about 220 ps.
+
+14.2 ref_clk
+------------
+
+ref_clk enters at the south end of the centre column beside core_clk. It passes
+the ref_clk mux to a trunk of the same shape as core_clk's, whose four taps
+each feed the two reference channels of their column, with a tree builder
+subtree below each channel's group root. The txref port registers and the
+other ref_clk registers near the port hang on a group root at the mux, whose
+delay line brings their mean arrival within 7 ps of the mean arrival of all
+ref_clk registers. The txref port delays count from that mean.
+
+14.3 ring_clk and rx_clk
+------------------------
+
+ring_clk enters at the west end of the spine. One buffer carries it to the
+spine centre, where a trunk of the same shape as core_clk's starts, and each
+of its taps drives its column's two lane ring_clk pins, so every lane sees the
+same trunk delay (within 5 ps). The ring master node and the ring reset stages
+hang on a group root at the port, balanced with the lane ring registers. The
+registers behind the ``ring_out`` ports hang on a group root of their own,
+balanced with the lane core_clk registers, because in shift every tree runs on
+scan_clk, whose mean arrival the lanes' core_clk registers set, and the
+``ring_out`` output hold counts from that mean. The 10 ns ring_clk budgets take
+the difference in functional operation. Each leaf net stays within the 60 ps
+clock slew limit at TT. Each rx_clk_k port feeds only lane k, through its clock
+mux.
 
 ---------
 15. Power

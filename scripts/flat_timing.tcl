@@ -23,7 +23,7 @@ set level_skew_max       100.0
 
 # Planned core_clk offsets against the mean lane register, at SS. The window
 # of each is the 30 ps that the top registers are held to.
-array set planned_offset {sram -100.0  bank -40.0  launch 40.0  top 0.0}
+array set planned_offset {sram -130.0  bank 0.0  launch 15.0  top 0.0}
 set offset_window        30.0
 
 # ------------------------------------------------------------------------------

@@ -14,15 +14,14 @@ apply_constraints
 # ------------------------------------------------------------------------------
 # Scan flops
 # ------------------------------------------------------------------------------
-# Flops are swapped before the outline is sized, so the starting utilization
-# counts the scan flops.
+# The starting utilization counts the scan flops.
 scan_swap
 
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-# The core is sized from the synthesized cell area at the starting
-# utilization, with a height of whole rows and the planned lane proportions.
+# The outline stays at its size at RTL freeze, so the lane's abstract at the
+# top does not change with the netlist.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -33,11 +32,9 @@ foreach inst [$block getInsts] {
 
 set row_height  0.270
 set site_width  0.054
-set core_area   [expr {$cell_area / $utilization}]
-set core_rows   [expr {round(sqrt($core_area * $aspect_ratio) / $row_height)}]
 set core_height [expr {$core_rows * $row_height}]
-set core_sites  [expr {int(ceil($core_area / $core_height / $site_width))}]
 set core_width  [expr {$core_sites * $site_width}]
+set start_utilization [expr {$cell_area / ($core_height * $core_width)}]
 
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
@@ -51,6 +48,7 @@ source $kit_dir/openRoad/make_tracks.tcl
 
 set stream [open $report_dir/floorplan.txt w]
 puts $stream [format "%-16s %10.2f" cell_area_um2 $cell_area]
+puts $stream [format "%-16s %10.1f" utilization_pct [expr {100.0 * $start_utilization}]]
 puts $stream [format "%-16s %10.3f" core_width_um $core_width]
 puts $stream [format "%-16s %10.3f" core_height_um $core_height]
 puts $stream [format "%-16s %10d" core_rows $core_rows]

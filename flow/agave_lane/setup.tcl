@@ -20,8 +20,12 @@ set logic_budget_ps  630
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
+# The outline was sized at RTL freeze for 58 % of the synthesized cell area
+# with scan flops, in whole rows and the planned lane proportions, and is held
+# there since.
 set utilization      0.58
-set aspect_ratio     [expr {65.3 / 76.0}]
+set core_rows        299
+set core_sites       1745
 set core_margin      1.08
 
 # ------------------------------------------------------------------------------

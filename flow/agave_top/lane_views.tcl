@@ -40,6 +40,19 @@ foreach line $lines {
 }
 close $stream
 
+# A clock port that drives anything but a buffer marks a lane without a
+# tree. A lane with its tree is timed with propagated clocks, so that every
+# arc of the view carries the lane's own insertion delay. The top's timer
+# does not add the view's clock tree path to the arcs, and a view written
+# with ideal clocks put the lane registers at the lane clock pin, 190 ps
+# ahead of where they are at SS.
+set tree_built 1
+foreach port {core_clk rx_clk ring_clk} {
+    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+        if {![regexp {^(BUF|CLKBUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set tree_built 0 }
+    }
+}
+set ::clock_tree_built $tree_built
 read_sdc $copy
 source $kit_dir/setRC.tcl
 # A routed lane is timed from its extracted parasitics, a placed one from
@@ -55,18 +68,10 @@ if {[info exists ::env(LANE_SPEF)]} {
 # ------------------------------------------------------------------------------
 write_timing_model -library_name agave_lane_$corner -cell_name agave_lane [lane_liberty $corner]
 
-# The top takes the model's clock tree path off every output arc while its
-# clocks are ideal. On a lane without a clock tree that path is the delay of
+# On a lane without a tree the view's clock tree path is the delay of
 # unbuffered clock gate nets (over 900 ps on core_clk), which the arcs, timed
-# with ideal clocks, never included. It is set to zero on such a lane, so the
-# top reads the lane with ideal clocks like its own registers. A clock port
-# that drives anything but a buffer marks a lane without a tree.
-set tree_built 1
-foreach port {core_clk rx_clk ring_clk} {
-    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
-        if {![regexp {^(BUF|CLKBUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set tree_built 0 }
-    }
-}
+# with ideal clocks, never included. It is set to zero there, so that the top
+# reads such a lane with ideal clocks like its own registers.
 if {!$tree_built} {
     set stream [open [lane_liberty $corner]]
     set lines [split [read $stream] "\n"]
@@ -80,6 +85,23 @@ if {!$tree_built} {
             incr pending -1
         }
         puts $stream $line
+    }
+    close $stream
+}
+
+# The mean arrival of each clock at the lane's registers, which the top's
+# delay lines balance against. The view's minimum and maximum clock tree
+# paths bound it, but their midpoint lies 5 to 12 ps off the mean.
+if {$tree_built} {
+    set stream [open $lane_views/agave_lane_$corner.clock w]
+    foreach clock {core_clk rx_clk ring_clk} {
+        set sum 0.0
+        set count 0
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+            incr count
+        }
+        puts $stream [format "%-10s %8.2f %6d" $clock [expr {$sum / $count}] $count]
     }
     close $stream
 }

@@ -10,10 +10,11 @@ set_global_routing_layer_adjustment $signal_layers 0.05
 
 # The router drops the double-spacing rule of one clock net after each round
 # of ten iterations that leaves overflow, and it had gone through three of the
-# twenty such nets in 20 minutes (run top_route_2). The rules are dropped at
-# once instead, and the clock nets are routed at plain spacing.
+# twenty such nets in 20 minutes (run top_route_2). The tree builder's rules
+# are dropped at once instead, and only the trunks keep their own rule.
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
         $net setNonDefaultRule NULL
     }
 }

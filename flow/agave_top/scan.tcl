@@ -7,18 +7,23 @@ source flow/lib/scan.tcl
 # ------------------------------------------------------------------------------
 # Segment ends
 # ------------------------------------------------------------------------------
-# In the netlist each scan input's port buffer feeds lane 0 directly. The
-# top's own segment is put between the two, and lane 7's scan outputs keep
-# their ports.
+# The top's own segment ends every chain, after lane 7, so the lane inputs
+# keep the nets that synthesis gave them (scan_in into lane 0, each lane's
+# scan_out into the next lane's scan_in). Lane 7's scan outputs are taken off
+# their ports and feed the top's segments instead.
 set block [ord::get_db_block]
-set first_lane [$block findInst u_lane_0]
+set last_lane [$block findInst u_lane_7]
 set starts {}
 set ends {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set lane_pin [$first_lane findITerm scan_in\[$chain\]]
-    lappend starts [$lane_pin getNet]
-    $lane_pin disconnect
-    lappend ends $lane_pin
+    set port [$block findBTerm scan_out\[$chain\]]
+    set net [[$last_lane findITerm scan_out\[$chain\]] getNet]
+    if {[$port getNet] ne $net} {
+        error "scan: scan_out\[$chain\] is not driven by lane 7"
+    }
+    $port disconnect
+    lappend starts $net
+    lappend ends $port
 }
 
 # ------------------------------------------------------------------------------

@@ -83,6 +83,21 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$kit_tie_high -locell {*}$kit_tie_low
 opt_clean -purge
 
+# ------------------------------------------------------------------------------
+# Output port registers
+# ------------------------------------------------------------------------------
+# Registers merged above can leave several output bits on one net, which the
+# layout would join into one wire. Each such bit gets its own register.
+set merged_json $out_dir/merged.json
+set split_json  $out_dir/split.json
+write_json $merged_json
+exec python3 scripts/split_port_registers.py $merged_json $split_json $design \
+    $out_dir/synth_split.txt
+delete $design
+read_json $split_json
+hierarchy -top $design
+file delete $merged_json $split_json
+
 set stat_libs {}
 foreach lib $all_libs {
     lappend stat_libs -liberty $lib
