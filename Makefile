@@ -215,6 +215,7 @@ signoff-top: top
 # channels, the scan shift simulation and the four-state reset simulation.
 include scripts/measure.mk
 include scripts/checks.mk
+include scripts/floorplan.mk
 
 .PHONY: checks
 checks:

@@ -6,166 +6,338 @@ AGAVE-SIC Integration Notes
 1. Design
 ---------
 
-AGAVE-SIC is delivered as one hardened block, ``agave_top``, which contains
-eight placements of the hardened lane ``agave_lane`` and sixteen
-fakeram7_256x32 macros. The first outline is 382 x 191 um. The outlines of the
-lane and of the die are resized from the first synthesis, keeping 2:1, so the
-final size is given by the delivered LEF. The block routes on M1 to M7 and
-takes its supply from above on M7.
+AGAVE-SIC is delivered as one hard block, ``agave_top``, of 463.644 x
+231.822 um. It contains eight placements of the hardened lane ``agave_lane``
+and sixteen fakeram7_256x32 macros, routes on M1 to M7, and has 941 signal
+pins and two supply pins. Its function, registers and the ring protocol are
+given in the AGAVE-SIC Specification and the AGAVE-SIC Interface
+Specification.
 
--------------------------
-2. Clock roots and muxes
--------------------------
+Closure runs are still going on, so every figure that will change stands in
+a table with the run that produced it. The runs named in this note are listed
+in the following table.
 
-Each functional clock enters at its own port and passes one clock mux at the
-top, placed beside the port, before its tree. The roots are listed in the
+============  =============================================================
+Run           Content
+============  =============================================================
+lane_route_3  routed lane of record, with its sign-off run
+top_route_4   routed top of record, with its sign-off run, the project's
+              measurements (``make measure``) and scan and reset simulations
+handoff_1     ``make handoff`` and the read-back of every view, on the
+              databases of lane_route_3 and top_route_4
+============  =============================================================
+
+-----------------
+2. Hand-off views
+-----------------
+
+The views are build products and are written into ``build/handoff`` by the
+targets in the following table. ``make handoff`` writes all of them and then
+reads each one back.
+
+=======================  ============================================  =========================
+File                     Contents                                      Target
+=======================  ============================================  =========================
+agave_top.gds            layout of the top with the lane layout; the   ``make handoff-views``
+                         SRAM cell is empty, since the kit ships no
+                         SRAM layout
+agave_top.lef            abstract, all layers obstructed except the    ``make handoff-views``
+                         keep-out, supply pins on M7
+agave_top_SS.lib,        timing model at SS, TT and FF, each written   ``make handoff-views``
+agave_top_TT.lib,        in a session with one corner loaded
+agave_top_FF.lib
+agave_top.v              routed top netlist, which instantiates        ``make handoff-views``
+                         ``agave_lane`` and fakeram7_256x32
+agave_lane.v             routed lane netlist                           ``make handoff-views``
+agave_top.spef,          parasitics of each level, from one            ``make handoff-views``
+agave_lane.spef          extraction that serves every corner
+agave_top_func.sdc,      constraints of both modes for both levels     ``make handoff-views``
+agave_top_shift.sdc,
+agave_lane_func.sdc,
+agave_lane_shift.sdc
+reports/clocks_SS.txt,   clock arrivals at each corner (section 3)     ``make handoff-views``
+clocks_TT.txt,
+clocks_FF.txt
+checks/views.txt,        read-back results                             ``make handoff-checks``
+gds.txt, timing_*.txt
+=======================  ============================================  =========================
+
+The flow extracts the parasitics with the kit's single rule file, so there is
+one SPEF per level. The timing models are written from the functional
+constraints without the driving cell on the ports, so that its delay does not
+enter every arc. The SDCs source the sign-off tool's ``sdc.tcl`` for
+``at_mean_arrival``, which must be present where they are read.
+
+Each view is read back by the tool that consumes it, and a view that does not
+load fails ``make handoff``. The results of handoff_1 are given in the
 following table.
 
-====================  ==========  ==================  ==============================
-Clock                 Edge        Mux                 Tree
-====================  ==========  ==================  ==============================
-core_clk              south       beside the port     root buffer at the centre of
-                      centre                          the spine, trunk to a tap in
-                                                      each lane column, subtrees
-                                                      under the taps
-rx_clk_0 to rx_clk_7  south       beside each port    lane k only
-ref_clk               south       beside the port     reference FIFOs and symbol
-                      centre                          timer at the top
-ring_clk              west        beside the port     balanced at every lane pin
-scan_clk              west        none                enters every mux
-====================  ==========  ==================  ==============================
+============================  =========  ===============================================
+Check                         Tool       Result (handoff_1)
+============================  =========  ===============================================
+LEF                           OpenROAD   block 463.644 x 231.822 um, 941 signal pins,
+                                         VDD and VSS, no obstruction in the keep-out
+Liberty SS, TT, FF            OpenSTA    each loads, 943 pins equal to the LEF's
+GDS                           KLayout    top cell agave_top, 169 cells, 8 agave_lane and
+                                         16 fakeram7_256x32 placements, outline equal to
+                                         the LEF, no mask shape in the keep-out
+top netlist and SPEF, func    OpenSTA    setup +51.19 ps at SS, sign-off +51.19 ps
+lane netlist and SPEF, func   OpenSTA    setup -0.16 ps at SS, sign-off -0.05 ps
+top and lane, shift           OpenSTA    both load and time at SS
+============================  =========  ===============================================
 
-The eleven muxes select scan_clk while ``scan_mode`` is high. The chip must
-hold ``scan_mode`` low in functional operation and high for the whole of a
-scan test, and must keep ``scan_en`` low in functional operation. The clocks
-are asynchronous to each other, and the block needs no phase relation between
-them.
+The functional setup slack of each netlist must agree with its level's last
+recorded sign-off figure within 2 ps. Both come from the same netlist,
+parasitics, views and constraints, so only rounding separates them, and one
+buffer at SS (about 20 ps) is far outside the tolerance. The top is timed with
+the lane's timing view, as in its sign-off. In every netlist the fill, tap and
+decap cells have no timing view, and the tree builder's dummy loads
+(``clkload*``) drive no wire, so they carry no parasitics.
 
--------------------------------------
-3. Reset sequencing and lengths
--------------------------------------
+----------
+3. Clocks
+----------
 
-Every reset port is active low and asynchronous to every clock. Inside the
-block every reset is synchronized and acts synchronously, so each clock that a
-reset clears must run while the reset is asserted. The minimum lengths are
-those of the AGAVE-SIC Specification, section 10, and 40 ns on every reset port
-covers all of them.
+Every functional clock enters at its own port, passes a clock mux at the top
+beside the port, and selects scan_clk while ``scan_mode`` is high. The
+insertion delay from each clock pin is given in the following table, in ps,
+for an ideal edge at the pin (handoff_1). Lane registers are reached through
+the lane clock pin and the lane's own tree, whose range is taken from the
+lane's timing view.
 
-The resets may be asserted and released in any order, together or alone. A
-reset of one domain alone clears both sides of every crossing it touches. An
-rx or ref reset alone also raises the pairing fault of each lane that it
-affects, and such a lane must be disabled and enabled again before its outputs
-are bit exact. After release the ports accept transfers within the time given
-in the same section. A ring request that reaches a node whose core side is
-still in reset is answered not-ready and should be repeated.
+==========  ======  ============  ============  ===========  ============
+Pin         Corner  Top regs      Lane pins     Lane tree    Lane regs
+==========  ======  ============  ============  ===========  ============
+core_clk    SS      233.8-461.1   297.2-420.6   174.3-213.5  471.5-634.1
+core_clk    TT      176.1-366.1   219.9-336.4   129.5-157.4  349.4-493.8
+core_clk    FF      145.0-312.8   177.8-289.1   103.9-125.8  281.7-414.9
+ref_clk     SS      242.4-346.8   none          none         none
+ref_clk     TT      183.8-269.4   none          none         none
+ref_clk     FF      151.1-226.5   none          none         none
+ring_clk    SS      374.0-571.2   440.2-569.0   59.7-74.1    499.9-643.1
+ring_clk    TT      286.3-462.2   339.2-450.7   46.3-58.7    385.5-509.4
+ring_clk    FF      239.6-403.7   284.7-388.4   38.6-50.1    323.3-438.5
+rx_clk_k    SS      none          52.3-87.9     75.4-86.1    127.7-174.0
+rx_clk_k    TT      none          42.1-64.4     56.6-65.2    98.7-129.6
+rx_clk_k    FF      none          33.0-52.0     46.0-53.4    79.0-105.4
+==========  ======  ============  ============  ===========  ============
 
-The usual start is to assert all resets with all clocks running, release them,
-write the configuration of each lane through the ring while it is disabled, and
-set ``CTRL.ENABLE`` while its rx and reference streams are idle.
+Each rx_clk_k reaches lane k only, and the range is over the eight lanes.
+The flat timing of top_route_4 (``make measure-flat``) gives 633 ps at SS,
+503 ps at TT and 429 ps at FF from the core_clk pin to the lane registers,
+against the 600 ps target, and 379 ps of skew across the levels at SS, which
+stands open in ``signoff/pending``.
 
-In ``scan_mode`` the reset synchronizers are bypassed, so the tester drives
-the internal resets straight from the ports.
+The port budgets of section 4 count from the clock arrival at one register,
+the one nearest the mean arrival over the registers of that clock, which the
+constraints choose with ``at_mean_arrival``. The registers and their arrivals
+in the sign-off timing of the top, with the driving cell on the clock ports,
+are given in the following table (handoff_1, SS).
 
----------------
-4. Scan chains
----------------
+==========  ======================================================  ===========
+Clock       Register clock pin                                      Arrival
+==========  ======================================================  ===========
+core_clk    u_lane_2/core_clk                                       354.8 ps
+ref_clk     u_reference_channel_0.u_fifo.entry[0][15]$_DFFE_PP_     287.2 ps
+ring_clk    u_reset_distribution.lane_pipeline[6].ring_stage[0]     464.6 ps
+rx_clk_k    u_lane_k/rx_clk                                         59.5 to
+                                                                    111.0 ps
+scan_clk    out0_gain[0]$_DFF_P_, shift mode                        645.9 ps
+==========  ======================================================  ===========
 
-The block has eight scan chains, one per ``scan_in`` and ``scan_out`` bit.
-Chain c passes the top's own flops first and then lanes 0 to 7 in ring order.
-Within each lane segment the flops are ordered by clock domain, with a lockup
-latch at each change of domain and at the segment end, so a chain can be
-shifted although its flops sit on different functional trees. Shift runs at
-scan_clk (100 MHz) with ``scan_mode`` and ``scan_en`` high. The SRAM macros
-are disabled in shift mode and are not on any chain. Each lane segment holds
-580 or 581 flops with two or three lockup latches, and the first stage of each
-synchronizer is not on a chain. Every flop inverts the shifted data, so a
-chain's output is its input inverted once for each flop it passes. The
-lengths of the whole chains are printed by ``make check-scan-top``.
+Note that a session which holds the routed database leaves the lanes and
+SRAMs out of that choice. The timing models were written in such a session,
+so their budgets count from the mean over the top's own registers (337.6 ps
+for core_clk at SS, 256.9 ps at TT, 213.2 ps at FF) and, for rx_clk_k, from
+the edge at the port.
+
+----------------
+4. Port budgets
+----------------
+
+Every port is driven by a BUFx2_ASAP7_75t_R and every output loaded with
+5 fF. Input and output budgets are the time outside the block, counted from
+the arrival of section 3, and the minimum delay is 0 ns on every budgeted
+port. The budgets of the functional mode are given in the following table.
+
+===================================  ========  ==========  ========  =========
+Ports                                Clock     Direction   Budget    Hold
+===================================  ========  ==========  ========  =========
+rxk_i, rxk_q, rxk_gain, rxk_ovr,     rx_clk_k  input       4.0 ns    checked
+rxk_valid
+txref_i, txref_q, txref_valid        ref_clk   input       3.3 ns    checked
+sym_strobe                           core_clk  input       0.45 ns   checked
+outk_i, outk_q, outk_gain,           core_clk  output      0.36 ns   checked
+outk_valid
+ring_in_data, ring_in_valid          ring_clk  input       5.0 ns    checked
+ring_out_data, ring_out_valid        ring_clk  output      5.0 ns    checked
+scan_in, scan_out                    core_clk  both        0.1 ns,   none
+                                                           10 ns
+                                                           bound
+core_rst_n, ref_rst_n, ring_rst_n,   none      input       888 ps    none
+rx_rst_n_k                                                 wire
+                                                           bound
+===================================  ========  ==========  ========  =========
+
+In the shift mode every flop is clocked by scan_clk, and every data port is
+timed against it, as given in the following table. ``scan_mode`` and
+``scan_en`` are held at 1 by case analysis and the resets are held still.
+
+=============================================  ==========  ========
+Ports                                          Direction   Budget
+=============================================  ==========  ========
+scan_in, rxk_*, txref_*, ring_in_*,            input       3.0 ns
+sym_strobe, reset ports
+scan_out, outk_*, ring_out_*                   output      3.0 ns
+=============================================  ==========  ========
+
+--------------
+5. Floorplan
+--------------
+
+The signal pins are assigned to the edges as in the following table. The east
+edge has none.
+
+=====  =========================================================  ======  ======
+Edge   Ports                                                      Layer   Pins
+=====  =========================================================  ======  ======
+south  rxk_*, rx_clk_k, rx_rst_n_k under lane k; txref_*,         M5      349
+       ref_clk, ref_rst_n, core_clk and core_rst_n at the centre
+north  outk_*, west and east of the keep-out                      M5      552
+west   ring_*, ring_clk, ring_rst_n, sym_strobe, scan_*           M4      40
+=====  =========================================================  ======  ======
+
+The keep-out for the chip's process monitor and thermal sensor is the
+40 x 25 um rectangle at x = 211.822 to 251.822 um and y = 206.822 to
+231.822 um. Inside it the block has a placement blockage and a routing
+obstruction on M1 to M7, no rows, no pins and no supply straps, and its GDS
+has no shape on a mask layer. The LEF leaves it out of the obstruction on
+every layer, so the chip can place and wire its monitor and sensor there from
+the north edge.
 
 ------------
-5. Keep-out
+6. Power
 ------------
 
-The chip places its process monitor and thermal sensor in a 40 x 25 um
-keep-out at the middle of the north edge, which on the first outline spans
-x = 171 to 211 um and y = 166 to 191 um. The block leaves it free of cells,
-routing and power straps on every layer, and it is empty in the LEF and GDS.
-The block's straps end at its boundary, so the chip feeds and wires the
-monitor and sensor from the north edge. The block's IR drop is analysed with
-this opening in the grid.
+The block has one supply pair, ``VDD`` and ``VSS``, whose pins are the M7
+straps (0.288 um wide, 10.8 um pitch, running north to south). The chip grid
+must connect to them on M7. The straps stop at the keep-out.
+
+The 3 % static IR drop per rail is split as 1 % inside a lane and 2 % at the
+top, counted from the block's M7 pins, with 1.0 mW for each SRAM. The chip's
+own grid drop up to those pins is therefore not part of the 3 %, and the
+block leaves no share of it to the chip. The figures of record are given in
+the following table.
+
+==========  ======  =================================  ==============
+Level       Limit   Measured                           Run
+==========  ======  =================================  ==============
+agave_lane  1 %     within the limit, figure not kept  lane_route_3
+agave_top   2 %     1.49 %                             top_route_4
+==========  ======  =================================  ==============
+
+--------------
+7. Scan
+--------------
+
+The block has eight scan chains, from ``scan_in[c]`` to ``scan_out[c]``. Each
+chain passes the top's own flops first and then lanes 0 to 7 in ring order.
+Within each segment the flops run core_clk, then rx_clk (ref_clk at the top),
+then ring_clk. A lockup latch (DLLx1) follows each change of domain and ends
+each lane segment. The SRAMs and the first stage of every synchronizer are
+not on a chain. The chain figures are given in the following table.
+
+==============================  =====================  ==============
+Figure                          Value                  Run
+==============================  =====================  ==============
+chains                          8                      top_route_4
+flops per chain                 5,231 to 5,240         top_route_4
+flops per lane segment          580 or 581             lane_route_3
+lockup latches per segment      2 or 3                 lane_route_3
+shift clock                     scan_clk, 100 MHz      constraints
+==============================  =====================  ==============
+
+A test session holds ``scan_mode`` high throughout. It steers every clock mux
+to scan_clk, bypasses the reset synchronizers from the reset ports and
+disables the SRAMs. A shift holds ``scan_en`` high and pulses scan_clk once
+per bit, with ``scan_in`` launched and ``scan_out`` sampled within the 3.0 ns
+budgets of section 4. Every flop is an SDFH cell with an inverted output, so
+the value at ``scan_out[c]`` is the shifted-in value inverted once for each
+flop of the chain. In functional operation ``scan_mode`` and ``scan_en`` must
+both be low.
 
 ------------
-6. Pin sides
+8. Resets
 ------------
 
-The signal pins are assigned to the die edges as in the following table.
+Every reset port is active low and asynchronous to every clock, and each
+reset is synchronized inside the block, so the clocks that it clears must
+run while it is asserted. The minimum lengths at the ports are given in the
+following table.
 
-=====  =========================================================  ======
-Edge   Ports                                                      Pins
-=====  =========================================================  ======
-south  rxk_*, rx_clk_k and rx_rst_n_k for k = 0 to 7, with the    349
-       reference ports (txref_*, ref_clk, ref_rst_n) and
-       core_clk, core_rst_n at the centre
-north  outk_* for k = 0 to 7, on both sides of the keep-out       552
-west   ring_*, ring_clk, ring_rst_n, sym_strobe, scan_*           40
-=====  =========================================================  ======
+===========  ========================================  ===============
+Port         Clocks that must run                      Minimum length
+===========  ========================================  ===============
+core_rst_n   core_clk, ring_clk, rx_clk_k, ref_clk     40 ns
+rx_rst_n_k   rx_clk_k, core_clk                        32.6 ns
+ref_rst_n    ref_clk, core_clk                         32.6 ns
+ring_rst_n   ring_clk, core_clk                        40 ns
+===========  ========================================  ===============
 
-The east edge has no signal pins. The port budgets are given in the AGAVE-SIC
-Interface Specification, section 2.1.
+The resets may be asserted and released in any order. The usual start is to
+assert all of them with every clock running, release them, write each lane's
+configuration through the ring while it is disabled, and set
+``CTRL.ENABLE`` while its rx and reference streams are idle. A ring request
+that meets a node whose core side is still in reset is answered not-ready
+and should be repeated. An rx or ref reset alone sets the pairing fault of
+the lanes that it touches, which must then be disabled and enabled again.
 
--------------
-7. Power feed
--------------
+-----------------------------------
+9. Hold buffers and delay cells
+-----------------------------------
 
-The block's supply is taken from the chip grid on M7. The top has M6 and M7
-straps over the whole die except the keep-out and a macro grid over each SRAM
-pair, and it connects down to the lanes' M5 straps and pins. The lanes have rails
-on M1 and M2 and straps on M5. Of the 3 % static IR drop, 1 % is allowed inside
-a lane and 2 % at the top, counted from the block's M7 pins, so the chip grid's
-own drop comes on top of these. The analysis assumes 1.0 mW for each SRAM.
+The hold buffers and delay cells are placed once per level, so their area is
+the same at every corner, and hold is judged at each corner on that layout.
+The figures of the last recorded runs are given in the following table.
 
--------------------
-8. Hand-off views
--------------------
+==========  ======  =========  =================  ========================  ========================
+Level       Limit   Cells      Area               Hold func SS / TT / FF    Hold shift SS / TT / FF
+==========  ======  =========  =================  ========================  ========================
+agave_lane  < 8 %   2,574      188.2 um2, 3.99 %  -21.8 / -16.2 / -16.1 ps  -16.6 / -10.6 / -10.8 ps
+agave_top   < 10 %  4,638      338.1 um2, 8.80 %  -0.2 / +4.4 / -18.9 ps    -224 / -180 / -161 ps
+==========  ======  =========  =================  ========================  ========================
 
-The views delivered for each level are listed in the following table. The
-Makefile builds the views from the project's checkout (``make handoff`` for
-the top, the lane's views under ``build/agave_top/lane_views``), and the
-testbench prints the figures. Each Liberty view is written in a session with
-one corner loaded and from constraints without a driving cell on the clock
-ports.
+The shares are of the level's own standard-cell area (4,716.3 um2 in a lane,
+3,844.3 um2 at the top). The hold figures are the sign-off's, from
+lane_route_3 and top_route_4, and the areas were measured again in handoff_1
+on the same databases (``scripts/hold_area.tcl``), with the figures of
+top_route_4. Every hold miss stands in ``signoff/pending``.
 
-=========================  =================================  ==================
-View                       Contents                           Levels
-=========================  =================================  ==================
-GDS                        final layout                       lane and top
-LEF                        abstract with pins, obstructions   lane and top
-                           and the keep-out left open
-Liberty                    timing model at SS, TT and FF      lane and top
-netlist                    final Verilog netlist              lane and top
-SPEF                       extracted parasitics               lane and top
-SDC                        constraints for func and shift     lane and top
-hold-buffer area           area of hold buffers and delay     lane and top
-                           cells against the cell area
-bench figures              sample_cycles, restore_cycles,     top
-                           reconverge_samples
-=========================  =================================  ==================
+-----------------------
+10. Testbench figures
+-----------------------
 
-----------------------------------------
-9. Estimates from the SRAM model
-----------------------------------------
+The testbench figures of record are given in the following table. They come
+from the bench of the top_route_4 sign-off run, on the RTL and testbench of
+commit c66ccb0, and were recorded in ``runs/signoff.csv`` at commit 0a233ca.
 
-The fakeram7_256x32 macro has only a typical Liberty view, which is used at
-every corner with a 10 % derate. The following results rest on it and are
-estimates:
+==================  ========  =========
+Figure              Value     Goal
+==================  ========  =========
+sample_cycles       18        <= 18
+restore_cycles      22        <= 72
+reconverge_samples  384       <= 1,024
+==================  ========  =========
 
-- setup and hold at the macro pins, at SS and at FF, including the margins of
-  the planned clock offset on the macro clock pins,
-- the read-data hold margin into the lanes at FF, where a real macro is
-  faster than its typical view,
-- the top's timing wherever a path starts or ends at a macro,
-- the macro share of the power and of the static IR drop, which uses an
-  assumed 1.0 mW per macro rather than a figure from the model.
+------------------------------
+11. Estimates through SRAMs
+------------------------------
 
-A macro characterized at SS and FF replaces these estimates, and the block is
-then timed again.
+The fakeram7_256x32 macro has only a typical Liberty view, which every corner
+reads with a 10 % derate. Every timing figure of a path that starts or ends at
+an SRAM pin is therefore an estimate, at every corner and in both modes. This
+includes setup and hold at the macro pins, the read-data hold margin into the
+lanes at FF, where a real macro is faster than its typical view, and the
+clock offset planned on the macro clock pins. The static IR drop uses an
+assumed 1.0 mW per macro. A macro view characterized at SS and FF replaces
+these estimates, and the block is then timed again.

@@ -29,6 +29,7 @@ top_route_1         agave_top   global route  n/a       n/a       n/a       stop
 top_route_2         agave_top   global route  n/a       n/a       n/a       12,701    n/a    n/a
 top_route_3         agave_top   global route  -662.8    -69,397   n/a       1,692     n/a    n/a
 top_route_4         agave_top   GDS           +51.2     0         -223.7    0         pass   3,844.3
+handoff_1           both        hand-off      +51.2     n/a       n/a       n/a       n/a    n/a
 ==================  ==========  ============  ========  ========  ========  ========  =====  ==========
 
 The records are:
@@ -39,7 +40,8 @@ The records are:
 - ``lane_route.rst``: lane_route_1 to lane_route_3,
 - ``top_cts.rst``: the top's clock tree runs top_cts_0 to top_cts_9,
 - ``top_route.rst``: top_route_1 to top_route_3,
-- ``bench.rst``: the testbench, coverage and mutant rounds.
+- ``bench.rst``: the testbench, coverage and mutant rounds,
+- ``handoff.rst``: handoff_1 and the top floorplan check.
 
 The layout pictures of the placed lane and top are ``agave_lane_place.png``
 and ``agave_top_place.png``, written by the flow's picture steps

@@ -7,6 +7,10 @@ set settings   [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/$
 set database   [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/$block_name/4_place.odb"}]
 set floorplan  [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "build/$block_name/2_floorplan.odb"}]
 
+# A floorplan database (STAGE=floorplan) has no stitched chains yet, so its
+# scan chains are not followed.
+set stage      [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
@@ -20,6 +24,8 @@ set keepout_size       {40.0 25.0}
 set channel_max        12.0
 set centre_column      48.0
 set pin_channel        10.0
+set grid_layers        {M1 M2 M5 M6 M7}
+set supply_pin_layer   M7
 
 set passed 0
 set failed 0
@@ -38,6 +44,11 @@ proc microns {value} {
     return [expr {double($value) / $::dbu}]
 }
 
+proc overlaps {box other} {
+    return [expr {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax]
+                  && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]}]
+}
+
 proc layer_number {name} {
     return [string range $name 1 end]
 }
@@ -45,6 +56,11 @@ proc layer_number {name} {
 # ------------------------------------------------------------------------------
 # Flow settings
 # ------------------------------------------------------------------------------
+if {$stage ni {floorplan placed}} {
+    puts "FAIL inputs: STAGE is $stage, not floorplan or placed"
+    puts "floorplan: 0 passed, 1 failed"
+    exit 1
+}
 if {![file exists $settings] || ![file exists $database]} {
     puts "FAIL inputs: settings $settings and database $database must both exist"
     puts "floorplan: 0 passed, 1 failed"
@@ -217,6 +233,57 @@ foreach macro $macros {
 }
 judge macros/legal [expr {![llength $illegal]}] "[llength $macros] macros, [llength $illegal] illegal [lrange $illegal 0 4]"
 
+# A macro pin is on grid when its centre lies on a routing track of its
+# layer across the track direction, so the top's wires reach it straight.
+proc on_track {value layer} {
+    set grid [$::block findTrackGrid $layer]
+    if {$grid eq "NULL"} { return 0 }
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        set count [$grid getNumGridPatternsY]
+        set getter getGridPatternY
+    } else {
+        set count [$grid getNumGridPatternsX]
+        set getter getGridPatternX
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [$grid $getter $index] origin lines step
+        set offset [expr {$value - $origin}]
+        if {$offset >= 0 && $offset % $step == 0 && $offset / $step < $lines} { return 1 }
+    }
+    return 0
+}
+
+set manufacturing [[ord::get_db_tech] getManufacturingGrid]
+set off_grid {}
+set pins_checked 0
+foreach macro $macros {
+    lassign [$macro getLocation] x y
+    if {$manufacturing > 0 && ($x % $manufacturing || $y % $manufacturing)} {
+        lappend off_grid "[$macro getName] (origin off the manufacturing grid)"
+    }
+    foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set mpins [[$iterm getMTerm] getMPins]
+        if {![llength $mpins]} continue
+        set layer [[lindex [[lindex $mpins 0] getGeometry] 0] getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        set box [$iterm getBBox]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+        incr pins_checked
+        if {![on_track $centre $layer]} {
+            lappend off_grid "[$macro getName]/[[$iterm getMTerm] getName] ([$layer getName] at [format %.3f [microns $centre]])"
+        }
+    }
+}
+if {[llength $macros]} {
+    judge macros/grid [expr {$pins_checked > 0 && ![llength $off_grid]}] \
+        "$pins_checked macro pins checked, [llength $off_grid] off their layer's tracks [lrange $off_grid 0 4]"
+}
+
 if {$block_name eq "agave_top"} {
     # Lanes 0 to 3 stand upright in the south row, lanes 4 to 7 turned in the north row.
     set turned {}
@@ -256,6 +323,23 @@ if {$block_name eq "agave_top"} {
     judge macros/orientation [expr {![llength $turned]}] "[llength $turned] faults [lrange $turned 0 4]"
     judge macros/pin_channel [expr {![llength $apart]}] "[llength $apart] pairs not $pin_channel um apart [lrange $apart 0 4]"
 
+    # Every SRAM stands in the spine between the lane rows, inside the
+    # column of the lane that it serves.
+    set strays {}
+    set south_top [expr {[[[$block findInst u_lane_0] getBBox] yMax]}]
+    set north_bottom [expr {[[[$block findInst u_lane_7] getBBox] yMin]}]
+    foreach macro $macros {
+        if {![regexp {u_sram_(delay|snapshot)_([0-7])} [$macro getName] -> kind lane]} continue
+        set box [$macro getBBox]
+        set lane_box [[$block findInst u_lane_$lane] getBBox]
+        if {[$box yMin] < $south_top || [$box yMax] > $north_bottom} {
+            lappend strays "[$macro getName] (outside the spine)"
+        } elseif {[$box xMin] < [$lane_box xMin] || [$box xMax] > [$lane_box xMax]} {
+            lappend strays "[$macro getName] (outside the column of lane $lane)"
+        }
+    }
+    judge macros/spine [expr {![llength $strays]}] "[llength $strays] SRAMs out of place [lrange $strays 0 4]"
+
     # Plain channels join lanes 0-1, 2-3, 4-5 and 6-7.
     set wide {}
     foreach {first second} {0 1 2 3 4 5 6 7} {
@@ -266,6 +350,21 @@ if {$block_name eq "agave_top"} {
         if {$gap > $channel_max} { lappend wide "lanes $first-$second ([format %.2f $gap] um)" }
     }
     judge channels [expr {![llength $wide]}] "[llength $wide] channels over $channel_max um [lrange $wide 0 4]"
+
+    # The centre column holds the keep-out between lanes 5 and 6 and the
+    # roots between lanes 1 and 2.
+    set narrow {}
+    foreach {first second} {1 2 6 5} {
+        set one [$block findInst u_lane_$first]
+        set two [$block findInst u_lane_$second]
+        if {$one eq "NULL" || $two eq "NULL"} continue
+        set gap [microns [expr {[[$two getBBox] xMin] - [[$one getBBox] xMax]}]]
+        if {$gap < [lindex $keepout_size 0] || $gap > $centre_column + 1.0} {
+            lappend narrow "lanes $first-$second ([format %.2f $gap] um)"
+        }
+    }
+    judge channels/centre [expr {![llength $narrow]}] \
+        "[llength $narrow] centre column gaps outside [lindex $keepout_size 0] to [expr {$centre_column + 1.0}] um [lrange $narrow 0 4]"
 
     # ------------------------------------------------------------------------------
     # Keep-out
@@ -293,6 +392,97 @@ if {$block_name eq "agave_top"} {
             }
         }
         judge keepout [expr {![llength $inside]}] "[llength $inside] instances inside the keep-out [lrange $inside 0 4]"
+
+        # Every routing layer is obstructed over the whole keep-out.
+        set open_layers {}
+        foreach level {1 2 3 4 5 6 7} {
+            set covered 0
+            foreach obstruction [$block getObstructions] {
+                set box [$obstruction getBBox]
+                if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M$level"} continue
+                if {[$box xMin] <= [$found xMin] && [$box yMin] <= [$found yMin]
+                    && [$box xMax] >= [$found xMax] && [$box yMax] >= [$found yMax]} {
+                    set covered 1
+                }
+            }
+            if {!$covered} { lappend open_layers M$level }
+        }
+        judge keepout/layers [expr {![llength $open_layers]}] "[llength $open_layers] layers open in the keep-out $open_layers"
+
+        set crossing {}
+        foreach row [$block getRows] {
+            if {[overlaps [$row getBBox] $found]} { lappend crossing [$row getName] }
+        }
+        foreach term [$block getBTerms] {
+            foreach bpin [$term getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[overlaps $box $found]} { lappend crossing [$term getName] }
+                }
+            }
+        }
+        foreach net [$block getNets] {
+            if {![$net isSpecial]} continue
+            foreach swire [$net getSWires] {
+                foreach box [$swire getWires] {
+                    if {[overlaps $box $found]} {
+                        lappend crossing "[$net getName] wire"
+                        break
+                    }
+                }
+            }
+        }
+        judge keepout/clear [expr {![llength $crossing]}] \
+            "[llength $crossing] rows, pins or supply wires in the keep-out [lrange [lsort -unique $crossing] 0 4]"
+    }
+
+    # --------------------------------------------------------------------------
+    # Power grid
+    # --------------------------------------------------------------------------
+    # Straps on every grid layer for both supplies, block pins on the top
+    # layer, M5 straps over each SRAM and M6 straps over each lane.
+    foreach supply {VDD VSS} {
+        set net [$block findNet $supply]
+        if {$net eq "NULL" || ![$net isSpecial]} {
+            judge grid/$supply 0 "no special net $supply"
+            continue
+        }
+        array unset boxes
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} continue
+                lappend boxes([[$box getTechLayer] getName]) $box
+            }
+        }
+        set missing {}
+        foreach layer $grid_layers {
+            if {![info exists boxes($layer)]} { lappend missing $layer }
+        }
+        set counts [lmap layer $grid_layers {expr {[info exists boxes($layer)] ? "$layer [llength $boxes($layer)]" : "$layer 0"}}]
+        judge grid/$supply/layers [expr {![llength $missing]}] "wires by layer: [join $counts {, }]"
+
+        set pin_layers_found {}
+        set term [$block findBTerm $supply]
+        if {$term ne "NULL"} {
+            foreach bpin [$term getBPins] {
+                foreach box [$bpin getBoxes] { lappend pin_layers_found [[$box getTechLayer] getName] }
+            }
+        }
+        set pin_layers_found [lsort -unique $pin_layers_found]
+        judge grid/$supply/pins [expr {$pin_layers_found eq $supply_pin_layer}] \
+            "block pins on [expr {[llength $pin_layers_found] ? $pin_layers_found : "no layer"}], wanted $supply_pin_layer"
+
+        set bare {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {![$master isBlock]} continue
+            set layer [expr {[$master getName] eq "agave_lane" ? "M6" : "M5"}]
+            set fed 0
+            foreach box [expr {[info exists boxes($layer)] ? $boxes($layer) : {}}] {
+                if {[overlaps $box [$inst getBBox]]} { set fed 1; break }
+            }
+            if {!$fed} { lappend bare "[$inst getName] (no $layer strap)" }
+        }
+        judge grid/$supply/macros [expr {![llength $bare]}] "[llength $bare] macros without straps [lrange $bare 0 4]"
     }
 }
 
@@ -326,7 +516,9 @@ foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
 }
 
-if {$scan_flops == 0} {
+if {$stage eq "floorplan"} {
+    puts "NOTE scan: $scan_flops scan flops, chains are stitched after global placement and were not followed"
+} elseif {$scan_flops == 0} {
     puts "NOTE scan: no scan flop is placed yet, so the chains were not counted"
 } else {
     set chains 0

@@ -142,16 +142,89 @@ clean-top:
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# GDS, abstract, netlist, parasitics, constraints of both modes and a timing
-# view at each corner, written one corner per session.
-HANDOFF := build/handoff
+# GDS, abstract and a timing view of the top at each corner, written one
+# corner per session, with the netlists, parasitics and constraints of both
+# levels. The flow extracts at one corner, so each level has one SPEF.
+HANDOFF         := build/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/agave_top_$(corner).lib)
+HANDOFF_COPIES  := $(addprefix $(HANDOFF)/,agave_top.gds agave_top.v agave_top.spef agave_lane.v agave_lane.spef \
+    agave_top_func.sdc agave_top_shift.sdc agave_lane_func.sdc agave_lane_shift.sdc)
+HANDOFF_TIMING  := $(foreach level,agave_top agave_lane,$(foreach mode,func shift,$(HANDOFF)/checks/timing_$(level)_$(mode).txt))
+HANDOFF_CHECKS  := $(HANDOFF)/checks/views.txt $(HANDOFF)/checks/gds.txt $(HANDOFF_TIMING)
+HANDOFF_SRAM_LIB := $(KIT_DIR)/lib/NLDM/fakeram7_256x32.lib
+HANDOFF_PYTHON  ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: handoff
-handoff: $(foreach corner,SS TT FF,$(HANDOFF)/agave_top_$(corner).lib)
-	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(HANDOFF)/
-	cp constraints/agave_top_func.sdc constraints/agave_top_shift.sdc $(HANDOFF)/
+.PHONY: handoff handoff-views handoff-checks
+
+handoff: handoff-views handoff-checks
 	ls -l $(HANDOFF)
+	cat $(HANDOFF_CHECKS)
 
-$(HANDOFF)/agave_top_%.lib: $(TOP)/final.odb $(TOP)/final.spef flow/agave_top/handoff.tcl
+handoff-views: $(HANDOFF_LIBS) $(HANDOFF)/agave_top.lef $(HANDOFF_COPIES)
+handoff-checks: $(HANDOFF_CHECKS)
+
+$(HANDOFF)/agave_top.lef $(HANDOFF)/agave_top_SS.lib &: $(TOP)/final.odb $(TOP)/final.spef \
+	    $(TOP_VIEWS)/agave_lane_SS.lib flow/agave_top/handoff.tcl
+	$(RUN) $(TOP)/logs/10_handoff_SS.log env $(TOP_RUN) CORNER=SS HANDOFF=$(HANDOFF) \
+	    $(OPENROAD) flow/agave_top/handoff.tcl
+
+$(HANDOFF)/agave_top_TT.lib $(HANDOFF)/agave_top_FF.lib: $(HANDOFF)/agave_top_%.lib: \
+	    $(TOP)/final.odb $(TOP)/final.spef $(TOP_VIEWS)/agave_lane_%.lib flow/agave_top/handoff.tcl
 	$(RUN) $(TOP)/logs/10_handoff_$*.log env $(TOP_RUN) CORNER=$* HANDOFF=$(HANDOFF) \
 	    $(OPENROAD) flow/agave_top/handoff.tcl
+
+$(HANDOFF)/agave_top.%: $(TOP)/final.%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/agave_lane.%: $(LANE)/final.%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Hand-off read-back
+# ------------------------------------------------------------------------------
+# Each view is loaded by the tool that would consume it, and a view that
+# does not load fails its check. A check writes its summary only when it
+# passes.
+define handoff_check
+	rm -f $@
+	mkdir -p $(@D)
+	$(RUN) $(@:.txt=.log) $(1)
+	grep -E '^(PASS|FAIL|NOTE) |: [0-9]+ passed' $(@:.txt=.log) > $@
+endef
+
+$(HANDOFF)/checks/views.txt: $(HANDOFF_LIBS) $(HANDOFF)/agave_top.lef flow/agave_top/handoff_views.tcl
+	$(call handoff_check,env HANDOFF=$(HANDOFF) $(OPENROAD) flow/agave_top/handoff_views.tcl)
+
+$(HANDOFF)/checks/gds.txt: $(HANDOFF)/agave_top.gds $(HANDOFF)/agave_top.lef scripts/handoff_gds.py
+	$(call handoff_check,$(HANDOFF_PYTHON) scripts/handoff_gds.py --gds $(HANDOFF)/agave_top.gds \
+	    --lef $(HANDOFF)/agave_top.lef --layers $(KIT_DIR)/KLayout/asap7.lyp)
+
+# Each netlist is timed with its own parasitics at SS in both modes. In func
+# its worst setup slack is compared with the last recorded sign-off figure
+# of its level, which comes from the same netlist, parasitics, views and
+# constraints, so only the rounding of the SPEF and of the recorded figure
+# separate the two (0.15 ps on lane_route_3, none on top_route_4). The 2 ps
+# tolerance allows that and is far below the delay of one buffer (about
+# 20 ps at SS), so one buffer more or less on the worst path fails. The top
+# reads the same lane view as its sign-off.
+HANDOFF_TOLERANCE_PS := 2
+HANDOFF_STA          := sta -no_init -exit -threads 4
+HANDOFF_BLOCKS_agave_top  := $(TOP_VIEWS)/agave_lane_SS.lib $(HANDOFF_SRAM_LIB)
+HANDOFF_BLOCKS_agave_lane :=
+
+define handoff_timing
+$(HANDOFF)/checks/timing_$(1)_$(2).txt: $(HANDOFF)/$(1).v $(HANDOFF)/$(1).spef $(HANDOFF)/$(1)_$(2).sdc \
+	    $(HANDOFF_BLOCKS_$(1)) runs/signoff.csv flow/agave_top/handoff_timing.tcl
+	$$(call handoff_check,env LEVEL=$(1) MODE=$(2) NETLIST=$(HANDOFF)/$(1).v SPEF=$(HANDOFF)/$(1).spef \
+	    SDC=$(HANDOFF)/$(1)_$(2).sdc FIGURES=runs/signoff.csv TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+	    BLOCK_LIBERTY="$(HANDOFF_BLOCKS_$(1))" $(HANDOFF_STA) flow/agave_top/handoff_timing.tcl)
+endef
+
+$(foreach level,agave_top agave_lane,$(foreach mode,func shift,$(eval $(call handoff_timing,$(level),$(mode)))))

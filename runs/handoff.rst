@@ -1,0 +1,86 @@
+=====================
+Hand-off views
+=====================
+
+--------------
+1. handoff_1
+--------------
+
+``make handoff`` was run on the databases of lane_route_3 and top_route_4,
+with the flow stages held (``make -o`` on the final databases and the lane
+views), on two jobs. It wrote every view and read each one back in 1 minute
+45 seconds. No view failed to load. The read-back is given in the following
+table.
+
+=============================  =========================================
+Check                          Result
+=============================  =========================================
+LEF, OpenROAD                  block 463.644 x 231.822 um, 941 signal
+                               pins, VDD and VSS, keep-out open
+Liberty SS, TT, FF, OpenSTA    943 pins each, equal to the LEF
+GDS, KLayout                   top agave_top, 169 cells, 8 lanes and 16
+                               SRAMs placed, outline equal to the LEF, no
+                               mask shape in the keep-out
+top, func, SS                  +51.19 ps setup, sign-off +51.19 ps
+lane, func, SS                 -0.16 ps setup, sign-off -0.05 ps
+top and lane, shift, SS        +1,785.4 ps and +2.6 ps setup
+=============================  =========================================
+
+Two faults were found on the way. The bloated abstract obstructed all layers
+over the whole outline, keep-out included, although the chip places its
+monitor and sensor there. The hand-off step now cuts every obstruction around
+the keep-out, and the read-back checks both the LEF and the GDS there:
+
+.. code-block:: text
+
+   before   LAYER M7 ;  RECT  0 0 461.484 231.822 ;
+   after    LAYER M7 ;  RECT  0.000 0.000 211.822 231.822 ;
+                        RECT  251.822 0.000 461.484 231.822 ;
+                        RECT  211.822 0.000 251.822 206.822 ;
+
+The lane's TT timing view in ``build/agave_top/lane_views`` was that of
+lane_route_1 (area 4,694.6 um2 against 4,715.7 um2), because no stage of the
+top reads TT and so none rebuilt it. It was written again from lane_route_3
+before handoff_1, and the hand-off TT view now depends on it. The top's
+sign-off reads this file at TT, and the build held the old view, so the TT
+figures of the top_route_4 sign-off are to be run again.
+
+The timing sessions also show that the register that the port budgets count
+from depends on the tool. With the routed database loaded the lanes and
+SRAMs are left out, so core_clk counts from a top register at 337.6 ps at SS
+and rx_clk_k from its port. In OpenSTA alone, as in the sign-off, core_clk
+counts from ``u_lane_2/core_clk`` at 354.8 ps and rx_clk_k from the lane
+pin. The timing views were written in the first kind of session.
+
+Hold was reported but not compared, because the sign-off records one slack
+per level. At SS the read-back gave -29.6 ps func hold on the lane against
+-21.8 ps in its sign-off, and +19.2 ps on the top against -0.2 ps.
+
+Each check was seen to fail on a bad input: a LEF cut short after 20 kB
+(``ODB-0292``), the lane GDS given as the top (top cell agave_lane), a lane
+SPEF cut short (syntax error at line 955,740), and before their views
+existed, the TT and FF Liberty files.
+
+---------------------------
+2. Top floorplan check
+---------------------------
+
+``make check-floorplan-top`` reads ``build/agave_top/3_pdn.odb`` of
+top_route_4 and took 3 seconds. It passed its 22 checks: macro placement,
+pins of all 24 macros on their layers' tracks (3,688 pins), lane and SRAM
+orientation, pin channels, SRAMs in the spine under their lanes, channels,
+the centre column, the keep-out on every layer, and both supplies on M1, M2,
+M5, M6 and M7 with their pins on M7 and straps over every macro.
+``make check-floorplan-top-faults`` plants a turned SRAM, a lane half a site
+off its tracks and an open M3 in the keep-out, and the check fails with:
+
+.. code-block:: text
+
+   FAIL macros/legal: 24 macros, 1 illegal {u_lane_2 overlaps u_sram_delay_2.u_macro}
+   FAIL macros/grid: 3688 macro pins checked, 368 off their layer's tracks
+   FAIL macros/orientation: 1 faults {SRAM pair of lane 2 (R180 and R0, wanted MY and R0)}
+   FAIL macros/spine: 1 SRAMs out of place {u_sram_delay_2.u_macro (outside the spine)}
+   FAIL keepout/layers: 1 layers open in the keep-out M3
+
+Scan chains are stitched after placement, so the floorplan mode does not
+follow them.
