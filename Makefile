@@ -171,7 +171,8 @@ LANE_VIEWS := $(foreach corner,SS TT FF,build/agave_top/lane_views/agave_lane_$(
 
 # CI takes the top's lane views from the placed lane, since it does not route.
 ci:
-	$(MAKE) -k -j 3 TOP_LANE_DB=$(LANE)/4_place.odb ci-lane ci-top ci-lane-early ci-top-early ci-lane-floorplan
+	$(MAKE) -k -j 3 TOP_LANE_DB=$(LANE)/4_place.odb ci-lane ci-top ci-lane-early ci-top-early ci-lane-floorplan \
+	    check-floorplan-top
 
 ci-lane:
 	$(SIGNOFF) signoff/agave_lane.toml --only $(CI_CHECKS) --out $(CI_OUT)/agave_lane
@@ -219,7 +220,7 @@ include scripts/floorplan.mk
 
 .PHONY: checks
 checks:
-	$(MAKE) -k measure check-scan-lane check-scan-top check-reset-lane check-reset-top
+	$(MAKE) -k measure check-scan-lane check-scan-top check-reset-lane check-reset-top check-floorplan-top
 
 # ------------------------------------------------------------------------------
 # Pictures of the routed levels

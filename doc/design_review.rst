@@ -10,9 +10,10 @@ The plan of AGAVE-SIC was reviewed by reading before design work began. The
 review worked concrete cases through the plan for ordinary operation, for
 limits and mode changes, and for budgets, and reported only faults that it
 could show with a failing case. Findings R1 to R11 come from that review.
-Cases S1 to S5 come from the review of the later changes to the architecture.
-Every finding is fixed in the AGAVE-SIC Specification, and the sections cited
-below are sections of that document.
+Cases S1 to S5 come from the review of the later changes to the architecture,
+and C1 to C11 from the review of the clock trunks (section 3). Every R and S
+finding is fixed in the AGAVE-SIC Specification, and the sections cited below
+are sections of that document.
 
 The findings are listed in the following table, with the testbench run or the
 flow run that covers each of them.
@@ -142,5 +143,78 @@ on the grid with the opening.
 The first routed pass changed the clock plan of sections 6 and 14 of the
 specification in three ways (the top's registers balanced with the lane clock
 pins, each SRAM pair hung one tree level above its lane's clock pin, and a
-tree-builder subtree under each column tap of an own trunk). These changes
-have not been reviewed in the way the plan was.
+tree-builder subtree under each column tap of an own trunk). The second pass
+replaces them with designed trunks and register group delay lines, which were
+reviewed as described in section 3.
+
+--------------------------------
+3. Review of the clock trunks
+--------------------------------
+
+The rewritten clocking (sections 6, 12, 13 and 14 of the specification) was
+reviewed by reading, against the requirements and the sign-off command's
+timing rules, by a reviewer who had no part in writing it, before the trunks
+were built into the flow. The review reported the findings in the following
+table. C1 to C10 changed the specification as listed. The covering runs are
+the top's clock tree run top_cts_10 and the flat timing run of the routed
+levels.
+
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| ID  | Finding                              | Severity | Fix                                    | Covering run           |
++=====+======================================+==========+========================================+========================+
+| C1  | A 90 ps SRAM lead at SS shrinks to   | major    | The SRAM lines are set to 130 ps at    | top_cts_10, flat hold  |
+|     | about 50 ps at FF, which leaves the  |          | SS, about 75 ps at FF, and the margin  | at FF                  |
+|     | 50 ps macro input hold negative once |          | table of section 6 is redone with the  |                        |
+|     | the lane spread is counted.          |          | lane's SRAM port registers.            |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| C2  | Offsets of -25 and +25 ps with their | major    | The output bank is at 0 and the launch | flat skew across       |
+|     | tolerance and spread leave 10 ps of  |          | registers at +15 ps, the metric is     | levels at SS, TT, FF   |
+|     | the 100 ps across levels for tap     |          | defined (flip-flops and latches, SRAM  |                        |
+|     | mismatch.                            |          | pins excepted) and the taps drive the  |                        |
+|     |                                      |          | lane pins directly.                    |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| C3  | The bank at -25 ps is a port         | major    | The bank is at 0. The reference is the | sign-off clocks check  |
+|     | register group near the 44.4 ps port |          | mean of all eight lanes from the       |                        |
+|     | limit, and the reference (view       |          | lane's own mean register arrival, not  |                        |
+|     | midpoint, one column) differs from   |          | the midpoint of the view.              |                        |
+|     | the mean by 5 to 12 ps.              |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| C4  | With 350 ps to the lane pin the      | major    | The trunk is budgeted at 320 ps at SS. | flat insertion from    |
+|     | launch group reaches about 600 ps    |          |                                        | the top root           |
+|     | from the top root.                   |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| C5  | Wire delay does not scale between    | major    | Lines are set at SS, and every offset  | flat offsets at SS,    |
+|     | corners on ASAP7 (one RC set), so    |          | and hold at FF is reported from the    | TT, FF                 |
+|     | offsets set at SS differ at FF.      |          | flat run at each corner.               |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| C6  | The bank stands in the centre        | major    | Registers join groups by their         | top_cts_10             |
+|     | column, equally far from two taps,   |          | connections and are clocked from the   |                        |
+|     | and registers serving several lanes  |          | column of their lane, the bank is fed  |                        |
+|     | had no rule.                         |          | from the trunk root, and a register    |                        |
+|     |                                      |          | serving several columns is an other    |                        |
+|     |                                      |          | top register.                          |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| C7  | Lane outputs into top registers      | major    | A register that captures from a lane   | top_cts_10 hold        |
+|     | other than the bank, and top paths   |          | joins the bank group, and the launch   | repair                 |
+|     | into the launch registers, lose hold |          | registers' fan-in is repaired for hold |                        |
+|     | margin.                              |          | at the tree stage.                     |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| C8  | The top segment of each chain        | major    | Scan hops are repaired for hold in     | shift hold in sign-off |
+|     | crosses groups with different        |          | shift. The order of the top segment by |                        |
+|     | offsets without a lockup latch.      |          | group is not changed.                  |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| C9  | A ring_clk root at the west end with | major    | One buffer carries ring_clk to the     | top_cts_10, shift      |
+|     | the core_clk shape gives unequal     |          | spine centre, where its trunk starts.  | output hold in         |
+|     | branches, and the ring_out registers |          | The ring_out registers are balanced    | sign-off               |
+|     | miss output hold in shift.           |          | with the lane core_clk registers.      |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| C10 | The tap position was undefined for   | minor    | The tap stands at the mean x of the    | top_cts_10             |
+|     | R0 and R180 pins 21 um apart, and    |          | two pins, and only the trunk nets keep |                        |
+|     | the trunk rule conflicts with the    |          | their rule in global routing.          |                        |
+|     | removal of clock rules in routing.   |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| C11 | Section 9 has no row for the scan    | minor    | Not changed in this pass. The txref    | sign-off crossings     |
+|     | hop from a lane's lockup latch into  |          | line is kept at 7 ps.                  |                        |
+|     | the next segment, and the 10 ps      |          |                                        |                        |
+|     | txref target is tighter than needed. |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
