@@ -82,6 +82,11 @@ synchronizer is not on a chain. Every flop inverts the shifted data, so a
 chain's output is its input inverted once for each flop it passes. The
 lengths of the whole chains are printed by ``make check-scan-top``.
 
+The shift constraints cut the paths into unselected D pins. They build that
+list from the netlist with the timer's case analysis
+(``sta::pin_sim_logic_value``), so they are read by OpenSTA or OpenROAD, and
+another timer needs the list written out by ``write_sdc``.
+
 ------------
 5. Keep-out
 ------------

@@ -591,6 +591,15 @@ nothing that leaves on ``scan_out`` is used. The scan ports are then cut in
 the lane's constraints and timed in shift. A scan hop between two clocks of
 the functional mode keeps the crossing bound of section 9.
 
+In shift ``scan_en`` is high, so no scan flop takes D, and the next state of
+SDFHx1 does not depend on D while SE is 1. Its Liberty view still has a check
+on D with no condition, which case analysis leaves in place. The shift
+constraints therefore cut the paths into the D pin of every flop whose SE is
+held at 1, and into a synchronizer's first stage wherever its output reaches
+only such D pins. SI, the lockup latches and the scan ports stay timed.
+The target ``check-shift-exception`` of ``scripts/shift_exception.mk`` proves
+the cut on both final netlists.
+
 -------------
 13. Floorplan
 -------------

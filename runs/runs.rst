@@ -39,7 +39,8 @@ The records are:
 - ``lane_route.rst``: lane_route_1 to lane_route_3,
 - ``top_cts.rst``: the top's clock tree runs top_cts_0 to top_cts_9,
 - ``top_route.rst``: top_route_1 to top_route_3,
-- ``bench.rst``: the testbench, coverage and mutant rounds.
+- ``bench.rst``: the testbench, coverage and mutant rounds,
+- ``shift_exception.rst``: the shift cut on unselected D pins, timed on top_route_4.
 
 The layout pictures of the placed lane and top are ``agave_lane_place.png``
 and ``agave_top_place.png``, written by the flow's picture steps
