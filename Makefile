@@ -217,6 +217,7 @@ signoff-top: top
 include scripts/measure.mk
 include scripts/checks.mk
 include scripts/floorplan.mk
+include scripts/shift_exception.mk
 
 .PHONY: checks
 checks:

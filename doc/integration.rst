@@ -215,6 +215,11 @@ has no shape on a mask layer. The LEF leaves it out of the obstruction on
 every layer, so the chip can place and wire its monitor and sensor there from
 the north edge.
 
+The shift constraints cut the paths into unselected D pins. They build that
+list from the netlist with the timer's case analysis
+(``sta::pin_sim_logic_value``), so they are read by OpenSTA or OpenROAD, and
+another timer needs the list written out by ``write_sdc``.
+
 ------------
 6. Power
 ------------

@@ -41,7 +41,8 @@ The records are:
 - ``top_cts.rst``: the top's clock tree runs top_cts_0 to top_cts_9,
 - ``top_route.rst``: top_route_1 to top_route_3,
 - ``bench.rst``: the testbench, coverage and mutant rounds,
-- ``handoff.rst``: handoff_1 and the top floorplan check.
+- ``handoff.rst``: handoff_1 and the top floorplan check,
+- ``shift_exception.rst``: the shift cut on unselected D pins, timed on top_route_4.
 
 The layout pictures of the placed lane and top are ``agave_lane_place.png``
 and ``agave_top_place.png``, written by the flow's picture steps
