@@ -195,12 +195,15 @@ ci-lane-floorplan: $(LANE)/4_place.odb
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# Every check on both levels, the lane first, since the top's run reads the
-# lane's. Each run records its figures in runs/signoff.csv. The project's own
-# checks follow; every step runs even when one before it fails.
+# Every check on both levels. The lane's run goes side by side with the top's
+# flow, and the top's run follows, since it reads the lane's. Each run records
+# its figures in runs/signoff.csv. The project's own checks come last, and
+# every step runs even when one before it fails.
 .PHONY: signoff signoff-lane signoff-top
 signoff:
-	$(MAKE) -k signoff-lane signoff-top checks
+	$(MAKE) -k -j 2 signoff-lane top; first=$$?; \
+	$(MAKE) -k signoff-top checks; second=$$?; \
+	exit $$(( first || second ))
 
 signoff-lane: lane
 	signoff run signoff/agave_lane.toml -j 8 --record --out build/signoff/agave_lane
