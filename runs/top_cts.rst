@@ -32,6 +32,10 @@ top_cts_8   as top_cts_7, clustering left to the        5,582        -0.0       
 top_cts_9   as top_cts_8, own core_clk trunk: root at   5,213        +25.1         +9.4
             the spine centre, two branches, four
             column taps, a subtree under each tap
+top_cts_10  designed trunks for core_clk, ref_clk and   4,898        n/a           n/a
+            ring_clk, lane pins on the taps, register
+            groups on delay lines, views with the
+            lane's propagated clocks
 ==========  ==========================================  ===========  ============  ===========
 
 top_cts_0 read lane views written from a lane that had no clock tree. The
@@ -94,3 +98,33 @@ hold. The ref_clk tree, still the builder's H-tree over 3,639 sinks, clocks the
 ``txref_*`` port registers 120 ps after the mean arrival that the port delays
 count from. top_cts_9 is the setting in use, at about 11 % of the top's cell
 area in hold buffers against the 10 % target.
+
+top_cts_10 is the structure of the changed clocking sections of the
+specification. The core_clk, ref_clk and ring_clk trunks are placed by script
+(``flow/agave_top/clock.tcl``), every lane clock pin hangs on a trunk tap with
+no subtree between them, and each group of top registers is fed from the trunk
+root through a line of BUFx4 buffers sized from its arrival at SS against the
+lane registers' mean arrival (the lane pin's arrival plus the mean in the
+lane's own view). The lane views of this run were written with the lane's
+clocks propagated, so every arc carries the lane's insertion delay. An earlier
+try with views at the lane pin gave 11,277 hold buffers. The arrivals at SS
+with placement estimates were as follows.
+
+=====================  ==============  =================
+Group                  Planned offset  Arrival at SS
+                       (ps)            (ps)
+=====================  ==============  =================
+lane core_clk pins     n/a             303.9 to 306.6
+lane registers (mean)  0               about 499
+SRAM clock pins        -130            -121 to -139
+output bank            0               within 7 of plan
+launch into lanes      +15             within 7 of plan,
+                                       launch_1 +24
+lane ring_clk pins     n/a             361.8 to 363.9
+=====================  ==============  =================
+
+Hold repair inserted 4,898 buffers on 1,683 endpoints. The largest groups are
+the rx sample ports into the lane inputs, which need about 50 ps each, because
+rx_clk has no register at the top and the port's minimum input delay counts
+from the ideal edge, and the output bank's paths from the lanes. This run was
+a clock tree trial in a scratch build and was not routed.
