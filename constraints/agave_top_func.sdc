@@ -145,6 +145,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_max_delay 888 -ignore_clock_latency -through [get_pins u_lane_*/scan_in*]
 set_false_path -hold -through [get_pins u_lane_*/scan_in*]
 
+# The last lane's scan outputs start the top's own segments, whose first
+# flops are on core_clk or ref_clk. Without this pair the flow repaired them
+# as 590 ps functional hold misses.
+set_max_delay 888 -ignore_clock_latency -through [get_pins u_lane_7/scan_out*]
+set_false_path -hold -through [get_pins u_lane_7/scan_out*]
+
 # The top's own segments pass from ref_clk to ring_clk flops. They exist
 # once the chains are stitched after placement, so the synthesized netlist
 # has no such hop.

@@ -132,7 +132,7 @@ reason = "rx reset ports pass straight to the lane pins, and each lane synchroni
 scheme = "other"
 from   = ["u_lane_*.scan_out*"]
 modes  = ["func"]
-reason = "a lane's scan output feeds the next lane's first scan flop, which takes nothing while scan_en is low"
+reason = "a lane's scan output feeds the next lane's first scan flop, and the last lane's the first flop of a top segment, which take nothing while scan_en is low"
 
 [[crossing]]
 scheme = "other"

@@ -23,9 +23,12 @@ set cts_options          {}
 # the tree is built, each port register more than port_register_window from
 # the mean is moved to the nearby clock net that arrives closest to the
 # mean: another leaf, or the net that feeds a leaf buffer, which is one
-# buffer earlier.
+# buffer earlier. Each net takes at most port_register_share of them, since
+# 31 registers on one leaf buffer's input net raised the clock slew at TT to
+# 94 ps against 60 (run lane_route_4).
 set port_register_window 6
 set port_register_reach  30
+set port_register_share  3
 
 proc after_clock_tree {} {
     set block [ord::get_db_block]
@@ -40,6 +43,7 @@ proc after_clock_tree {} {
         [get_fanout -from [all_inputs -no_clocks] -flat -endpoints_only -only_cells] \
         [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]]
     set moved 0
+    set added [dict create]
     foreach clock {core_clk rx_clk ring_clk} {
         set mean [mean_clock_arrival $clock $corner]
 
@@ -84,6 +88,7 @@ proc after_clock_tree {} {
                 lassign $candidate candidate_net time candidate_x candidate_y
                 set distance [expr {(abs($candidate_x - $x) + abs($candidate_y - $y)) / double($dbu)}]
                 if {$distance > $::port_register_reach} continue
+                if {[dict exists $added $candidate_net] && [dict get $added $candidate_net] >= $::port_register_share} continue
                 if {abs($time - $mean) < $best_error} {
                     set best $candidate_net
                     set best_error [expr {abs($time - $mean)}]
@@ -92,6 +97,7 @@ proc after_clock_tree {} {
             if {$best ne $net} {
                 $clock_pin disconnect
                 $clock_pin connect $best
+                dict incr added $best
                 incr moved
                 puts [format "port register %s: %.1f ps from the mean, moved to %s (%.1f ps)" \
                     [$inst getName] [expr {$arrival - $mean}] [$best getName] $best_error]
