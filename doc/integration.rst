@@ -66,8 +66,21 @@ set ``CTRL.ENABLE`` while its rx and reference streams are idle.
 In ``scan_mode`` the reset synchronizers are bypassed, so the tester drives
 the internal resets straight from the ports.
 
+-------------------------
+4. Saturation threshold
+-------------------------
+
+Each lane flags a sample as saturated when it carries the converter's
+overrange flag or when one of its components exceeds ``THRESHOLD`` in
+magnitude (AGAVE-SIC Specification, section 5.3). A converter that clips
+without raising its overrange flag is caught only by the threshold, so
+``THRESHOLD`` must be set at least one below the magnitude that the converter
+delivers when it clips, for example 32766 or lower for a converter that clips
+at +/-32767. The reset value 0x7FFF flags only a component at -32768, and a
+clipped sample at or below the threshold is adapted on as a normal sample.
+
 ---------------
-4. Scan chains
+5. Scan chains
 ---------------
 
 The block has eight scan chains, one per ``scan_in`` and ``scan_out`` bit.
@@ -83,7 +96,7 @@ chain's output is its input inverted once for each flop it passes. The
 lengths of the whole chains are printed by ``make check-scan-top``.
 
 ------------
-5. Keep-out
+6. Keep-out
 ------------
 
 The chip places its process monitor and thermal sensor in a 40 x 25 um
@@ -95,7 +108,7 @@ monitor and sensor from the north edge. The block's IR drop is analysed with
 this opening in the grid.
 
 ------------
-6. Pin sides
+7. Pin sides
 ------------
 
 The signal pins are assigned to the die edges as in the following table.
@@ -114,7 +127,7 @@ The east edge has no signal pins. The port budgets are given in the AGAVE-SIC
 Interface Specification, section 2.1.
 
 -------------
-7. Power feed
+8. Power feed
 -------------
 
 The block's supply is taken from the chip grid on M7. The top has M6 and M7
@@ -125,7 +138,7 @@ a lane and 2 % at the top, counted from the block's M7 pins, so the chip grid's
 own drop comes on top of these. The analysis assumes 1.0 mW for each SRAM.
 
 -------------------
-8. Hand-off views
+9. Hand-off views
 -------------------
 
 The views delivered for each level are listed in the following table. The
@@ -152,7 +165,7 @@ bench figures              sample_cycles, restore_cycles,     top
 =========================  =================================  ==================
 
 ----------------------------------------
-9. Estimates from the SRAM model
+10. Estimates from the SRAM model
 ----------------------------------------
 
 The fakeram7_256x32 macro has only a typical Liberty view, which is used at
