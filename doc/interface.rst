@@ -251,7 +251,8 @@ Addr       Name             Access        Reset         Fields
 ``RECONVERGE_LAST``, ``RESIDUAL``, ``SNAPSHOT_VALID`` and ``SAMPLE_COUNT`` also
 clear at the rising edge of ``ENABLE``. ``RX_OVERFLOW``, ``REF_FAULT`` and
 ``RX_RESET`` stay set through a re-enable. The arithmetic behind each figure is
-given in the AGAVE-SIC Specification, section 5.
+given in the AGAVE-SIC Specification, section 5, and the cycles of the restore
+and residual figures in its section 4.3.
 
 --------------------
 6. Top register map
@@ -322,8 +323,11 @@ saturation                stays at its start until the burst ends.
 rx or reference sample    The writer judges fullness from its synchronized copy of the
 while the FIFO is full    read pointer, so the sample is dropped even if the reader
                           pops in the same cycle.
-symbol start and a        SYMBOL_RESIDUAL takes P before or after that sample's update,
-residual update           and the order is free.
+symbol start and a        SYMBOL_RESIDUAL takes P as it stands in cycle E + 2, where E is
+residual update           the core_clk edge that samples sym_strobe high. An update
+                          written at edge E + 2 is included and one at E + 3 is not.
+                          The cycles of an update are given in the AGAVE-SIC
+                          Specification, section 4.3.
 SRAMs of two lanes        No contention. Each lane owns its two macros.
 ref_pop and ref_flush in  The flush wins, and the read pointer moves to the
 one cycle                 synchronized write pointer.

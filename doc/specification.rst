@@ -158,6 +158,51 @@ next rx sample and the next reference sample that become readable are then
 sample 0 of their streams. The pairing is exact only if both streams are idle
 when the lane is enabled.
 
+4.3 Cycle timing
+~~~~~~~~~~~~~~~~
+
+Cycles are counted in core_clk. Cycle c begins at rising edge c, and a
+register written at edge c shows its new value in cycle c. The rx FIFO writes
+a sample at the rx_clk edge after the one that samples ``rxk_valid`` high at
+the top port. The sample becomes readable in cycle R, in which its write count
+first shows on the read side. In RTL simulation R is E + 2, where E is the
+first core_clk edge after the write, and an rx_clk edge that coincides with a
+core_clk edge may fall on either side. The engine pops the sample in cycle
+I >= R, which is R itself when the engine is idle and a reference sample is
+available. The cycles of a sample popped in cycle I are given in the following
+table for TAPS = 12.
+
+===========================================================  ==================
+Event                                                        Cycle
+===========================================================  ==================
+gain ratio on the update multiplier (gain change only)       I + 3
+tap k read by the filter, and by the update if applied       I + 5 + k
+coefficient k loaded by a restore or rescale                 I + 7 + k
+last restored or rescaled coefficient written                I + 22
+cleaned sample on ``outk_*`` with ``outk_valid`` high        I + 22
+residual record scaled on the update multiplier (S)          first free cycle
+                                                             from I + 24
+residual record squared (Q)                                  first free cycle
+                                                             from S + 5
+record taken into P, so ``RESIDUAL`` includes it             Q + 6
+===========================================================  ==================
+
+``RESTORE_LAST`` of a gain change is therefore (I + 22) - R, which is 22 when
+the sample is popped in the cycle it becomes readable. Every cycle that the
+sample waits in the rx FIFO adds one.
+
+The residual monitor uses the update multiplier only in free cycles. A cycle
+is taken by a fixed operation of another sample, popped in cycle J, in three
+cases: J + 5 to J + 16 when that sample applies an update, and J + 3 and
+J + 7 to J + 18 when it is a gain change. A flagged sample leaves P as it is
+and takes no multiplier cycle. At 18 cycles per sample with no gain change, a record enters
+P in cycle I + 46 when the next sample applies an update and in cycle I + 35
+when it does not.
+
+A ``sym_strobe`` sampled high at edge E sends a symbol-start pulse to the
+lanes, and ``SYMBOL_RESIDUAL`` takes P as it stands in cycle E + 2, including
+a record taken into P at edge E + 2.
+
 -------------
 5. Arithmetic
 -------------
@@ -769,8 +814,12 @@ A bit-exact Python model of the lane comes first and implements section 5. It
 writes the test vectors of every case into the project's test cases. The
 self-checking top-level testbench is written from this specification by someone
 other than the RTL's author and compares every cleaned sample of every lane
-with the model. Timing figures (restore cycles, sample spacing) are measured by
-the testbench, not by the model. The simulation model of fakeram7_256x32 used
+with the model. The model also carries the cycles of section 4.3, and with them
+the testbench predicts every ``RESTORE_LAST`` and ``RESTORE_MAX`` exactly from
+the port timing of the gain changes. It places symbol strobes on both sides of
+the cycle in which a residual record is taken into P and compares
+``SYMBOL_RESIDUAL`` with the model's residual after that record. Sample spacing
+is measured by the testbench. The simulation model of fakeram7_256x32 used
 by the testbench stores a write as written, because the kit's behavioural
 model ORs a write into the old contents.
 

@@ -20,6 +20,62 @@ OUTPUT_BITS       = 32
 ERROR_BITS        = 16
 LAST_STAGE        = 3
 RECONVERGE_BLOCK  = 64
+SAMPLE_CYCLES     = 18
+
+
+# ------------------------------------------------------------------------------
+#  Cycle timing
+# ------------------------------------------------------------------------------
+
+class Timing:
+    """Core cycles of one sample's schedule, counted from the cycle of its pop."""
+
+    readable     = 2
+    ratio        = 3
+    first_tap    = 5
+    first_load   = 7
+    scale        = 24
+    square       = 5
+    commit       = 6
+    symbol       = 2
+
+    # The load sequence leaves out its fifteenth cycle, where the gain ratio of
+    # the next switch may fall, so more than 14 taps finish one cycle later.
+    load_gap     = 14
+
+    def __init__(self, taps=TAPS):
+        late = int(taps > self.load_gap)
+        self.taps = taps
+        self.output = taps + 10
+        self.restore_done = taps + 10 + late
+        self.last_tap = self.first_tap + taps - 1
+        self.last_load = self.first_load + taps - 1 + late
+
+    def restore_last(self, readable, pop):
+        return pop + self.restore_done - readable
+
+    def busy(self, cycle, others):
+        """Whether a fixed operation of another sample, given as (pop, applied,
+        change), holds the update multiplier in this cycle."""
+        for pop, applied, change in others:
+            offset = cycle - pop
+            if applied and self.first_tap <= offset <= self.last_tap:
+                return True
+            if change and offset == self.ratio:
+                return True
+            if change and self.first_load <= offset <= self.last_load and offset != self.first_load + self.load_gap:
+                return True
+        return False
+
+    def residual_taken(self, pop, others):
+        """Cycle in which P takes the record of an unflagged sample."""
+        cycle = pop + self.scale
+        while self.busy(cycle, others):
+            cycle += 1
+        cycle += self.square
+        while self.busy(cycle, others):
+            cycle += 1
+        return cycle + self.commit
 
 
 # ------------------------------------------------------------------------------
@@ -108,9 +164,10 @@ class Lane:
         self.block_sum = 0
         self.block_length = 0
 
-        # event record for reports, not registers
+        # event record for reports and the testbench, not registers
         self.switches = []
         self.reconvergences = []
+        self.trace = []
 
     # pairing by count
     def pair_reference(self, n, reference):
@@ -288,6 +345,7 @@ class Lane:
 
         self.history.append((error, flagged, gain))
         self.sample_count += 1
+        self.trace.append((flagged, applied, (self.power >> 16) & 0xFFFF))
         return gain, out_i, out_q
 
     def registers(self):

@@ -99,7 +99,22 @@ def check_pairing_converges():
     return f"D = 255 residual {level:.1f} dB"
 
 
-CHECKS = (check_convergence, check_restore, check_rescale, check_pairing, check_pairing_converges)
+def check_timing():
+    timing = agave_model.Timing()
+    spacing = agave_model.SAMPLE_CYCLES
+    assert timing.restore_last(readable=100, pop=100) == 22
+    assert timing.restore_last(readable=100, pop=103) == 25
+    updating = [(spacing * index, True, False) for index in (1, 2, 3)]
+    idle = [(spacing * index, False, False) for index in (1, 2, 3)]
+    assert timing.residual_taken(0, updating) == 46, timing.residual_taken(0, updating)
+    assert timing.residual_taken(0, idle) == 35, timing.residual_taken(0, idle)
+    switching = [(spacing, False, True), (2 * spacing, True, False)]
+    taken = timing.residual_taken(0, switching)
+    assert taken == 43, taken
+    return f"RESTORE_LAST 22 with no wait, record taken at pop + 46, + 35, + {taken} after a switch"
+
+
+CHECKS = (check_convergence, check_restore, check_rescale, check_pairing, check_pairing_converges, check_timing)
 
 
 if __name__ == "__main__":

@@ -15,6 +15,8 @@
 #   counts.hex   reference samples, then rx samples per lane, then outputs per lane
 #   status.hex   four registers per lane after the run, lane 0 first, in the
 #                order RECONVERGE_LAST, SNAPSHOT_VALID, SAMPLE_COUNT, RESIDUAL
+#   trace_K.hex  per sample of lane K, {flagged, update applied, RESIDUAL after it}
+#   timing.hex   cycles of the schedule after the pop, in the order of TIMING_FIELDS
 
 import dataclasses
 import pathlib
@@ -36,6 +38,8 @@ CTRL_RUN          = CTRL_ENABLE | CTRL_ADAPT_ENABLE | CTRL_RESTORE_ENABLE
 CTRL_NO_RESTORE   = CTRL_ENABLE | CTRL_ADAPT_ENABLE
 
 STATUS_REGISTERS  = ("RECONVERGE_LAST", "SNAPSHOT_VALID", "SAMPLE_COUNT", "RESIDUAL")
+TIMING_FIELDS     = ("output", "restore_done", "ratio", "first_tap", "last_tap", "first_load", "last_load",
+                     "load_gap", "scale", "square", "commit", "readable", "symbol")
 
 # lane register addresses
 ADDR_DELAY        = 0x01
@@ -321,10 +325,16 @@ def write_case(case, reference_samples, results):
     write_lines(directory / "ctrl.hex", [f"{setup.config.ctrl | CTRL_ENABLE:04x}" for setup in case.lanes])
     write_lines(directory / "ref.hex", [reference_word(sample) for sample in reference_samples])
 
+    timing = agave_model.Timing(case.lanes[0].config.taps)
+    write_lines(directory / "timing.hex", [f"{getattr(timing, name):02x}" for name in TIMING_FIELDS])
+
     status = []
     for lane, (rx, outputs, state, *_) in enumerate(results):
         write_lines(directory / f"rx_{lane}.hex", [rx_word(sample) for sample in rx])
         write_lines(directory / f"out_{lane}.hex", [output_word(sample) for sample in outputs])
+        write_lines(directory / f"trace_{lane}.hex",
+                    [f"{int(flagged) << 17 | int(applied) << 16 | residual:05x}"
+                     for flagged, applied, residual in state.trace])
         registers = state.registers()
         status += [f"{registers[name]:04x}" for name in STATUS_REGISTERS]
     write_lines(directory / "status.hex", status)

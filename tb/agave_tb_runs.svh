@@ -26,6 +26,105 @@
     end
   endtask
 
+  // Symbol-start probes of RESIDUAL. Each strobe is timed from the output of
+  // a sample whose record changes RESIDUAL, so that SYMBOL_RESIDUAL takes P
+  // a chosen number of cycles after that sample's pop. The offsets sweep
+  // across the cycle in which P takes the record, and SYMBOL_RESIDUAL must
+  // equal the residual trace of the latest record taken by then.
+  localparam int PROBE_FIRST   = 32;
+  localparam int PROBE_SPAN    = 17;
+  localparam int PROBE_HORIZON = 40;
+
+  bit probe_stop    = 1'b0;
+  int probes_before = 0;
+  int probes_after  = 0;
+
+  function automatic bit residual_changes(input int lane_index, input int index);
+    logic [17:0] entry;
+    logic [17:0] previous;
+    entry    = trace_of(lane_index, index);
+    previous = trace_of(lane_index, index - 1);
+    return !entry[17] && entry[15:0] != previous[15:0];
+  endfunction
+
+  task automatic probe_residual(input logic [7:0] mask);
+    int          probe;
+    int          lane_index;
+    int          sample;
+    int          offset;
+    int          record;
+    longint      strobe_cycle;
+    longint      taken_cycle;
+    logic [15:0] value;
+    logic [15:0] expected;
+    probe = 0;
+    while (!probe_stop) begin
+      lane_index = probe % 8;
+      offset     = PROBE_FIRST + probe % PROBE_SPAN;
+      probe++;
+      if (!mask[lane_index]) continue;
+
+      // Next sample that moves RESIDUAL, not yet out
+      sample = out_seen[lane_index] + 1;
+      while (sample < out_seen[lane_index] + PROBE_HORIZON && sample + 4 <= out_expected[lane_index] &&
+             !residual_changes(lane_index, sample))
+        sample++;
+      if (sample + 4 > out_expected[lane_index]) break;
+
+      // A lane inside a flagged burst has nothing to probe. Wait a sample, so
+      // that the loop never spins without time passing.
+      if (!residual_changes(lane_index, sample)) begin
+        repeat (SAMPLE_CYCLES) @(negedge core_clk);
+        continue;
+      end
+
+      // The strobe is sampled at the edge after the cycle in which it is driven
+      wait (out_seen[lane_index] > sample || probe_stop);
+      if (probe_stop) break;
+      taken_cycle  = out_cycle_of(lane_index, sample) - case_timing[TIMING_OUTPUT] + offset;
+      strobe_cycle = taken_cycle - 1 - case_timing[TIMING_SYMBOL];
+      while (core_cycle < strobe_cycle) @(negedge core_clk);
+      if (core_cycle > strobe_cycle) continue;
+      sym_strobe = 1'b1;
+      @(negedge core_clk);
+      sym_strobe = 1'b0;
+
+      ring_read(lane_index + 1, LANE_SYMBOL_RESIDUAL, value);
+      wait (out_seen[lane_index] >= sample + 4 || outputs_complete(mask) || probe_stop);
+      if (out_seen[lane_index] < sample + 4) break;
+      expected = residual_of(lane_index, taken_cycle, sample + 3, record);
+      if (record < 0) continue;
+      if (value !== expected)
+        fail($sformatf("lane %0d SYMBOL_RESIDUAL %h, expected %h: symbol start %0d cycles after the pop of sample %0d shows record %0d",
+                       lane_index, value, expected, offset, sample, record));
+      if (record >= sample) probes_after++;
+      else probes_before++;
+    end
+  endtask
+
+  task automatic run_case_probed(input int mode, input real rx_lead_ns);
+    int longest;
+    longest = case_ref_count;
+    for (int k = 0; k < 8; k++) if (case_rx_count[k] > longest) longest = case_rx_count[k];
+    prepare_streams(case_enable[0], -1);
+    probe_stop    = 1'b0;
+    probes_before = 0;
+    probes_after  = 0;
+    fork
+      begin
+        start_streams(case_enable[0], mode, rx_lead_ns);
+        wait_outputs(case_enable[0], pass_timeout(longest, mode));
+        probe_stop = 1'b1;
+      end
+      probe_residual(case_enable[0]);
+    join
+    check_outputs(case_enable[0], case_name);
+    $display("%s: %0d symbol-start probes before and %0d after the record that changes RESIDUAL",
+             case_name, probes_before, probes_after);
+    if (probes_before == 0 || probes_after == 0)
+      fail("the symbol-start probes did not fall on both sides of a residual record");
+  endtask
+
   task automatic run_case_polled(input int mode);
     int longest;
     longest = case_ref_count;
@@ -103,7 +202,7 @@
     apply_case_setup();
 
     measure_gaps = 1'b1;
-    run_case_pass(STREAM_BURST, 0.0);
+    run_case_probed(STREAM_BURST, 0.0);
     measure_gaps = 1'b0;
 
     spacing = 0;
@@ -153,7 +252,7 @@
     power_on(100.0);
     load_case("saturation");
     apply_case_setup();
-    run_case_pass(STREAM_RATED, -RX_PERIOD * random_fraction());
+    run_case_probed(STREAM_RATED, -RX_PERIOD * random_fraction());
     check_case_status(case_enable[0]);
     check_restore_figures(case_enable[0], restore_largest);
   endtask

@@ -8,10 +8,80 @@
 
   for (genvar k = 0; k < 8; k++) begin : lane
 
-    logic [39:0] rx_vector  [MAX_SAMPLES];
-    logic [67:0] out_vector [MAX_SAMPLES];
-    real         rx_capture [MAX_SAMPLES];
-    bit          rx_skip = 1'b0;
+    logic [39:0] rx_vector   [MAX_SAMPLES];
+    logic [67:0] out_vector  [MAX_SAMPLES];
+    logic [17:0] trace       [MAX_SAMPLES];
+    real         rx_capture  [MAX_SAMPLES];
+    real         rx_write    [MAX_SAMPLES];
+    longint      out_cycle   [MAX_SAMPLES];
+    bit          rx_skip     = 1'b0;
+    bit          rx_writing  = 1'b0;
+
+    function automatic bit switch_at(input int index);
+      return index > 0 && rx_vector[index][35:32] != rx_vector[index - 1][35:32];
+    endfunction
+
+    // Pop cycle of a sample whose output has been seen
+    function automatic longint pop_cycle(input int index);
+      return out_cycle[index] - longint'(case_timing[TIMING_OUTPUT]);
+    endfunction
+
+    // A fixed operation of a later sample holds the update multiplier
+    function automatic bit multiplier_busy(input longint cycle, input int first, input int last);
+      longint offset;
+      for (int index = first; index <= last; index++) begin
+        offset = cycle - pop_cycle(index);
+        if (trace[index][16] && offset >= case_timing[TIMING_FIRST_TAP] && offset <= case_timing[TIMING_LAST_TAP])
+          return 1'b1;
+        if (switch_at(index) && offset == case_timing[TIMING_RATIO]) return 1'b1;
+        if (switch_at(index) && offset >= case_timing[TIMING_FIRST_LOAD] && offset <= case_timing[TIMING_LAST_LOAD] &&
+            offset != case_timing[TIMING_FIRST_LOAD] + case_timing[TIMING_LOAD_GAP])
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Cycle in which P takes the record of an unflagged sample, from the pops
+    // of the three samples after it that have left
+    function automatic longint residual_taken(input int index);
+      longint cycle;
+      int     last;
+      last  = index + 3 < out_seen[k] ? index + 3 : out_seen[k] - 1;
+      cycle = pop_cycle(index) + case_timing[TIMING_SCALE];
+      while (multiplier_busy(cycle, index + 1, last)) cycle++;
+      cycle += case_timing[TIMING_SQUARE];
+      while (multiplier_busy(cycle, index + 1, last)) cycle++;
+      return cycle + case_timing[TIMING_COMMIT];
+    endfunction
+
+    // RESIDUAL as it stood in a cycle, from the latest record taken by then
+    function automatic logic [15:0] residual_at(input longint cycle, input int newest, output int record);
+      for (record = newest; record >= 0; record--)
+        if (!trace[record][17] && residual_taken(record) <= cycle) return trace[record][15:0];
+      record = -1;
+      return 16'h0000;
+    endfunction
+
+    // Expected RESTORE_LAST of a switch sample. It is readable a fixed number
+    // of cycles after the first core edge behind the rx edge that writes it,
+    // and a core edge at the very time of the write may be taken either way.
+    task automatic note_restore(input int index);
+      int edge_index;
+      int figure;
+      bit tie;
+      edge_index = int'(core_cycle);
+      while (edge_index > int'(core_cycle) - EDGE_HISTORY + 1 &&
+             core_edge_time[(edge_index - 1) % EDGE_HISTORY] > rx_write[index])
+        edge_index--;
+      tie    = core_edge_time[(edge_index - 1) % EDGE_HISTORY] == rx_write[index];
+      figure = int'(pop_cycle(index)) + int'(case_timing[TIMING_RESTORE_DONE]) -
+               (edge_index + int'(case_timing[TIMING_READABLE]));
+      restore_last_low[k]  = figure;
+      restore_last_high[k] = figure + int'(tie);
+      if (restore_switches[k] == 0 || figure > restore_max_low[k]) restore_max_low[k] = figure;
+      if (restore_switches[k] == 0 || figure + int'(tie) > restore_max_high[k]) restore_max_high[k] = figure + int'(tie);
+      restore_switches[k]++;
+    endtask
 
     // A burst holds a gain-change sample until at most one sample is ahead of
     // it, so restore_cycles carries no queueing behind a backlog.
@@ -31,6 +101,7 @@
       end
       $readmemh($sformatf("%s/rx_%0d.hex", case_path, k), rx_vector, 0, case_rx_count[k] - 1);
       $readmemh($sformatf("%s/out_%0d.hex", case_path, k), out_vector, 0, case_out_count[k] - 1);
+      $readmemh($sformatf("%s/trace_%0d.hex", case_path, k), trace, 0, case_out_count[k] - 1);
       lanes_loaded[k] = 1'b1;
     end
 
@@ -60,8 +131,10 @@
       end
     end
 
-    // Capture times
+    // Capture and FIFO write times
     always @(posedge rx_clk[k]) begin
+      if (rx_writing && rx_captured[k] >= 1 && rx_captured[k] <= MAX_SAMPLES) rx_write[rx_captured[k] - 1] = $realtime;
+      rx_writing = rx_valid[k];
       if (rx_valid[k]) begin
         if (rx_captured[k] < MAX_SAMPLES) rx_capture[rx_captured[k]] = $realtime;
         rx_captured[k]++;
@@ -76,6 +149,7 @@
       if (out_monitor_on && out_valid[k]) begin
         got   = {out_gain[k], out_q[k], out_i[k]};
         index = out_seen[k];
+        if (index < MAX_SAMPLES) out_cycle[index] = core_cycle;
         if (check_mode[k] == CHECK_EXACT && $realtime < check_until[k]) begin
           if (index >= out_expected[k]) begin
             if (mismatches[k] == 0)
@@ -88,6 +162,8 @@
                              out_vector[index][31:0], got[67:64], got[63:32], got[31:0]));
             mismatches[k]++;
           end
+
+          if (index < rx_captured[k] && index < MAX_SAMPLES && switch_at(index)) note_restore(index);
 
           // The first sample at a new gain state is filtered with the old set,
           // so only the output of the sample after it proves the restore done.
@@ -112,6 +188,47 @@
     end
 
   end
+
+  // Lane state by a variable index
+  function automatic longint out_cycle_of(input int lane_index, input int index);
+    case (lane_index)
+      0: return lane[0].out_cycle[index];
+      1: return lane[1].out_cycle[index];
+      2: return lane[2].out_cycle[index];
+      3: return lane[3].out_cycle[index];
+      4: return lane[4].out_cycle[index];
+      5: return lane[5].out_cycle[index];
+      6: return lane[6].out_cycle[index];
+      default: return lane[7].out_cycle[index];
+    endcase
+  endfunction
+
+  function automatic logic [17:0] trace_of(input int lane_index, input int index);
+    case (lane_index)
+      0: return lane[0].trace[index];
+      1: return lane[1].trace[index];
+      2: return lane[2].trace[index];
+      3: return lane[3].trace[index];
+      4: return lane[4].trace[index];
+      5: return lane[5].trace[index];
+      6: return lane[6].trace[index];
+      default: return lane[7].trace[index];
+    endcase
+  endfunction
+
+  function automatic logic [15:0] residual_of(input int lane_index, input longint cycle, input int newest,
+                                              output int record);
+    case (lane_index)
+      0: return lane[0].residual_at(cycle, newest, record);
+      1: return lane[1].residual_at(cycle, newest, record);
+      2: return lane[2].residual_at(cycle, newest, record);
+      3: return lane[3].residual_at(cycle, newest, record);
+      4: return lane[4].residual_at(cycle, newest, record);
+      5: return lane[5].residual_at(cycle, newest, record);
+      6: return lane[6].residual_at(cycle, newest, record);
+      default: return lane[7].residual_at(cycle, newest, record);
+    endcase
+  endfunction
 
   // ------------------------------------------------------------------------------
   //  Reference stream
@@ -170,6 +287,7 @@
     $readmemh({case_path, "/enable.hex"}, case_enable);
     $readmemh({case_path, "/ctrl.hex"}, case_ctrl);
     $readmemh({case_path, "/status.hex"}, case_status);
+    $readmemh({case_path, "/timing.hex"}, case_timing);
 
     case_ref_count = int'(case_counts[0]);
     if (case_ref_count > MAX_SAMPLES) begin
@@ -369,9 +487,9 @@
     end
   endtask
 
-  // RESTORE_LAST and RESTORE_MAX of every lane. A lane that saw a switch
-  // holds both between the smallest possible restore and the port timing of
-  // its switches, and a lane without one still reads zero.
+  // RESTORE_LAST and RESTORE_MAX of every lane, exactly as the switches of
+  // the pass give them, and zero in a lane without one. The port timing of
+  // the switches bounds them as well.
   task automatic check_restore_figures(input logic [7:0] mask, output int largest);
     logic [15:0] last;
     logic [15:0] most;
@@ -381,16 +499,20 @@
       ring_read(k + 1, LANE_RESTORE_LAST, last);
       ring_read(k + 1, LANE_RESTORE_MAX, most);
       if (int'(most) > largest) largest = int'(most);
-      if (port_bound[k] == 0) begin
+      if (restore_switches[k] == 0) begin
         if (last != 16'h0000 || most != 16'h0000)
           fail($sformatf("lane %0d RESTORE_LAST %0d and RESTORE_MAX %0d without a gain switch", k, last, most));
         continue;
       end
-      if (longint'(most) > port_bound[k])
+      if (int'(last) < restore_last_low[k] || int'(last) > restore_last_high[k])
+        fail($sformatf("lane %0d RESTORE_LAST %0d, expected %0d from the last of %0d switches", k, last,
+                       restore_last_low[k], restore_switches[k]));
+      if (int'(most) < restore_max_low[k] || int'(most) > restore_max_high[k])
+        fail($sformatf("lane %0d RESTORE_MAX %0d, expected %0d over %0d switches", k, most, restore_max_low[k],
+                       restore_switches[k]));
+      if (port_bound[k] > 0 && longint'(most) > port_bound[k])
         fail($sformatf("lane %0d RESTORE_MAX %0d exceeds the %0d cycles from the rx port write of a switch sample to the output after it",
                        k, most, port_bound[k]));
-      if (int'(last) < RESTORE_CYCLES_MIN || last > most)
-        fail($sformatf("lane %0d RESTORE_LAST %0d outside %0d to RESTORE_MAX %0d", k, last, RESTORE_CYCLES_MIN, most));
     end
   endtask
 
@@ -409,6 +531,7 @@
       ring_write(k + 1, LANE_RECONVERGE_LAST, 16'h0000);
       ring_expect(k + 1, LANE_RESTORE_MAX, held, "RESTORE_MAX after writes to other registers");
       ring_write(k + 1, LANE_RESTORE_MAX, 16'h5A5A);
+      restore_switches[k] = 0;
       ring_expect(k + 1, LANE_RESTORE_MAX, 16'h0000, "RESTORE_MAX after a write");
       ring_expect(k + 1, LANE_RESTORE_LAST, last, "RESTORE_LAST after a RESTORE_MAX write");
     end

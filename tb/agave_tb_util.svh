@@ -62,7 +62,13 @@
   //  Resets
   // ------------------------------------------------------------------------------
 
+  // A core reset clears RESTORE_LAST and RESTORE_MAX.
+  function automatic void forget_restores();
+    for (int k = 0; k < 8; k++) restore_switches[k] = 0;
+  endfunction
+
   task automatic assert_all_resets();
+    forget_restores();
     core_rst_n = 1'b0;
     rx_rst_n   = 8'h00;
     ref_rst_n  = 1'b0;
@@ -87,6 +93,7 @@
   endtask
 
   task automatic pulse_core_reset();
+    forget_restores();
     core_rst_n = 1'b0;
     #(CORE_RESET_MIN);
     core_rst_n = 1'b1;

@@ -44,11 +44,28 @@ module agave_top_tb;
   // That covers the FIFO crossing and an output latency of up to 70 cycles.
   localparam int BACKLOG_CYCLES = 80;
 
-  // Every restore or rescale writes one coefficient per slot, and TAPS is
-  // at least 12, so no restore figure can be smaller.
-  localparam int RESTORE_CYCLES_MIN = 12;
-
   localparam int RX_FIFO_DEPTH  = 16;
+  localparam int SAMPLE_CYCLES  = 18;
+
+  // The core edge history covers the longest wait of a sample in the rx
+  // FIFO, 16 entries of 18 cycles, with room to spare.
+  localparam int EDGE_HISTORY   = 1024;
+
+  // Fields of timing.hex, cycles of a sample's schedule after its pop
+  localparam int TIMING_OUTPUT       = 0;
+  localparam int TIMING_RESTORE_DONE = 1;
+  localparam int TIMING_RATIO        = 2;
+  localparam int TIMING_FIRST_TAP    = 3;
+  localparam int TIMING_LAST_TAP     = 4;
+  localparam int TIMING_FIRST_LOAD   = 5;
+  localparam int TIMING_LAST_LOAD    = 6;
+  localparam int TIMING_LOAD_GAP     = 7;
+  localparam int TIMING_SCALE        = 8;
+  localparam int TIMING_SQUARE       = 9;
+  localparam int TIMING_COMMIT       = 10;
+  localparam int TIMING_READABLE     = 11;
+  localparam int TIMING_SYMBOL       = 12;
+  localparam int TIMING_FIELDS       = 13;
 
   localparam logic [3:0] OP_WRITE      = 4'h1;
   localparam logic [3:0] OP_READ       = 4'h2;
@@ -139,6 +156,7 @@ module agave_top_tb;
   real    rx_stretch [8];
   real    ref_stretch   = 0.0;
   longint core_cycle    = 0;
+  real    core_edge_time [EDGE_HISTORY];
   longint ring_cycle    = 0;
 
   int          error_count   = 0;
@@ -157,6 +175,7 @@ module agave_top_tb;
   logic [15:0] case_ctrl   [8];
   logic [15:0] case_status [32];
   logic [23:0] ref_vector  [MAX_SAMPLES];
+  logic [7:0]  case_timing [TIMING_FIELDS];
   int          case_ref_count  = 0;
   int          case_rx_count  [8];
   int          case_out_count [8];
@@ -187,6 +206,12 @@ module agave_top_tb;
   real    ref_capture    [MAX_SAMPLES];
   longint port_bound     [8];
 
+  int     restore_switches  [8];
+  int     restore_last_low  [8];
+  int     restore_last_high [8];
+  int     restore_max_low   [8];
+  int     restore_max_high  [8];
+
   logic [15:0] lane_ctrl_shadow [8];
   bit          registers_at_reset = 1'b0;
 
@@ -202,7 +227,10 @@ module agave_top_tb;
     end
   end
 
-  always @(posedge core_clk) core_cycle++;
+  always @(posedge core_clk) begin
+    core_cycle++;
+    core_edge_time[core_cycle % EDGE_HISTORY] = $realtime;
+  end
 
   // A stretch lengthens one low phase, which moves the clock phase without a
   // short pulse.
@@ -410,6 +438,7 @@ module agave_top_tb;
       last_out_time[k]    = 0.0;
       gap_max[k]          = 0;
       port_bound[k]       = 0;
+      restore_switches[k] = 0;
       case_rx_count[k]    = 0;
       case_out_count[k]   = 0;
       lane_ctrl_shadow[k] = CTRL_DEFAULT;
