@@ -290,7 +290,20 @@ def settling(error_power, event, window=64, before=256):
     return None
 
 
+def visited_gains(setup):
+    """Gain tables with unity outside the states that the lane visits, so that
+    setup skips the registers whose reset value already serves."""
+    visited = set(int(state) for state in setup.states)
+    config = setup.config
+    gain = tuple(value if state in visited else agave_model.UNITY_GAIN for state, value in enumerate(config.gain))
+    inverse = tuple(value if state in visited else agave_model.UNITY_GAIN
+                    for state, value in enumerate(config.inv_gain))
+    return dataclasses.replace(config, gain=gain, inv_gain=inverse)
+
+
 def build_case(case):
+    for setup in case.lanes:
+        setup.config = visited_gains(setup)
     reference = signals.reference_stream(case.count, case.seed)
     reference_samples = [(int(sample.real), int(sample.imag)) for sample in reference]
     gains = numpy.array(signals.gain_table(), dtype=float) / agave_model.UNITY_GAIN

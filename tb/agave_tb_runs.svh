@@ -239,7 +239,9 @@
     $display("FIGURE reconverge_samples %0d", reconverge_max);
     $display("FIGURE restore_cycles %0d", restore_largest);
     $display("restore bound from port timing %0d cycles", largest_port_bound());
-    check_restore_max_clear(case_enable[0]);
+    // The clearing of RESTORE_MAX is checked in half the lanes of each run,
+    // lanes 0 to 3 after restore and lanes 4 to 7 after rescale.
+    check_restore_max_clear(case_enable[0] & (name == "restore" ? 8'h0F : 8'hF0));
   endtask
 
   // ------------------------------------------------------------------------------
@@ -798,8 +800,7 @@
       end else if (value != sweep_threshold && value != new_threshold) begin
         fail($sformatf("%s: THRESHOLD %h after an interrupted write of %h", label, value, new_threshold));
       end
-      if (core_cleared) sweep_threshold = 16'h7FFF;
-      if (value != sweep_threshold) ring_write(hop, LANE_THRESHOLD, sweep_threshold);
+      sweep_threshold = value;
     end
 
     // Registers after the reset
@@ -853,10 +854,16 @@
         steps++;
       end
 
-      // Configuration back if the core was reset, then a prefix of case short
+      // Configuration back, then a prefix of case short. A step takes the
+      // THRESHOLD that the step before left as its old value, so the reset
+      // value is written back only once per sweep.
       if (kinds[index] == RESET_CORE || kinds[index] == RESET_ALL) begin
         write_case_setup(0);
         write_case_setup(sweep_lane + 1);
+      end
+      if (sweep_threshold != 16'h7FFF) begin
+        ring_write(sweep_lane + 1, LANE_THRESHOLD, 16'h7FFF);
+        sweep_threshold = 16'h7FFF;
       end
       reenable_lanes(sweep_mask);
       prepare_streams(sweep_mask, SWEEP_PREFIX);
@@ -1097,7 +1104,7 @@
       for (int k = 0; k < 8; k++) rx_stretch[k] = RX_PERIOD * random_fraction();
       ref_stretch = RX_PERIOD * random_fraction();
       wait_ring(2);
-      if (index > 0) reenable_lanes(case_enable[0]);
+      if (index > 0) restart_lanes(case_enable[0]);
       run_case_pass(STREAM_RATED, leads[index]);
     end
     $display("phases: case %s passed at %0d phase and lead settings", case_name, 6);

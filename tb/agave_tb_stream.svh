@@ -373,6 +373,14 @@
       if (mask[k]) lane_ctrl_write(k, case_ctrl[k]);
   endtask
 
+  // Re-enable with status kept, for a new pass after a pass without faults.
+  task automatic restart_lanes(input logic [7:0] mask);
+    for (int k = 0; k < 8; k++)
+      if (mask[k]) lane_ctrl_write(k, case_ctrl[k] & ~CTRL_ENABLE);
+    for (int k = 0; k < 8; k++)
+      if (mask[k]) lane_ctrl_write(k, case_ctrl[k]);
+  endtask
+
   task automatic disable_lanes(input logic [7:0] mask);
     for (int k = 0; k < 8; k++)
       if (mask[k] && lane_ctrl_shadow[k][0]) lane_ctrl_write(k, lane_ctrl_shadow[k] & ~CTRL_ENABLE);
