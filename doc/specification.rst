@@ -168,9 +168,9 @@ the top port. The sample becomes readable in cycle R, in which its write count
 first shows on the read side. In RTL simulation R is E + 2, where E is the
 first core_clk edge after the write, and an rx_clk edge that coincides with a
 core_clk edge may fall on either side. The engine pops the sample in cycle
-I >= R, which is R itself when the engine is idle and a reference sample is
-available. The cycles of a sample popped in cycle I are given in the following
-table for TAPS = 12.
+I >= R, which is R itself when the previous pop lies at least 18 cycles back
+and a reference sample is available. The cycles of a sample popped in cycle I
+are given in the following table for TAPS = 12.
 
 ===========================================================  ==================
 Event                                                        Cycle

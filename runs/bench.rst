@@ -64,3 +64,141 @@ residual monitor's queue only when two records wait at once, which the
 The twelve runs take 51 s together on a loaded machine, above the 40 s that
 the sign-off tool recommends. The tool notes it and does not fail it.
 Gate-level simulation of the new tests was not run.
+
+--------------------------------------
+4. Restore and residual record timing
+--------------------------------------
+
+The specification gave no exact cycle for the end of a restore or for the
+entry of a residual record into P, so the bench held RESTORE_LAST and
+RESTORE_MAX only between 12 cycles and the port-timing bound, and a symbol
+start could meet a residual update in either order. Mutant 28 of the top draw
+(the rx timestamp of lane 7 stuck at one in bit 0) survived on that slack.
+
+The timing was measured on the RTL with a scratch copy of the testbench that
+printed lane 0's pops, stamps, restore figures and residual commits (the probe
+reaches inside the design, so it is not committed). In the workload, capacity,
+restore, rescale and saturation runs all 11,944 rx samples became readable two
+cycles after the first core edge behind their FIFO write, all 52 restore
+figures equalled (I + 22) - R, and the free-cycle rule predicted the commit
+cycle of all 11,812 unflagged records. These cycles now stand in the
+Specification, section 4.3, and in the model's Timing class. The bench
+predicts every switch's RESTORE_LAST from the rx port timing and compares
+RESTORE_LAST and RESTORE_MAX exactly. The capacity and saturation runs time
+symbol strobes so that SYMBOL_RESIDUAL samples P from 32 to 48 cycles after
+the pop of a sample whose record moves RESIDUAL, and compare it with the
+model's trace. The first version of these probes hung the saturation run,
+which spun without simulated time while a lane sat in a flagged burst. The
+probe now waits one sample before it looks again.
+
+Both draws were then run on the committed bench::
+
+    signoff run signoff/agave_top.toml --only bench,mutants -j 2 --out /var/cache/agave-test/top
+    signoff run signoff/agave_lane.toml --only bench,mutants -j 2 --out /var/cache/agave-test/lane
+
+The top's run reported::
+
+    PASS  bench        26 of 26 items passed, 168 s
+    PASS  mutants      2 of 2 items passed, 1552 s
+    figures: ... bench_sample_cycles=18 bench_restore_cycles=22 bench_reconverge_samples=384
+
+and the lane's::
+
+    PASS  bench        17 of 17 items passed, 134 s
+            note: the runs took 43 s in all; over 40 s makes gatesim and mutants slow
+    PASS  mutants      2 of 2 items passed, 970 s
+
+The results of both draws are given in the following table. The earlier
+figures are those of section 2.
+
+==================  ===========  ===========
+Draw                Before       After
+==================  ===========  ===========
+top, all modules    27 of 30     28 of 30
+top, control logic  18 of 20     18 of 20
+lane, all modules   28 of 30     28 of 30
+lane, control       17 of 20     17 of 20
+==================  ===========  ===========
+
+Mutant 28 of the top draw is now caught by the rescale run's exact
+RESTORE_LAST. Nine survivors remain, and none of them changes a port in any
+input sequence that the design accepts. They are listed in the following
+table.
+
+====  ======  ===================================  ==============================================
+Draw  Mutant  Change                               Reason it changes no port
+====  ======  ===================================  ==============================================
+top   8       residual monitor ``average_valid``   It only lets a flagged record finish one cycle
+              stuck at 0                           sooner behind an unflagged one. A flagged
+                                                   record leaves P as it is, and a gain change
+                                                   takes its limit from P after P is written
+                                                   either way.
+top   27      ``active_timestamp`` bit 7           The bit then toggles every cycle after the
+              inverted at its load                 load, and the last load of a 12-tap sequence
+                                                   comes 11 edges later, so the figure reads the
+                                                   true value.
+top   97      ``samples_seen`` reset to 2          The lagged error flags reset high, so the
+                                                   first two samples apply no update in any case.
+top   107     ``record_shift`` loaded every cycle  The step shift changes only at the next
+                                                   sample's classify stage, after the last tap of
+                                                   the current sample has taken it.
+lane  7       ``active_timestamp`` bit 2           As for top 27. Section 2 gave it as a
+              inverted at the register output      four-cycle move, which the exact check shows
+                                                   it is not.
+lane  26      ``scale_want`` ignores a square      Only a flagged square can wait while a scale is
+              stage that waits                     wanted. That needs a second record in the scale
+                                                   stage during the two cycles in which a flagged
+                                                   one waits for the commit stage, and records
+                                                   come 18 cycles apart.
+lane  103     ``pending_timestamp`` loaded in      The register still ends with the same sample's
+              every cycle but the latch cycle      value, because no pop falls between the latch
+                                                   and the start of the sequence.
+lane  105     ring node ``read_data`` taken in     The register is read one core cycle earlier.
+              the access cycle                     The interface leaves a read that meets an
+                                                   update free to return either value.
+lane  107     tap 4 written whenever the write     The write tap is 0 except in a cycle that
+              tap is 4                             writes, so tap 4 is written only with a write.
+====  ======  ===================================  ==============================================
+
+--------------
+5. Bench time
+--------------
+
+The twelve runs were shortened where no figure moves and no check is lost.
+The case setup writes the gain tables only for the states a lane visits, and
+leaves the registers at their unity reset value elsewhere. reset_sweep keeps
+the THRESHOLD that a step leaves as the next step's old value and writes the
+reset value back once per sweep. phases restarts its lanes without clearing a
+STATUS that nothing has set, and the RESTORE_MAX clearing check covers lanes
+0 to 3 after restore and lanes 4 to 7 after rescale. The figures stay at
+sample_cycles 18, restore_cycles 22 and reconverge_samples 384.
+
+The run times are given in the following table. Both sets were run one
+after another at the same time on the shared machine, at a load average of
+about 20, from the bench of the start of this round and from the committed
+bench. The simulated time does not depend on the load.
+
+======================  ===============  ===============  ==========  ==========
+Run                     Simulated (us)   Simulated (us)   Time (s)    Time (s)
+                        before           after            before      after
+======================  ===============  ===============  ==========  ==========
+workload                189              114              7.6         3.1
+capacity                132              70               2.9         1.6
+restore                 195              112              4.7         3.1
+rescale                 182              104              4.2         2.7
+saturation              156              81               4.7         2.3
+ring                    275              275              7.9         7.7
+symbol                  104              104              3.0         2.6
+reset_alone             67               67               1.5         1.9
+reset_sweep             327              323              8.5         8.4
+overflow                66               66               1.6         1.5
+release                 98               98               2.2         2.2
+phases                  53               40               1.2         0.9
+all                     1,844            1,454            49.9        38.1
+======================  ===============  ===============  ==========  ==========
+
+The sign-off tool counted 38.6 s for the top's runs and 43 s for the lane's
+identical runs, both under that load. ring, reset_sweep and release are made
+of ring accesses of about 330 ns each, every one of which checks something,
+so they were left as they are. Coverage and gate-level simulation were not
+run on the new bench.
