@@ -318,8 +318,21 @@ lane_route_3 and top_route_4, and the areas were measured again in handoff_1
 on the same databases (``scripts/hold_area.tcl``), with the figures of
 top_route_4. Every hold miss stands in ``signoff/pending``.
 
+-------------------------
+10. Saturation threshold
+-------------------------
+
+Each lane flags a sample as saturated when it carries the converter's
+overrange flag or when one of its components exceeds ``THRESHOLD`` in
+magnitude (AGAVE-SIC Specification, section 5.3). A converter that clips
+without raising its overrange flag is caught only by the threshold, so
+``THRESHOLD`` must be set at least one below the magnitude that the converter
+delivers when it clips, for example 32766 or lower for a converter that clips
+at +/-32767. The reset value 0x7FFF flags only a component at -32768, and a
+clipped sample at or below the threshold is adapted on as a normal sample.
+
 -----------------------
-10. Testbench figures
+11. Testbench figures
 -----------------------
 
 The testbench figures of record are given in the following table. They come
@@ -335,7 +348,7 @@ reconverge_samples  384       <= 1,024
 ==================  ========  =========
 
 ------------------------------
-11. Estimates through SRAMs
+12. Estimates through SRAMs
 ------------------------------
 
 The fakeram7_256x32 macro has only a typical Liberty view, which every corner
