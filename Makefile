@@ -125,7 +125,7 @@ $(LANE)/7_route.odb: $(LANE)/droute.stamp $(LANE)/6_groute.odb
 $(LANE)/final.stamp: FORCE
 	@$(STAMP) $@ $(OPEN_LIB) flow/lib/final.tcl constraints/agave_lane_func.sdc
 
-$(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef &: $(LANE)/final.stamp $(LANE)/7_route.odb
+$(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef &: $(LANE)/final.stamp $(LANE)/7_eco.odb
 	$(RUN) $(LANE)/logs/8_final.log env $(LANE_LATE) $(OPENROAD) flow/lib/final.tcl
 	cat $(LANE)/reports/final_timing.txt $(LANE)/reports/final_hold_worst.txt
 
@@ -156,6 +156,11 @@ clean-lane:
 # agave_top
 # ------------------------------------------------------------------------------
 include flow/agave_top/top.mk
+
+# ------------------------------------------------------------------------------
+# Timing ECO on both routed levels
+# ------------------------------------------------------------------------------
+include flow/lib/eco.mk
 
 # ------------------------------------------------------------------------------
 # CI

@@ -120,7 +120,7 @@ $(TOP)/7_route.odb: $(TOP)/droute.stamp $(TOP)/6_groute.odb
 $(TOP)/final.stamp: FORCE
 	@$(STAMP) $@ $(TOP_OPEN) flow/lib/final.tcl constraints/agave_top_func.sdc
 
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.stamp $(TOP)/7_route.odb
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.stamp $(TOP)/7_eco.odb
 	$(RUN) $(TOP)/logs/8_final.log env $(TOP_LATE) $(OPENROAD) flow/lib/final.tcl
 	cat $(TOP)/reports/final_timing.txt $(TOP)/reports/final_hold_worst.txt
 

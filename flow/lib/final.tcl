@@ -9,7 +9,7 @@ if {[info exists ::env(BLOCK_LIBERTY)]} {
     }
 }
 set ::clock_tree_built 1
-open_stage 7_route
+open_stage 7_eco
 flow_constraints
 
 # ------------------------------------------------------------------------------

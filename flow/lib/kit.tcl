@@ -2,8 +2,9 @@
 # kit.tcl  ASAP7 views shared by every stage
 # ==============================================================================
 
+# KIT_LIBS can point at another copy of the Liberty, such as the ECO's.
 set kit_dir    $::env(FLOW_HOME)/platforms/asap7
-set kit_libs   build/kit/lib
+set kit_libs   [expr {[info exists ::env(KIT_LIBS)] ? $::env(KIT_LIBS) : "build/kit/lib"}]
 set kit_site   asap7sc7p5t
 
 # ------------------------------------------------------------------------------
