@@ -26,8 +26,6 @@ foreach setting $parameters {
 read_slang --top $design {*}$overrides --threads $threads -D SYNTHESIS --ignore-assertions {*}$sources
 setattr -unset init
 hierarchy -check -top $design
-set elaborated_json $out_dir/elaborated.json
-write_json $elaborated_json
 
 # Kit cells that the RTL instantiates (clock gates, clock muxes) stay as written.
 setattr -set keep 1 */t:*_ASAP7_75t_*
@@ -40,19 +38,6 @@ setattr -set keep 1 */t:*_ASAP7_75t_*
 # recoding and a Kogge-Stone carry tree keep products and sums in one stage.
 synth -top $design -flatten -noabc -booth \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-
-# Synthesis can leave a register's output named after the input port that
-# reads it, and the flop would take that name below. Such port names are
-# dropped while the register's own name is still there.
-set flat_json  $out_dir/flat.json
-set named_json $out_dir/named.json
-write_json $flat_json
-exec python3 scripts/name_registers.py $elaborated_json $flat_json $named_json $design \
-    $out_dir/synth_names.txt
-delete $design
-read_json $named_json
-hierarchy -top $design
-file delete $elaborated_json $flat_json $named_json
 chformal -remove
 opt -purge
 
