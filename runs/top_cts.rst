@@ -36,6 +36,10 @@ top_cts_10  designed trunks for core_clk, ref_clk and   4,898        n/a        
             ring_clk, lane pins on the taps, register
             groups on delay lines, views with the
             lane's propagated clocks
+top_cts_11  as top_cts_10 in the sign-off run           4,412        +31.3         -591.9
+            signoff_1, on the views of lane_route_4
+top_cts_12  as top_cts_11, last lane's scan hop cut     4,412        +31.3         +9.9
+            in the functional constraints
 ==========  ==========================================  ===========  ============  ===========
 
 top_cts_0 read lane views written from a lane that had no clock tree. The
@@ -128,3 +132,37 @@ the rx sample ports into the lane inputs, which need about 50 ps each, because
 rx_clk has no register at the top and the port's minimum input delay counts
 from the ideal edge, and the output bank's paths from the lanes. This run was
 a clock tree trial in a scratch build and was not routed.
+
+top_cts_11 is the tree of the sign-off run signoff_1 (top_route_5), built by
+``make signoff`` from an empty build folder. The delay lines settled after
+eight rounds as given in the following table (SS, placement estimates,
+offsets against the lane registers' mean arrival of 512.1 ps).
+
+=====================  ==============  ===============  ===========
+Group                  Planned offset  Offset reached   Line
+                       (ps)            (ps)             buffers
+=====================  ==============  ===============  ===========
+lane core_clk pins     n/a             304.7 to 307.8   none
+                                       (absolute)
+SRAM clock pins        -130            -136.3 to        2 to 4
+                                       -118.8
+output bank            0               -4.9 to -2.5     12
+launch into lanes      +15             +23.1 to +26.0   9
+other top registers    0               -7.1 to +8.7     6 or 7
+ref_clk channels       0               -0.9 to +0.6     none
+ring_clk, ring ports   0               +2.0, +5.6       2, 19
+lane ring_clk pins     n/a             364.2 to 366.3   none
+                                       (absolute)
+=====================  ==============  ===============  ===========
+
+The launch lines stopped 8 to 11 ps past their plan, outside the 7 ps
+tolerance, because one BUFx4 step is about 10 ps there. The hold repair found
+1,405 endpoints and inserted 4,412 buffers. About 840 of them sit on the rx
+sample ports into the lane inputs, about 1,030 on scan inputs of top flops,
+and the rest are spread over the output ports, the reset pipelines and the
+bank. Eight endpoints stayed at -592 ps: the hops from ``u_lane_7/scan_out``
+into the first flops of the top's scan segments, which the functional
+constraints did not cut once the top's segments moved to the end of the
+chains. The constraints now cut them like the lane-to-lane hops. With that
+cut, the same stage on the same placement (top_cts_12, a scratch run) found
+1,402 endpoints and met hold, with the same number of buffers.
