@@ -478,14 +478,46 @@ if {[file exists flow/$::env(BLOCK)/route.tcl]} {
     source flow/$::env(BLOCK)/route.tcl
 }
 global_route -start_incremental
-set unrouted 0
+set unrouted {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     grt::add_net_to_route $net
-    incr unrouted
+    lappend unrouted $net
 }
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# Guides of local nets
+# The incremental global route gives no guide to a net whose pins lie in one
+# routing cell, and detailed routing then leaves it open (a hold buffer in
+# the row next to its flop). Such a net gets the guides that a full global
+# route gives it: M1 and M2 over the cells around its pins.
+set cell_size [lindex [[$block getGCellGrid] getGridX] 1]
+set tech [ord::get_db_tech]
+foreach net $unrouted {
+    if {[llength [$net getGuides]] || [llength [$net getBTerms]]} continue
+    set box {}
+    foreach iterm [$net getITerms] {
+        set pin [$iterm getBBox]
+        set corners [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+        if {![llength $box]} {
+            set box $corners
+        }
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, [$pin xMin])}] [expr {min($y0, [$pin yMin])}] \
+                     [expr {max($x1, [$pin xMax])}] [expr {max($y1, [$pin yMax])}]]
+    }
+    lassign $box x0 y0 x1 y1
+    set area [odb::Rect]
+    $area init [expr {$x0 / $cell_size * $cell_size}] [expr {$y0 / $cell_size * $cell_size}] \
+        [expr {($x1 + $cell_size - 1) / $cell_size * $cell_size}] \
+        [expr {($y1 + $cell_size - 1) / $cell_size * $cell_size}]
+    foreach layer {M1 M2} {
+        set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer M2] $area 0]
+        $guide setIsConnectedToTerm 1
+    }
+    puts "local net [$net getName]: guides on M1 and M2"
+}
 
 # Detailed routing
 set_thread_count $threads
@@ -504,6 +536,6 @@ check_placement -verbose
 global_connect
 
 save_stage 7_eco
-puts $stream "$changes cells changed, $unrouted nets routed again."
+puts $stream "$changes cells changed, [llength $unrouted] nets routed again."
 close $stream
 report_cells $report_dir/eco_cells.txt
