@@ -30,6 +30,8 @@ top_route_2         agave_top   global route  n/a       n/a       n/a       12,7
 top_route_3         agave_top   global route  -662.8    -69,397   n/a       1,692     n/a    n/a
 top_route_4         agave_top   GDS           +51.2     0         -223.7    0         pass   3,844.3
 handoff_1           both        hand-off      +51.2     n/a       n/a       n/a       n/a    n/a
+lane_eco_1          agave_lane  ECO           +2.7      0         +1.0      n/a       n/a    4,710.9
+lane_eco_2          agave_lane  ECO           +2.7      0         +1.0      n/a       n/a    4,710.9
 ==================  ==========  ============  ========  ========  ========  ========  =====  ==========
 
 The records are:
@@ -42,7 +44,8 @@ The records are:
 - ``top_route.rst``: top_route_1 to top_route_3,
 - ``bench.rst``: the testbench, coverage and mutant rounds,
 - ``handoff.rst``: handoff_1 and the top floorplan check,
-- ``shift_exception.rst``: the shift cut on unselected D pins, timed on top_route_4.
+- ``shift_exception.rst``: the shift cut on unselected D pins, timed on top_route_4,
+- ``lane_eco.rst``: the timing ECO stage, lane_eco_1 and lane_eco_2.
 
 The layout pictures of the placed lane and top are ``agave_lane_place.png``
 and ``agave_top_place.png``, written by the flow's picture steps

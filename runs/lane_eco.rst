@@ -1,0 +1,146 @@
+=================
+Lane timing ECO
+=================
+
+The lane routed by the full build at commit c3a593a missed one sign-off item
+of timing. Its own sign-off run gave:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.006354 ns (at least 0), sym_start to
+        sym_start_q$_SDFF_PN0_/D; 1 of 9365 endpoints miss
+
+The port register of ``sym_start`` is clocked 21 ps later than the mean
+core_clk arrival that the input delay counts from, and the path from the pin
+is two cells long. Setup on the same path had 25.6 ps at SS, so the fix has
+to stay inside a window of about 30 ps.
+
+----------------
+1. The stage
+----------------
+
+The timing ECO (``flow/lib/eco.tcl``, rules in ``flow/lib/eco.mk``) runs on
+``7_route.odb`` of each level, and ``final.odb``, ``final.gds`` and
+``final.spef`` are written from its result. Its sessions are listed in the
+following table.
+
+==============  ====================================================================
+Session         Work
+==============  ====================================================================
+extract         RCX extraction of the input database into a SPEF
+report before   one session for each mode and corner: worst slack, failing
+                endpoints and every endpoint within 50 ps
+repair          one session for each mode with SS, TT and FF loaded: only the
+                failing endpoints are repaired, new cells are legalized with every
+                other cell locked, and the wires of the changed nets are removed
+route           incremental global route of the nets without wires, detailed route,
+                fill; a second attempt follows only after DRT-1231
+report after    as before, on ``7_eco.odb``, with the summary table ``eco.txt``
+==============  ====================================================================
+
+A level with no failing endpoint passes through. ``7_eco.odb`` is then a copy
+of ``7_route.odb``, and ``eco_route.txt`` says so.
+
+The report sessions agreed with sign-off to the hundredth of a picosecond on
+every mode and corner (func FF hold -6.35 ps, shift SS setup 2.76 ps, func SS
+setup 5.41 ps). They read the SPEF ahead of the constraints, because the
+input and output delays count from the register nearest the mean clock
+arrival at the loaded corner. A session with three corners loaded picks one
+register for all of them (``u_engine.rescaled_i[25]`` in place of
+``gain_table[176]``), and read the same hold path 1.0 ps better. The flow's
+own final report, with SS and FF loaded, reads -6.4 ps of hold at FF on the
+``dly_rdata`` port registers, which sign-off passes. The repair therefore
+takes each failing endpoint's slack from the single-corner reports and
+corrects its own readings by the difference.
+
+The stage reads a copy of the kit's Liberty in which the clock gate's arcs
+carry no ``when`` condition. With the stock files and scan_en held at 1,
+OpenSTA timed 3,161 hold endpoints of the lane in shift; with the copy it
+timed 4,719, as sign-off does.
+
+----------------
+2. lane_eco_1
+----------------
+
+The repair session first called ``repair_timing``'s endpoint functions.
+``rsz::repair_setup_pin`` stopped with signal 11 in the capacitance check
+until the limits had been reported once. ``rsz::repair_hold_pin`` gave up
+with RSZ-0064 at a 10 ps margin, since setup allowed less, and the session's
+reading of the endpoint then moved by 4.9 ps with no cell changed. The cause
+was not traced further (the resizer estimates the nets it touched again). The
+hold repair was rewritten as plain ``insert_buffer`` and ``replace_cell``
+steps: a buffer goes in front of the endpoint, and the slowest of BUFx2 in
+SLVT and LVT that leaves setup 2 ps is kept. A second buffer would have
+broken setup and was taken out again.
+
+One BUFx2_ASAP7_75t_L was added and two nets lost their wires. Detailed
+routing on four threads started at 173 violations, ended clean after the
+fourth iteration and took 30 minutes. The stage's own reports after the ECO
+gave func FF hold +1.01 ps and func SS setup 2.80 ps.
+
+Sign-off's timing checks (``signoff run signoff/agave_lane.toml --only
+timing``, output in ``signoff_lane``) passed every slack item but failed
+parasitics:
+
+.. code-block:: text
+
+   fail SS: 1 of 32533 loaded nets have no or partial parasitics (unrouted or
+        open?): hold_eco_func_1_net4634
+
+The new buffer sat in the row below its flop, so both pins of its output net
+lay in one routing cell. The incremental global route gives such a net no
+guide, and detailed routing left it open without a message. The route
+session now gives every local net without a guide the M1 and M2 guides that
+a full global route writes for it.
+
+----------------
+3. lane_eco_2
+----------------
+
+The stage ran again from the start with the local-net guides (``make
+lane-final`` on the copied ``7_route.odb``) and took 39 minutes, 31 of them in
+detailed routing, which again went from 173 violations to none. The new net
+was routed, and sign-off's timing checks (``--only timing``, output in
+``signoff_lane_2``) passed parasitics and every slack item. The figures of
+sign-off before the ECO (the build's own run) and after it are given in the
+following table, in picoseconds.
+
+==============  =======================  =======================
+Item            before (7_route)         after (lane_eco_2)
+==============  =======================  =======================
+setup, func     5.41 / 41.11 / 61.08     2.80 / 41.11 / 61.08
+SS / TT / FF
+hold, func      9.38 / 4.50 / -6.35      12.01 / 4.57 / +1.01
+SS / TT / FF
+setup, shift    2.76 / 44.44 / 59.98     2.72 / 44.44 / 59.83
+SS / TT / FF
+hold, shift     24.53 / 14.09 / 8.12     24.32 / 14.25 / 8.32
+SS / TT / FF
+failing         1 (hold/func/FF)         0
+endpoints
+cells           32,509                   32,510
+cell area       4,710.8 um2              4,710.9 um2
+==============  =======================  =======================
+
+The repaired endpoint ended at +3.93 ps of hold at FF and +5.49 ps of setup
+at SS, against +2.91 and +3.61 ps estimated by the repair session before
+routing. The worst hold at FF is now ``ref_data_q[20]`` at +1.01 ps, which
+was at +0.27 ps before and was not touched. The rows of ``signoff/pending``
+for the lane's slack, which named the misses of lane_route_3, are removed,
+since nothing fails under them.
+
+The flow's final report still reads -6.4 ps of hold at FF on the
+``dly_rdata`` port registers, with SS and FF loaded together (section 1).
+
+----------------
+4. Not checked
+----------------
+
+- The top's ECO rules are written and pass ``make -n top``, but have not
+  run: the top's routed database of the same build was not ready in time.
+- The setup branch (``rsz::repair_setup_pin`` on failing endpoints) ran only
+  on a test database with global-route parasitics, and no retry after
+  DRT-1231 has been needed yet.
+- A repair of a hold endpoint at an output port has not been met.
+- The clock slew at TT (94.0 ps on 71 register clock pins against 60 ps) is
+  the clock tree's and fails before and after the ECO.
