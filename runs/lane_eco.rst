@@ -129,6 +129,11 @@ was at +0.27 ps before and was not touched. The rows of ``signoff/pending``
 for the lane's slack, which named the misses of lane_route_3, are removed,
 since nothing fails under them.
 
+A second sign-off run on the same layout (``--only
+placement,routing,antenna,drc,lvs``, output in ``signoff_lane_layout``)
+passed placement, routing, DRC and LVS, and found no antenna rules in the
+kit.
+
 The flow's final report still reads -6.4 ps of hold at FF on the
 ``dly_rdata`` port registers, with SS and FF loaded together (section 1).
 
@@ -144,3 +149,5 @@ The flow's final report still reads -6.4 ps of hold at FF on the
 - A repair of a hold endpoint at an output port has not been met.
 - The clock slew at TT (94.0 ps on 71 register clock pins against 60 ps) is
   the clock tree's and fails before and after the ECO.
+- The other sign-off checks (function, logic, power, IR and the project's own
+  scripts) were not run on the ECO'd lane.

@@ -31,7 +31,7 @@ top_route_3         agave_top   global route  -662.8    -69,397   n/a       1,69
 top_route_4         agave_top   GDS           +51.2     0         -223.7    0         pass   3,844.3
 handoff_1           both        hand-off      +51.2     n/a       n/a       n/a       n/a    n/a
 lane_eco_1          agave_lane  ECO           +2.7      0         +1.0      n/a       n/a    4,710.9
-lane_eco_2          agave_lane  ECO           +2.7      0         +1.0      n/a       n/a    4,710.9
+lane_eco_2          agave_lane  ECO           +2.7      0         +1.0      n/a       pass   4,710.9
 ==================  ==========  ============  ========  ========  ========  ========  =====  ==========
 
 The records are:
