@@ -53,7 +53,8 @@ $(call eco_session,$(1),$(2),7_eco_repair_shift,\
 	$(RUN) $(1)/logs/7_eco_route.log env $(2) KIT_LIBS=$(ECO_LIB_DIR) ECO_STEP=route ECO_FROM=7_eco_placed \
 	    $(OPENROAD) flow/lib/eco.tcl || \
 	$(RUN) $(1)/logs/7_eco_route_retry.log env $(2) KIT_LIBS=$(ECO_LIB_DIR) ECO_STEP=route ECO_FROM=7_eco_placed \
-	    ECO_RETRY_LOG=$(1)/logs/7_eco_route.log $(OPENROAD) flow/lib/eco.tcl$(call eco_session,$(1),$(2),7_eco_extract_after,ECO_STEP=extract ECO_FROM=7_eco)
+	    ECO_RETRY_LOG=$(1)/logs/7_eco_route.log $(OPENROAD) flow/lib/eco.tcl
+$(call eco_session,$(1),$(2),7_eco_extract_after,ECO_STEP=extract ECO_FROM=7_eco)
 $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(call eco_session,$(1),$(2),7_eco_after_$(mode)_$(corner),\
     ECO_STEP=report ECO_TAG=after ECO_FROM=7_eco ECO_MODE=$(mode) CORNERS=$(corner))))
 	cat $(1)/reports/eco.txt
