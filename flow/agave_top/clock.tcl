@@ -585,3 +585,9 @@ proc after_clock_tree {} {
             [llength [dict get $group line]] [group_offset $name] [dict get $group offset]]
     }
 }
+
+
+# ------------------------------------------------------------------------------
+# Repair buffers into the fences
+# ------------------------------------------------------------------------------
+source flow/agave_top/fences.tcl

@@ -8,3 +8,6 @@
 # between the ref_clk and core_clk trees and broke functional setup by
 # 663 ps on 212 endpoints (run top_route_3).
 set shift_hold_repair 1
+
+# Hold buffers join the fences of the registers that they serve.
+source flow/agave_top/fences.tcl

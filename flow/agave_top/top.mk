@@ -91,14 +91,16 @@ TOP_LATE := $(TOP_RUN) CORNERS="SS FF" \
 TOP_LATE_VIEWS := $(TOP_VIEWS)/agave_lane_SS.lib $(TOP_VIEWS)/agave_lane_FF.lib
 
 $(TOP)/cts.stamp: FORCE
-	@$(STAMP) $@ $(TOP_OPEN) flow/lib/cts.tcl flow/agave_top/clock.tcl constraints/agave_top_func.sdc
+	@$(STAMP) $@ $(TOP_OPEN) flow/lib/cts.tcl flow/agave_top/clock.tcl flow/agave_top/fences.tcl \
+	    constraints/agave_top_func.sdc
 
 $(TOP)/5_cts.odb: $(TOP)/cts.stamp $(TOP)/4_place.odb $(TOP_LATE_VIEWS)
 	$(RUN) $(TOP)/logs/5_cts.log env $(TOP_LATE) $(OPENROAD) flow/lib/cts.tcl
 	cat $(TOP)/reports/cts_timing.txt $(TOP)/reports/cts_hold_worst.txt
 
 $(TOP)/hold.stamp: FORCE
-	@$(STAMP) $@ $(TOP_OPEN) flow/lib/hold_shift.tcl flow/agave_top/hold.tcl constraints/agave_top_shift.sdc
+	@$(STAMP) $@ $(TOP_OPEN) flow/lib/hold_shift.tcl flow/agave_top/hold.tcl flow/agave_top/fences.tcl \
+	    constraints/agave_top_shift.sdc
 
 $(TOP)/5_hold.odb: $(TOP)/hold.stamp $(TOP)/5_cts.odb
 	$(RUN) $(TOP)/logs/5_hold.log env $(TOP_LATE) $(OPENROAD) flow/lib/hold_shift.tcl

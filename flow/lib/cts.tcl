@@ -62,6 +62,9 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 if {[info exists setup_after_hold] && $setup_after_hold} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
+if {[info procs after_timing_repair] ne ""} {
+    after_timing_repair
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -35,6 +35,9 @@ if {[file exists flow/$::env(BLOCK)/hold.tcl]} {
 if {$shift_hold_repair} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 }
+if {[info procs after_timing_repair] ne ""} {
+    after_timing_repair
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,0 +1,79 @@
+# ==============================================================================
+# fences.tcl  agave_top repair buffers into the register fences
+# ==============================================================================
+
+# Hold buffers between fenced registers join no group, so legalization put
+# up to 137 of them into one 5 x 5 um bin in the 4 um strips beside the
+# output bank, and global routing overflowed there (run top_route_5). Each
+# buffer or inverter outside a group that drives or is driven by a member
+# of exactly one group joins that group, chain by chain, while the fence
+# stays under region_fill of cells.
+set region_fill 0.8
+
+proc fence_area {region} {
+    set area 0.0
+    foreach box [$region getBoundaries] {
+        set area [expr {$area + double([$box getDX]) * [$box getDY]}]
+    }
+    return $area
+}
+
+proc join_fences {} {
+    set block [ord::get_db_block]
+    set fill {}
+    set member_group [dict create]
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        set used 0.0
+        foreach inst [$group getInsts] {
+            dict set member_group [$inst getName] $group
+            set master [$inst getMaster]
+            set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+        }
+        dict set fill $group [list $used [fence_area $region]]
+    }
+
+    set joined 0
+    for {set round 0} {$round < 40} {incr round} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL"} continue
+            set master [$inst getMaster]
+            if {![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+            set groups {}
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                foreach other [$net getITerms] {
+                    set name [[$other getInst] getName]
+                    if {[dict exists $member_group $name]} {
+                        lappend groups [dict get $member_group $name]
+                    }
+                }
+            }
+            set groups [lsort -unique $groups]
+            if {[llength $groups] != 1} continue
+            set group [lindex $groups 0]
+            lassign [dict get $fill $group] used area
+            set size [expr {double([$master getWidth]) * [$master getHeight]}]
+            if {$used + $size > $::region_fill * $area} continue
+            $group addInst $inst
+            dict set member_group [$inst getName] $group
+            dict set fill $group [list [expr {$used + $size}] $area]
+            incr joined
+            incr changed
+        }
+        if {!$changed} break
+    }
+    foreach group [dict keys $fill] {
+        lassign [dict get $fill $group] used area
+        puts [format "fence %-18s %5.1f %% filled" [$group getName] [expr {100 * $used / $area}]]
+    }
+    puts "repair buffers joined to fences: $joined"
+}
+
+proc after_timing_repair {} {
+    join_fences
+}
