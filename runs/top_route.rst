@@ -118,3 +118,43 @@ passed: scan shift through all eight whole chains (5,231 to 5,240 flops, with
 the lanes modelled by their traced chains), the four-state reset simulation,
 hold buffers at 8.80 % of the top's cell area, SLVT at 6.5 %, and channels of
 9.98 to 10.03 um with no logic in them.
+
+----------------
+5. top_route_5
+----------------
+
+top_route_5 is the top of the sign-off run signoff_1, built by ``make
+signoff`` from a fresh clone of commit c3a593a with an empty build folder,
+on the lane of the same run (lane_route_4). It is the first routed top with
+the designed clock trunks (top_cts_11). Setup at global routing met by
++24.3 ps on core_clk, but the global route kept 628 overflows, all of them
+around the keep-out's lower corners:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M5             1231657        108672            8.82%             0 /  5 / 388
+   M6             1498084        111877            7.47%             2 /  0 / 51
+   M7             2409396         37775            1.57%             0 /  3 / 144
+   Total          9296045        722976            7.78%             5 / 14 / 628
+
+The nets in the overflowing cells are the output nets of lanes 2 to 5 and
+buffers on them. A cell count in 5 x 5 um bins of the global route database
+showed the cause: the output bank's fence lies under the keep-out and is as
+wide, and the hold buffers of the bank's paths, which join no group, were
+legalized into the 4 um strips between the fence and the lanes, up to 137
+buffers and 109 % of the bin's area in one bin. Its detailed routing, on four
+threads, went down from 11,892 violations after the first iteration to 977
+after the twelfth, at about five minutes an iteration, after a first attempt
+was stopped by the machine running out of memory.
+
+A repair after global routing (top_groute_1, a scratch run on the same
+database) was tried with the overflow in place. repair_design had not ended
+its first pass after ten minutes, and the incremental route then stopped:
+
+.. code-block:: text
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The top still skips that repair. Repair buffers now join the fence of the
+registers that they serve (``flow/agave_top/fences.tcl``).

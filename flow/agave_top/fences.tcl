@@ -43,7 +43,7 @@ proc join_fences {} {
             if {![regexp {^(BUF|INV|HB)} [$master getName]]} continue
             set groups {}
             foreach iterm [$inst getITerms] {
-                if {![$iterm isSignal]} continue
+                if {[$iterm getSigType] ne "SIGNAL"} continue
                 set net [$iterm getNet]
                 if {$net eq "NULL"} continue
                 foreach other [$net getITerms] {
