@@ -5,9 +5,9 @@
 # Hold buffers between fenced registers join no group, so legalization put
 # up to 137 of them into one 5 x 5 um bin in the 4 um strips beside the
 # output bank, and global routing overflowed there (run top_route_5). Each
-# buffer or inverter outside a group that drives or is driven by a member
-# of exactly one group joins that group, chain by chain, while the fence
-# stays under region_fill of cells.
+# hold buffer outside a group that drives or is driven by a member of
+# exactly one group joins that group, chain by chain, while the fence stays
+# under region_fill of cells. Clock buffers keep their places.
 set region_fill 0.8
 
 proc fence_area {region} {
@@ -39,8 +39,8 @@ proc join_fences {} {
         set changed 0
         foreach inst [$block getInsts] {
             if {[$inst getGroup] ne "NULL"} continue
+            if {![string match hold* [$inst getName]]} continue
             set master [$inst getMaster]
-            if {![regexp {^(BUF|INV|HB)} [$master getName]]} continue
             set groups {}
             foreach iterm [$inst getITerms] {
                 if {[$iterm getSigType] ne "SIGNAL"} continue
