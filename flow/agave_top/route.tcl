@@ -23,8 +23,15 @@ foreach net [[ord::get_db_block] getNets] {
 # detailed routing resolves what is left.
 set groute_options {-congestion_iterations 10 -allow_congestion}
 
-# repair_design on the routed estimates of the top's 34,000 nets had not
-# finished its first pass after 12 minutes (run top_route_2). The top keeps
-# the repair of the clock tree and shift hold stages and goes on to detailed
-# routing.
-set groute_repair 0
+# Repair on routed estimates
+# An earlier repair after global routing stalled while the route kept its
+# overflow (runs top_route_2 and top_groute_1). With the hold buffers in
+# their fences the route is clean, so the top repairs again. scan_mode is
+# freed for it and the slew gets a 10 % margin, since the scan_mode tree and
+# the north output drivers stayed over the 320 ps limit after a plain
+# repair_design.
+set groute_free_scan_mode 1
+set groute_repair_options {-slew_margin 10}
+
+# Hold buffers join the fences of the registers that they serve.
+source flow/agave_top/fences.tcl

@@ -107,7 +107,8 @@ $(TOP)/5_hold.odb: $(TOP)/hold.stamp $(TOP)/5_cts.odb
 	cat $(TOP)/reports/hold_shift_before.txt $(TOP)/reports/hold_shift.txt
 
 $(TOP)/groute.stamp: FORCE
-	@$(STAMP) $@ $(TOP_OPEN) flow/lib/groute.tcl flow/agave_top/route.tcl constraints/agave_top_func.sdc
+	@$(STAMP) $@ $(TOP_OPEN) flow/lib/groute.tcl flow/agave_top/route.tcl flow/agave_top/fences.tcl \
+	    constraints/agave_top_func.sdc
 
 $(TOP)/6_groute.odb: $(TOP)/groute.stamp $(TOP)/5_hold.odb
 	$(RUN) $(TOP)/logs/6_groute.log env $(TOP_LATE) $(OPENROAD) flow/lib/groute.tcl
