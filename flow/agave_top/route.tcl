@@ -25,13 +25,12 @@ set groute_options {-congestion_iterations 10 -allow_congestion}
 
 # Repair on routed estimates
 # An earlier repair after global routing stalled while the route kept its
-# overflow (runs top_route_2 and top_groute_1). With the hold buffers in
-# their fences the route is clean, so the top repairs again. scan_mode is
-# freed for it and the slew gets a 10 % margin, since the scan_mode tree and
-# the north output drivers stayed over the 320 ps limit after a plain
-# repair_design.
-set groute_free_scan_mode 1
-set groute_repair_options {-slew_margin 10}
+# overflow (runs top_route_2 and top_groute_1). On the clean route of
+# top_route_6 it fixed the data slews but left the core_clk trunk's root net
+# at 490 to 600 ps of slew in the estimates and setup at -4.7 ps, against
+# +7.7 ps without it (scratch runs top_groute_2 and top_groute_3). The top
+# goes on without it, and the ECO stage repairs hold on the routed database.
+set groute_repair 0
 
 # Hold buffers join the fences of the registers that they serve.
 source flow/agave_top/fences.tcl
