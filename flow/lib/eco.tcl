@@ -236,9 +236,23 @@ if {$step eq "repair"} {
             }
         }
     }
+    # Slew
+    # Sign-off also holds every pin to the slew limit, which the routed
+    # wires can break where the estimates met it (22 pins at up to 340 ps
+    # against 320 on lane_route_5). The functional session repairs them.
+    read_db $build_dir/$from.odb
+    set block [ord::get_db_block]
+    read_timing
+    report_check_types -max_slew -max_capacitance -max_fanout > /dev/null
+    set slew_violations 0
+    if {$mode eq "func"} {
+        set slew_violations [sta::max_slew_violation_count]
+    }
+
     set stream [open $report_dir/eco_repair_$mode.txt w]
-    if {![llength $failures]} {
+    if {![llength $failures] && !$slew_violations} {
         puts $stream "failing endpoints 0"
+        puts $stream "slew violations 0"
         puts $stream "changed cells 0"
         close $stream
         if {$from ne $output} {
@@ -251,11 +265,8 @@ if {$step eq "repair"} {
     # The resizer places each new buffer through the detailed placer, which
     # sets itself up only when it first runs on the block (signal 8 in a
     # session without fillers), so the check runs first.
-    read_db $build_dir/$from.odb
-    set block [ord::get_db_block]
     remove_fillers
     check_placement
-    read_timing
 
     # rsz::repair_setup_pin skips the set-up of the limit checks that
     # repair_timing does, and then stops in the capacitance check (signal
@@ -335,6 +346,10 @@ if {$step eq "repair"} {
         }
     }
 
+    if {$slew_violations} {
+        repair_design
+    }
+
     # Legalization of the new and resized cells
     # Every other cell is locked, so the detailed placer moves only the
     # cells that the repair put on top of the routed rows.
@@ -391,6 +406,7 @@ if {$step eq "repair"} {
     save_stage $output
 
     # Repair report
+    puts $stream "slew violations $slew_violations"
     puts $stream "failing endpoints [llength $failures]"
     foreach failure $failures {
         lassign $failure check endpoint startpoint slack corner
