@@ -85,6 +85,54 @@ proc write_timing_report {file} {
 }
 
 # A pin or an output port by its full name, without pattern matching.
+# Instances that drive a pin over its slew limit
+proc slew_drivers {} {
+    set file [file join $::report_dir eco_slew.txt]
+    report_check_types -max_slew -violators > $file
+    set stream [open $file]
+    set drivers {}
+    while {[gets $stream line] >= 0} {
+        if {![string match "*(VIOLATED)" $line]} continue
+        set pin [sta::find_pin [lindex $line 0]]
+        if {$pin eq "NULL"} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            lappend drivers [get_full_name [get_cells -of_objects $driver]]
+        }
+    }
+    close $stream
+    file delete $file
+    return [lsort -unique $drivers]
+}
+
+# The next larger cell of the same function and flavour
+proc upsize_cell {name} {
+    set cell [get_cells $name]
+    set master [get_lib_cells -of_objects $cell]
+    set master_name [get_full_name $master]
+    regexp {_ASAP7_75t_(\w+)$} [get_name $master] -> flavour
+    set area [get_property $master area]
+    set best ""
+    set best_area 0
+    foreach candidate [sta::find_equiv_cells $master] {
+        set candidate_name [get_name $candidate]
+        if {![string match *_ASAP7_75t_$flavour $candidate_name]} continue
+        set excluded 0
+        foreach pattern $::kit_dont_use {
+            if {[string match $pattern $candidate_name]} { set excluded 1 }
+        }
+        if {$excluded} continue
+        set candidate_area [get_property $candidate area]
+        if {$candidate_area <= $area} continue
+        if {$best eq "" || $candidate_area < $best_area} {
+            set best $candidate_name
+            set best_area $candidate_area
+        }
+    }
+    if {$best ne ""} {
+        replace_cell $cell $best
+    }
+}
+
 proc find_endpoint {name} {
     set pin [sta::find_pin $name]
     return [expr {$pin eq "NULL" ? "" : $pin}]
@@ -240,8 +288,13 @@ if {$step eq "repair"} {
     # Sign-off also holds every pin to the slew limit, which the routed
     # wires can break where the estimates met it (22 pins at up to 340 ps
     # against 320 on lane_route_5). The functional session repairs them.
+    # The resizer places each new buffer through the detailed placer, which
+    # sets itself up only when it first runs on the block (signal 8 in a
+    # session without fillers), so the check runs first.
     read_db $build_dir/$from.odb
     set block [ord::get_db_block]
+    remove_fillers
+    check_placement
     read_timing
     report_check_types -max_slew -max_capacitance -max_fanout > /dev/null
     set slew_violations 0
@@ -262,11 +315,6 @@ if {$step eq "repair"} {
         exit
     }
 
-    # The resizer places each new buffer through the detailed placer, which
-    # sets itself up only when it first runs on the block (signal 8 in a
-    # session without fillers), so the check runs first.
-    remove_fillers
-    check_placement
 
     # rsz::repair_setup_pin skips the set-up of the limit checks that
     # repair_timing does, and then stops in the capacitance check (signal
@@ -346,8 +394,15 @@ if {$step eq "repair"} {
         }
     }
 
+    # repair_design refuses extracted parasitics (EST-0104), so each
+    # violating pin's driver steps up in size within its footprint family
+    # and threshold flavour, up to three rounds.
     if {$slew_violations} {
-        repair_design
+        for {set round 0} {$round < 3 && [sta::max_slew_violation_count] > 0} {incr round} {
+            foreach driver [slew_drivers] {
+                upsize_cell $driver
+            }
+        }
     }
 
     # Legalization of the new and resized cells
@@ -406,7 +461,7 @@ if {$step eq "repair"} {
     save_stage $output
 
     # Repair report
-    puts $stream "slew violations $slew_violations"
+    puts $stream "slew violations $slew_violations, after the repair [sta::max_slew_violation_count]"
     puts $stream "failing endpoints [llength $failures]"
     foreach failure $failures {
         lassign $failure check endpoint startpoint slack corner
