@@ -151,3 +151,34 @@ The flow's final report still reads -6.4 ps of hold at FF on the
   the clock tree's and fails before and after the ECO.
 - The other sign-off checks (function, logic, power, IR and the project's own
   scripts) were not run on the ECO'd lane.
+
+----------------
+5. lane_eco_3
+----------------
+
+In signoff_2 the stage ran on lane_route_5, which missed setup at SS on 20
+input port registers (-8.1 ps) and 7 scan inputs (-20.1 ps). The setup branch
+resized one hold buffer to SLVT in each mode's session, and every mode and
+corner met timing after routing (setup +0.6 ps func and +0.2 ps shift at SS,
+hold +4.8 ps at FF), which sign-off confirmed.
+
+The ECO'd lane of signoff_2 (lane_route_5) met timing but still had 22 pins
+over the 320 ps slew limit, from the routed wires of three nets:
+
+.. code-block:: text
+
+   fail slew/func/SS: 22 pins over; worst clone2391/B 0.3404 ns (at most 0.32)
+
+The functional repair session now counts slew violations and, when there are
+any, steps each violating pin's driver up to the next larger cell of its
+function and flavour, up to three rounds. repair_design was tried first and
+stopped on the extracted parasitics:
+
+.. code-block:: text
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+The repair session alone was run on lane_route_5's routed database as a
+scratch run (lane_eco_3). It upsized one buffer (place1692, BUFx5 to BUFx8)
+and the slew violations fell from 22 to 0 in its own reading. Routing and
+sign-off of that change were not run.

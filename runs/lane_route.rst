@@ -139,3 +139,71 @@ all eight chains (580 or 581 flops, two or three lockup latches each), the
 four-state reset simulation, hold buffers at 3.99 % of cell area, SLVT at
 8.25 %, core_clk insertion 218 ps and skew 25 ps at SS, rx_clk 91 ps and
 6 ps.
+
+----------------
+4. lane_route_4
+----------------
+
+lane_route_4 is the lane of the sign-off run signoff_1: ``make signoff`` from a
+fresh clone of commit c3a593a with an empty build folder. Synthesis now gives
+each output port bit its own register (eight bits of out_i and out_q were
+split), and after the tree each port register more than 6 ps from the mean
+clock arrival was moved to a nearby clock net closer to the mean (98 moves).
+Detailed routing ended clean after 36 minutes on four threads. Its sign-off
+run gave:
+
+.. code-block:: text
+
+   FAIL  slack    hold/func/FF: -0.006354 ns (at least 0), sym_start to
+                  sym_start_q$_SDFF_PN0_/D; 1 of 9365 endpoints miss
+   FAIL  clocks   slew/func/TT: 94.012 ps (at most 60), reg_write$_SDFFE_PP0P_/CLK;
+                  71 of 4687 pins over
+   open  rtl      989 of 4649 registers' next states differ from the RTL
+
+Every other check passed, setup among them (+2.8 ps). The clock slew misses
+lie on two nets that feed leaf buffers, which took 31 and 24 of the moved
+port registers. The moves are now capped at three registers a net. The rtl
+check's cause is traced in ``rtl_check.rst``.
+
+----------------
+5. lane_route_5
+----------------
+
+lane_route_5 is the lane of the second sign-off run, signoff_2 (``make
+signoff`` from a fresh clone of commit 0e5cd16), with the capped moves (81)
+and the timing ECO stage. After detailed routing it missed setup at SS on 20
+input port registers (-8.1 ps) and 7 scan inputs in shift (-20.1 ps), and met
+hold everywhere (+4.8 ps at FF). The ECO resized one hold buffer to SLVT and
+met every mode and corner (setup +0.6 ps func and +0.2 ps shift at SS, hold
++4.8 ps at FF). Its sign-off run gave:
+
+.. code-block:: text
+
+   FAIL  electrical  slew/func/SS: 22 pins over; worst clone2391/B 0.3404 ns (at most 0.32)
+   FAIL  clocks      port_skew/func/SS/core_clk: 0.046055 ns (at most 0.0444),
+                     ref_flush$_SDFF_PN0_/CLK at 0.2085, mean 0.2546; 3 of 232 port registers over
+                     slew/func/TT: 74.186 ps (at most 60), u_ring_node.beat_data[6]$_DFF_P_/CLK;
+                     9 of 4687 pins over
+   FAIL  slack       three pending rows with nothing under them (the rows of lane_route_3)
+
+Setup and hold passed in both modes at every corner. The slew misses come
+from the routed wires of three nets, which the ECO did not look at then; it
+now upsizes their drivers (22 to 0 on this database, scratch run
+lane_eco_3). The port skew misses are registers that were moved onto a net
+that feeds leaf buffers, which after routing runs 46 ps ahead of the mean,
+and the ring_clk slew is one 58 um leaf of the tree builder's ring_clk tree
+with 13 sinks. Neither is fixed yet.
+
+The figures of both runs are given in the following table.
+
+=============================  ==============  ==============
+Figure                         lane_route_4    lane_route_5
+=============================  ==============  ==============
+setup WNS, func SS             +2.8 ps         +0.6 ps
+hold WNS, func FF              -6.4 ps         +4.8 ps
+cells                          32,509          32,520
+cell area                      4,710.8 um2     4,712.1 um2
+routed utilization             62.3 %          62.3 %
+SLVT share                     8.3 %           8.4 %
+port registers moved           98              81
+=============================  ==============  ==============

@@ -32,6 +32,13 @@ top_route_4         agave_top   GDS           +51.2     0         -223.7    0   
 handoff_1           both        hand-off      +51.2     n/a       n/a       n/a       n/a    n/a
 lane_eco_1          agave_lane  ECO           +2.7      0         +1.0      n/a       n/a    4,710.9
 lane_eco_2          agave_lane  ECO           +2.7      0         +1.0      n/a       pass   4,710.9
+lane_route_4        agave_lane  GDS           +2.8      0         -6.4      0         pass   4,710.8
+lane_route_5        agave_lane  GDS (ECO)     +0.2      0         +4.8      0         pass   4,712.1
+lane_eco_3          agave_lane  ECO repair    n/a       n/a       n/a       n/a       n/a    n/a
+rtl_names_1         agave_lane  power grid    n/a       n/a       n/a       n/a       n/a    n/a
+top_cts_10 to _12   agave_top   clock tree    +31.3     0         +9.9      n/a       n/a    n/a
+top_groute_1        agave_top   global route  n/a       n/a       n/a       615       n/a    n/a
+top_groute_2, _3    agave_top   global route  -4.7      -21.4     n/a       0         n/a    n/a
 ==================  ==========  ============  ========  ========  ========  ========  =====  ==========
 
 The records are:
@@ -39,13 +46,17 @@ The records are:
 - ``taps_sweep.rst``: the TAPS choice from the first lane synthesis,
 - ``lane_place.rst``: lane_place_1 and lane_place_2,
 - ``top_place.rst``: top_place_1 and top_place_2,
-- ``lane_route.rst``: lane_route_1 to lane_route_3,
-- ``top_cts.rst``: the top's clock tree runs top_cts_0 to top_cts_9,
-- ``top_route.rst``: top_route_1 to top_route_3,
+- ``lane_route.rst``: lane_route_1 to lane_route_5,
+- ``top_cts.rst``: the top's clock tree runs top_cts_0 to top_cts_12,
+- ``top_route.rst``: top_route_1 to top_route_6 and top_groute_1 to top_groute_3,
 - ``bench.rst``: the testbench, coverage and mutant rounds,
 - ``handoff.rst``: handoff_1 and the top floorplan check,
 - ``shift_exception.rst``: the shift cut on unselected D pins, timed on top_route_4,
-- ``lane_eco.rst``: the timing ECO stage, lane_eco_1 and lane_eco_2.
+- ``lane_eco.rst``: the timing ECO stage, lane_eco_1 and lane_eco_2 (on the
+  lane of lane_route_4),
+- ``rtl_check.rst``: the lane's rtl check and the scratch run rtl_names_1,
+- ``signoff.rst``: the sign-off runs signoff_1 and signoff_2 of ``make
+  signoff`` and the release run.
 
 The layout pictures of the placed lane and top are ``agave_lane_place.png``
 and ``agave_top_place.png``, written by the flow's picture steps
