@@ -1,0 +1,55 @@
+==================
+Sign-off runs
+==================
+
+-----------------
+1. signoff_1
+-----------------
+
+``make signoff`` was run from a fresh clone of commit c3a593a with an empty
+build folder (started 04:10 UTC). It built the lane (lane_route_4) in 52
+minutes to GDS and signed it off beside the top's flow. The lane's run ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL agave_lane (not signed off): 24 passed; failed: slack, clocks; open: rtl
+
+The misses are given in ``lane_route.rst``, section 4. The top (top_route_5)
+reached detailed routing after 62 minutes. Its first detailed route was
+stopped by the kernel when the machine ran out of memory with two other
+routing runs beside it (exit 137), and ``make`` started it again in the run's
+second phase. At the time of writing it was still in detailed routing, at
+1,788 violations after its seventeenth iteration, so the top's sign-off and
+the project's checks of this run had not run. Its global route had kept 628
+overflows at the keep-out's corners (``top_route.rst``, section 5).
+
+-----------------
+2. signoff_2
+-----------------
+
+``make signoff`` was run from a fresh clone of commit 0e5cd16 with an empty
+build folder (started 06:12 UTC): the lane's capped port register moves, the
+cut of the last lane's scan hop in the functional constraints, the timing ECO
+stage and the shortened bench. The lane (lane_route_5) reached GDS through
+the ECO in 76 minutes. Its top was stopped at the power grid stage by hand,
+because that commit's top flow would have repeated top_route_5's congestion,
+and the machine's memory could not hold a third top route. The lane's own
+sign-off run was cut short by the same stop after its IR check, and was run
+again in full in the same clone with ``make signoff-lane``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL agave_lane (not signed off): 23 passed; failed: slack, clocks,
+   electrical; open: rtl
+
+Setup and hold passed in every mode and corner (setup +0.2 ps, hold
++4.8 ps). The slack check failed only on three rows of ``signoff/pending``
+that had nothing under them any more. The other misses are given in
+``lane_route.rst``, section 5.
+
+-----------------
+3. Release run
+-----------------
+
+``signoff run signoff/agave_lane.toml --release`` was run on the lane of
+signoff_2.
