@@ -51,5 +51,16 @@ that had nothing under them any more. The other misses are given in
 3. Release run
 -----------------
 
-``signoff run signoff/agave_lane.toml --release`` was run on the lane of
-signoff_2.
+``signoff run signoff/agave_lane.toml --release -j 4`` was run on the lane
+of signoff_2 (lane_route_5) in its clone, and took 37 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL agave_lane (not signed off): 24 passed; failed: rtl, slack,
+   clocks, electrical
+
+Under the release bars nothing may be open, so the rtl row fails instead of
+standing open. The other failures are those of the sign-off run above. The
+figure record check passed (20 of 20). No release run of the top was made,
+since neither sign-off run gave a routed top. Release 1.0 is therefore
+recorded as not signed off.
