@@ -20,7 +20,10 @@ in the following table.
 ============  =============================================================
 Run           Content
 ============  =============================================================
-lane_route_3  routed lane of record, with its sign-off run
+lane_route_3  routed lane of the hand-off run handoff_1, with its sign-off run
+lane_route_5  routed lane of the sign-off run signoff_2, with its timing ECO,
+              sign-off run and the project's lane measurements; the top has
+              not yet been routed on it
 top_route_4   routed top of record, with its sign-off run, the project's
               measurements (``make measure``) and scan and reset simulations
 handoff_1     ``make handoff`` and the read-back of every view, on the
@@ -308,15 +311,16 @@ The figures of the last recorded runs are given in the following table.
 ==========  ======  =========  =================  ========================  ========================
 Level       Limit   Cells      Area               Hold func SS / TT / FF    Hold shift SS / TT / FF
 ==========  ======  =========  =================  ========================  ========================
-agave_lane  < 8 %   2,574      188.2 um2, 3.99 %  -21.8 / -16.2 / -16.1 ps  -16.6 / -10.6 / -10.8 ps
+agave_lane  < 8 %   2,108      153.7 um2, 3.26 %  +21.3 / +10.3 / +4.8 ps   +21.3 / +10.3 / +5.1 ps
 agave_top   < 10 %  4,638      338.1 um2, 8.80 %  -0.2 / +4.4 / -18.9 ps    -224 / -180 / -161 ps
 ==========  ======  =========  =================  ========================  ========================
 
-The shares are of the level's own standard-cell area (4,716.3 um2 in a lane,
-3,844.3 um2 at the top). The hold figures are the sign-off's, from
-lane_route_3 and top_route_4, and the areas were measured again in handoff_1
-on the same databases (``scripts/hold_area.tcl``), with the figures of
-top_route_4. Every hold miss stands in ``signoff/pending``.
+The shares are of the level's own standard-cell area (4,712.1 um2 in a lane,
+3,844.3 um2 at the top). The lane's row is lane_route_5 after its timing ECO
+(sign-off hold figures, area from ``make measure-lane``), and the top's row
+is top_route_4, measured again in handoff_1 (``scripts/hold_area.tcl``). The
+top's clock tree of the current flow placed 4,412 hold buffers on the
+placement of top_route_5 (top_cts_11), before routing. Every hold miss stands in ``signoff/pending``.
 
 -------------------------
 10. Saturation threshold
