@@ -136,7 +136,11 @@ SS the SRAM clock pins arrive 224 ps early (planned about 100), the output
 bank 167 ps early (planned 40), the lane-feeding launch registers 179 ps early
 (planned 40 late) and the other top registers 203 ps early (planned within
 30). Flat hold then misses by 137.6 ps at SS on launches into the lanes, which
-the top's own run, timing the lanes by their models, does not show. For S5 the keep-out is blocked for cells,
+the top's own run, timing the lanes by their models, does not show. The
+clock tree of the changed clocking (top_cts_11) reaches the planned offsets
+within 11 ps with placement estimates (SRAM -136 to -119 ps, bank -5 to
+-3 ps, launch +23 to +26 ps against the lane registers' mean); R9 stays open
+until a routed top of that clocking has had its flat timing run. For S5 the keep-out is blocked for cells,
 routing and straps in the routed top, and the top's static IR-drop check runs
 on the grid with the opening.
 
