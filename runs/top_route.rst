@@ -158,3 +158,30 @@ its first pass after ten minutes, and the incremental route then stopped:
 
 The top still skips that repair. Repair buffers now join the fence of the
 registers that they serve (``flow/agave_top/fences.tcl``).
+
+----------------
+6. top_route_6
+----------------
+
+top_route_6 is the top of the current flow, built stage by stage in a scratch
+build on the placement and lane views of top_route_5 (lane_route_4): the
+last lane's scan hop cut in the functional constraints, hold buffers joined
+to their fences, and no repair after global routing. Its clock tree stage
+placed the same 4,412 hold buffers and met hold with placement estimates
+(+9.9 ps); 2,068 of them joined a fence, and the output bank's fence came to
+70 % cells. Global routing ended with no overflow on any layer and setup
++7.7 ps on core_clk, but detailed routing on six threads converged slowly,
+the joined buffers now crowding the fence instead of the strips beside it.
+The violations after each iteration were as follows (top_route_5 in its
+second attempt for comparison):
+
+.. code-block:: text
+
+   top_route_6  14729 4776 3961 1905 1705 1615 1593 1529 1318 1243 929 656 625
+                541 478 425 424 602 466 419 352 330 ... 279 276 276
+   top_route_5  11892 3496 2853 1807 1693 1407 1235 1164 1152 1073 1006 977
+                940 833 713 705 661 1846 ... 718 2562 ... 1036
+
+Neither route had ended when this record was written, so neither top has a
+sign-off run. The next step is a fence for the bank's hold buffers with its
+own room beside the bank, in place of filling the bank's fence to 70 %.
