@@ -36,6 +36,7 @@ lane_route_4        agave_lane  GDS           +2.8      0         -6.4      0   
 lane_route_5        agave_lane  GDS (ECO)     +0.2      0         +4.8      0         pass   4,712.1
 lane_eco_3          agave_lane  ECO repair    n/a       n/a       n/a       n/a       n/a    n/a
 rtl_names_1         agave_lane  power grid    n/a       n/a       n/a       n/a       n/a    n/a
+rtl_names_2         agave_lane  placement     -28.3     -42.6     n/a       not run   n/a    4,433.9
 top_cts_10 to _12   agave_top   clock tree    +31.3     0         +9.9      n/a       n/a    n/a
 top_groute_1        agave_top   global route  n/a       n/a       n/a       615       n/a    n/a
 top_groute_2, _3    agave_top   global route  -4.7      -21.4     n/a       0         n/a    n/a
@@ -54,7 +55,8 @@ The records are:
 - ``shift_exception.rst``: the shift cut on unselected D pins, timed on top_route_4,
 - ``lane_eco.rst``: the timing ECO stage, lane_eco_1 and lane_eco_2 (on the
   lane of lane_route_4),
-- ``rtl_check.rst``: the lane's rtl check and the scratch run rtl_names_1,
+- ``rtl_check.rst``: the lane's rtl check and the scratch runs rtl_names_1
+  and rtl_names_2,
 - ``signoff.rst``: the sign-off runs signoff_1 and signoff_2 of ``make
   signoff`` and the release run.
 

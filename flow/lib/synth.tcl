@@ -31,6 +31,23 @@ hierarchy -check -top $design
 setattr -set keep 1 */t:*_ASAP7_75t_*
 
 # ------------------------------------------------------------------------------
+# Arrays and port registers
+# ------------------------------------------------------------------------------
+# Unpacked arrays are mapped to one register per word before synth, whose
+# memory step widens an array written at constant addresses (the engine's
+# token pipeline) into one word named after word 0.
+yosys proc
+flatten
+memory -nowiden
+
+# Output port registers are cut into single bits and kept. Otherwise bits of
+# equal next state (the low bits of a clipped sample) merge into one register,
+# and a copy split off later would reload the other bit while disabled.
+set port_registers [list $design/o:* {%ci*:+$buf[A,Y]:+[Q]} {t:$*dff*} %i]
+setattr -set keep 1 {*}$port_registers
+simplemap {*}$port_registers
+
+# ------------------------------------------------------------------------------
 # Generic synthesis
 # ------------------------------------------------------------------------------
 # Skip the generic ABC pass and the kit's full-adder map, which both leave
