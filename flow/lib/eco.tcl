@@ -349,13 +349,16 @@ if {$step eq "repair"} {
     }
 
     # Setup
-    # Each failing path is resized until the endpoint has 2 ps to spare, so
-    # that the new routes of the changed nets cannot take it below zero.
+    # Each failing path is resized until the endpoint has 8 ps to spare, so
+    # that the new routes of the changed nets cannot take it below zero. At
+    # 2 ps, ref_data_q[22] of the lane of signoff_3 went from +3.8 ps at the
+    # repair to -1.9 ps once routed and extracted.
     set setup_target 2.0
+    set setup_repair_target 8.0
     foreach failure [lsort -unique -index 1 [lsearch -all -inline -index 0 $failures setup]] {
         set pin [find_endpoint [lindex $failure 1]]
         if {$pin eq ""} continue
-        for {set pass 0} {$pass < 10 && [reported_slack $pin setup] < $setup_target} {incr pass} {
+        for {set pass 0} {$pass < 10 && [reported_slack $pin setup] < $setup_repair_target} {incr pass} {
             rsz::repair_setup_pin $pin
         }
     }
