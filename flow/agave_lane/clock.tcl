@@ -27,7 +27,8 @@ set cts_options          {}
 # The builder can give one leaf sinks on both sides of the lane (a ring_clk
 # leaf of 13 sinks over 58 um in lane_route_5 and signoff_3, 77 ps of clock
 # slew at TT against 60 ps). Sinks farther than one cluster diameter from
-# their leaf driver move to a buffer of their own at their centre.
+# their leaf driver move to a buffer of their own at their centre, where the
+# leaf also has near sinks.
 set leaf_buffer BUFx4_ASAP7_75t_L
 
 proc pin_centre {iterm} {
@@ -52,14 +53,18 @@ proc after_clock_tree {} {
         lassign [pin_centre $driver] driver_x driver_y
 
         set far {}
+        set sinks 0
         foreach iterm [$net getITerms] {
             if {[[$iterm getMTerm] getName] ne "CLK"} continue
+            incr sinks
             lassign [pin_centre $iterm] x y
             if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
                 lappend far $iterm
             }
         }
-        if {[llength $far] < 2} continue
+        # A leaf whose sinks are all far is one compact cluster on one long
+        # wire (the ring_out registers), and a buffer would only delay it.
+        if {[llength $far] < 2 || [llength $far] == $sinks} continue
 
         set centre_x 0
         set centre_y 0

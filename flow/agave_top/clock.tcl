@@ -402,9 +402,19 @@ proc before_clock_tree {} {
 # ------------------------------------------------------------------------------
 # Delay lines
 # ------------------------------------------------------------------------------
+# Arrival at the first loaded corner, midway between early and late. The
+# pin properties arrival_max_rise and arrival_min_rise take the latest and
+# earliest over every loaded corner, so their mean mixes SS and FF.
 proc pin_arrival {iterm} {
     set pin [get_pins [$iterm getName]]
-    return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    set corner [lindex $::corners 0]
+    sta::worst_slack_cmd max
+    dict for {clock times} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+        if {[dict exists $times $corner]} {
+            return [expr {[dict get $times $corner] * 1e12}]
+        }
+    }
+    error "clock: no arrival at [$iterm getName] at $corner"
 }
 
 proc mean {values} {

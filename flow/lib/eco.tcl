@@ -358,6 +358,11 @@ if {$step eq "repair"} {
     foreach failure [lsort -unique -index 1 [lsearch -all -inline -index 0 $failures setup]] {
         set pin [find_endpoint [lindex $failure 1]]
         if {$pin eq ""} continue
+
+        # rsz::repair_setup_pin stops with signal 11 on an output port
+        # endpoint (ring_out_valid of the lane in signoff_4), so such
+        # endpoints are left to the report.
+        if {[$pin is_top_level_port]} continue
         for {set pass 0} {$pass < 10 && [reported_slack $pin setup] < $setup_repair_target} {incr pass} {
             rsz::repair_setup_pin $pin
         }
