@@ -207,3 +207,57 @@ routed utilization             62.3 %          62.3 %
 SLVT share                     8.3 %           8.4 %
 port registers moved           98              81
 =============================  ==============  ==============
+
+----------------
+6. lane_route_6
+----------------
+
+lane_route_6 is the lane of the sign-off run signoff_3 (``make signoff`` from
+a fresh clone of commit 0ad08d3), the first lane without the port register
+moves. Detailed routing ended clean in 35 minutes. After routing it missed
+setup at SS on 43 input port registers (-12.9 ps); the ECO changed nine cells,
+routed 57 nets again and left two (-1.9 ps), and its slew repair took 23 pins
+to none. The sign-off run gave:
+
+.. code-block:: text
+
+   FAIL  slack       setup/func/SS: -0.001929 ns (at least 0), ref_data[22] to
+                     ref_data_q[22]$_DFF_P_/D; 2 of 9383 endpoints miss
+   FAIL  clocks      slew/func/TT: 77.056 ps (at most 60), u_ring_node.beat_data[6]$_DFF_P_/CLK;
+                     9 of 4687 pins over
+   FAIL  electrical  nothing fails under the pending row agave_lane:electrical:slew/*
+   SIGNOFF FAIL agave_lane (not signed off): 23 passed; failed: slack, clocks,
+   electrical; open: rtl
+
+The port skew and slew misses of lane_route_5 are gone, and their pending
+rows failed for having nothing under them. Hold passed everywhere (+5.4 ps,
+shift FF). The setup miss is a port path that the ECO repaired to +3.8 ps,
+which its new route took back, and the clock slew is the same ring_clk leaf
+as in lane_route_5 (13 sinks over 58 um, the ring input registers on the
+west edge, four lockup latches at the centre and a driver at 60 um), so it
+does not come from the moves. The ECO now repairs setup to 8 ps, and a lane
+leaf that has sinks both near its driver and farther than one cluster
+diameter gets a buffer of its own for the far ones.
+
+----------------
+7. lane_route_7
+----------------
+
+lane_route_7 is the lane of signoff_4 (commit a7c0863), the first with the
+per-word array mapping in synthesis (``rtl_check.rst``, section 4) and the
+leaf split. The split took two ring_clk leaves, the one above and the
+ring_out registers, whose leaf of nine sinks was a compact cluster on one
+long wire. That delayed them, and nine ring_out ports missed output setup by
+up to 13.3 ps at SS. The ECO's repair session then stopped:
+
+.. code-block:: text
+
+   Signal 11 received
+    2# sta::Network::isTopLevelPort(sta::Pin const*) const
+    3# rsz::Rebuffer::rebufferPin(sta::Pin const*)
+    6# rsz::RepairSetup::repairSetup(sta::Pin const*)
+
+It stopped the same way with the old 2 ps target, on the output port
+endpoint ring_out_valid. The split now leaves a leaf whose sinks are all far,
+and the ECO leaves output port endpoints to its report. Without a routed lane
+the run built no top.

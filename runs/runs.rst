@@ -40,6 +40,11 @@ rtl_names_2         agave_lane  placement     -28.3     -42.6     n/a       not 
 top_cts_10 to _12   agave_top   clock tree    +31.3     0         +9.9      n/a       n/a    n/a
 top_groute_1        agave_top   global route  n/a       n/a       n/a       615       n/a    n/a
 top_groute_2, _3    agave_top   global route  -4.7      -21.4     n/a       0         n/a    n/a
+lane_route_6        agave_lane  GDS (ECO)     -1.9      -2.4      +5.4      0         pass   4,694.7
+lane_route_7        agave_lane  ECO stopped   n/a       n/a       n/a       0         n/a    n/a
+top_cts_13          agave_top   clock tree    +6.5      0         +9.4      n/a       n/a    4,084.1
+top_cts_14          agave_top   clock tree    +38.0     0         n/a       n/a       n/a    3,931.2
+top_route_7         agave_top   global route  -278.8    -1,495.7  n/a       2,223     n/a    4,088.4
 ==================  ==========  ============  ========  ========  ========  ========  =====  ==========
 
 The records are:
@@ -47,9 +52,9 @@ The records are:
 - ``taps_sweep.rst``: the TAPS choice from the first lane synthesis,
 - ``lane_place.rst``: lane_place_1 and lane_place_2,
 - ``top_place.rst``: top_place_1 and top_place_2,
-- ``lane_route.rst``: lane_route_1 to lane_route_5,
-- ``top_cts.rst``: the top's clock tree runs top_cts_0 to top_cts_12,
-- ``top_route.rst``: top_route_1 to top_route_6 and top_groute_1 to top_groute_3,
+- ``lane_route.rst``: lane_route_1 to lane_route_7,
+- ``top_cts.rst``: the top's clock tree runs top_cts_0 to top_cts_14,
+- ``top_route.rst``: top_route_1 to top_route_7 and top_groute_1 to top_groute_3,
 - ``bench.rst``: the testbench, coverage and mutant rounds,
 - ``handoff.rst``: handoff_1 and the top floorplan check,
 - ``shift_exception.rst``: the shift cut on unselected D pins, timed on top_route_4,

@@ -64,3 +64,36 @@ standing open. The other failures are those of the sign-off run above. The
 figure record check passed (20 of 20). No release run of the top was made,
 since neither sign-off run gave a routed top. Release 1.0 is therefore
 recorded as not signed off.
+
+-----------------
+4. signoff_3
+-----------------
+
+``make signoff`` was run from a fresh clone of commit 0ad08d3 with an empty
+build folder (started 10:59 UTC). The lane (lane_route_6) reached GDS through
+the ECO in 58 minutes, and its sign-off run ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL agave_lane (not signed off): 23 passed; failed: slack, clocks,
+   electrical; open: rtl
+
+The misses are given in ``lane_route.rst``, section 6. The top (top_route_7)
+reached detailed routing at 12:30 with 2,223 overflows left by global
+routing, and was stopped by hand at 12:54 after its first iteration (28,540
+violations, ``top_route.rst``, section 7). The top's sign-off and the
+project's checks did not run.
+
+A second run, from commit 8f742b4 (the per-word array mapping in synthesis),
+was started at 11:49 and stopped by hand at 12:40 in the lane's detailed
+routing, because its lane would have kept both misses of lane_route_6.
+
+-----------------
+5. signoff_4
+-----------------
+
+``make signoff`` was run from a fresh clone of commit a7c0863 (started 12:41
+UTC), with the per-word array mapping, the lane leaf split and the ECO's
+8 ps setup target. The lane's ECO stopped with signal 11 at 13:24, twice
+(``lane_route.rst``, section 7), so neither level reached GDS and no sign-off
+run was made. Every project check failed on its missing inputs.

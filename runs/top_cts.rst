@@ -166,3 +166,47 @@ constraints did not cut once the top's segments moved to the end of the
 chains. The constraints now cut them like the lane-to-lane hops. With that
 cut, the same stage on the same placement (top_cts_12, a scratch run) found
 1,402 endpoints and met hold, with the same number of buffers.
+
+top_cts_13 is the tree of the sign-off run signoff_3 (top_route_7), on that
+run's lane (lane_route_6). Its delay lines settled as in top_cts_11, but the
+clock tree stage found 1,610 hold endpoints and inserted 8,659 hold buffers,
+and the output bank's fence came to 80 % cells. The arrivals of each register
+group on the database after the tree were read in a scratch session, with the
+flow's clock estimate (M5 resistance) and after a global route, as given in
+the following table (SS, mean of each group).
+
+=====================  ==============  ==================  ============
+Group                  Registers       Placement, M5 (ps)  Global route
+                                                           (ps)
+=====================  ==============  ==================  ============
+output bank            552             624.7               622.4
+launch into lanes      208             656.8               646.1
+reference channels     311             637.1               639.7
+other top registers    193             720.9               703.4
+=====================  ==============  ==================  ============
+
+The estimate agrees with the global route within 17 ps, but the groups sit
+from -23 ps (bank) to +58 ps (other top registers) around the mean of the
+top's registers, while the flow's own report put every group within 8 ps of
+its planned offset against the lane registers. The
+cause is in ``flow/agave_top/clock.tcl``: each arrival was taken as the mean
+of the pin's ``arrival_max_rise`` and ``arrival_min_rise``, which with SS and
+FF loaded are the SS late and the FF early arrival, while the lane reference
+added the lane's SS insertion. The arrival is now read at the first loaded
+corner alone. The same stage on the same placement (top_cts_14, a scratch
+run) then gave:
+
+=====================  ==============  ==============
+Figure                 top_cts_13      top_cts_14
+=====================  ==============  ==============
+lane core_clk pins     304.7 to 307.6  357.3 to 360.3
+                       (mixed)         (SS)
+hold endpoints         1,610           1,620
+hold buffers           8,659           6,609
+cells                  30,023          27,939
+core_clk setup         +6.5 ps         +38.0 ps
+=====================  ==============  ==============
+
+At SS alone the lane pins lie at 358 ps, and the lane registers at 554.6 ps,
+so the path from the core_clk port to the lane registers is about 555 ps at
+SS with placement estimates.

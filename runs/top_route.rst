@@ -185,3 +185,32 @@ second attempt for comparison):
 Neither route had ended when this record was written, so neither top has a
 sign-off run. The next step is a fence for the bank's hold buffers with its
 own room beside the bank, in place of filling the bank's fence to 70 %.
+
+----------------
+7. top_route_7
+----------------
+
+top_route_7 is the top of the sign-off run signoff_3, built by ``make
+signoff`` from a fresh clone of commit 0ad08d3 on that run's lane
+(lane_route_6). Its trunk rule doubled the width on M6 and M7 only, since the
+stalled detailed route of top_route_6 had ended on 222 M5 and 33 M4 Rect Only
+violations where double-width trunk wires met minimum-width lane clock pins.
+Its clock tree (top_cts_13) put in 8,659 hold buffers, and global routing
+kept overflow on every layer:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1325876        157544           11.88%             3 /  1 / 272
+   M3             1612880        241481           14.97%             1 /  7 / 592
+   M5             1231657        106676            8.66%             0 /  5 / 607
+   Total          9299586        784631            8.44%            11 / 18 / 2223
+
+Setup at global routing fell from +6.5 ps after the tree to -278.8 ps on 33
+core_clk endpoints. The worst paths are output ports behind up to ten hold
+buffers, two of them with 150 to 171 ps of wire delay each, legalized far
+from the bank in its fence. Detailed routing began at 28,540 violations after
+its first iteration, against 14,729 for top_route_6, and was stopped there,
+so the trunk rule was not judged in detailed routing. The hold buffers come
+from a tree balanced on corner-mixed arrivals (``top_cts.rst``, top_cts_13);
+the fix gave 6,609 hold buffers on the same placement.
