@@ -214,3 +214,29 @@ its first iteration, against 14,729 for top_route_6, and was stopped there,
 so the trunk rule was not judged in detailed routing. The hold buffers come
 from a tree balanced on corner-mixed arrivals (``top_cts.rst``, top_cts_13);
 the fix gave 6,609 hold buffers on the same placement.
+
+----------------
+8. top_groute_4
+----------------
+
+top_groute_4 is a scratch run of the shift hold and global route stages on
+the tree of top_cts_14 (balanced at SS alone), on the placement of
+top_route_7. Setup at global routing came to -5.5 ps on one core_clk
+endpoint, against -278.8 ps in top_route_7, and the overflow fell from
+2,223 to 1,366:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M3             1612880        251911           15.62%             0 /  7 / 284
+   M5             1231657        110734            8.99%             0 /  7 / 402
+   Total          9299593        785151            8.44%             9 / 19 / 1366
+
+The congestion report puts the overflow at the north centre (x 200 to 260 um,
+y 200 to 210 um), on the output port nets and the buffers of the output
+bank, whose fence is 80 % cells. Most of the bank's hold buffers serve its
+output ports, whose minimum output delay counts from the mean of the top's
+registers, which the bank precedes. At 0.0729 um2 each, 6,609 BUFx2 would be
+12.3 % of the top's cell area, over the specification's 10 %. The next step
+is the bank's offset against that mean and room for its buffers, judged at
+this stage before any detailed route.
