@@ -239,4 +239,7 @@ output ports, whose minimum output delay counts from the mean of the top's
 registers, which the bank precedes. At 0.0729 um2 each, 6,609 BUFx2 would be
 12.3 % of the top's cell area, over the specification's 10 %. The next step
 is the bank's offset against that mean and room for its buffers, judged at
-this stage before any detailed route.
+this stage before any detailed route. A scratch run with the bank planned
+25 ps late (top_cts_15, through global routing) gave 6,626 hold buffers,
+1,300 overflows and setup +32.1 ps, so the bank's offset alone does not
+remove the buffers; they move to the paths from the lanes into the bank.
