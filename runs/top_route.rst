@@ -242,4 +242,4 @@ is the bank's offset against that mean and room for its buffers, judged at
 this stage before any detailed route. A scratch run with the bank planned
 25 ps late (top_cts_15, through global routing) gave 6,626 hold buffers,
 1,300 overflows and setup +32.1 ps, so the bank's offset alone does not
-remove the buffers; they move to the paths from the lanes into the bank.
+remove the buffers. Where the buffers went in that run was not traced.
