@@ -243,3 +243,33 @@ this stage before any detailed route. A scratch run with the bank planned
 25 ps late (top_cts_15, through global routing) gave 6,626 hold buffers,
 1,300 overflows and setup +32.1 ps, so the bank's offset alone does not
 remove the buffers. Where the buffers went in that run was not traced.
+
+----------------
+9. top_groute_5
+----------------
+
+top_groute_5 is a scratch run from the floorplan to global routing on the
+netlist and lane views of top_route_7, with the SS-only balancing of
+top_cts_14 and the output bank's fence sized for a quarter of its area to
+be cells instead of half. Each figure of the following table comes from the
+flow's own reports of the three runs.
+
+=======================  ============  ============  ============
+Figure                   top_route_7   top_groute_4  top_groute_5
+=======================  ============  ============  ============
+hold endpoints           1,610         1,620         1,047
+hold buffers             8,659         6,609         3,913
+bank fence filled        80.0 %        80.0 %        30.2 %
+global route overflow    2,223         1,366         0
+core_clk setup, groute   -278.8 ps     -5.5 ps       -59.4 ps
+cell area                4,088.4 um2   n/a           3,735.5 um2
+=======================  ============  ============  ============
+
+At 0.0729 um2 each, 3,913 BUFx2 would be 7.6 % of the cell area. The one
+setup miss at global routing is the sym_strobe input into its port register,
+behind 13 hold buffers: that register's clock arrives at 540.0 ps at SS,
+83 ps before the register that the port delays count from (622.6 ps), so
+its minimum input delay of 0 asks for that much delay, and the maximum of
+450 ps then cannot be met. The bank fence is now sized so in the flow. The
+strobe register's place on the trunk is the next item, judged at this stage
+before a detailed route.

@@ -443,11 +443,13 @@ foreach lane $lanes {
     make_region reference_fifo_$lane $box [unit_cells $registers $anchors]
 }
 
-# Output bank right under the keep-out and as wide, its height set for half
-# of the area to be cells.
+# Output bank right under the keep-out and as wide, its height set for a
+# quarter of the area to be cells. The bank's hold buffers join its fence,
+# and at half (top_route_7) they filled it to 80 % and the global route
+# overflowed around it.
 set anchors [port_nets out*]
 set members [unit_cells [lindex [cone $anchors backward] 1] $anchors]
-set bank_height [expr {ceil(2.0 * [cell_area $members] / $keepout_width / 0.27) * 0.27}]
+set bank_height [expr {ceil(4.0 * [cell_area $members] / $keepout_width / 0.27) * 0.27}]
 set box [list $keepout_west [expr {$die_height - $keepout_height - $bank_height}] $keepout_east \
     [expr {$die_height - $keepout_height}]]
 make_region output_bank $box $members
