@@ -182,3 +182,26 @@ The repair session alone was run on lane_route_5's routed database as a
 scratch run (lane_eco_3). It upsized one buffer (place1692, BUFx5 to BUFx8)
 and the slew violations fell from 22 to 0 in its own reading. Routing and
 sign-off of that change were not run.
+
+----------------
+6. lane_eco_4
+----------------
+
+The lane of signoff_5 (lane_route_8) missed setup at SS after detailed
+routing on four output ports toward the snapshot SRAM, which the ECO skips
+since ``rsz::repair_setup_pin`` stops with signal 11 on a port endpoint. The
+ECO now steps the cells of such a path up in size, from the port back to
+the launching register, and then tries each in SLVT, keeping a step only
+where it gains setup and leaves hold at or above zero. Its repair session
+alone was run on that routed database as a scratch run (lane_eco_4):
+
+.. code-block:: text
+
+   setup  SS     -8.62 ->    19.49  (other check    44.50)  snap_wdata[16] from snap_wdata[16]$_SDFFE_PN0P_/QN
+   setup  SS     -1.40 ->    20.88  (other check    44.00)  snap_wdata[22] from snap_wdata[22]$_SDFFE_PN0P_/QN
+   setup  SS     -1.02 ->     9.37  (other check    46.57)  snap_wdata[5] from snap_wdata[5]$_SDFFE_PN0P_/QN
+   setup  SS     -0.73 ->     9.50  (other check    44.56)  snap_addr[6] from snap_addr[6]$_SDFFE_PN0P_/QN
+
+It resized four inverters (x1 to x2), two port registers and three output
+buffers to SLVT. These are the session's own readings with the changed nets
+on placement estimates; routing and sign-off of the change were not run.

@@ -133,6 +133,44 @@ proc upsize_cell {name} {
     }
 }
 
+# Steps each cell of the worst path to an output port up in size, one size
+# at a time, from the port back to the launching register. A step stays only
+# where it gains setup slack and leaves hold at or above zero.
+proc upsize_port_path {pin target} {
+    set path [lindex [find_timing_paths -path_delay max -to $pin -sort_by_slack] 0]
+    set cells {}
+    foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin direction] ne "output"} continue
+        if {[$point_pin is_top_level_port]} continue
+        set cells [linsert $cells 0 [get_full_name [get_cells -of_objects $point_pin]]]
+    }
+    foreach name $cells {
+        for {set step 0} {$step < 3 && [reported_slack $pin setup] < $target} {incr step} {
+            set before [reported_slack $pin setup]
+            set master [get_full_name [get_lib_cells -of_objects [get_cells $name]]]
+            upsize_cell $name
+            if {[get_full_name [get_lib_cells -of_objects [get_cells $name]]] eq $master} break
+            if {[reported_slack $pin setup] <= $before + 0.5 || [reported_slack $pin hold] < 0} {
+                replace_cell [get_cells $name] [lindex [split $master /] end]
+                break
+            }
+        }
+    }
+
+    # Then the same cells in the fastest threshold flavour
+    foreach name $cells {
+        if {[reported_slack $pin setup] >= $target} break
+        set master [lindex [split [get_full_name [get_lib_cells -of_objects [get_cells $name]]] /] end]
+        if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} fast]} continue
+        set before [reported_slack $pin setup]
+        replace_cell [get_cells $name] $fast
+        if {[reported_slack $pin setup] <= $before + 0.5 || [reported_slack $pin hold] < 0} {
+            replace_cell [get_cells $name] $master
+        }
+    }
+}
+
 proc find_endpoint {name} {
     set pin [sta::find_pin $name]
     return [expr {$pin eq "NULL" ? "" : $pin}]
@@ -360,9 +398,12 @@ if {$step eq "repair"} {
         if {$pin eq ""} continue
 
         # rsz::repair_setup_pin stops with signal 11 on an output port
-        # endpoint (ring_out_valid of the lane in signoff_4), so such
-        # endpoints are left to the report.
-        if {[$pin is_top_level_port]} continue
+        # endpoint (ring_out_valid of the lane in signoff_4), so the cells
+        # of such a path are stepped up in size instead.
+        if {[$pin is_top_level_port]} {
+            upsize_port_path $pin $setup_repair_target
+            continue
+        }
         for {set pass 0} {$pass < 10 && [reported_slack $pin setup] < $setup_repair_target} {incr pass} {
             rsz::repair_setup_pin $pin
         }
