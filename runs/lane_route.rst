@@ -261,3 +261,41 @@ It stopped the same way with the old 2 ps target, on the output port
 endpoint ring_out_valid. The split now leaves a leaf whose sinks are all far,
 and the ECO leaves output port endpoints to its report. Without a routed lane
 the run built no top.
+
+----------------
+8. lane_route_8
+----------------
+
+lane_route_8 is the lane of the sign-off run signoff_5 (``make signoff`` from
+a fresh clone of commit 2810035), with the per-word array mapping in
+synthesis. Its ring_clk tree had no leaf with both near and far sinks, so
+nothing was split. Detailed routing ended clean in 49 minutes and the ECO's
+routing took 37, both beside scratch runs on the same machine. The ECO gave:
+
+.. code-block:: text
+
+   mode   corner check     before_ps  failing     after_ps  failing
+   func   SS     setup        -10.45        8        -8.78        4
+   func   FF     hold         -13.18        1         2.26        0
+   shift  SS     setup         20.62        0       -35.70        3
+   shift  SS     hold         -22.08        1        21.09        0
+
+The four functional misses left are output ports toward the snapshot SRAM,
+which this commit's ECO skipped (``lane_eco.rst``, section 6, for the repair
+that followed). The shift setup miss was made by the ECO: its hold buffers
+on the hop from ``scan_in[0]`` into ``u_engine.u_tap_line.entry[24]`` left
++2.7 ps of setup in the repair session's reading and -35.7 ps once routed
+and extracted. The sign-off run gave, among the checks that had finished
+when this was written:
+
+.. code-block:: text
+
+   FAIL  slack   output_setup/func/SS: -0.008777 ns, snap_wdata[16]$_SDFFE_PN0P_/QN to
+                 snap_wdata[16]; 4 of 164 endpoints miss
+                 setup/shift/SS: -0.035703 ns, scan_in[0] to
+                 u_engine.u_tap_line.entry[24]$_SDFF_PP0_/SI; 3 of 4714 endpoints miss
+   PASS  clocks, electrical, equiv, lvs, crossings, routing, bench, sdc,
+         exceptions, constrained, corners, power, structure, size, grid
+
+The clock slew and port skew of lane_route_6 and _5 pass here, as do the
+electrical checks.
