@@ -97,3 +97,14 @@ UTC), with the per-word array mapping, the lane leaf split and the ECO's
 8 ps setup target. The lane's ECO stopped with signal 11 at 13:24, twice
 (``lane_route.rst``, section 7), so neither level reached GDS and no sign-off
 run was made. Every project check failed on its missing inputs.
+
+-----------------
+6. signoff_5
+-----------------
+
+``make signoff`` was run from a fresh clone of commit 2810035 (started 14:50
+UTC). The lane (lane_route_8) reached GDS through the ECO at 16:30, slowed by
+scratch runs beside it, and its sign-off run started then. Its top was
+stopped by hand in placement, since commit d10bd64 had changed the top's
+floorplan after this run began and the lane's sign-off needed the cores. The
+lane's results are given in ``lane_route.rst``, section 8.
