@@ -285,8 +285,7 @@ which this commit's ECO skipped (``lane_eco.rst``, section 6, for the repair
 that followed). The shift setup miss was made by the ECO: its hold buffers
 on the hop from ``scan_in[0]`` into ``u_engine.u_tap_line.entry[24]`` left
 +2.7 ps of setup in the repair session's reading and -35.7 ps once routed
-and extracted. The sign-off run gave, among the checks that had finished
-when this was written:
+and extracted. The sign-off run gave:
 
 .. code-block:: text
 
@@ -294,8 +293,11 @@ when this was written:
                  snap_wdata[16]; 4 of 164 endpoints miss
                  setup/shift/SS: -0.035703 ns, scan_in[0] to
                  u_engine.u_tap_line.entry[24]$_SDFF_PP0_/SI; 3 of 4714 endpoints miss
-   PASS  clocks, electrical, equiv, lvs, crossings, routing, bench, sdc,
-         exceptions, constrained, corners, power, structure, size, grid
+   PASS  rtl     6 of 6 items passed, 1343 s
+   SIGNOFF FAIL agave_lane (not signed off): 26 passed; failed: slack
 
-The clock slew and port skew of lane_route_6 and _5 pass here, as do the
-electrical checks.
+Every other check passed, the rtl check among them: the per-word array
+mapping closed the 989 differing next states of lane_route_4 and _5. The
+clock slew and port skew misses of lane_route_5 and _6 are gone, and hold
+passed everywhere (+1.6 ps, shift FF). The project's own lane checks were
+not run on this lane.

@@ -107,4 +107,12 @@ UTC). The lane (lane_route_8) reached GDS through the ECO at 16:30, slowed by
 scratch runs beside it, and its sign-off run started then. Its top was
 stopped by hand in placement, since commit d10bd64 had changed the top's
 floorplan after this run began and the lane's sign-off needed the cores. The
-lane's results are given in ``lane_route.rst``, section 8.
+lane's run ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL agave_lane (not signed off): 26 passed; failed: slack
+
+Its figures are in ``runs/signoff.csv``, and the two slack misses are given
+in ``lane_route.rst``, section 8. The run was stopped by hand after the
+lane's sign-off, so the project's checks did not run.
