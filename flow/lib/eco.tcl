@@ -185,6 +185,21 @@ proc endpoint_slack {pin delay {corner ""}} {
     return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
 }
 
+# The nets on both sides of a buffer that the repair adds lose their
+# extracted parasitics and, in a session that read a SPEF, get no placement
+# estimate either, so the wire from the old driver to the buffer counts as
+# nothing. Each is estimated again from the placement after every change.
+# On the hop above, the first buffer then read +34.8 ps of hold at SS, not
+# -5.9 ps.
+proc estimate_buffer_nets {buffer} {
+    foreach pin [get_pins -of_objects $buffer] {
+        set net [get_nets -of_objects $pin]
+        if {$net ne ""} {
+            est::estimate_parasitic_net $net
+        }
+    }
+}
+
 # Every pin of a net by name, to find the nets that the repair changed.
 proc net_terms {net} {
     set terms {}
@@ -391,7 +406,6 @@ if {$step eq "repair"} {
     # that the new routes of the changed nets cannot take it below zero. At
     # 2 ps, ref_data_q[22] of the lane of signoff_3 went from +3.8 ps at the
     # repair to -1.9 ps once routed and extracted.
-    set setup_target 2.0
     set setup_repair_target 8.0
     foreach failure [lsort -unique -index 1 [lsearch -all -inline -index 0 $failures setup]] {
         set pin [find_endpoint [lindex $failure 1]]
@@ -412,8 +426,12 @@ if {$step eq "repair"} {
     # Hold
     # Delay buffers go in front of each failing endpoint, one at a time, up
     # to the level's hold margin. Of the candidates, the slowest one that
-    # leaves setup its 2 ps is kept; when none does, the buffer is taken out
-    # again and the endpoint keeps what it has.
+    # leaves setup the same 8 ps as the setup repair is kept; when none
+    # does, the buffer is taken out again and the endpoint keeps what it
+    # has. At 2 ps, with the wire to the first buffer read as nothing, the
+    # hop from scan_in[0] into u_engine.u_tap_line.entry[24] of the lane of
+    # signoff_5 took five buffers and went from +2.7 ps at the repair to
+    # -35.7 ps once routed and extracted.
     set delay_cells [list BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L]
     set delay_count 0
     foreach failure [lsort -unique -index 1 [lsearch -all -inline -index 0 $failures hold]] {
@@ -431,7 +449,8 @@ if {$step eq "repair"} {
             set kept ""
             foreach cell $delay_cells {
                 replace_cell $buffer $cell
-                if {[reported_slack $pin setup] >= $setup_target} {
+                estimate_buffer_nets $buffer
+                if {[reported_slack $pin setup] >= $setup_repair_target} {
                     set kept $cell
                 }
             }
@@ -440,6 +459,7 @@ if {$step eq "repair"} {
                 break
             }
             replace_cell $buffer $kept
+            estimate_buffer_nets $buffer
         }
     }
 
