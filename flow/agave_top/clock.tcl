@@ -169,6 +169,29 @@ proc loaded_registers {net} {
     return $found
 }
 
+# Registers that a net reaches on their D pin through at most DEPTH cells
+# of any kind, which passes the synchronous clear in front of a port
+# register.
+proc captured_registers {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[register_cell $inst]} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+                lappend found $inst
+            }
+        } elseif {$depth > 0} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[captured_registers [$output getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
 proc lane_column {lane} {
     return [expr {$lane < 4 ? $lane : 7 - $lane}]
 }
@@ -182,6 +205,17 @@ proc register_groups {} {
         foreach inst [driving_registers [$bterm getNet]] {
             dict set roles [$inst getName] [list bank [lane_column $lane]]
         }
+    }
+    # The symbol strobe is the one core_clk input port. Sign-off holds its
+    # register within 5 % of the period of the mean arrival at every
+    # corner. Among the top registers of its column it ran 83 ps early at
+    # SS and missed setup by 59.4 ps behind 13 hold buffers (top_groute_5),
+    # and on the output bank's root, 180 um away, the tree builder gave it a
+    # root clone of its own that skipped the bank's delay line. It has a
+    # group of its own in its column, balanced by its own delay line.
+    foreach inst [lsort -unique [captured_registers [[$block findBTerm sym_strobe] getNet] 3]] {
+        lassign [$inst getLocation] x y
+        dict set roles [$inst getName] [list ports [nearest_column $x]]
     }
     for {set lane 0} {$lane < 8} {incr lane} {
         foreach iterm [[$block findInst u_lane_$lane] getITerms] {
@@ -255,7 +289,7 @@ proc build_core_clock {} {
             $pin disconnect
             $pin connect $tap
         }
-        foreach kind {top bank launch} {
+        foreach kind {top bank launch ports} {
             if {![dict exists $loads $column,$kind]} continue
             set members [dict get $loads $column,$kind]
             # The output bank stands in the centre column, next to the
@@ -454,6 +488,27 @@ proc lane_insertion {clock} {
     return $time
 }
 
+# Legalizes the line buffers added since the last call and nothing else, so
+# that the cells measured in earlier rounds keep their places.
+proc legalize_new_line_buffers {} {
+    set new [dict create]
+    foreach inst $::line_new {
+        dict set new [$inst getName] 1
+    }
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set ::line_new {}
+}
+
 # Puts one line buffer between the tap and the head of the group's line.
 proc lengthen {name} {
     set block [ord::get_db_block]
@@ -472,6 +527,7 @@ proc lengthen {name} {
     lassign [$head_inst getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    lappend ::line_new $buffer
     dict set ::groups $name line [linsert $line 0 [$buffer getName]]
 }
 
@@ -547,7 +603,18 @@ proc after_clock_tree {} {
     # Delay lines, set from the arrivals at the first loaded corner. Each
     # round adds or takes off as many buffers as the error needs, at the
     # delay per buffer last seen on that line.
+    # Each line buffer is put down on its line's head, and the detailed
+    # placer later spreads them apart. Balanced before that, the lines came
+    # out slower than measured by the wires that legalization added, the
+    # more the longer the line (the sym_strobe register 130 ps late at SS
+    # on a 7-buffer line), so every round measures a legal placement. The
+    # tree is legalized once, and each round then places only its new line
+    # buffers: legalizing everything each round moved the trunk and the
+    # earlier lines, and the lines did not settle (seven still changing in
+    # the eighth round).
     set_propagated_clock [all_clocks]
+    detailed_placement
+    set ::line_new {}
     estimate_parasitics -placement
     set step [dict create]
     set last [dict create]
@@ -576,6 +643,7 @@ proc after_clock_tree {} {
         }
         puts "clock: delay line round $round, $changed lines changed"
         if {!$changed} break
+        legalize_new_line_buffers
         estimate_parasitics -placement
         dict for {name offset} $last {
             set now [group_offset $name]

@@ -61,6 +61,10 @@ set hold_buffer_percent 40
 set setup_after_hold    1
 set hold_margin      10
 
+# The constraints are read again once each stage's parasitics stand (see
+# constraints_after_parasitics in the common stage start).
+set constraints_follow_parasitics 1
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

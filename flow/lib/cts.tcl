@@ -51,6 +51,7 @@ detailed_placement
 set ::clock_tree_built 1
 flow_constraints
 estimate_parasitics -placement
+constraints_after_parasitics
 save_stage 5_cts_tree
 report_slack_by_group $report_dir/cts_timing_before.txt
 

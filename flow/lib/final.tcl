@@ -24,6 +24,7 @@ write_verilog -include_pwr_gnd $build_dir/final_power.v
 
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
+constraints_after_parasitics
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -34,6 +34,7 @@ global_route {*}$groute_options -verbose \
 # Repair
 # ------------------------------------------------------------------------------
 estimate_parasitics -global_routing
+constraints_after_parasitics
 report_slack_by_group $report_dir/groute_timing_before.txt
 
 if {$groute_repair} {
@@ -78,6 +79,7 @@ save_stage 6_groute
 # Reports
 # ------------------------------------------------------------------------------
 estimate_parasitics -global_routing
+constraints_after_parasitics
 report_cells $report_dir/groute_cells.txt
 report_slack_by_group $report_dir/groute_timing.txt
 foreach corner $corners {

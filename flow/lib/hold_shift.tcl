@@ -25,7 +25,13 @@ foreach pattern $kit_dont_use {
 }
 set_dont_use [get_lib_cells *_ASAP7_75t_R]
 
+# The tree stage estimates clock wires on M5, and so does this one where the
+# constraints follow the parasitics, so that both see the same clock skew.
+if {[info exists constraints_follow_parasitics] && $constraints_follow_parasitics} {
+    set_wire_rc -clock -layer M5
+}
 estimate_parasitics -placement
+constraints_after_parasitics shift
 report_worst_slack -min > $report_dir/hold_shift_before.txt
 
 set shift_hold_repair 1
@@ -45,5 +51,6 @@ global_connect
 save_stage 5_hold
 
 estimate_parasitics -placement
+constraints_after_parasitics shift
 report_worst_slack -min > $report_dir/hold_shift.txt
 report_worst_slack -max >> $report_dir/hold_shift.txt

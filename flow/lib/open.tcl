@@ -71,6 +71,22 @@ proc flow_constraints {} {
     unset_case_analysis [get_ports scan_en]
 }
 
+# The port delays count from the register nearest the mean clock arrival,
+# which the constraints choose when they are read. Read before the stage's
+# parasitics stand, they chose it from arrivals without wires, and each stage
+# of the top chose another register: the sym_strobe path met hold after the
+# tree's repair (+16.2 ps at FF) and missed it by 33.1 ps once the same
+# database was read again, so every stage added hold buffers to it (21 in
+# all, and -176.3 ps of setup at global route). A block that sets
+# constraints_follow_parasitics reads them again once its parasitics stand.
+proc constraints_after_parasitics {{mode func}} {
+    if {![info exists ::constraints_follow_parasitics] || !$::constraints_follow_parasitics} return
+    read_sdc [set ::sdc_$mode]
+    if {$mode eq "func"} {
+        unset_case_analysis [get_ports scan_en]
+    }
+}
+
 proc open_stage {name} {
     read_db $::build_dir/$name.odb
     apply_constraints
