@@ -205,3 +205,47 @@ alone was run on that routed database as a scratch run (lane_eco_4):
 It resized four inverters (x1 to x2), two port registers and three output
 buffers to SLVT. These are the session's own readings with the changed nets
 on placement estimates; routing and sign-off of the change were not run.
+
+----------------
+7. lane_eco_5
+----------------
+
+In the lane of signoff_5 the shift-mode hop from scan_in[0] into
+u_engine.u_tap_line.entry[24] read +2.7 ps of setup in the repair session
+and -35.7 ps once routed and extracted. A path report on the routed
+database (shift, SS) showed five hold buffers behind scan_in_0_buffer1771,
+whose net still carried the 60 um wire to the flop (9.1 fF). In the repair
+session the nets on both sides of an added buffer had lost their extracted
+parasitics and had no estimate either, so the first buffer made the path
+faster (hold -22.1 to -28.0 ps at SS) and the loop went on to five. The
+repair now estimates both nets of each added buffer from the placement after
+every change, and keeps a candidate only with 8 ps of setup left, the same
+margin as the setup repair. With that, one buffer read +12.7 ps of hold at
+SS and +5.6 ps at FF, and the second brought the hop to +15.4 ps of hold at
+FF with 9.0 ps of setup.
+
+The whole ECO stage of commit 0e0fa40 was then run on lane_route_8's routed
+database as a scratch run (lane_eco_5: repair, incremental route of the 34
+changed nets in 36 minutes, extraction, single-corner reports). Its own
+summary:
+
+.. code-block:: text
+
+   16 cells changed, 34 nets routed again.
+
+   mode   corner check     before_ps  failing     after_ps  failing
+   func   FF     setup         54.41        0        58.89        0
+   func   FF     hold         -13.18        1         2.25        0
+   func   SS     setup        -10.45        8         1.09        0
+   func   SS     hold         -11.87        1        16.52        0
+   func   TT     setup         31.41        0        37.64        0
+   func   TT     hold         -13.46        1         6.47        0
+   shift  FF     setup         96.29        0        93.87        0
+   shift  FF     hold         -15.18        3         1.64        0
+   shift  SS     setup         20.62        0        14.96        0
+   shift  SS     hold         -22.08        1        21.04        0
+   shift  TT     setup         69.70        0        66.42        0
+   shift  TT     hold         -15.81        1         7.14        0
+
+These are the flow's readings on the extracted parasitics; the sign-off
+command was not run on this database.

@@ -44,6 +44,7 @@ lane_route_6        agave_lane  GDS (ECO)     -1.9      -2.4      +5.4      0   
 lane_route_7        agave_lane  ECO stopped   n/a       n/a       n/a       0         n/a    n/a
 lane_eco_4          agave_lane  ECO repair    n/a       n/a       n/a       n/a       n/a    n/a
 lane_route_8        agave_lane  GDS (ECO)     -35.7     -47.6     +1.6      0         pass   4,691.5
+lane_eco_5          agave_lane  ECO (flow)    +1.09     0         +1.64     n/a       n/a    n/a
 top_cts_13          agave_top   clock tree    +6.5      0         +9.4      n/a       n/a    4,084.1
 top_cts_14          agave_top   clock tree    +38.0     0         n/a       n/a       n/a    3,931.2
 top_route_7         agave_top   global route  -278.8    -1,495.7  n/a       2,223     n/a    4,088.4
@@ -63,7 +64,7 @@ The records are:
 - ``bench.rst``: the testbench, coverage and mutant rounds,
 - ``handoff.rst``: handoff_1 and the top floorplan check,
 - ``shift_exception.rst``: the shift cut on unselected D pins, timed on top_route_4,
-- ``lane_eco.rst``: the timing ECO stage, lane_eco_1 to lane_eco_4,
+- ``lane_eco.rst``: the timing ECO stage, lane_eco_1 to lane_eco_5,
 - ``rtl_check.rst``: the lane's rtl check and the scratch runs rtl_names_1
   and rtl_names_2,
 - ``signoff.rst``: the sign-off runs signoff_1 to signoff_5 of ``make
