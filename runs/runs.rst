@@ -51,6 +51,7 @@ top_route_7         agave_top   global route  -278.8    -1,495.7  n/a       2,22
 top_groute_4        agave_top   global route  -5.5      -5.5      n/a       1,366     n/a    n/a
 top_cts_15          agave_top   global route  +32.1     0         n/a       1,300     n/a    n/a
 top_groute_5        agave_top   global route  -59.4     -59.4     n/a       0         n/a    3,735.5
+top_groute_6        agave_top   global route  +34.7     0         -18.7     0         n/a    3,709.9
 ==================  ==========  ============  ========  ========  ========  ========  =====  ==========
 
 The records are:
@@ -60,7 +61,7 @@ The records are:
 - ``top_place.rst``: top_place_1 and top_place_2,
 - ``lane_route.rst``: lane_route_1 to lane_route_8,
 - ``top_cts.rst``: the top's clock tree runs top_cts_0 to top_cts_14 (top_cts_15 is recorded with top_groute_4),
-- ``top_route.rst``: top_route_1 to top_route_7 and top_groute_1 to top_groute_5,
+- ``top_route.rst``: top_route_1 to top_route_7 and top_groute_1 to top_groute_6,
 - ``bench.rst``: the testbench, coverage and mutant rounds,
 - ``handoff.rst``: handoff_1 and the top floorplan check,
 - ``shift_exception.rst``: the shift cut on unselected D pins, timed on top_route_4,

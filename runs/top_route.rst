@@ -273,3 +273,54 @@ its minimum input delay of 0 asks for that much delay, and the maximum of
 450 ps then cannot be met. The bank fence is now sized so in the flow. The
 strobe register's place on the trunk is the next item, judged at this stage
 before a detailed route.
+
+----------------
+10. top_groute_6
+----------------
+
+top_groute_6 is a set of scratch runs from the clock tree to global routing
+on the placement of top_groute_5, one change at a time, each judged on the
+flow's own reports. The sym_strobe miss of top_groute_5 had three causes.
+
+a. The strobe register was balanced as one of its column's top registers.
+   Moved onto the output bank's root (180 um away) it got a root clone from
+   the tree builder, fed straight from the trunk root, and ran 250 ps early;
+   the trunk root's net then took two max-length buffers toward one branch
+   and the lane clock pins of columns 2 and 3 came 30 ps before the others.
+   It now has a group of its own in its column (core_ports_0) with its own
+   delay line.
+b. The port delays count from the register that at_mean_arrival chooses
+   when the constraints are read, and every stage read them before its
+   parasitics stood. A probe on the tree database gave, after the tree's
+   hold repair, +16.2 ps of hold at FF on the strobe register; reading the
+   same constraints again once parasitics stood chose another register
+   (u_reference_channel_7.u_fifo.u_wr_pointer_sync.first_stage[2] instead of
+   lane_ref_data[0]) and read -33.1 ps. Each stage added hold buffers (17 on
+   that path, -51.7 ps of setup at global routing). The top now reads its
+   constraints again once each stage's parasitics stand.
+c. The delay lines were balanced with each new line buffer placed on its
+   line's head and legalized only afterwards. On the tree database the
+   strobe register read 714 ps (late, SS) against the 555 ps that the
+   balancing had measured. The tree is now legalized before the first
+   round, and each round places only its own new buffers.
+
+=======================  ============  ==============  ==============
+Figure                   top_groute_5  with a and b    with a, b, c
+=======================  ============  ==============  ==============
+hold buffers, tree       3,913         3,921           3,555
+hold buffers, shift      n/a           114             113
+global route overflow    0             0               0
+core_clk setup, groute   -59.4 ps      -51.7 ps        +34.7 ps
+failing setup paths      1             1               0
+hold, groute, SS / FF    n/a           n/a             -15.8 / -18.7 ps
+=======================  ============  ==============  ==============
+
+The last column is top_groute_6 and went into commit 1dd03eb. Two
+weaknesses stay listed. Seven delay lines still changed in the last
+balancing round, each moving by one buffer (about 25 ps) around its planned
+offset, so the group offsets ended between -10.8 and +30.2 ps against
+planned values of 0 and +15. And the lane clock pins read 320 to 397 ps at
+SS with placement estimates, the southern and northern columns 60 ps apart,
+which bears on the skew across levels. The hold misses at global routing
+(lane 5 into its output bank registers) are left to the top's ECO, since
+the top skips the repair after global routing.
