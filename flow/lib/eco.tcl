@@ -96,7 +96,12 @@ proc slew_drivers {} {
         set pin [sta::find_pin [lindex $line 0]]
         if {$pin eq "NULL"} continue
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-            lappend drivers [get_full_name [get_cells -of_objects $driver]]
+            # A lane or an SRAM drives some top nets. It has no larger
+            # twin, and sta::find_equiv_cells on a macro's view stops the
+            # session with signal 11 (the top's slew repair of top_groute_6).
+            set cell [get_cells -of_objects $driver]
+            if {![string match *_ASAP7_75t_* [get_name [get_lib_cells -of_objects $cell]]]} continue
+            lappend drivers [get_full_name $cell]
         }
     }
     close $stream
@@ -109,10 +114,18 @@ proc upsize_cell {name} {
     set cell [get_cells $name]
     set master [get_lib_cells -of_objects $cell]
     set master_name [get_full_name $master]
-    regexp {_ASAP7_75t_(\w+)$} [get_name $master] -> flavour
+    if {![regexp {_ASAP7_75t_(\w+)$} [get_name $master] -> flavour]} {
+        return
+    }
     set area [get_property $master area]
     set best ""
     set best_area 0
+    # sta::find_equiv_cells stops with signal 11 until equivalent cells
+    # are built, which otherwise only the resizer's own repairs do (the
+    # top's functional session of top_groute_6 had no setup miss). They are
+    # built from the cell's own library, which holds every size of its
+    # family in its flavour.
+    sta::make_equiv_cells [$master liberty_library]
     foreach candidate [sta::find_equiv_cells $master] {
         set candidate_name [get_name $candidate]
         if {![string match *_ASAP7_75t_$flavour $candidate_name]} continue
