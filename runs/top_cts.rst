@@ -210,3 +210,40 @@ core_clk setup         +6.5 ps         +38.0 ps
 At SS alone the lane pins lie at 358 ps, and the lane registers at 554.6 ps,
 so the path from the core_clk port to the lane registers is about 555 ps at
 SS with placement estimates.
+
+----------------
+16. top_cts_16
+----------------
+
+With the line buffers legalized during balancing (top_groute_6 in
+``top_route.rst``), the flow's own report showed the lane clock pins of
+columns 0 and 1 (lanes 0, 1, 6, 7) at 378 to 397 ps at SS and those of
+columns 2 and 3 at 316 to 346 ps (the tree of signoff_6, commit 1dd03eb).
+A probe of that tree database put the two branch buffers' outputs 51 ps
+apart at SS. The trunk root's net carried ten loads: the two branches and
+the heads of the four output bank and four SRAM delay lines, and its
+Steiner tree reached the two branches over unequal wires.
+
+In top_cts_16, a scratch run of the tree stage alone on the placement of
+top_groute_5, the root drives the two branches only, and the bank and SRAM
+groups hang on a centre buffer of their own beside it (branch dev-top,
+commit 582c8db, not on main). The flow's report at SS with placement
+estimates:
+
+=======================  ==================  ==================
+Figure                   signoff_6 tree      top_cts_16
+=======================  ==================  ==================
+lane core_clk pins       316.3 to 395.2 ps   289.0 to 320.3 ps
+lane registers (mean)    551.6 ps            499.9 ps
+SRAM group offsets       -136 to -113 ps     -120 to -90 ps
+                                             (0 line buffers)
+lines still changing     7 in round 8        9 in round 8
+=======================  ==================  ==================
+
+The lane pins come 31 ps apart instead of 79, and the path from the port to
+the lane registers is 52 ps shorter. The SRAM groups, now one stage from the
+clock mux like the lanes' taps minus the branch, can no longer reach their
+planned -130 ps (the lines are empty and still late by up to 40 ps); they
+would need a feed ahead of the centre buffer. This change was not carried
+further or routed; the ring_clk lane pins (409 to 453 ps) show the same
+spread and were not changed.
