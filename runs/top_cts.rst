@@ -235,9 +235,9 @@ Figure                   signoff_6 tree      top_cts_16
 =======================  ==================  ==================
 lane core_clk pins       316.3 to 395.2 ps   289.0 to 320.3 ps
 lane registers (mean)    551.6 ps            499.9 ps
-SRAM group offsets       -136 to -113 ps     -120 to -90 ps
+SRAM group offsets       -134 to -129 ps     -120 to -90 ps
                                              (0 line buffers)
-lines still changing     7 in round 8        9 in round 8
+lines still changing     9 in round 8        9 in round 8
 =======================  ==================  ==================
 
 The lane pins come 31 ps apart instead of 79, and the path from the port to
