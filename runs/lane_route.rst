@@ -301,3 +301,51 @@ mapping closed the 989 differing next states of lane_route_4 and _5. The
 clock slew and port skew misses of lane_route_5 and _6 are gone, and hold
 passed everywhere (+1.6 ps, shift FF). The project's own lane checks were
 not run on this lane.
+
+----------------
+9. lane_route_9
+----------------
+
+lane_route_9 is the lane of signoff_6 (``make signoff`` from a fresh clone of
+commit 74109b4, moved to 31f245a and then 43e352c during the run; see
+``signoff.rst``, section 7). Its synthesis, placement, tree and routes are
+those of lane_route_8: the lane's flow did not change between the two
+commits, and the placement, tree, global route and shift hold reports and
+the ECO's reports before repair are byte for byte those of signoff_5 (compared
+with cmp). Only the ECO
+differs, with the hold repair that estimates each added buffer's nets and
+keeps 8 ps of setup (``lane_eco.rst``, section 7). The ECO gave the same
+table as the scratch run lane_eco_5, setup +1.09 ps (func, SS) and hold
++1.64 ps (shift, FF) at worst.
+
+The sign-off run of ``make signoff`` failed only on the two pending rows of
+the lane's slack misses of signoff_5, under which nothing failed any more:
+
+.. code-block:: text
+
+   FAIL  slack  30 of 32 items passed, 100 s
+           fail pending/output_setup/func/SS: nothing fails under the pending row
+                agave_lane:slack:output_setup/func/SS: remove the row
+           fail pending/setup/shift/SS: nothing fails under the pending row
+                agave_lane:slack:setup/shift/SS: remove the row
+   SIGNOFF FAIL agave_lane (not signed off): 26 passed; failed: slack
+
+The rows were removed (commit 43e352c) and the lane's sign-off run was
+repeated on the same build, with the same command line as ``make
+signoff-lane`` (``signoff run signoff/agave_lane.toml -j 6 --record``):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 166 s
+   PASS  rtl          6 of 6 items passed, 1590 s
+   PASS  mutants      2 of 2 items passed, 1988 s
+   SIGNOFF PASS agave_lane: 27 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults, record
+
+Its figures are in ``signoff.csv``: setup +1.09 ps (func, SS; TT +37.6, FF
++58.9; shift +15.0, +66.4, +93.9), hold +1.64 ps (shift, FF; func +16.5,
++6.5, +2.2 at SS, TT, FF), core_clk arrival 237.9 ps at SS, clock slew 36.6
+ps, IR drop 0.18 %, 32,187 placed cells, 4,691.2 um2 of cells in a
+7,989.8 um2 die, no DRC violation. Both slack margins are thin: flat timing
+at the top can read a lane's hold a few picoseconds worse than the lane's
+own run, which the project's flat check decides.

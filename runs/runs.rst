@@ -45,6 +45,7 @@ lane_route_7        agave_lane  ECO stopped   n/a       n/a       n/a       0   
 lane_eco_4          agave_lane  ECO repair    n/a       n/a       n/a       n/a       n/a    n/a
 lane_route_8        agave_lane  GDS (ECO)     -35.7     -47.6     +1.6      0         pass   4,691.5
 lane_eco_5          agave_lane  ECO (flow)    +1.09     0         +1.64     n/a       n/a    n/a
+lane_route_9        agave_lane  GDS (ECO)     +1.09     0         +1.64     0         pass   4,691.2
 top_cts_13          agave_top   clock tree    +6.5      0         +9.4      n/a       n/a    4,084.1
 top_cts_14          agave_top   clock tree    +38.0     0         n/a       n/a       n/a    3,931.2
 top_route_7         agave_top   global route  -278.8    -1,495.7  n/a       2,223     n/a    4,088.4
@@ -59,7 +60,7 @@ The records are:
 - ``taps_sweep.rst``: the TAPS choice from the first lane synthesis,
 - ``lane_place.rst``: lane_place_1 and lane_place_2,
 - ``top_place.rst``: top_place_1 and top_place_2,
-- ``lane_route.rst``: lane_route_1 to lane_route_8,
+- ``lane_route.rst``: lane_route_1 to lane_route_9,
 - ``top_cts.rst``: the top's clock tree runs top_cts_0 to top_cts_14 (top_cts_15 is recorded with top_groute_4),
 - ``top_route.rst``: top_route_1 to top_route_7 and top_groute_1 to top_groute_6,
 - ``bench.rst``: the testbench, coverage and mutant rounds,
@@ -68,7 +69,7 @@ The records are:
 - ``lane_eco.rst``: the timing ECO stage, lane_eco_1 to lane_eco_5,
 - ``rtl_check.rst``: the lane's rtl check and the scratch runs rtl_names_1
   and rtl_names_2,
-- ``signoff.rst``: the sign-off runs signoff_1 to signoff_5 of ``make
+- ``signoff.rst``: the sign-off runs signoff_1 to signoff_6 of ``make
   signoff`` and the release run.
 
 The layout pictures of the placed lane and top are ``agave_lane_place.png``

@@ -4,19 +4,19 @@ agave_lane,bench_restore_cycles,22
 agave_lane,bench_sample_cycles,18
 agave_lane,bench_traffic_end_ns,95441
 agave_lane,bench_traffic_start_ns,28735
-agave_lane,cell_area_um2,4691.48
+agave_lane,cell_area_um2,4691.17
 agave_lane,core_area_um2,7607.19
 agave_lane,die_area_um2,7989.77
 agave_lane,excepted_endpoints,5858
 agave_lane,exceptions,24
-agave_lane,hold_slack_ns,0.001639
+agave_lane,hold_slack_ns,0.001637
 agave_lane,max_delays_ns,1.088
 agave_lane,period_ns,0.888
-agave_lane,power_mw,10.3447
-agave_lane,setup_slack_ns,-0.035703
+agave_lane,power_mw,10.345
+agave_lane,setup_slack_ns,0.001088
 agave_lane,synth_cells,30358
 agave_lane,timed_endpoints,14272
-agave_lane,wire_length_um,136370
+agave_lane,wire_length_um,136373
 agave_top,bench_reconverge_samples,384
 agave_top,bench_restore_cycles,22
 agave_top,bench_sample_cycles,18

@@ -116,3 +116,31 @@ lane's run ended:
 Its figures are in ``runs/signoff.csv``, and the two slack misses are given
 in ``lane_route.rst``, section 8. The run was stopped by hand after the
 lane's sign-off, so the project's checks did not run.
+
+-----------------
+7. signoff_6
+-----------------
+
+``make signoff`` was run from a fresh clone of commit 74109b4 with an empty
+build folder (started 18:45 UTC). A scratch run of the top's ECO on a routed
+top of the same flow then stopped with signal 11 in its slew repair, which
+this commit's top would have met too. While the lane was in its ECO's
+routing, before the top had reached any stage that the change touches, the
+clone was moved to commit 31f245a (the ECO's slew repair builds equivalent
+cells first and passes over macro drivers) and left running; the lane's ECO
+repair sessions had already run, and had no slew repair to make. No stamp was
+copied and no stage was skipped: every stage ran once in this build folder.
+
+The lane (lane_route_9, ``lane_route.rst``, section 9) reached GDS at 20:44,
+and its sign-off run failed only on the two pending rows of signoff_5's slack
+misses, which nothing failed under any more. Those rows were removed in
+commit 43e352c, the clone was moved to it, and the lane's sign-off run was
+repeated on the same build with the same command line:
+
+.. code-block:: text
+
+   SIGNOFF PASS agave_lane: 27 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults, record
+
+This is the first SIGNOFF PASS of agave_lane. The lane rows of
+``signoff.csv`` are this run's.
