@@ -349,3 +349,23 @@ ps, IR drop 0.18 %, 32,187 placed cells, 4,691.2 um2 of cells in a
 7,989.8 um2 die, no DRC violation. Both slack margins are thin: flat timing
 at the top can read a lane's hold a few picoseconds worse than the lane's
 own run, which the project's flat check decides.
+
+The project's lane checks were run on the same build (``make -k measure-lane
+check-scan-lane check-reset-lane``, 22:35 UTC) and all passed:
+
+.. code-block:: text
+
+   lane_hold_area_pct                  3.09  <8.0    PASS
+   lane_slvt_pct                      10.64  <=32.0  PASS
+   lane_utilization_pct               62.07  >=58.0  PASS
+   lane_func_SS_core_clk_insertion_ps 224.0  <=350   PASS
+   lane_func_SS_core_clk_skew_ps       34.9  <=80    PASS
+   lane_func_TT_core_clk_skew_ps       25.6  <=80    PASS
+   lane_func_FF_core_clk_skew_ps       20.5  <=80    PASS
+   lane_func_SS_rx_clk_insertion_ps    89.9  <=350   PASS
+   lane_func_SS_rx_clk_skew_ps          3.6  <=80    PASS
+
+The eight chains shift 581 or 582 flops each through two or three lockup
+latches, and no control output is unknown after the minimum resets. The
+core_clk skew of 130.7 ps at SS on lane_route_5 is gone with the moved port
+registers.
