@@ -46,6 +46,7 @@ lane_eco_4          agave_lane  ECO repair    n/a       n/a       n/a       n/a 
 lane_route_8        agave_lane  GDS (ECO)     -35.7     -47.6     +1.6      0         pass   4,691.5
 lane_eco_5          agave_lane  ECO (flow)    +1.09     0         +1.64     n/a       n/a    n/a
 lane_route_9        agave_lane  GDS (ECO)     +1.09     0         +1.64     0         pass   4,691.2
+top_route_8         agave_top   ECO route     +29.8     n/a       -62.0     0         n/a    3,697.8
 top_cts_13          agave_top   clock tree    +6.5      0         +9.4      n/a       n/a    4,084.1
 top_cts_14          agave_top   clock tree    +38.0     0         n/a       n/a       n/a    3,931.2
 top_route_7         agave_top   global route  -278.8    -1,495.7  n/a       2,223     n/a    4,088.4
@@ -55,6 +56,11 @@ top_groute_5        agave_top   global route  -59.4     -59.4     n/a       0   
 top_groute_6        agave_top   global route  +34.7     0         -18.7     0         n/a    3,709.9
 ==================  ==========  ============  ========  ========  ========  ========  =====  ==========
 
+top_route_8 gives the flow's reading of its routed database before the ECO,
+on extracted parasitics (func, SS); it has no sign-off run, and its ECO's
+route left one router violation. lane_eco_5 gives the flow's reading after
+its ECO.
+
 The records are:
 
 - ``taps_sweep.rst``: the TAPS choice from the first lane synthesis,
@@ -62,7 +68,7 @@ The records are:
 - ``top_place.rst``: top_place_1 and top_place_2,
 - ``lane_route.rst``: lane_route_1 to lane_route_9,
 - ``top_cts.rst``: the top's clock tree runs top_cts_0 to top_cts_14 (top_cts_15 is recorded with top_groute_4),
-- ``top_route.rst``: top_route_1 to top_route_7 and top_groute_1 to top_groute_6,
+- ``top_route.rst``: top_route_1 to top_route_8 and top_groute_1 to top_groute_6,
 - ``bench.rst``: the testbench, coverage and mutant rounds,
 - ``handoff.rst``: handoff_1 and the top floorplan check,
 - ``shift_exception.rst``: the shift cut on unselected D pins, timed on top_route_4,

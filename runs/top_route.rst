@@ -324,3 +324,48 @@ SS with placement estimates, the southern and northern columns 60 ps apart,
 which bears on the skew across levels. The hold misses at global routing
 (lane 5 into its output bank registers) are left to the top's ECO, since
 the top skips the repair after global routing.
+
+----------------
+11. top_route_8
+----------------
+
+top_route_8 is the top of signoff_6 (``signoff.rst``, section 7), on the lane
+views of lane_route_9, with the clocking of commit 1dd03eb: placed trunks,
+group delay lines balanced on a legal placement, the strobe register's own
+group, and constraints read again once each stage's parasitics stand. The
+stage times and figures below are the flow's own reports.
+
+=============================  ====================================
+Figure                         top_route_8
+=============================  ====================================
+cells after global route       24,898 (3,697.8 um2)
+hold buffers, tree / shift     3,313 / 134
+core_clk setup, groute         +45.4 ps, none failing
+global route overflow          0
+detailed route                 no violation left, 3,842 s
+lane core_clk pins at SS       316.3 to 395.2 ps (placement estimate)
+=============================  ====================================
+
+The routed database before the ECO, read on extracted parasitics one mode and
+corner at a time:
+
+.. code-block:: text
+
+   func   SS  setup   +29.81 ps   hold  -62.01 ps   35 failing
+   func   TT  setup  +163.82 ps   hold  -28.15 ps   34 failing
+   func   FF  setup  +221.01 ps   hold  -22.56 ps   37 failing
+   shift  SS  setup    +1578 ps   hold   +6.45 ps
+   shift  TT  setup    +1594 ps   hold   +3.47 ps
+   shift  FF  setup    +1610 ps   hold   -2.20 ps    2 failing
+
+The functional hold misses are the ring_out registers behind lane 7 and the
+txref port registers. The ECO's functional repair added 137 buffers and
+resized 15 cells, and read every hold endpoint at +10.0 ps or more; its
+slew repair took the slew violations from 200 to 142 only, since upsizing
+does not mend a long wire. The shift repair added four buffers. The ECO's
+incremental route of the 210 changed nets then ran all 64 iterations of
+the detailed router (3,753 s) and ended with one violation, a Metal Spacing
+marker on M6 at (211.76, 211.84) um between ``out7_q[26]`` and an
+obstruction. The ECO's reports after routing, the final database, the GDS
+and the top's sign-off run had not run when the session ended, and the top
+has no sign-off figure of this clocking.
