@@ -147,8 +147,8 @@ This is the first SIGNOFF PASS of agave_lane. The lane rows of
 
 The top (top_route_8, ``top_route.rst``, section 11) was routed without a
 violation in 64 minutes and reached the end of its ECO's incremental route at
-23:00 UTC with one Metal Spacing violation on M6. The session ended there:
-the run was stopped before the top's final database, GDS, sign-off run and
+23:00 UTC with one Metal Spacing violation on M6, and was stopped by hand there:
+the top did not reach its final database, GDS, sign-off run and
 the project's top and flat checks, so signoff_6 has no top verdict. A
 release run of the lane (``signoff run --release``) was refused when given
 together with ``--record`` (SIGNOFF ERROR: the record is written in a run of

@@ -367,5 +367,5 @@ incremental route of the 210 changed nets then ran all 64 iterations of
 the detailed router (3,753 s) and ended with one violation, a Metal Spacing
 marker on M6 at (211.76, 211.84) um between ``out7_q[26]`` and an
 obstruction. The ECO's reports after routing, the final database, the GDS
-and the top's sign-off run had not run when the session ended, and the top
+and the top's sign-off run did not run, since signoff_6 was stopped by hand after the ECO's route, and the top
 has no sign-off figure of this clocking.
