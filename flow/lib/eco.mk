@@ -69,7 +69,8 @@ $(eval $(call eco_rules,$(LANE),$(LANE_RUN),flow/agave_lane/setup.tcl \
     constraints/agave_lane_func.sdc constraints/agave_lane_shift.sdc))
 
 $(eval $(call eco_rules,$(TOP),$(TOP_LATE),flow/agave_top/setup.tcl \
-    flow/agave_top/route.tcl constraints/agave_top_func.sdc constraints/agave_top_shift.sdc))
+    flow/agave_top/route.tcl flow/agave_top/eco.tcl constraints/agave_top_func.sdc \
+    constraints/agave_top_shift.sdc))
 
 $(TOP)/7_eco.odb: $(foreach corner,$(ECO_CORNERS),$(TOP_VIEWS)/agave_lane_$(corner).lib)
 

@@ -259,6 +259,16 @@ proc reported_slack {pin check} {
 }
 
 # ------------------------------------------------------------------------------
+# Steps of a level
+# ------------------------------------------------------------------------------
+# A level can add steps of its own: eco_level_repair runs in each repair
+# session after the slew repair, eco_level_route in the routing session
+# after detailed routing.
+if {[file exists flow/$::env(BLOCK)/eco.tcl]} {
+    source flow/$::env(BLOCK)/eco.tcl
+}
+
+# ------------------------------------------------------------------------------
 # Extraction
 # ------------------------------------------------------------------------------
 # A database that passed a step unchanged brought its parasitics along.
@@ -486,6 +496,9 @@ if {$step eq "repair"} {
             }
         }
     }
+    if {[info procs eco_level_repair] ne ""} {
+        eco_level_repair
+    }
 
     # Legalization of the new and resized cells
     # Every other cell is locked, so the detailed placer moves only the
@@ -678,6 +691,9 @@ detailed_route \
     -output_drc $report_dir/eco_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
+if {[info procs eco_level_route] ne ""} {
+    eco_level_route
+}
 
 # Fill
 set fillers {}
