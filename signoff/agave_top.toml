@@ -130,6 +130,12 @@ reason = "rx reset ports pass straight to the lane pins, and each lane synchroni
 
 [[crossing]]
 scheme = "other"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "the scan input ports feed lane 0's first scan flops, which take nothing while scan_en is low"
+
+[[crossing]]
+scheme = "other"
 from   = ["u_lane_*.scan_out*"]
 modes  = ["func"]
 reason = "a lane's scan output feeds the next lane's first scan flop, and the last lane's the first flop of a top segment, which take nothing while scan_en is low"

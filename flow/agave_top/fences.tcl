@@ -74,6 +74,20 @@ proc join_fences {} {
     puts "repair buffers joined to fences: $joined"
 }
 
+# Slew repair with margin
+# The placement's repair leaves the wide select nets of the reference FIFOs'
+# read multiplexers just under the limit (a BUFx10 driving 78 loads over
+# 40 x 40 um read 309 ps against 320 at placement in signoff_6). The tree
+# stage's legalization spread those loads to 428 ps, and the routed wires
+# took them to 532 ps: 200 pins over the limit at the top's ECO, where
+# upsizing left 142. The top skips the repair after global routing, so each
+# stage from the tree on repairs slew and capacitance to a margin that covers
+# the routed wires, under the stage's own constraints.
+set slew_repair_margin 25
+set cap_repair_margin  20
+
 proc after_timing_repair {} {
+    estimate_parasitics -placement
+    repair_design -slew_margin $::slew_repair_margin -cap_margin $::cap_repair_margin
     join_fences
 }

@@ -22,6 +22,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         error "scan: scan_out\[$chain\] is not driven by lane 7"
     }
     $port disconnect
+    # The net keeps the port's name after the port leaves it, and the
+    # netlist writer then gives lane 7's output and the port one name: the
+    # final netlist of signoff_6's top read as eight scan_out nets with two
+    # drivers each (sign-off's structure check).
+    if {![$net rename lane_7_scan_out_$chain]} {
+        error "scan: the net of lane 7's scan_out\[$chain\] could not be renamed"
+    }
     lappend starts $net
     lappend ends $port
 }
