@@ -280,7 +280,14 @@ proc build_core_clock {} {
     }
 
     set taps [build_trunk core_trunk $root]
-    set trunk_root [[ord::get_db_block] findNet core_trunk_root_net]
+    # The output bank groups hang on a centre buffer of their own beside the
+    # trunk root, so that the root drives the two branches alone. With the
+    # bank group roots and the SRAM groups on the root's net, its Steiner
+    # tree reached the two branches over unequal wires, and the lane clock
+    # pins of the two halves came 316 to 395 ps at SS (signoff_6's tree;
+    # 289 to 320 ps with the centre buffer in top_cts_16).
+    set trunk_root [trunk_cell core_trunk_centre $::trunk_buffer \
+        [[ord::get_db_block] findNet core_trunk_root_net] $::centre_x $::spine_y]
     set group_nets {}
     for {set column 0} {$column < 4} {incr column} {
         set tap [lindex $taps $column]
@@ -588,10 +595,17 @@ proc after_clock_tree {} {
             set x [expr {$x + $pin_x / [llength $pins]}]
             set y [expr {$y + $pin_y / [llength $pins]}]
         }
-        # The SRAM lead is larger than one tap stage, so the SRAM
-        # groups are fed from the trunk root.
+        # The SRAM lead is larger than one tap stage, and a group behind
+        # the centre buffer could not reach it (-120 to -90 ps against
+        # -130 with empty lines in top_cts_16). The SRAM groups are fed
+        # from a buffer of their own on the clock mux's output, beside
+        # the trunk root.
         set name core_sram_$column
-        set feed [$block findNet core_trunk_root_net]
+        set feed [$block findNet core_trunk_sram_net]
+        if {$feed eq "NULL"} {
+            set mux_net [[[$block findInst core_trunk_root] findITerm A] getNet]
+            set feed [trunk_cell core_trunk_sram $::trunk_buffer $mux_net $::centre_x $::spine_y]
+        }
         set output [trunk_cell $name $::sram_buffer $feed $x $y]
         foreach pin $pins {
             $pin connect $output
