@@ -10,8 +10,13 @@
 # delay is left out of its balancing and added by the delay lines instead.
 set cts_root_buffer      BUFx12f_ASAP7_75t_L
 set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_cluster_size     20
-set cts_cluster_diameter 30
+# The top's registers stand sparser than the lane's, and leaves of 20 sinks
+# within 30 um left clock pins of the reference FIFOs at 58 to 61 ps at TT
+# in the placement estimates of top_cts_17 and top_cts_18, which read 12 to
+# 15 ps under the routed figures on leaf nets (signoff_6). Sign-off allows
+# 60 ps, so the top's leaves are smaller.
+set cts_cluster_size     12
+set cts_cluster_diameter 20
 set cts_options          {-no_insertion_delay}
 
 set trunk_buffer         BUFx16f_ASAP7_75t_L
@@ -581,6 +586,86 @@ proc group_offset {name} {
 }
 
 # ------------------------------------------------------------------------------
+# Sink nets
+# ------------------------------------------------------------------------------
+# Sign-off holds every clock pin of a register, SRAM or lane to 60 ps of slew
+# at TT. On signoff_6's routed top, 84 pins were over, up to 124 ps: the
+# builder's leaves of the sparse register groups (txref port registers, ring
+# registers, top registers of column 1) reached 50 to 120 um, the SRAM group
+# roots drove four SRAMs over 65 um, the trunk taps the lane pins 56 um apart,
+# and each rx clock mux its lane pin 140 um away. A net whose clock pins lie
+# further apart than sink_net_reach drives them through a buffer for each
+# sink_bucket square that holds some, put at their centre. All the net's
+# clock pins take the same extra stage, and the delay lines balance the
+# groups afterwards.
+set sink_net_reach  30.0
+set sink_bucket     20.0
+set sink_buffer     BUFx12f_ASAP7_75t_L
+
+proc split_wide_sink_nets {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set nets [dict create]
+    foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
+        # The database keeps the escapes of bracketed names, which the
+        # timer's names drop.
+        set cell_name [get_full_name [get_cells -of_objects $pin]]
+        set inst [$block findInst $cell_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $cell_name]]
+        }
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [get_property $pin lib_pin_name]]}]
+        if {$iterm eq "NULL"} {
+            error "clock pin [get_full_name $pin] not found in the database"
+        }
+        if {[$iterm getNet] eq "NULL"} continue
+        dict lappend nets [[$iterm getNet] getName] $iterm
+    }
+    if {![dict size $nets]} {
+        error "no register clock pin found"
+    }
+    set count 0
+    set split 0
+    dict for {name sinks} $nets {
+        set net [$block findNet $name]
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [iterm_centre $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set reach [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+        if {$reach <= $::sink_net_reach} continue
+        set buckets [dict create]
+        foreach iterm $sinks {
+            lassign [iterm_centre $iterm] x y
+            set key [expr {int($x / $dbu / $::sink_bucket)}],[expr {int($y / $dbu / $::sink_bucket)}]
+            dict lappend buckets $key $iterm
+        }
+        dict for {key members} $buckets {
+            set x 0.0
+            set y 0.0
+            foreach iterm $members {
+                lassign [iterm_centre $iterm] pin_x pin_y
+                set x [expr {$x + $pin_x / [llength $members]}]
+                set y [expr {$y + $pin_y / [llength $members]}]
+            }
+            incr count
+            set output [trunk_cell clock_sink_$count $::sink_buffer $net $x $y]
+            set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+            foreach iterm $members {
+                $iterm disconnect
+                $iterm connect $output
+            }
+        }
+        incr split
+    }
+    puts "clock: $split sink nets wider than $::sink_net_reach um, $count sink buffers"
+}
+
+# ------------------------------------------------------------------------------
 # After the tree
 # ------------------------------------------------------------------------------
 proc after_clock_tree {} {
@@ -613,6 +698,8 @@ proc after_clock_tree {} {
         dict set ::groups $name [dict create tap $feed reference {lanes core_clk} \
             offset $::planned_offset(sram) line {}]
     }
+
+    split_wide_sink_nets
 
     # Delay lines, set from the arrivals at the first loaded corner. Each
     # round adds or takes off as many buffers as the error needs, at the

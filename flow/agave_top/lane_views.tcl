@@ -31,11 +31,14 @@ set copy $lane_views/agave_lane_views.sdc
 set stream [open $copy w]
 # The functional constraints cut the scan port paths, which would leave the
 # view without the arcs that shift timing at the top needs, so the cuts are
-# dropped from the copy too.
+# dropped from the copy too, the hold cuts as well: with those kept, the
+# views of signoff_6 had no hold arc on scan_in, the top could not see the
+# hold of its scan inputs into lane 0, and flat timing found them 40 to
+# 46 ps short in shift.
 foreach line $lines {
     set line [string trim $line]
     if {[string match set_driving_cell* $line]} continue
-    if {[regexp {^set_false_path -(from|to) \[get_ports \{scan_} $line]} continue
+    if {[regexp {^set_false_path (-hold |-setup )?-(from|to) \[get_ports \{scan_} $line]} continue
     puts $stream $line
 }
 close $stream
