@@ -247,3 +247,32 @@ planned -130 ps (the lines are empty and still late by up to 40 ps); they
 would need a feed ahead of the centre buffer. This change was not carried
 further or routed; the ring_clk lane pins (409 to 453 ps) show the same
 spread and were not changed.
+
+----------------------------------
+17. top_cts_17 to top_cts_19
+----------------------------------
+
+Scratch runs of the tree, shift hold and global-route stages on the
+placement of signoff_6's top (top_route_8), each with the fixes so far.
+Figures are the flow's own reports at SS with placement estimates, and the
+clock-pin slews a probe read at TT with clock wires estimated on M5, as the
+tree stage does. On signoff_6's routed top the same probe read leaf nets 12
+to 15 ps under sign-off's routed figures.
+
+- top_cts_17 (slew repair with margin only, ``fences.tcl``): violations at
+  the tree stage 111 -> 10 (clock nets on estimates), at global route
+  230 -> 19; setup +50.4 ps at global route; 3,313 + 134 hold buffers.
+- top_cts_18 (and the trunk centre buffer with the SRAM feed buffer):
+  lane core_clk pins 289.8 to 322.7 ps, lane registers at 499.3 ps, SRAM
+  groups -104 to -139 ps with empty lines; setup +77.0 ps at global route;
+  4,128 + 122 hold buffers, 8.14 % of the top's cell area.
+- top_cts_19 (and sink buffers on clock nets wider than 30 um, with the
+  builder's leaves at 12 sinks within 20 um): 61 nets split by 123 sink
+  buffers; lane core_clk pins 301.8 to 330.7 ps, lane registers at
+  510.5 ps; SRAM groups -122 to -139 ps with one or two line buffers; worst
+  clock pin at TT 42.2 ps, none over 60 (signoff_6's tree read 223 ps, 122
+  pins over, in the same probe). An intermediate run with 40 um and the
+  builder's 20 sinks within 30 um read 58.4 ps, and with 30 um 60.9 ps.
+
+The delay lines still change by one buffer in the last rounds (seven lines
+in round 7 of top_cts_19), inside the tolerance of the group offsets.

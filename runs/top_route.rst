@@ -369,3 +369,60 @@ marker on M6 at (211.76, 211.84) um between ``out7_q[26]`` and an
 obstruction. The ECO's reports after routing, the final database, the GDS
 and the top's sign-off run did not run, since signoff_6 was stopped by hand after the ECO's route, and the top
 has no sign-off figure of this clocking.
+
+-----------------------------------
+12. top_route_8_pre (sign-off read)
+-----------------------------------
+
+top_route_8_pre is a scratch sign-off of top_route_8's routed database before
+its ECO: the routed database was taken as the ECO's output unchanged, the
+final stage and the GDS were written from it (commit 2590ac0), and
+``signoff run signoff/agave_top.toml --only`` ran every check but drc,
+power, ir and the function, project and record checks. The flat timing of
+``make measure-flat`` then read its netlist and parasitics with those of
+lane_route_9. It is no sign-off: the ECO had not run, and checks were left
+out.
+
+The sign-off command's verdicts (SIGNOFF FAIL, 9 passed):
+
+==============  ========================================================
+Check           Result
+==============  ========================================================
+equiv, rtl      pass (the scan inputs now enter lane 0 as synthesized)
+lvs             pass (each lane output bit has its own register)
+clocks          port skew passes; clock slew 124.38 ps at TT against 60,
+                84 of 4,884 clock pins over (builder leaves of sparse
+                groups up to 120 um wide, SRAM group roots over 65 um,
+                trunk taps to lane pins, rx clock muxes to lane pins)
+structure       8 scan_out nets with two drivers: the net of lane 7's
+                scan output kept the port's name, and the netlist writer
+                gave both one name
+crossings       8 scan_in ports into lane 0 without an entry
+electrical      200 pins over the slew limit at SS, up to 533 ps (wide
+                read selects of the reference FIFOs, 78 loads over 40 um)
+slack           hold -62.0 / -28.2 / -22.6 ps (func SS / TT / FF), -2.2 ps
+                shift FF; setup +29.8 ps
+routing         one M6 spacing violation between out7_q[26] and the
+                keep-out's blockage, left by the first detailed route
+                already
+others run      grid, parasitics, corners, placement, macros, sdc,
+                constrained, exceptions, size pass
+==============  ========================================================
+
+Flat timing (``build/checks/flat.txt``) of the same databases: functional
+setup +7.3 ps at SS; functional hold -61.0 / -27.9 / -22.6 ps (the misses of
+the top's own reading); shift hold -39.8 / -46.4 / -45.9 ps at SS / TT / FF
+on the hops from scan_in into lane 0's first scan flops, which the top did
+not see because the lane views had no hold arc on scan_in; lane core_clk
+insertion 239.1 ps and skew 48.7 ps; insertion from the top root 525.0 ps;
+skew across the levels 100.6 ps at SS (77.4 TT, 71.7 FF) against 100; SRAM,
+bank, launch and top offsets -136.4, +8.3, -0.7 and -22.9 ps, all inside
+their windows; 16 drivers partly without parasitics, the lane 7 and top
+scan_out buffers, on the nets whose names the netlist writer merged.
+
+The fixes went into the flow before signoff_7: the slew repair with margin
+from the tree on, the trunk centre and SRAM feed buffers with sink buffers
+on wide clock nets (``top_cts.rst``, top_cts_17 to top_cts_19), the rename
+of lane 7's scan nets, the hold arcs on scan_in in the lane views, the
+crossing entry for the scan inputs, and the ECO route's retry of nets left
+in violation.
