@@ -249,7 +249,8 @@ agave_top   2 %     1.49 %                             top_route_4
 --------------
 
 The block has eight scan chains, from ``scan_in[c]`` to ``scan_out[c]``. Each
-chain passes the top's own flops first and then lanes 0 to 7 in ring order.
+chain passes lanes 0 to 7 in ring order and then the top's own flops, so
+``scan_in[c]`` enters lane 0 and ``scan_out[c]`` leaves the top's segment.
 Within each segment the flops run core_clk, then rx_clk (ref_clk at the top),
 then ring_clk. A lockup latch (DLLx1) follows each change of domain and ends
 each lane segment. The SRAMs and the first stage of every synchronizer are

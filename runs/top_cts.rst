@@ -273,6 +273,9 @@ to 15 ps under sign-off's routed figures.
   clock pin at TT 42.2 ps, none over 60 (signoff_6's tree read 223 ps, 122
   pins over, in the same probe). An intermediate run with 40 um and the
   builder's 20 sinks within 30 um read 58.4 ps, and with 30 um 60.9 ps.
+  Global route of top_cts_19: setup +102.1 ps, 44 slew violations in the
+  estimates (clock nets and scan-enable pins among them), worst clock pin
+  42.1 ps at TT, 4,306 hold buffers, 8.11 % of the top's cell area.
 
 The delay lines still change by one buffer in the last rounds (seven lines
 in round 7 of top_cts_19), inside the tolerance of the group offsets.

@@ -426,3 +426,18 @@ on wide clock nets (``top_cts.rst``, top_cts_17 to top_cts_19), the rename
 of lane 7's scan nets, the hold arcs on scan_in in the lane views, the
 crossing entry for the scan inputs, and the ECO route's retry of nets left
 in violation.
+
+-----------------------------------------
+13. eco_retry_1 (the ECO route's retry)
+-----------------------------------------
+
+The top's ECO routes again the nets that a violation names after its
+detailed route (``eco_level_route`` in ``flow/agave_top/eco.tcl``). The step
+was tried once in a scratch session on lane_route_9's ECO database of
+signoff_6 (a script outside the repository, six threads): a full detailed route of
+the routed lane, then a violation report written by hand that named one
+net, then the step. The step removed the net's wires, routed it globally
+and incrementally, and ran the detailed router again, which ended with no
+violation and the net routed; the session ended normally. The two detailed
+routes took about 45 minutes together beside other runs. The step has not
+yet run on a violation that the router itself left.
