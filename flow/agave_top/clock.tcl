@@ -432,13 +432,15 @@ proc before_clock_tree {} {
     set group_nets [concat [build_core_clock] [build_ref_clock] [build_ring_clock]]
     lappend ::cts_options -clk_nets $group_nets
 
-    # Double spacing on every clock layer, but double width only on M6 and
-    # M7. Every routing layer of the kit allows rectangles only, and the lane
-    # clock pins are minimum-width M5 shapes: a double-width M4 or M5 wire
-    # that lands on one makes a shape that is not a rectangle. top_route_6
-    # stalled in detailed routing on 222 M5 and 33 M4 Rect Only violations;
-    # the top of top_route_4, routed without this rule, had none.
-    create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M6:M7 *2}
+    # Double spacing on every clock layer, at minimum width. Every routing
+    # layer of the kit allows rectangles only, and the lane clock pins are
+    # minimum-width M5 shapes: a double-width M4 or M5 wire that lands on
+    # one makes a shape that is not a rectangle (top_route_6 stalled in
+    # detailed routing on 222 M5 and 33 M4 Rect Only violations). Double
+    # width on M6 and M7 breaks the kit's rule that a wire's width may not
+    # be an even multiple of the minimum (M6.W.3 and M7.W.3: six markers on
+    # the trunk in the sampled windows of signoff_7's top).
+    create_ndr -name clock_trunk -spacing {M4:M7 *2}
     foreach net $::trunk_nets {
         assign_ndr -ndr clock_trunk -net $net
     }

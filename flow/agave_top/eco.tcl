@@ -67,3 +67,101 @@ proc eco_level_route {} {
         -droute_end_iter 64 \
         -verbose 1
 }
+
+# ------------------------------------------------------------------------------
+# Slew with margin
+# ------------------------------------------------------------------------------
+# The ECO's upsizing left 2 of 19 pins over the slew limit in the flow's
+# reading of signoff_7's top, while sign-off, which extracts the slow corner
+# at maximum RC, read 33 pins at up to 350 ps against 320: two nets of 55
+# and 57 loads over 70 um behind BUFx6f and BUFx8 cells, and two single
+# loads 155 um from their drivers. After the upsizing, the functional
+# session splits every net whose loads read over slew_split_fraction of
+# the limit: the loads of each slew_split_bucket square take a buffer of
+# their own at their centre, and a single load takes one halfway along its
+# wire. The new nets are estimated from placement, and setup is read again.
+set slew_split_fraction 0.85
+set slew_split_bucket   25.0
+set slew_split_buffer   BUFx6f_ASAP7_75t_L
+
+proc eco_db_iterm {pin} {
+    set block [ord::get_db_block]
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "slew split: no instance $name in the database"
+    }
+    return [$inst findITerm [get_property $pin lib_pin_name]]
+}
+
+proc eco_pin_centre {pin} {
+    set box [[eco_db_iterm $pin] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_level_repair {} {
+    if {$::mode ne "func"} return
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [expr {$::slew_split_fraction * 320.0}]
+    set_max_transition $limit [current_design]
+    set file [file join $::report_dir eco_slew_split.txt]
+    report_check_types -max_slew -violators > $file
+    set_max_transition 320 [current_design]
+    set stream [open $file]
+    set drivers {}
+    while {[gets $stream line] >= 0} {
+        if {![string match "*(VIOLATED)" $line]} continue
+        set pin [sta::find_pin [lindex $line 0]]
+        if {$pin eq "NULL" || [get_property $pin direction] ne "input"} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            if {![string match *_ASAP7_75t_* [get_name [get_lib_cells -of_objects [get_cells -of_objects $driver]]]]} continue
+            lappend drivers [get_full_name $driver]
+        }
+    }
+    close $stream
+    set count 0
+    foreach name [lsort -unique $drivers] {
+        set driver [get_pins $name]
+        set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+        set buckets [dict create]
+        foreach load $loads {
+            lassign [eco_pin_centre $load] x y
+            dict lappend buckets [expr {int($x / $dbu / $::slew_split_bucket)}],[expr {int($y / $dbu / $::slew_split_bucket)}] $load
+        }
+        lassign [eco_pin_centre $driver] driver_x driver_y
+        dict for {key members} $buckets {
+            set x 0.0
+            set y 0.0
+            foreach load $members {
+                lassign [eco_pin_centre $load] load_x load_y
+                set x [expr {$x + $load_x / [llength $members]}]
+                set y [expr {$y + $load_y / [llength $members]}]
+            }
+            if {[llength $loads] == 1} {
+                set x [expr {($x + $driver_x) / 2.0}]
+                set y [expr {($y + $driver_y) / 2.0}]
+            }
+            incr count
+            set buffer_name slew_eco_${count}_
+            insert_buffer -load_pins $members -buffer_cell $::slew_split_buffer \
+                -buffer_name $buffer_name -net_name ${buffer_name}_net
+            set cell [get_cells ${buffer_name}*]
+            if {[llength $cell] != 1} {
+                error "slew split: expected one buffer named ${buffer_name}*, found [llength $cell]"
+            }
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst eq "NULL"} {
+                error "slew split: buffer [get_full_name $cell] is not in the database"
+            }
+            $inst setLocation [expr {round($x)}] [expr {round($y)}]
+            $inst setPlacementStatus PLACED
+            estimate_buffer_nets $cell
+        }
+        puts "slew split: $name, [llength $loads] loads in [dict size $buckets] groups"
+    }
+    puts "slew split: [llength [lsort -unique $drivers]] nets, $count buffers, slew violations now [sta::max_slew_violation_count]"
+}
