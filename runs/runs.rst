@@ -54,8 +54,19 @@ top_groute_4        agave_top   global route  -5.5      -5.5      n/a       1,36
 top_cts_15          agave_top   global route  +32.1     0         n/a       1,300     n/a    n/a
 top_groute_5        agave_top   global route  -59.4     -59.4     n/a       0         n/a    3,735.5
 top_groute_6        agave_top   global route  +34.7     0         -18.7     0         n/a    3,709.9
+top_route_8_pre     agave_top   GDS (no ECO)  +29.8     0         -62.0     0         n/a    3,700.6
+top_cts_17          agave_top   global route  +50.4     0         n/a       0         n/a    3,749.0
+top_cts_18          agave_top   global route  +77.0     0         n/a       0         n/a    3,807.1
+top_cts_19          agave_top   global route  +102.1    0         n/a       0         n/a    3,868.8
+eco_retry_1         agave_lane  ECO route     n/a       n/a       n/a       n/a       n/a    n/a
+lane_route_10       agave_lane  GDS (ECO)     +1.09     0         +1.64     0         pass   4,691.2
+top_route_9         agave_top   GDS (ECO)     +57.2     0         +0.05     0         6      3,873.4
 ==================  ==========  ============  ========  ========  ========  ========  =====  ==========
 
+top_route_9 and lane_route_10 are the levels of signoff_7, the run of record.
+top_route_8_pre is a scratch sign-off read of top_route_8 without its ECO,
+with drc, power and ir left out; the top_cts rows are scratch runs on
+top_route_8's placement, read at global route.
 top_route_8 gives the flow's reading of its routed database before the ECO,
 on extracted parasitics (func, SS); it has no sign-off run, and its ECO's
 route left one router violation. lane_eco_5 gives the flow's reading after
@@ -66,16 +77,16 @@ The records are:
 - ``taps_sweep.rst``: the TAPS choice from the first lane synthesis,
 - ``lane_place.rst``: lane_place_1 and lane_place_2,
 - ``top_place.rst``: top_place_1 and top_place_2,
-- ``lane_route.rst``: lane_route_1 to lane_route_9,
-- ``top_cts.rst``: the top's clock tree runs top_cts_0 to top_cts_14 (top_cts_15 is recorded with top_groute_4),
-- ``top_route.rst``: top_route_1 to top_route_8 and top_groute_1 to top_groute_6,
+- ``lane_route.rst``: lane_route_1 to lane_route_9 (lane_route_10 of signoff_7 repeats lane_route_9: its ECO repair report and its recorded sign-off figures are identical; it is recorded in ``signoff.rst``),
+- ``top_cts.rst``: the top's clock tree runs top_cts_0 to top_cts_19 (top_cts_15 is recorded with top_groute_4),
+- ``top_route.rst``: top_route_1 to top_route_9, top_route_8_pre, eco_retry_1 and top_groute_1 to top_groute_6,
 - ``bench.rst``: the testbench, coverage and mutant rounds,
 - ``handoff.rst``: handoff_1 and the top floorplan check,
 - ``shift_exception.rst``: the shift cut on unselected D pins, timed on top_route_4,
 - ``lane_eco.rst``: the timing ECO stage, lane_eco_1 to lane_eco_5,
 - ``rtl_check.rst``: the lane's rtl check and the scratch runs rtl_names_1
   and rtl_names_2,
-- ``signoff.rst``: the sign-off runs signoff_1 to signoff_6 of ``make
+- ``signoff.rst``: the sign-off runs signoff_1 to signoff_7 of ``make
   signoff`` and the release run.
 
 The layout pictures of the placed lane and top are ``agave_lane_place.png``

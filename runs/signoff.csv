@@ -20,18 +20,18 @@ agave_lane,wire_length_um,136373
 agave_top,bench_reconverge_samples,384
 agave_top,bench_restore_cycles,22
 agave_top,bench_sample_cycles,18
-agave_top,bench_traffic_end_ns,170021
-agave_top,bench_traffic_start_ns,103315
-agave_top,cell_area_um2,3844.32
+agave_top,bench_traffic_end_ns,95441
+agave_top,bench_traffic_start_ns,28735
+agave_top,cell_area_um2,3873.4
 agave_top,core_area_um2,104423
 agave_top,die_area_um2,107483
-agave_top,excepted_endpoints,1058
-agave_top,exceptions,24
-agave_top,hold_slack_ns,-0.223705
+agave_top,excepted_endpoints,5935
+agave_top,exceptions,28
+agave_top,hold_slack_ns,4.9e-05
 agave_top,max_delays_ns,10.888
 agave_top,period_ns,0.888
-agave_top,power_mw,141.327
-agave_top,setup_slack_ns,0.051189
-agave_top,synth_cells,20204
-agave_top,timed_endpoints,23841
-agave_top,wire_length_um,416534
+agave_top,power_mw,156.422
+agave_top,setup_slack_ns,0.0572
+agave_top,synth_cells,20195
+agave_top,timed_endpoints,18976
+agave_top,wire_length_um,401501

@@ -153,3 +153,67 @@ the project's top and flat checks, so signoff_6 has no top verdict. A
 release run of the lane (``signoff run --release``) was refused when given
 together with ``--record`` (SIGNOFF ERROR: the record is written in a run of
 its own) and was not run again, since the release needs the top as well.
+
+-----------------
+8. signoff_7
+-----------------
+
+``make signoff`` was run from a fresh clone of commit 680cd51 with an empty
+build folder (started 23:58 UTC, ended 03:59 UTC). The clone was not moved
+during the run, no stamp was copied and no stage was skipped. An earlier
+start of the same run from commit 2590ac0 was stopped by hand during the
+lane's detailed route, before the top had run any stage, because the top's
+stage inputs were about to change; that build was deleted.
+
+The lane (lane_route_10) repeats lane_route_9: the same ECO repair report
+and the same recorded figures. Its sign-off run:
+
+.. code-block:: text
+
+   SIGNOFF PASS agave_lane: 27 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults, record
+
+The top (top_route_9, ``top_route.rst``, section 14):
+
+.. code-block:: text
+
+   FAIL  drc          3 of 5 items passed, 2064 s
+           fail rule/M6.W.3: 4 of 'M6 vertical width may not be an even integer
+           multiple of its minimum width' at (177.12, 117.78) in agave_top, ...
+           fail rule/M7.W.3: 2 of 'M7 horizontal width may not be an even
+           integer multiple of its minimum width' at (176.59, 118.06) ...
+           note: the deck ran on 226 of the die's 1128 windows
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 33 pins over; worst place5129/A 0.3505 ns (at most 0.32)
+   SIGNOFF FAIL agave_top (not signed off): 27 passed; failed: drc, electrical;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed, among them slack (setup +57.2 ps, hold +0.05 ps at
+worst over both modes and three corners), clocks (clock slew 38.2 ps at TT),
+routing, lvs, equiv, rtl, structure, crossings, levels and goals. The record
+wrote the top rows of ``signoff.csv``.
+
+The project's checks (``make checks``, same build):
+
+- lane: all pass (insertion 224.0 / 163.1 / 129.5 ps, skew 34.9 / 25.6 /
+  20.5 ps at SS / TT / FF; hold buffers 3.09 %, SLVT 10.64 %, utilization
+  62.07 %).
+- top: hold buffers 8.22 %, top SLVT 6.01 %, chip SLVT 10.21 %, channels
+  9.98 to 10.03 um with no logic: all pass.
+- flat: every figure passes but functional hold at SS, -4.6 ps (total
+  -26.0 ps) on seven ring_out registers behind lane 7, which the top's own
+  timing with the lane views read at +3.8 ps. Setup +7.3 ps at SS; core_clk
+  insertion from the top root 478.9 / 361.5 / 296.7 ps; skew across the
+  levels 81.4 / 64.0 / 54.8 ps; offsets of the SRAM, bank, launch and top
+  groups -100.6, -1.3, +3.4 and -8.0 ps; shift hold +16.1 / +6.3 / +0.0 ps;
+  no driver without parasitics.
+- scan: 8 chains of 5,239 to 5,248 flops shift at the top (lanes 0 to 7,
+  then the top's segment of 591 flops in chain 0), 8 chains of 581 to 582
+  in the lane: pass.
+- reset: four-state simulation of both levels: pass.
+
+``make signoff`` exited with status 2, on the top's sign-off run and the
+flat figure. The lane's release run on the same build (``signoff run
+signoff/agave_lane.toml --release``, own output folder) gave SIGNOFF PASS
+agave_lane: 28 passed, the record check among them. No release run of the
+top was made, since it fails; release 1.0 is therefore not made.
