@@ -441,3 +441,55 @@ and incrementally, and ran the detailed router again, which ended with no
 violation and the net routed; the session ended normally. The two detailed
 routes took about 45 minutes together beside other runs. The step has not
 yet run on a violation that the router itself left.
+
+-----------------
+14. top_route_9
+-----------------
+
+top_route_9 is the top of signoff_7 (``signoff.rst``, section 8), commit
+680cd51, on the lane views of lane_route_10: the trunk centre and SRAM feed
+buffers, sink buffers on clock nets wider than 30 um, builder leaves of 12
+sinks within 20 um, slew repair with margin from the tree on, lane views with
+hold arcs on scan_in, lane 7's scan nets renamed, and the ECO route on eight
+threads with its retry step. The flow's own reports:
+
+=============================  ====================================
+Figure                         top_route_9
+=============================  ====================================
+clock tree                     61 sink nets split by 123 buffers;
+                               lane core_clk pins 301.8 to 330.7 ps
+                               at SS (placement estimate)
+hold buffers, tree / shift     4,181 / 139
+core_clk setup, groute         +107.5 ps, none failing
+cells after global route       26,293 (3,866.8 um2)
+global route overflow          0
+detailed route                 no violation left, 2,201 s
+ECO                            57 cells changed, 90 nets routed
+                               again, 1,391 s; no violation left
+=============================  ====================================
+
+The ECO's table, one mode and corner a session on extracted parasitics:
+
+.. code-block:: text
+
+   mode   corner check     before_ps  failing     after_ps  failing
+   func   FF     hold          -7.59       24         0.05        0
+   func   SS     setup         57.77        0        57.20        0
+   func   SS     hold           3.82        0         3.82        0
+   func   TT     hold          -3.36       10         6.27        0
+   shift  FF     hold           0.05        0         0.05        0
+
+Its slew repair took the flow's count from 19 to 2. Sign-off read the
+routed top at +57.2 ps of setup and +0.05 ps of hold and passed every
+timing, clock, routing and LVS check, but failed drc (M6.W.3 and M7.W.3:
+the trunk's double-width wires on M6 and M7, six markers in the sampled
+windows) and electrical (33 pins over 320 ps at SS, up to 350.5 ps: two
+nets of 55 and 57 loads over 70 um and two single loads 155 um from their
+drivers; sign-off extracts the slow corner at maximum RC, the flow at one
+nominal corner). Flat timing read functional hold -4.6 ps at SS on the
+ring_out registers behind lane 7, 8.4 ps under the top's own reading.
+
+Two fixes followed in commit 7755659 and were tried on copies of this
+build: the trunk rule at minimum width (top_route_9_ndr) and the ECO's split
+of nets whose loads read over 85 % of the slew limit (top_eco_9_split),
+section 15.
