@@ -93,5 +93,6 @@ The layout pictures of the placed lane and top are ``agave_lane_place.png``
 and ``agave_top_place.png``, written by the flow's picture steps
 (``flow/lib/picture.tcl``, ``flow/agave_top/picture.tcl``), and those of the
 routed lane and top are ``agave_lane_route.png`` and ``agave_top_route.png``,
-written by ``flow/lib/route_picture.tcl``. ``signoff.csv`` holds the figures
+written by ``flow/lib/route_picture.tcl`` (``make pictures``) from the final
+databases of signoff_7. ``signoff.csv`` holds the figures
 of the last recorded sign-off run of each level.
