@@ -78,13 +78,17 @@ judge netlist/cells [expr {![llength $unresolved]}] \
     "[llength [get_cells *]] instances, $physical physical only, [llength $unresolved] without a view [lrange $unresolved 0 4]"
 
 set ::clock_tree_built 1
-if {[catch {read_sdc $sdc} message]} {
-    judge sdc/read 0 "$sdc: $message"
+# The parasitics are read ahead of the constraints, whose port budgets count
+# from the register nearest the mean clock arrival as it stands when they are
+# read: read first, the lane constraints of signoff_7 chose it from arrivals
+# without wires, and the lane's setup read 7.95 ps under sign-off's figure.
+if {[catch {read_spef $spef} message]} {
+    judge spef/read 0 "$spef: $message"
     finish
 }
 
-if {[catch {read_spef $spef} message]} {
-    judge spef/read 0 "$spef: $message"
+if {[catch {read_sdc $sdc} message]} {
+    judge sdc/read 0 "$sdc: $message"
     finish
 }
 # The tree builder's dummy loads (clkload*) drive no wire, so a driver
