@@ -13,22 +13,22 @@ pins and two supply pins. Its function, registers and the ring protocol are
 given in the AGAVE-SIC Specification and the AGAVE-SIC Interface
 Specification.
 
-Closure runs are still going on, so every figure that will change stands in
-a table with the run that produced it. The runs named in this note are listed
-in the following table.
+The figures of this note come from the run of record, signoff_7, and stand
+in tables with the run that produced them. Its lane is signed off; its top is
+not (two sign-off checks fail, drc and electrical, given in the README). The
+runs named in this note are listed in the following table.
 
-============  =============================================================
-Run           Content
-============  =============================================================
-lane_route_3  routed lane of the hand-off run handoff_1, with its sign-off run
-lane_route_5  routed lane of the sign-off run signoff_2, with its timing ECO,
-              sign-off run and the project's lane measurements; the top has
-              not yet been routed on it
-top_route_4   routed top of record, with its sign-off run, the project's
-              measurements (``make measure``) and scan and reset simulations
-handoff_1     ``make handoff`` and the read-back of every view, on the
-              databases of lane_route_3 and top_route_4
-============  =============================================================
+=============  ============================================================
+Run            Content
+=============  ============================================================
+lane_route_10  routed lane of signoff_7, with its sign-off run (SIGNOFF
+               PASS) and the project's lane measurements
+top_route_9    routed top of signoff_7, with its sign-off run, the
+               project's measurements (``make measure``) and scan and reset
+               simulations
+handoff_2      ``make handoff`` and the read-back of every view, on the
+               databases of signoff_7
+=============  ============================================================
 
 -----------------
 2. Hand-off views
@@ -72,22 +72,29 @@ enter every arc. The SDCs source the sign-off tool's ``sdc.tcl`` for
 ``at_mean_arrival``, which must be present where they are read.
 
 Each view is read back by the tool that consumes it, and a view that does not
-load fails ``make handoff``. The results of handoff_1 are given in the
+load fails ``make handoff``. The results of handoff_2 are given in the
 following table.
 
 ============================  =========  ===============================================
-Check                         Tool       Result (handoff_1)
+Check                         Tool       Result (handoff_2)
 ============================  =========  ===============================================
 LEF                           OpenROAD   block 463.644 x 231.822 um, 941 signal pins,
                                          VDD and VSS, no obstruction in the keep-out
 Liberty SS, TT, FF            OpenSTA    each loads, 943 pins equal to the LEF's
-GDS                           KLayout    top cell agave_top, 169 cells, 8 agave_lane and
+GDS                           KLayout    top cell agave_top, 166 cells, 8 agave_lane and
                                          16 fakeram7_256x32 placements, outline equal to
                                          the LEF, no mask shape in the keep-out
-top netlist and SPEF, func    OpenSTA    setup +51.19 ps at SS, sign-off +51.19 ps
-lane netlist and SPEF, func   OpenSTA    setup -0.16 ps at SS, sign-off -0.05 ps
-top and lane, shift           OpenSTA    both load and time at SS
+top netlist and SPEF, func    OpenSTA    setup +57.20 ps at SS, sign-off +57.20 ps
+lane netlist and SPEF, func   OpenSTA    setup +1.09 ps at SS, sign-off +1.09 ps
+top and lane, shift           OpenSTA    both load and time at SS (setup +1,570.30 and
+                                         +5.53 ps)
 ============================  =========  ===============================================
+
+The first ``make handoff`` on signoff_7 failed on the lane's functional
+read-back (-6.86 ps against +1.09 ps), because the check read the
+constraints before the parasitics and so counted the port budgets from
+another register; it now reads the parasitics first, and handoff_2 is the
+repeated check.
 
 The functional setup slack of each netlist must agree with its level's last
 recorded sign-off figure within 2 ps. Both come from the same netlist,
@@ -104,54 +111,58 @@ decap cells have no timing view, and the tree builder's dummy loads
 Every functional clock enters at its own port, passes a clock mux at the top
 beside the port, and selects scan_clk while ``scan_mode`` is high. The
 insertion delay from each clock pin is given in the following table, in ps,
-for an ideal edge at the pin (handoff_1). Lane registers are reached through
-the lane clock pin and the lane's own tree, whose range is taken from the
-lane's timing view.
+for an ideal edge at the pin, read in the hand-off session of each corner
+(handoff_2, ``build/handoff/reports/clocks_*.txt``). Lane registers are
+reached through the lane clock pin and the lane's own tree, whose range is
+taken from the lane's timing view.
 
-==========  ======  ============  ============  ===========  ============
-Pin         Corner  Top regs      Lane pins     Lane tree    Lane regs
-==========  ======  ============  ============  ===========  ============
-core_clk    SS      233.8-461.1   297.2-420.6   174.3-213.5  471.5-634.1
-core_clk    TT      176.1-366.1   219.9-336.4   129.5-157.4  349.4-493.8
-core_clk    FF      145.0-312.8   177.8-289.1   103.9-125.8  281.7-414.9
-ref_clk     SS      242.4-346.8   none          none         none
-ref_clk     TT      183.8-269.4   none          none         none
-ref_clk     FF      151.1-226.5   none          none         none
-ring_clk    SS      374.0-571.2   440.2-569.0   59.7-74.1    499.9-643.1
-ring_clk    TT      286.3-462.2   339.2-450.7   46.3-58.7    385.5-509.4
-ring_clk    FF      239.6-403.7   284.7-388.4   38.6-50.1    323.3-438.5
-rx_clk_k    SS      none          52.3-87.9     75.4-86.1    127.7-174.0
-rx_clk_k    TT      none          42.1-64.4     56.6-65.2    98.7-129.6
-rx_clk_k    FF      none          33.0-52.0     46.0-53.4    79.0-105.4
-==========  ======  ============  ============  ===========  ============
+==========  ======  ============  ============  ===========
+Pin         Corner  Top regs      Lane pins     Lane tree
+==========  ======  ============  ============  ===========
+core_clk    SS      370.0-492.2   230.4-255.1   170.5-220.8
+core_clk    TT      278.8-373.8   174.5-195.1   127.8-163.5
+core_clk    FF      227.0-307.5   144.0-162.4   103.5-131.1
+ref_clk     SS      281.5-446.3   none          none
+ref_clk     TT      208.8-341.3   none          none
+ref_clk     FF      169.7-282.8   none          none
+ring_clk    SS      372.3-513.3   346.7-380.8   62.1-77.5
+ring_clk    TT      274.7-380.5   257.5-287.6   48.5-61.7
+ring_clk    FF      219.7-312.0   208.8-236.4   40.5-53.1
+rx_clk_k    SS      none          39.5-111.7    76.0-85.7
+rx_clk_k    TT      none          30.2-80.5     57.1-64.7
+rx_clk_k    FF      none          24.6-63.0     46.5-53.1
+==========  ======  ============  ============  ===========
 
 Each rx_clk_k reaches lane k only, and the range is over the eight lanes.
-The flat timing of top_route_4 (``make measure-flat``) gives 633 ps at SS,
-503 ps at TT and 429 ps at FF from the core_clk pin to the lane registers,
-against the 600 ps target, and 379 ps of skew across the levels at SS, which
-stands open in ``signoff/pending``.
+The flat timing of top_route_9 (``make measure-flat``) gives 478.9 ps at SS,
+361.5 ps at TT and 296.7 ps at FF from the core_clk pin to the latest
+register, against the 600 ps target, and 81.4 / 64.0 / 54.8 ps of skew
+across the levels, against 100 ps. The SRAM clock pins stand 100.6 ps ahead
+of the mean lane register at SS (planned 130 ps), the output bank 1.3 ps
+ahead and the launch registers into the lanes 3.4 ps behind.
 
 The port budgets of section 4 count from the clock arrival at one register,
 the one nearest the mean arrival over the registers of that clock, which the
 constraints choose with ``at_mean_arrival``. The registers and their arrivals
-in the sign-off timing of the top, with the driving cell on the clock ports,
-are given in the following table (handoff_1, SS).
+in the timing of the top's hand-off netlist with its SPEF and constraints,
+with the driving cell on the clock ports, are given in the following table
+(handoff_2, SS).
 
 ==========  ======================================================  ===========
 Clock       Register clock pin                                      Arrival
 ==========  ======================================================  ===========
-core_clk    u_lane_2/core_clk                                       354.8 ps
-ref_clk     u_reference_channel_0.u_fifo.entry[0][15]$_DFFE_PP_     287.2 ps
-ring_clk    u_reset_distribution.lane_pipeline[6].ring_stage[0]     464.6 ps
-rx_clk_k    u_lane_k/rx_clk                                         59.5 to
-                                                                    111.0 ps
-scan_clk    out0_gain[0]$_DFF_P_, shift mode                        645.9 ps
+core_clk    lane_core_reset_n[6]$_DFF_P_                            436.8 ps
+ref_clk     u_reference_channel_5.u_fifo.entry[10][10]$_DFFE_PP_    314.3 ps
+ring_clk    u_reset_distribution.lane_pipeline[7].ring_stage[0]     455.2 ps
+rx_clk_k    u_lane_k/rx_clk                                         73.7 to
+                                                                    109.7 ps
+scan_clk    scan_lockup_4_33883, shift mode                         623.2 ps
 ==========  ======================================================  ===========
 
 Note that a session which holds the routed database leaves the lanes and
 SRAMs out of that choice. The timing models were written in such a session,
-so their budgets count from the mean over the top's own registers (337.6 ps
-for core_clk at SS, 256.9 ps at TT, 213.2 ps at FF) and, for rx_clk_k, from
+so their budgets count from the mean over the top's own registers (420.6 ps
+for core_clk at SS, 315.8 ps at TT, 256.7 ps at FF) and, for rx_clk_k, from
 the edge at the port.
 
 ----------------
@@ -240,8 +251,8 @@ the following table.
 ==========  ======  =================================  ==============
 Level       Limit   Measured                           Run
 ==========  ======  =================================  ==============
-agave_lane  1 %     within the limit, figure not kept  lane_route_3
-agave_top   2 %     1.49 %                             top_route_4
+agave_lane  1 %     0.18 %                             lane_route_10
+agave_top   2 %     1.31 %                             top_route_9
 ==========  ======  =================================  ==============
 
 --------------
@@ -259,10 +270,10 @@ not on a chain. The chain figures are given in the following table.
 ==============================  =====================  ==============
 Figure                          Value                  Run
 ==============================  =====================  ==============
-chains                          8                      top_route_4
-flops per chain                 5,231 to 5,240         top_route_4
-flops per lane segment          580 or 581             lane_route_3
-lockup latches per segment      2 or 3                 lane_route_3
+chains                          8                      top_route_9
+flops per chain                 5,239 to 5,248         top_route_9
+flops per lane segment          581 or 582             lane_route_10
+lockup latches per segment      2 or 3                 lane_route_10
 shift clock                     scan_clk, 100 MHz      constraints
 ==============================  =====================  ==============
 
@@ -312,16 +323,17 @@ The figures of the last recorded runs are given in the following table.
 ==========  ======  =========  =================  ========================  ========================
 Level       Limit   Cells      Area               Hold func SS / TT / FF    Hold shift SS / TT / FF
 ==========  ======  =========  =================  ========================  ========================
-agave_lane  < 8 %   2,108      153.7 um2, 3.26 %  +21.3 / +10.3 / +4.8 ps   +21.3 / +10.3 / +5.1 ps
-agave_top   < 10 %  4,638      338.1 um2, 8.80 %  -0.2 / +4.4 / -18.9 ps    -224 / -180 / -161 ps
+agave_lane  < 8 %   1,985      144.9 um2, 3.09 %  +16.5 / +6.5 / +2.2 ps    +21.0 / +7.1 / +1.6 ps
+agave_top   < 10 %  4,368      318.4 um2, 8.22 %  +3.8 / +6.3 / +0.05 ps    +16.1 / +6.3 / +0.05 ps
 ==========  ======  =========  =================  ========================  ========================
 
-The shares are of the level's own standard-cell area (4,712.1 um2 in a lane,
-3,844.3 um2 at the top). The lane's row is lane_route_5 after its timing ECO
-(sign-off hold figures, area from ``make measure-lane``), and the top's row
-is top_route_4, measured again in handoff_1 (``scripts/hold_area.tcl``). The
-top's clock tree of the current flow placed 4,412 hold buffers on the
-placement of top_route_5 (top_cts_11), before routing. Every hold miss stands in ``signoff/pending``.
+The shares are of the level's own standard-cell area (4,691.2 um2 in a lane,
+3,873.4 um2 at the top), from ``make measure`` on signoff_7
+(``scripts/hold_area.tcl``), and the hold figures are the sign-off runs' of
+lane_route_10 and top_route_9. Flat timing of both levels together reads
+functional hold at SS 4.6 ps short on seven ring_out registers behind lane 7
+(``signoff/pending``), 8.4 ps under the top's own reading with the lane
+views; an integrator who times the block flat should expect that margin.
 
 -------------------------
 10. Saturation threshold
@@ -341,8 +353,8 @@ clipped sample at or below the threshold is adapted on as a normal sample.
 -----------------------
 
 The testbench figures of record are given in the following table. They come
-from the bench of the top_route_4 sign-off run, on the RTL and testbench of
-commit c66ccb0, and were recorded in ``runs/signoff.csv`` at commit 0a233ca.
+from the bench of signoff_7's sign-off runs (both levels, commit 680cd51),
+and are recorded in ``runs/signoff.csv``.
 
 ==================  ========  =========
 Figure              Value     Goal
