@@ -102,8 +102,72 @@ proc eco_pin_centre {pin} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# ------------------------------------------------------------------------------
+# Hold margin behind the lanes
+# ------------------------------------------------------------------------------
+# The top times a lane by its timing view, and flat timing of signoff_7 read
+# the hops from lane 7's ring outputs into the top's ring_out registers
+# 8.4 ps under the top's own reading (-4.6 ps flat at SS, +3.8 ps at the
+# top). In the functional session, every endpoint whose hold path starts at
+# a lane pin and reads under lane_hold_margin at any corner takes delay
+# buffers as the common hold repair places them, up to that margin.
+set lane_hold_margin 12.0
+
+proc eco_lane_hold {} {
+    set endpoints [dict create]
+    foreach corner $::corners {
+        foreach entry [read_endpoints $::report_dir/eco_before_func_${corner}.txt] {
+            lassign $entry check endpoint startpoint slack
+            if {$check ne "hold" || ![string match u_lane_* $startpoint]} continue
+            if {$slack < $::lane_hold_margin} {
+                dict set endpoints $endpoint 1
+            }
+        }
+    }
+    set delay_cells [list BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L]
+    set count 0
+    foreach endpoint [dict keys $endpoints] {
+        set pin [find_endpoint $endpoint]
+        if {$pin eq ""} continue
+        foreach {check delay} {setup max hold min} {
+            if {![dict exists $::reported $check $endpoint]} continue
+            dict for {corner slack} [dict get $::reported $check $endpoint] {
+                dict set ::offsets $endpoint $check $corner \
+                    [expr {[endpoint_slack $pin $delay $corner] - $slack}]
+            }
+        }
+        for {set tries 0} {$tries < 4 && [reported_slack $pin hold] < $::lane_hold_margin} {incr tries} {
+            incr count
+            set name hold_eco_lane_${count}_
+            insert_buffer -load_pins $pin -buffer_cell [lindex $delay_cells 0] \
+                -buffer_name $name -net_name ${name}net
+            set buffer [get_cells ${name}*]
+            if {[llength $buffer] != 1} {
+                error "lane hold: expected one buffer named ${name}*, found [llength $buffer]"
+            }
+            set kept ""
+            foreach cell $delay_cells {
+                replace_cell $buffer $cell
+                estimate_buffer_nets $buffer
+                if {[reported_slack $pin setup] >= $::setup_repair_target} {
+                    set kept $cell
+                }
+            }
+            if {$kept eq ""} {
+                rsz::remove_buffers_cmd [list $buffer]
+                break
+            }
+            replace_cell $buffer $kept
+            estimate_buffer_nets $buffer
+        }
+        puts [format "lane hold: %s now %.2f ps" $endpoint [reported_slack $pin hold]]
+    }
+    puts "lane hold: [dict size $endpoints] endpoints under $::lane_hold_margin ps, $count buffers"
+}
+
 proc eco_level_repair {} {
     if {$::mode ne "func"} return
+    eco_lane_hold
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set limit [expr {$::slew_split_fraction * 320.0}]
