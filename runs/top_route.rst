@@ -493,3 +493,20 @@ Two fixes followed in commit 7755659 and were tried on copies of this
 build: the trunk rule at minimum width (top_route_9_ndr) and the ECO's split
 of nets whose loads read over 85 % of the slew limit (top_eco_9_split),
 section 15.
+
+---------------------------------------------------------------------
+15. top_eco_9_split, top_eco_9_lanehold and top_route_9_ndr (trials)
+---------------------------------------------------------------------
+
+Scratch runs on copies of signoff_7's build, each from the routed database
+of top_route_9 with the flow changed in one place; none is a clean ``make
+signoff``, and none of them ran every sign-off check.
+
+top_eco_9_split (commit 7755659's ECO, the ECO stage run again from
+``7_route.odb``, then the final stage, GDS and ``signoff run --only
+electrical,slack,clocks,routing,lvs,equiv,structure,parasitics,placement``):
+the functional session split 21 nets with 42 buffers after its upsizing;
+99 cells changed and 147 nets were routed again. Sign-off: all nine checks
+pass, electrical among them (0 pins over the slew limit, against 33 in
+top_route_9); setup +76.7 ps at SS, hold +3.69 / +6.29 / +0.15 ps (func SS /
+TT / FF) and +0.15 ps in shift at FF; clock slew 38.7 ps at TT.
