@@ -61,9 +61,14 @@ top_cts_19          agave_top   global route  +102.1    0         n/a       0   
 eco_retry_1         agave_lane  ECO route     n/a       n/a       n/a       n/a       n/a    n/a
 lane_route_10       agave_lane  GDS (ECO)     +1.09     0         +1.64     0         pass   4,691.2
 top_route_9         agave_top   GDS (ECO)     +57.2     0         +0.05     0         6      3,873.4
+top_eco_9_split     agave_top   GDS (ECO)     +76.7     0         +0.15     n/a       n/a    3,879.5
+top_eco_9_lanehold  agave_top   GDS (ECO)     +77.1     0         +0.13     n/a       n/a    n/a
+top_route_9_ndr     agave_top   GDS (no ECO)  n/a       n/a       n/a       n/a       pass   n/a
 ==================  ==========  ============  ========  ========  ========  ========  =====  ==========
 
 top_route_9 and lane_route_10 are the levels of signoff_7, the run of record.
+The top_eco_9 and top_route_9_ndr rows are trials on copies of its build,
+each with part of the sign-off checks (``top_route.rst``, section 15).
 top_route_8_pre is a scratch sign-off read of top_route_8 without its ECO,
 with drc, power and ir left out; the top_cts rows are scratch runs on
 top_route_8's placement, read at global route.
@@ -79,7 +84,7 @@ The records are:
 - ``top_place.rst``: top_place_1 and top_place_2,
 - ``lane_route.rst``: lane_route_1 to lane_route_9 (lane_route_10 of signoff_7 repeats lane_route_9: its ECO repair report and its recorded sign-off figures are identical; it is recorded in ``signoff.rst``),
 - ``top_cts.rst``: the top's clock tree runs top_cts_0 to top_cts_19 (top_cts_15 is recorded with top_groute_4),
-- ``top_route.rst``: top_route_1 to top_route_9, top_route_8_pre, eco_retry_1 and top_groute_1 to top_groute_6,
+- ``top_route.rst``: top_route_1 to top_route_9, top_route_8_pre, eco_retry_1, the top_eco_9 and top_route_9_ndr trials and top_groute_1 to top_groute_6,
 - ``bench.rst``: the testbench, coverage and mutant rounds,
 - ``handoff.rst``: handoff_1 and the top floorplan check,
 - ``shift_exception.rst``: the shift cut on unselected D pins, timed on top_route_4,

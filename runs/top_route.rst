@@ -510,3 +510,21 @@ the functional session split 21 nets with 42 buffers after its upsizing;
 pass, electrical among them (0 pins over the slew limit, against 33 in
 top_route_9); setup +76.7 ps at SS, hold +3.69 / +6.29 / +0.15 ps (func SS /
 TT / FF) and +0.15 ps in shift at FF; clock slew 38.7 ps at TT.
+
+top_eco_9_lanehold (commit 14324a5's ECO, with the split, run the same way,
+``signoff run --only electrical,slack,clocks,routing,lvs,parasitics``): the
+functional session gave nine ring_out endpoints behind lane 7 one delay
+buffer each, to +22.1 ps or more in its own reading; 108 cells changed and
+165 nets were routed again. Sign-off: all six checks pass; setup +77.1 ps
+at SS, hold +11.21 / +6.26 / +0.13 ps (func SS / TT / FF), +0.13 ps in shift
+at FF. Flat functional timing of its netlist and parasitics with those of
+lane_route_10 (``make measure-flat``, functional mode only): hold +11.2 /
++6.3 / +0.1 ps at SS / TT / FF, setup +7.3 ps at SS, every figure passing.
+Shift mode was not timed flat on it.
+
+top_route_9_ndr (the clock trunk rule of top_route_9 set to minimum width
+in its global-route database, then detailed routing without the ECO, the
+final stage, GDS and ``signoff run --only drc,routing,lvs``): detailed
+routing ended with no violation in 1,991 s; drc, routing and lvs pass (the
+deck sampled 226 of 1,128 windows, as in signoff_7). Without the ECO this
+database keeps top_route_9's hold misses, and its timing was not run.
