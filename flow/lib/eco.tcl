@@ -616,11 +616,15 @@ set block [ord::get_db_block]
 # Detailed routing of a routed block can stop on a pin without an access
 # point on a net that the repair did not touch. The second attempt removes
 # the wires of the nets that the first one named, so they are routed again.
+# The router names the pin as "[ERROR DRT-1231] Pin <instance>/<pin> does
+# not have access point", with the instance name as the database holds it
+# (escapes included); an owner named PIN is read as a port. An owner that
+# the database does not hold stops the retry.
 if {[info exists ::env(ECO_RETRY_LOG)]} {
     set input [open $::env(ECO_RETRY_LOG)]
     set log [read $input]
     close $input
-    set pins [regexp -all -inline {DRT-1231\] No access point for (\S+)/([^ .]+)} $log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log]
     if {![llength $pins]} {
         error "no DRT-1231 in $::env(ECO_RETRY_LOG), so a second attempt would fail the same way"
     }
@@ -628,7 +632,11 @@ if {[info exists ::env(ECO_RETRY_LOG)]} {
         if {$owner eq "PIN"} {
             set net [[$block findBTerm $term] getNet]
         } else {
-            set net [[[$block findInst $owner] findITerm $term] getNet]
+            set inst [$block findInst $owner]
+            if {$inst eq "NULL"} {
+                error "DRT-1231 names $owner, which the database does not hold"
+            }
+            set net [[$inst findITerm $term] getNet]
         }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
