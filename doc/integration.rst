@@ -13,10 +13,13 @@ pins and two supply pins. Its function, registers and the ring protocol are
 given in the AGAVE-SIC Specification and the AGAVE-SIC Interface
 Specification.
 
-The figures of this note come from the run of record, signoff_7, and stand
-in tables with the run that produced them. Its lane is signed off; its top is
-not (two sign-off checks fail, drc and electrical, given in the README). The
-runs named in this note are listed in the following table.
+The figures of this note come from signoff_7, and stand in tables with the
+run that produced them. Its lane is signed off; its top is not (two sign-off
+checks fail, drc and electrical, given in the README). The later clean run,
+signoff_8, repeats the lane and has no routed top of its own (its top
+stopped at the ECO route), so the hand-off views of this note remain those
+of signoff_7. The runs named in this note are listed in the following
+table.
 
 =============  ============================================================
 Run            Content

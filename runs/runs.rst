@@ -64,9 +64,17 @@ top_route_9         agave_top   GDS (ECO)     +57.2     0         +0.05     0   
 top_eco_9_split     agave_top   GDS (ECO)     +76.7     0         +0.15     n/a       n/a    3,879.5
 top_eco_9_lanehold  agave_top   GDS (ECO)     +77.1     0         +0.13     n/a       n/a    n/a
 top_route_9_ndr     agave_top   GDS (no ECO)  n/a       n/a       n/a       n/a       pass   n/a
+lane_route_11       agave_lane  GDS (ECO)     +1.09     0         +1.64     0         pass   4,691.2
+top_route_10        agave_top   ECO route     stopped   n/a       n/a       0         n/a    3,869.3
+top_route_10_retry  agave_top   GDS (ECO)     +102.97   0         +1.77     0         pass   3,884.6
 ==================  ==========  ============  ========  ========  ========  ========  =====  ==========
 
-top_route_9 and lane_route_10 are the levels of signoff_7, the run of record.
+lane_route_11 and top_route_10 are the levels of signoff_8, the last clean
+``make signoff``; its top stopped at the ECO's route, so the top's verdict of
+record is still signoff_7's (top_route_9 with lane_route_10).
+top_route_10_retry is a trial on a copy of signoff_8's build
+(``top_route.rst``, section 17); its cell area is the sign-off figure, and
+top_route_10's is the flow's figure after global route.
 The top_eco_9 and top_route_9_ndr rows are trials on copies of its build,
 each with part of the sign-off checks (``top_route.rst``, section 15).
 top_route_8_pre is a scratch sign-off read of top_route_8 without its ECO,
@@ -82,16 +90,16 @@ The records are:
 - ``taps_sweep.rst``: the TAPS choice from the first lane synthesis,
 - ``lane_place.rst``: lane_place_1 and lane_place_2,
 - ``top_place.rst``: top_place_1 and top_place_2,
-- ``lane_route.rst``: lane_route_1 to lane_route_9 (lane_route_10 of signoff_7 repeats lane_route_9: its ECO repair report and its recorded sign-off figures are identical; it is recorded in ``signoff.rst``),
+- ``lane_route.rst``: lane_route_1 to lane_route_9 (lane_route_10 of signoff_7 and lane_route_11 of signoff_8 repeat lane_route_9: their ECO repair reports and recorded sign-off figures are identical; they are recorded in ``signoff.rst``),
 - ``top_cts.rst``: the top's clock tree runs top_cts_0 to top_cts_19 (top_cts_15 is recorded with top_groute_4),
-- ``top_route.rst``: top_route_1 to top_route_9, top_route_8_pre, eco_retry_1, the top_eco_9 and top_route_9_ndr trials and top_groute_1 to top_groute_6,
+- ``top_route.rst``: top_route_1 to top_route_10, top_route_8_pre, eco_retry_1, the top_eco_9, top_route_9_ndr and top_route_10_retry trials and top_groute_1 to top_groute_6,
 - ``bench.rst``: the testbench, coverage and mutant rounds,
 - ``handoff.rst``: handoff_1 and the top floorplan check,
 - ``shift_exception.rst``: the shift cut on unselected D pins, timed on top_route_4,
 - ``lane_eco.rst``: the timing ECO stage, lane_eco_1 to lane_eco_5,
 - ``rtl_check.rst``: the lane's rtl check and the scratch runs rtl_names_1
   and rtl_names_2,
-- ``signoff.rst``: the sign-off runs signoff_1 to signoff_7 of ``make
+- ``signoff.rst``: the sign-off runs signoff_1 to signoff_8 of ``make
   signoff`` and the release run.
 
 The layout pictures of the placed lane and top are ``agave_lane_place.png``
@@ -99,5 +107,7 @@ and ``agave_top_place.png``, written by the flow's picture steps
 (``flow/lib/picture.tcl``, ``flow/agave_top/picture.tcl``), and those of the
 routed lane and top are ``agave_lane_route.png`` and ``agave_top_route.png``,
 written by ``flow/lib/route_picture.tcl`` (``make pictures``) from the final
-databases of signoff_7. ``signoff.csv`` holds the figures
-of the last recorded sign-off run of each level.
+databases of signoff_7. ``signoff.csv`` holds the lane's figures of signoff_8
+(the same as signoff_7's) and the top's of signoff_7, the top's last
+sign-off run in a clean ``make signoff``; the trial top_route_10_retry
+recorded its figures only in its own worktree.

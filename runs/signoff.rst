@@ -217,3 +217,42 @@ flat figure. The lane's release run on the same build (``signoff run
 signoff/agave_lane.toml --release``, own output folder) gave SIGNOFF PASS
 agave_lane: 28 passed, the record check among them. No release run of the
 top was made, since it fails; release 1.0 is therefore not made.
+
+-----------------
+9. signoff_8
+-----------------
+
+``make signoff`` was run from a fresh clone of commit d74374b with an empty
+build folder (started 05:26 UTC, ended 08:03 UTC). The clone was not moved
+during the run, no stamp was copied and no stage was skipped. Commit d74374b
+is 7755659 and 14324a5 (the top's trunk rule at minimum width, the ECO's
+slew split and its hold margin behind the lanes) with the top's rows taken
+off the pending list.
+
+The lane (lane_route_11) repeats lane_route_10: every recorded figure is the
+same but the simulator's time. Its sign-off run:
+
+.. code-block:: text
+
+   SIGNOFF PASS agave_lane: 27 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults, record
+
+The lane's release run on the same build (``signoff run
+signoff/agave_lane.toml --release``, own output folder):
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS agave_lane: 28 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults
+
+The top (top_route_10, ``top_route.rst``, section 16) routed with no
+violation, but its ECO's detailed route stopped on DRT-1231 and the retry
+could not read the router's message, so the top has no final database,
+GDS or sign-off run in signoff_8; ``make`` ran the top's ECO a second time
+in its second phase, which stopped the same way. The project's checks then
+passed on the lane (the same figures as signoff_7) and failed on the top and
+flat, for want of the top's netlist. ``make signoff`` exited with status 1.
+
+The retry's fix (commit 0c6bf1a) was tried on a copy of this build,
+top_route_10_retry (``top_route.rst``, section 17), not in a clean run.

@@ -528,3 +528,132 @@ final stage, GDS and ``signoff run --only drc,routing,lvs``): detailed
 routing ended with no violation in 1,991 s; drc, routing and lvs pass (the
 deck sampled 226 of 1,128 windows, as in signoff_7). Without the ECO this
 database keeps top_route_9's hold misses, and its timing was not run.
+
+-----------------
+16. top_route_10
+-----------------
+
+top_route_10 is the top of signoff_8 (``signoff.rst``, section 9), commit
+d74374b: top_route_9's flow with the clock trunk rule at minimum width, the
+ECO's slew split and the ECO's hold margin behind the lanes (commits
+7755659 and 14324a5). The flow's own reports:
+
+=============================  ====================================
+Figure                         top_route_10
+=============================  ====================================
+clock tree                     61 sink nets split by 123 buffers;
+                               SRAM group offsets -122.3 to -137.8 ps
+                               at SS (placement estimate)
+hold buffers, tree / shift     4,211 / 136
+core_clk setup, groute         +94.1 ps, none failing
+cells after global route       26,323 (3,869.3 um2)
+global route overflow          0
+detailed route                 no violation left, 2,214 s
+ECO repair                     func: 32 failing endpoints (hold, to
+                               -7.16 ps at FF on the txref port
+                               registers), 119 cells changed, slew
+                               split of 20 nets with 54 buffers;
+                               shift: 2 cells
+ECO route                      stopped: DRT-1231, see below
+=============================  ====================================
+
+The ECO's detailed route stopped in its first iteration:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_reference_channel_0.u_fifo.entry\[6\]\[8\]$_DFFE_PP_/SE does not have access point
+
+The pin lies on net6623, a scan-enable net of 50 loads that the ECO did not
+change: its driver, loads and wire, and the cells in a 6 by 1.5 um window
+around the flop, are the same in ``7_route.odb`` and ``7_eco_placed.odb``, and both hold a
+preferred access point for the pin. The stage's retry, which removes the
+wires of the nets that DRT-1231 names, then stopped as well:
+
+.. code-block:: text
+
+   Error: eco.tcl, 638 no DRT-1231 in build/agave_top/logs/7_eco_route.log, so a second attempt would fail the same way
+
+Its pattern expected "No access point for <instance>/<pin>", a form the
+router does not print; the retry had never run on a message of the router
+itself (eco_retry_1, section 13, tried the violation step only). Commit
+0c6bf1a reads the message as printed; given a log without DRT-1231 and one
+naming an instance that the database does not hold, the retry stops with
+its error (both tried on signoff_8's lane database).
+
+-------------------------------------------------
+17. top_route_10_retry (trial on signoff_8's top)
+-------------------------------------------------
+
+A scratch run on a copy of signoff_8's build, in a worktree of d74374b with
+``flow/lib/eco.tcl`` of commit 0c6bf1a. It is not a clean ``make
+signoff``. The retry session was started by hand with the command line of
+``flow/lib/eco.mk`` on top_route_10's failed log, then the ECO's remaining
+sessions by hand, then ``make -o build/agave_lane/7_eco.odb -o
+build/agave_top/7_eco.odb -k signoff-top checks`` (the two ``-o`` keep make
+from running the lane's and the top's ECO again for the changed stage
+script). Every step of the flow up to the retry is signoff_8's.
+
+The retry removed the wires of net6623, routed it again globally, and the
+detailed route ended with no violation in 1,488 s on eight threads; 121
+cells changed and 178 nets were routed again. The ECO's table:
+
+.. code-block:: text
+
+   mode   corner check     before_ps  failing     after_ps  failing
+   func   FF     hold          -7.16       25         1.77        0
+   func   SS     setup         86.69        0       102.97        0
+   func   SS     hold           4.38        0        11.75        0
+   func   TT     hold          -2.87        7         7.75        0
+   shift  FF     hold          -0.40        1         1.77        0
+
+Its sign-off run (``signoff run signoff/agave_top.toml --record``):
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail agave_lane: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL agave_top (not signed off): 28 passed; failed: levels;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+The make run had streamed the lane's GDS again from the same DEF (same
+layout, other bytes), so the lane's run of signoff_8 had judged another
+file. Every other check passed: drc (the sampled windows, 0 markers in
+judged rules), electrical (0 pins over the slew limit; worst 312.4 ps at
+SS), slack (setup +102.97 ps at SS; hold +11.75 / +7.75 / +1.77 ps in func
+and +19.02 / +7.75 / +1.77 ps in shift at SS / TT / FF), clocks (clock slew
+46.7 ps at TT, port registers within their skew limits), routing, lvs,
+equiv, rtl, parasitics, crossings, structure, ir (1.33 %), power
+(73.7 mW), mutants and goals (die 107,483 um2). Its record wrote the top
+rows of ``signoff.csv``.
+
+The project's checks on the trial's build (the lane's are signoff_8's):
+top hold buffers 8.27 %, top SLVT 5.95 %, chip SLVT 10.20 %, channels 9.98
+to 10.03 um with no logic; scan: 8 chains of 5,239 to 5,248 flops shift at
+the top; reset: four-state simulation passes. Flat timing, every lane's
+SPEF, both modes at SS, TT and FF, no driver without parasitics: setup
++7.3 ps at SS; functional hold +11.8 / +7.7 / +1.8 ps and shift hold +19.0
+/ +7.7 / +1.8 ps at SS / TT / FF; core_clk insertion from the top root
+478.0 / 360.5 / 295.8 ps; skew across the levels 80.3 / 62.9 / 53.7 ps;
+offsets of the bank, launch and top groups +6.0, +3.6 and -7.7 ps. One
+figure fails: the SRAM group's offset, -97.6 ps at SS against -160 to -100
+ps (signoff_7: -100.6 ps).
+
+The tree balanced the four SRAM groups to -122.3 to -137.8 ps on placement
+estimates, the same figures as in top_route_9. Read pin by pin (a scratch
+copy of ``scripts/flat_timing.tcl`` that prints each SRAM clock pin, and a
+scratch OpenROAD session on ``5_cts.odb`` with placement estimates), the
+sixteen SRAM clock pins spread over 444.4 to 520.1 ps in the estimate and
+over 312.8 to 350.6 ps routed and flat, against a lane register mean of
+429.6 ps; the two readings count from different clock references, so only
+their spreads and offsets compare. The pins that the estimate put latest
+(the SRAMs of lanes 0 and 7) came out the most below their estimate, so
+the routed spread halved, but the routed mean stands
+about 30 ps later against the lane registers than planned, while the bank,
+launch and top groups land on their plans. The cause is not found yet.
+
+The make run's ``checks`` target ran its own ``make``, to which the ``-o``
+options do not pass; its top floorplan check started the lane's ECO again
+and was stopped by hand after it had written the lane's first ECO database
+again (``7_eco_func.odb``); the lane's final database, netlist and GDS kept
+their bytes. The top's
+floorplan check therefore did not run in the trial; it passed in signoff_8.
