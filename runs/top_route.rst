@@ -639,17 +639,40 @@ figure fails: the SRAM group's offset, -97.6 ps at SS against -160 to -100
 ps (signoff_7: -100.6 ps).
 
 The tree balanced the four SRAM groups to -122.3 to -137.8 ps on placement
-estimates, the same figures as in top_route_9. Read pin by pin (a scratch
-copy of ``scripts/flat_timing.tcl`` that prints each SRAM clock pin, and a
-scratch OpenROAD session on ``5_cts.odb`` with placement estimates), the
-sixteen SRAM clock pins spread over 444.4 to 520.1 ps in the estimate and
-over 312.8 to 350.6 ps routed and flat, against a lane register mean of
-429.6 ps; the two readings count from different clock references, so only
-their spreads and offsets compare. The pins that the estimate put latest
-(the SRAMs of lanes 0 and 7) came out the most below their estimate, so
-the routed spread halved, but the routed mean stands
-about 30 ps later against the lane registers than planned, while the bank,
-launch and top groups land on their plans. The cause is not found yet.
+estimates, the same figures as in top_route_9. Its log puts the lane clock
+pins at 301.8 to 330.7 ps (mean 316.3 ps) and the lane registers at 510.5
+ps, so the SRAM clock pins stood about 64 ps after the lane pins. Flat and
+routed (a scratch copy of ``scripts/flat_timing.tcl`` that prints the
+arrival of each SRAM clock pin and of each lane's first clock buffer), the
+SRAM pins lie at 312.8 to 350.6 ps (mean 332.6 ps), the lane clock pins at
+223.7 to 245.6 ps (inputs of their first clock buffers, mean 235.3
+ps) and the lane registers at 429.6 ps:
+the SRAM pins now stand about 97 ps after the lane pins. The lane's own
+insertion agrees with its view (194.3 ps flat, 194.27 ps in the view),
+so the 33 ps lie in the top's tree: routed, the trunk to the lane
+pins is faster against the SRAM feeds than the placement estimate made it.
+The launch and top groups, fed from the lanes' trunk taps, and the bank
+groups, fed from a buffer beside the trunk root, land on their plans. A fix (balancing the SRAM groups on routed or global-route
+parasitics, or feeding them from the trunk) is not made yet.
+
+A release run followed on the same copy (``signoff run
+signoff/agave_top.toml --release``, own output folder), after the lane's
+GDS of signoff_8 was put back with its original bytes (the re-streamed file
+has the same layout):
+
+.. code-block:: text
+
+   FAIL  record       19 of 20 items passed, 0 s
+           fail power_mw: 156.45, recorded as 73.687 (within 1.47)
+   SIGNOFF FAIL agave_top (not signed off): 29 passed; failed: record;
+   not applicable: frozen, antenna, rebuilt, faults
+
+levels passed this time, and with it the top's power counts each lane copy
+at its own run's power (eight times 10.345 mW on 73.69 mW); the recording
+run, whose levels check had failed, had recorded the top's power without
+the lanes. Every other check passed again. In a clean run the lane's GDS
+is streamed once, so the recording run and the release run read the same
+power.
 
 The make run's ``checks`` target ran its own ``make``, to which the ``-o``
 options do not pass; its top floorplan check started the lane's ECO again
