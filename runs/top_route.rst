@@ -649,11 +649,17 @@ SRAM pins lie at 312.8 to 350.6 ps (mean 332.6 ps), the lane clock pins at
 ps) and the lane registers at 429.6 ps:
 the SRAM pins now stand about 97 ps after the lane pins. The lane's own
 insertion agrees with its view (194.3 ps flat, 194.27 ps in the view),
-so the 33 ps lie in the top's tree: routed, the trunk to the lane
-pins is faster against the SRAM feeds than the placement estimate made it.
+so the 33 ps lie in the top's tree. A scratch OpenROAD session on the
+trial's ``6_groute.odb`` read the SRAM pins against the lane clock pins
+(mean to mean, SS) in two ways: 95.9 ps on placement estimates with the
+kit's clock wire values (51 ohm/um, as every stage after the tree uses) and
+68.8 ps on the stage's own global route. The tree stage's log gives 64 ps
+on the M5 values (19 ohm/um) with which it balances, and sign-off's
+extraction of the routed top gives 97 ps. So the tree is balanced on a model that agrees with
+global routing, and the difference arises in detailed routing, on the SRAM
+feeds or on the trunk; which nets grow was not read.
 The launch and top groups, fed from the lanes' trunk taps, and the bank
-groups, fed from a buffer beside the trunk root, land on their plans. A fix (balancing the SRAM groups on routed or global-route
-parasitics, or feeding them from the trunk) is not made yet.
+groups, fed from a buffer beside the trunk root, land on their plans. No fix is made yet.
 
 A release run followed on the same copy (``signoff run
 signoff/agave_top.toml --release``, own output folder), after the lane's
