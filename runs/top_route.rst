@@ -655,11 +655,24 @@ trial's ``6_groute.odb`` read the SRAM pins against the lane clock pins
 kit's clock wire values (51 ohm/um, as every stage after the tree uses) and
 68.8 ps on the stage's own global route. The tree stage's log gives 64 ps
 on the M5 values (19 ohm/um) with which it balances, and sign-off's
-extraction of the routed top gives 97 ps. So the tree is balanced on a model that agrees with
-global routing, and the difference arises in detailed routing, on the SRAM
-feeds or on the trunk; which nets grow was not read.
-The launch and top groups, fed from the lanes' trunk taps, and the bank
-groups, fed from a buffer beside the trunk root, land on their plans. No fix is made yet.
+extraction of the routed top gives 97 ps.
+
+The same sessions traced the clock path of two SRAM pins back to the clock
+mux. The SRAM groups hang on one net, ``core_trunk_sram_net``, from a
+BUFx16f beside the mux to the heads of the four groups' delay lines, one
+in each column: on the global route its wire alone takes 75 ps to the head
+of group 0 at SS, and that head reads 276.6 ps of slew. The ECO's slew
+split, which takes every net whose loads read over 85 % of the limit, split
+this clock net after the tree had been balanced: one BUFx6f per group
+(``slew_eco_1`` to ``slew_eco_4``), each about 35 to 39 ps of cell delay in
+the flat reading. signoff_7 had no split and read -100.6 ps, so the split
+is not the whole gap. The likely common cause, not proven, is the
+unbuffered feed: the tree balances it on M5's wire values, under which its
+long wire is fast, while the routed top reads as the kit's clock values
+predict. The launch and top groups, fed from the lanes' trunk taps, and
+the bank groups, fed from a buffer beside the trunk root, land on their
+plans. A fix (a buffered SRAM feed built and balanced like the lanes'
+trunk, and the ECO's split kept off clock nets) is not made yet.
 
 A release run followed on the same copy (``signoff run
 signoff/agave_top.toml --release``, own output folder), after the lane's
