@@ -181,6 +181,14 @@ proc eco_level_repair {} {
         if {![string match "*(VIOLATED)" $line]} continue
         set pin [sta::find_pin [lindex $line 0]]
         if {$pin eq "NULL" || [get_property $pin direction] ne "input"} continue
+        # A clock net was balanced by the tree stage, and a buffer on it
+        # moves every sink behind it: in a trial on signoff_8's top the
+        # split put one BUFx6f per SRAM group on the SRAM feed. Clock nets
+        # are left to the tree.
+        if {[[[eco_db_iterm $pin] getNet] getSigType] eq "CLOCK"} {
+            puts "slew split: [get_full_name $pin] is on a clock net, left to the tree"
+            continue
+        }
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
             if {![string match *_ASAP7_75t_* [get_name [get_lib_cells -of_objects [get_cells -of_objects $driver]]]]} continue
             lappend drivers [get_full_name $driver]
