@@ -671,8 +671,13 @@ unbuffered feed: the tree balances it on M5's wire values, under which its
 long wire is fast, while the routed top reads as the kit's clock values
 predict. The launch and top groups, fed from the lanes' trunk taps, and
 the bank groups, fed from a buffer beside the trunk root, land on their
-plans. A fix (a buffered SRAM feed built and balanced like the lanes'
-trunk, and the ECO's split kept off clock nets) is not made yet.
+plans. Commit 7482223 keeps the ECO's split off clock nets (nets whose
+database signal type is CLOCK); its functional repair session, run again
+on this copy from ``7_route.odb`` into a scratch database, left the SRAM
+line head to the tree and split 19 nets with 50 buffers (20 and 54 before),
+with 7 pins over the limit in its own reading (10 before). It was not
+routed or signed off. A buffered SRAM feed, built and balanced like the
+lanes' trunk, is not made yet.
 
 A release run followed on the same copy (``signoff run
 signoff/agave_top.toml --release``, own output folder), after the lane's
