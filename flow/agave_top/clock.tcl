@@ -673,7 +673,33 @@ proc split_wide_sink_nets {} {
 proc after_clock_tree {} {
     set block [ord::get_db_block]
 
-    # SRAM pins on a group root at each column's tap
+    # SRAM pins on a group root for each column, fed by a trunk of their own.
+    # The SRAM lead is larger than one tap stage, and a group behind the
+    # centre buffer could not reach it (-120 to -90 ps against -130 with
+    # empty lines in top_cts_16), so the SRAM trunk starts at the clock mux's
+    # output beside the core_clk trunk root. It has the core_clk trunk's
+    # shape: a root at the spine centre and a branch buffer for each half, at
+    # the branch points of the core_clk trunk, each feeding the group roots
+    # of its two columns. Up to signoff_8 the root drove the four group roots
+    # over one unbuffered net across the core (358 um, 75 ps of wire and
+    # 276.6 ps of slew at SS on global route), which the balancing timed with
+    # M5 wire values: the SRAM clock pins came 64 ps after the lane clock
+    # pins there and 97 ps after them in the extracted routed top, and the
+    # flat SRAM offset read -97.6 ps against -160 to -100 ps. With this
+    # trunk on the same placement (top_sram_1), the SRAM clock pins came
+    # 67.5 ps after the lane clock pins in placement estimates with the kit's
+    # clock wire values and 67.7 ps on global route, against 95.9 and 68.8 ps
+    # with the single net.
+    set mux_net [[[$block findInst core_trunk_root] findITerm A] getNet]
+    set sram_root [trunk_cell core_trunk_sram $::trunk_buffer $mux_net $::centre_x $::spine_y]
+    set sram_branches {}
+    foreach side {0 1} {
+        lappend sram_branches [trunk_cell core_trunk_sram_branch_$side $::trunk_buffer $sram_root \
+            [lindex $::branch_x $side] $::spine_y]
+    }
+    foreach net [list $sram_root {*}$sram_branches] {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
     dict for {column pins} $::sram_clock_pins {
         set x 0
         set y 0
@@ -682,17 +708,8 @@ proc after_clock_tree {} {
             set x [expr {$x + $pin_x / [llength $pins]}]
             set y [expr {$y + $pin_y / [llength $pins]}]
         }
-        # The SRAM lead is larger than one tap stage, and a group behind
-        # the centre buffer could not reach it (-120 to -90 ps against
-        # -130 with empty lines in top_cts_16). The SRAM groups are fed
-        # from a buffer of their own on the clock mux's output, beside
-        # the trunk root.
         set name core_sram_$column
-        set feed [$block findNet core_trunk_sram_net]
-        if {$feed eq "NULL"} {
-            set mux_net [[[$block findInst core_trunk_root] findITerm A] getNet]
-            set feed [trunk_cell core_trunk_sram $::trunk_buffer $mux_net $::centre_x $::spine_y]
-        }
+        set feed [lindex $sram_branches [expr {$column / 2}]]
         set output [trunk_cell $name $::sram_buffer $feed $x $y]
         foreach pin $pins {
             $pin connect $output
