@@ -704,3 +704,68 @@ and was stopped by hand after it had written the lane's first ECO database
 again (``7_eco_func.odb``); the lane's final database, netlist and GDS kept
 their bytes. The top's
 floorplan check therefore did not run in the trial; it passed in signoff_8.
+
+-------------------------------------------------
+18. top_sram_1 (trial of the SRAM trunk)
+-------------------------------------------------
+
+Commit cfa4646 gives the SRAM groups a trunk of their own in the shape of
+the core_clk trunk: a BUFx16f root at the spine centre on the clock mux's
+output, and one BUFx16f branch buffer for each half, at the core_clk
+trunk's branch points, each feeding the group roots of its two columns,
+with the trunk's double-spacing rule on the three new nets. It was tried on
+the copy of signoff_8's build that had served top_route_10_retry (worktree
+of cfa4646, build renamed), from the placed top: the tree, the shift hold
+repair, global and detailed routing and the whole ECO were run stage by
+stage with the flow's own commands, and nothing after the ECO.
+
+The tree balanced the SRAM groups to -138.4, -117.4, -139.8 and -125.7 ps
+(1, 2, 1 and 2 line buffers), against -122.7 to -137.8 ps with the single
+net; every other group landed as before. The SRAM clock pins against the
+lane clock pins, mean to mean at SS (scratch OpenROAD sessions; the same
+reading of signoff_8's routed top, on the ECO's extraction, gave 94.9 ps
+against the 97 ps of flat timing on sign-off's extraction):
+
+.. code-block:: text
+
+   reading                                          single net   SRAM trunk
+   tree stage, M5 wire values (balancing)               64           64
+   placement estimates, kit clock wire values           95.9         67.5
+   global route                                         68.8         67.7
+   routed, ECO extraction (7_route)                     94.9         61.9
+   routed after the ECO (7_eco)                          -           61.9
+
+With the lane's own insertion of 194.3 ps at SS, 61.9 ps puts the SRAM
+clock pins about 132 ps ahead of the mean lane register, against the plan
+of -130 ps and the window of -160 to -100 ps. The slews at the trunk's
+inputs read 35 to 63 ps (276.6 ps at the head of SRAM group 0 before), and
+the ECO's slew split found no clock net to leave alone: 19 nets, 45
+buffers, 6 pins left over the limit in its own reading (7 in
+top_route_10_retry, whose sign-off passed electrical).
+
+Global route: no overflow, setup +79.2 ps at SS (+94.1 ps in top_route_10).
+Detailed route: 3,179 s with no violation (three routers ran side by side).
+ECO: 105 cells changed, 159 nets routed again, no DRT-1231, the route took
+2,901 s.
+
+.. code-block:: text
+
+   mode   corner check     before_ps  failing     after_ps  failing
+   func   FF     hold         -12.92       23         0.83        0
+   func   SS     setup         24.14        0        23.62        0
+   func   SS     hold          -6.60        1        11.69        0
+   func   TT     hold         -10.20        4         7.81        0
+   shift  FF     hold           1.00        0         0.97        0
+
+Setup at SS fell from +102.97 to +23.62 ps on one path, the same one as at
+global route: from the reference channel 0 FIFO's read pointer through its
+read-select buffers (43 and 55 loads, a net 47 um tall) to
+``lane_ref_data[15]``. The data arrives 69.5 ps later than in signoff_8's
+routed top: the buffer-to-buffer wire takes 81.9 ps against 52.7 ps, and
+three cells of the AO21 chain after it stand up to 15.4 um from their old
+places (``_19641_`` from y = 118.0 to 133.4 um), which the legalization in
+the tree stage gave them among the new line and trunk buffers. The clock
+side is unchanged. The path still meets setup with the 25 ps uncertainty
+included; it is not repaired by the ECO, which repairs only failing pins.
+Functional hold at FF is +0.83 ps (+1.77 ps before), again on a reset
+pipeline register of the top.
