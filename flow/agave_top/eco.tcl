@@ -195,6 +195,18 @@ proc eco_level_repair {} {
         }
     }
     close $stream
+    # A split buffer whose place lies on a lane or an SRAM is legalized off
+    # the block, away from both ends of its net. In signoff_9 the split of
+    # a single load behind lane 5 (wire6459 to out4_i[15], 308 ps in the
+    # ECO's reading) put its buffer's midpoint on the lane, legalization
+    # moved it 43 um north, and sign-off read 427.6 ps at the buffer's input.
+    # Such a group is left as it is.
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getName] [$inst getBBox]
+        }
+    }
     set count 0
     foreach name [lsort -unique $drivers] {
         set driver [get_pins $name]
@@ -216,6 +228,18 @@ proc eco_level_repair {} {
             if {[llength $loads] == 1} {
                 set x [expr {($x + $driver_x) / 2.0}]
                 set y [expr {($y + $driver_y) / 2.0}]
+            }
+            set covering ""
+            foreach {macro box} $macros {
+                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    set covering $macro
+                    break
+                }
+            }
+            if {$covering ne ""} {
+                puts [format "slew split: %s, group at (%.1f, %.1f) um lies on %s, left as it is" \
+                    $name [expr {$x / $dbu}] [expr {$y / $dbu}] $covering]
+                continue
             }
             incr count
             set buffer_name slew_eco_${count}_
