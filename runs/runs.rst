@@ -67,11 +67,21 @@ top_route_9_ndr     agave_top   GDS (no ECO)  n/a       n/a       n/a       n/a 
 lane_route_11       agave_lane  GDS (ECO)     +1.09     0         +1.64     0         pass   4,691.2
 top_route_10        agave_top   ECO route     stopped   n/a       n/a       0         n/a    3,869.3
 top_route_10_retry  agave_top   GDS (ECO)     +102.97   0         +1.77     0         pass   3,884.6
+top_sram_1          agave_top   ECO route     +23.62    0         +0.83     0         n/a    n/a
+lane_route_12       agave_lane  GDS (ECO)     +1.09     0         +1.64     0         pass   4,691.2
+top_route_11        agave_top   GDS (ECO)     +105.11   0         +2.01     0         n/a    n/a
+top_route_12        agave_top   GDS (ECO)     +105.11   0         +2.01     0         pass   3,847.7
 ==================  ==========  ============  ========  ========  ========  ========  =====  ==========
 
-lane_route_11 and top_route_10 are the levels of signoff_8, the last clean
-``make signoff``; its top stopped at the ECO's route, so the top's verdict of
-record is still signoff_7's (top_route_9 with lane_route_10).
+lane_route_12 and top_route_12 are the levels of signoff_9, the run of
+record: SIGNOFF PASS at both levels. top_route_11 is signoff_9's top with
+the ECO of commit cfa4646, whose sign-off failed electrical on one pin and
+was stopped; top_route_12 is the same routed database with the ECO of
+commit f412fc0 (``top_route.rst``, sections 19 and 20). top_sram_1 is a
+trial of the SRAM trunk on a copy of signoff_8's build, read by the ECO's
+own reports (``top_route.rst``, section 18). lane_route_11 and
+top_route_10 are the levels of signoff_8, whose top stopped at the ECO's
+route.
 top_route_10_retry is a trial on a copy of signoff_8's build
 (``top_route.rst``, section 17); its cell area is the sign-off figure, and
 top_route_10's is the flow's figure after global route.
@@ -90,17 +100,17 @@ The records are:
 - ``taps_sweep.rst``: the TAPS choice from the first lane synthesis,
 - ``lane_place.rst``: lane_place_1 and lane_place_2,
 - ``top_place.rst``: top_place_1 and top_place_2,
-- ``lane_route.rst``: lane_route_1 to lane_route_9 (lane_route_10 of signoff_7 and lane_route_11 of signoff_8 repeat lane_route_9: their ECO repair reports and recorded sign-off figures are identical; they are recorded in ``signoff.rst``),
+- ``lane_route.rst``: lane_route_1 to lane_route_9 (lane_route_10 of signoff_7, lane_route_11 of signoff_8 and lane_route_12 of signoff_9 repeat lane_route_9: their ECO repair reports and recorded sign-off figures are identical; they are recorded in ``signoff.rst``),
 - ``top_cts.rst``: the top's clock tree runs top_cts_0 to top_cts_19 (top_cts_15 is recorded with top_groute_4),
-- ``top_route.rst``: top_route_1 to top_route_10, top_route_8_pre, eco_retry_1, the top_eco_9, top_route_9_ndr and top_route_10_retry trials and top_groute_1 to top_groute_6,
+- ``top_route.rst``: top_route_1 to top_route_12, top_route_8_pre, eco_retry_1, the top_eco_9, top_route_9_ndr, top_route_10_retry and top_sram_1 trials and top_groute_1 to top_groute_6,
 - ``bench.rst``: the testbench, coverage and mutant rounds,
 - ``handoff.rst``: handoff_1 and the top floorplan check,
 - ``shift_exception.rst``: the shift cut on unselected D pins, timed on top_route_4,
 - ``lane_eco.rst``: the timing ECO stage, lane_eco_1 to lane_eco_5,
 - ``rtl_check.rst``: the lane's rtl check and the scratch runs rtl_names_1
   and rtl_names_2,
-- ``signoff.rst``: the sign-off runs signoff_1 to signoff_8 of ``make
-  signoff`` and the release run.
+- ``signoff.rst``: the sign-off runs signoff_1 to signoff_9 of ``make
+  signoff`` and the release runs.
 
 The layout pictures of the placed lane and top are ``agave_lane_place.png``
 and ``agave_top_place.png``, written by the flow's picture steps

@@ -769,3 +769,67 @@ side is unchanged. The path still meets setup with the 25 ps uncertainty
 included; it is not repaired by the ECO, which repairs only failing pins.
 Functional hold at FF is +0.83 ps (+1.77 ps before), again on a reset
 pipeline register of the top.
+
+-------------------------------------------------
+19. top_route_11 (signoff_9)
+-------------------------------------------------
+
+The top of signoff_9, from a clean ``make signoff`` of commit cfa4646 (the
+SRAM trunk of section 18). The tree balanced the groups as in top_sram_1
+(the SRAM groups at -138.4, -117.4, -139.8 and -125.7 ps; lane clock pins
+at 301.8 to 330.7 ps, lane registers at 510.5 ps, SS, placement
+estimates). Global route: no overflow, setup +102.2 ps at SS (top_sram_1
+read +79.2 ps from the same tree on a copy of signoff_8's placement; the
+FIFO read path of section 18 did not recur). Detailed route 2,150 s with
+no violation. ECO: 108 cells changed, 165 nets routed again, route
+1,318 s with no DRT-1231.
+
+.. code-block:: text
+
+   mode   corner check     before_ps  failing     after_ps  failing
+   func   FF     hold         -14.05       24         2.01        0
+   func   SS     setup        103.95        0       105.11        0
+   func   SS     hold          -8.45        1        11.75        0
+   func   TT     hold         -12.02        8         8.08        0
+   shift  FF     hold           1.99        0         2.01        0
+
+Its sign-off run failed electrical on the input of one split buffer,
+``slew_eco_39_10918`` (427.6 ps at SS against 320 ps), and was stopped
+before drc, levels and the project's checks had ended (``signoff.rst``,
+section 10). The ECO's slew split had taken 23 nets with 45 buffers, 14 of
+them single-load nets whose buffer midpoint lay on lane 5 or lane 6; the
+legalizer moved each off the lane, and one of them, the split of
+``wire6459`` to ``out4_i[15]``, ended 43 um north of its midpoint, in the
+strip above lane 5, with its input wire longer than the original net. A
+single-load net that crosses a lane has no place for a buffer between its
+ends, since the lane is a hard block: a buffer beside either end leaves the
+long wire on one side of it. Commit f412fc0 leaves such groups as they
+are; its repair session on this routed top (a scratch database) left the
+14 groups and added 31 buffers, with 5 pins over the limit in its own
+reading, as before.
+
+-------------------------------------------------
+20. top_route_12 (signoff_9, after commit f412fc0)
+-------------------------------------------------
+
+top_route_11's routed database (``7_route.odb``) with the ECO of commit
+f412fc0, which ``make signoff`` ran again on signoff_9's build once the
+commit was pulled into its clone (the stamps of the stages before the ECO
+were unchanged). The slew split left the 14 single-load groups whose
+buffer would have stood on lane 5 or lane 6 and took 23 nets with 31
+buffers; 94 cells changed, 140 nets routed again, route 1,458 s with no
+DRT-1231.
+
+.. code-block:: text
+
+   mode   corner check     before_ps  failing     after_ps  failing
+   func   FF     hold         -14.05       24         2.01        0
+   func   SS     setup        103.95        0       105.11        0
+   func   SS     hold          -8.45        1        11.75        0
+   func   TT     hold         -12.02        8         8.08        0
+   shift  FF     hold           1.99        0         2.01        0
+
+Sign-off: SIGNOFF PASS agave_top, 29 passed (``signoff.rst``, section 10).
+The worst slew is 316.0 ps at SS on ``out7_q[23]$_DFF_P_/D``, 4 ps under
+the limit, and ``out4_i[15]``, whose split failed in top_route_11, reads
+301.2 ps at TT unsplit.
