@@ -13,24 +13,21 @@ pins and two supply pins. Its function, registers and the ring protocol are
 given in the AGAVE-SIC Specification and the AGAVE-SIC Interface
 Specification.
 
-The figures of this note come from signoff_7, and stand in tables with the
-run that produced them. Its lane is signed off; its top is not (two sign-off
-checks fail, drc and electrical, given in the README). The later clean run,
-signoff_8, repeats the lane and has no routed top of its own (its top
-stopped at the ECO route), so the hand-off views of this note remain those
-of signoff_7. The runs named in this note are listed in the following
+The figures of this note come from signoff_9, the run of record, in which
+both levels are signed off (SIGNOFF PASS), and stand in tables with the run
+that produced them. The runs named in this note are listed in the following
 table.
 
 =============  ============================================================
 Run            Content
 =============  ============================================================
-lane_route_10  routed lane of signoff_7, with its sign-off run (SIGNOFF
+lane_route_12  routed lane of signoff_9, with its sign-off run (SIGNOFF
                PASS) and the project's lane measurements
-top_route_9    routed top of signoff_7, with its sign-off run, the
-               project's measurements (``make measure``) and scan and reset
-               simulations
-handoff_2      ``make handoff`` and the read-back of every view, on the
-               databases of signoff_7
+top_route_12   routed top of signoff_9, with its sign-off run (SIGNOFF
+               PASS), the project's measurements (``make measure``) and
+               scan and reset simulations
+handoff_3      ``make handoff`` and the read-back of every view, on the
+               databases of signoff_9
 =============  ============================================================
 
 -----------------
@@ -75,11 +72,11 @@ enter every arc. The SDCs source the sign-off tool's ``sdc.tcl`` for
 ``at_mean_arrival``, which must be present where they are read.
 
 Each view is read back by the tool that consumes it, and a view that does not
-load fails ``make handoff``. The results of handoff_2 are given in the
+load fails ``make handoff``. The results of handoff_3 are given in the
 following table.
 
 ============================  =========  ===============================================
-Check                         Tool       Result (handoff_2)
+Check                         Tool       Result (handoff_3)
 ============================  =========  ===============================================
 LEF                           OpenROAD   block 463.644 x 231.822 um, 941 signal pins,
                                          VDD and VSS, no obstruction in the keep-out
@@ -87,17 +84,11 @@ Liberty SS, TT, FF            OpenSTA    each loads, 943 pins equal to the LEF's
 GDS                           KLayout    top cell agave_top, 166 cells, 8 agave_lane and
                                          16 fakeram7_256x32 placements, outline equal to
                                          the LEF, no mask shape in the keep-out
-top netlist and SPEF, func    OpenSTA    setup +57.20 ps at SS, sign-off +57.20 ps
+top netlist and SPEF, func    OpenSTA    setup +105.11 ps at SS, sign-off +105.11 ps
 lane netlist and SPEF, func   OpenSTA    setup +1.09 ps at SS, sign-off +1.09 ps
-top and lane, shift           OpenSTA    both load and time at SS (setup +1,570.30 and
+top and lane, shift           OpenSTA    both load and time at SS (setup +1,571.71 and
                                          +5.53 ps)
 ============================  =========  ===============================================
-
-The first ``make handoff`` on signoff_7 failed on the lane's functional
-read-back (-6.86 ps against +1.09 ps), because the check read the
-constraints before the parasitics and so counted the port budgets from
-another register; it now reads the parasitics first, and handoff_2 is the
-repeated check.
 
 The functional setup slack of each netlist must agree with its level's last
 recorded sign-off figure within 2 ps. Both come from the same netlist,
@@ -115,57 +106,58 @@ Every functional clock enters at its own port, passes a clock mux at the top
 beside the port, and selects scan_clk while ``scan_mode`` is high. The
 insertion delay from each clock pin is given in the following table, in ps,
 for an ideal edge at the pin, read in the hand-off session of each corner
-(handoff_2, ``build/handoff/reports/clocks_*.txt``). Lane registers are
+(handoff_3, ``build/handoff/reports/clocks_*.txt``). Lane registers are
 reached through the lane clock pin and the lane's own tree, whose range is
 taken from the lane's timing view.
 
 ==========  ======  ============  ============  ===========
 Pin         Corner  Top regs      Lane pins     Lane tree
 ==========  ======  ============  ============  ===========
-core_clk    SS      370.0-492.2   230.4-255.1   170.5-220.8
-core_clk    TT      278.8-373.8   174.5-195.1   127.8-163.5
-core_clk    FF      227.0-307.5   144.0-162.4   103.5-131.1
-ref_clk     SS      281.5-446.3   none          none
-ref_clk     TT      208.8-341.3   none          none
-ref_clk     FF      169.7-282.8   none          none
-ring_clk    SS      372.3-513.3   346.7-380.8   62.1-77.5
-ring_clk    TT      274.7-380.5   257.5-287.6   48.5-61.7
-ring_clk    FF      219.7-312.0   208.8-236.4   40.5-53.1
-rx_clk_k    SS      none          39.5-111.7    76.0-85.7
-rx_clk_k    TT      none          30.2-80.5     57.1-64.7
-rx_clk_k    FF      none          24.6-63.0     46.5-53.1
+core_clk    SS      370.3-494.5   231.1-255.2   170.5-220.8
+core_clk    TT      279.2-376.4   175.2-195.4   127.8-163.5
+core_clk    FF      226.7-310.3   144.7-162.7   103.5-131.1
+ref_clk     SS      283.4-446.8   none          none
+ref_clk     TT      209.9-341.7   none          none
+ref_clk     FF      170.6-283.1   none          none
+ring_clk    SS      384.7-517.5   348.7-382.8   62.1-77.5
+ring_clk    TT      284.0-389.9   257.4-287.1   48.5-61.7
+ring_clk    FF      228.1-320.3   207.5-234.5   40.5-53.1
+rx_clk_k    SS      none          39.5-116.2    76.0-85.7
+rx_clk_k    TT      none          30.2-83.5     57.1-64.7
+rx_clk_k    FF      none          24.6-65.5     46.5-53.1
 ==========  ======  ============  ============  ===========
 
 Each rx_clk_k reaches lane k only, and the range is over the eight lanes.
-The flat timing of top_route_9 (``make measure-flat``) gives 478.9 ps at SS,
-361.5 ps at TT and 296.7 ps at FF from the core_clk pin to the latest
-register, against the 600 ps target, and 81.4 / 64.0 / 54.8 ps of skew
-across the levels, against 100 ps. The SRAM clock pins stand 100.6 ps ahead
-of the mean lane register at SS (planned 130 ps), the output bank 1.3 ps
-ahead and the launch registers into the lanes 3.4 ps behind.
+The flat timing of top_route_12 (``make measure-flat``) gives 480.4 ps at
+SS, 362.8 ps at TT and 297.9 ps at FF from the core_clk pin to the latest
+register, against the 600 ps target, and 82.3 / 64.6 / 55.2 ps of skew
+across the levels, against 100 ps. The SRAM clock pins stand 133.9 ps ahead
+of the mean lane register at SS (planned 130 ps), the output bank 3.9 ps
+behind, the launch registers into the lanes 3.4 ps behind and the top's
+other registers 8.1 ps ahead.
 
 The port budgets of section 4 count from the clock arrival at one register,
 the one nearest the mean arrival over the registers of that clock, which the
 constraints choose with ``at_mean_arrival``. The registers and their arrivals
 in the timing of the top's hand-off netlist with its SPEF and constraints,
 with the driving cell on the clock ports, are given in the following table
-(handoff_2, SS).
+(handoff_3, SS).
 
 ==========  ======================================================  ===========
 Clock       Register clock pin                                      Arrival
 ==========  ======================================================  ===========
-core_clk    lane_core_reset_n[6]$_DFF_P_                            436.8 ps
-ref_clk     u_reference_channel_5.u_fifo.entry[10][10]$_DFFE_PP_    314.3 ps
-ring_clk    u_reset_distribution.lane_pipeline[7].ring_stage[0]     455.2 ps
+core_clk    u_reference_channel_5.u_fifo.rd_gray[2]$_SDFFE_PP0P_    425.6 ps
+ref_clk     u_reference_channel_2.u_fifo.entry[7][17]$_DFFE_PP_     328.0 ps
+ring_clk    u_ring_node.request_data[3]$_SDFFE_PN0P_                438.2 ps
 rx_clk_k    u_lane_k/rx_clk                                         73.7 to
-                                                                    109.7 ps
-scan_clk    scan_lockup_4_33883, shift mode                         623.2 ps
+                                                                    113.9 ps
+scan_clk    scan_lockup_3_33880, shift mode                         631.8 ps
 ==========  ======================================================  ===========
 
 Note that a session which holds the routed database leaves the lanes and
 SRAMs out of that choice. The timing models were written in such a session,
-so their budgets count from the mean over the top's own registers (420.6 ps
-for core_clk at SS, 315.8 ps at TT, 256.7 ps at FF) and, for rx_clk_k, from
+so their budgets count from the mean over the top's own registers (422.5 ps
+for core_clk at SS, 317.6 ps at TT, 258.4 ps at FF) and, for rx_clk_k, from
 the edge at the port.
 
 ----------------
@@ -254,8 +246,8 @@ the following table.
 ==========  ======  =================================  ==============
 Level       Limit   Measured                           Run
 ==========  ======  =================================  ==============
-agave_lane  1 %     0.18 %                             lane_route_10
-agave_top   2 %     1.31 %                             top_route_9
+agave_lane  1 %     0.18 %                             lane_route_12
+agave_top   2 %     1.31 %                             top_route_12
 ==========  ======  =================================  ==============
 
 --------------
@@ -273,10 +265,10 @@ not on a chain. The chain figures are given in the following table.
 ==============================  =====================  ==============
 Figure                          Value                  Run
 ==============================  =====================  ==============
-chains                          8                      top_route_9
-flops per chain                 5,239 to 5,248         top_route_9
-flops per lane segment          581 or 582             lane_route_10
-lockup latches per segment      2 or 3                 lane_route_10
+chains                          8                      top_route_12
+flops per chain                 5,239 to 5,248         top_route_12
+flops per lane segment          581 or 582             lane_route_12
+lockup latches per segment      2 or 3                 lane_route_12
 shift clock                     scan_clk, 100 MHz      constraints
 ==============================  =====================  ==============
 
@@ -327,16 +319,17 @@ The figures of the last recorded runs are given in the following table.
 Level       Limit   Cells      Area               Hold func SS / TT / FF    Hold shift SS / TT / FF
 ==========  ======  =========  =================  ========================  ========================
 agave_lane  < 8 %   1,985      144.9 um2, 3.09 %  +16.5 / +6.5 / +2.2 ps    +21.0 / +7.1 / +1.6 ps
-agave_top   < 10 %  4,368      318.4 um2, 8.22 %  +3.8 / +6.3 / +0.05 ps    +16.1 / +6.3 / +0.05 ps
+agave_top   < 10 %  3,923      286.0 um2, 7.43 %  +11.8 / +8.1 / +2.0 ps    +11.8 / +8.1 / +2.0 ps
 ==========  ======  =========  =================  ========================  ========================
 
 The shares are of the level's own standard-cell area (4,691.2 um2 in a lane,
-3,873.4 um2 at the top), from ``make measure`` on signoff_7
+3,847.7 um2 at the top), from ``make measure`` on signoff_9
 (``scripts/hold_area.tcl``), and the hold figures are the sign-off runs' of
-lane_route_10 and top_route_9. Flat timing of both levels together reads
-functional hold at SS 4.6 ps short on seven ring_out registers behind lane 7
-(``signoff/pending``), 8.4 ps under the top's own reading with the lane
-views; an integrator who times the block flat should expect that margin.
+lane_route_12 and top_route_12. Flat timing of both levels together, with
+every lane's SPEF, reads functional hold of +11.8 / +8.1 / +2.0 ps and
+shift hold of +11.8 / +8.1 / +2.0 ps at SS / TT / FF, the same as the top's
+own reading with the lane views at the 0.1 ps to which the flat figures
+are rounded.
 
 -------------------------
 10. Saturation threshold
@@ -356,8 +349,9 @@ clipped sample at or below the threshold is adapted on as a normal sample.
 -----------------------
 
 The testbench figures of record are given in the following table. They come
-from the bench of signoff_7's sign-off runs (both levels, commit 680cd51),
-and are recorded in ``runs/signoff.csv``.
+from the bench of signoff_9's sign-off runs (both levels, commits cfa4646
+and f412fc0, whose RTL and bench are the same), and are recorded in
+``runs/signoff.csv``.
 
 ==================  ========  =========
 Figure              Value     Goal

@@ -84,3 +84,34 @@ off its tracks and an open M3 in the keep-out, and the check fails with:
 
 Scan chains are stitched after placement, so the floorplan mode does not
 follow them.
+
+--------------
+3. handoff_3
+--------------
+
+``make handoff`` was run in signoff_9's clone after its ``make signoff`` had
+ended, on the final databases of lane_route_12 and top_route_12, beside the
+top's release run. No flow stage ran again (every stamp was unchanged); it
+wrote the views and read each one back, and ended with status 0. The
+read-back:
+
+=============================  =========================================
+Check                          Result
+=============================  =========================================
+LEF, OpenROAD                  class BLOCK, 463.644 x 231.822 um, 941
+                               signal pins, VDD and VSS, 0 layers
+                               obstructed in the keep-out
+Liberty SS, TT, FF, OpenSTA    943 pins each, equal to the LEF
+GDS, KLayout                   top agave_top, 166 cells, 8 lanes and 16
+                               SRAMs placed, outline equal to the LEF, no
+                               mask shape in the keep-out
+top, func, SS                  +105.11 ps setup, sign-off +105.11 ps
+lane, func, SS                 +1.09 ps setup, sign-off +1.09 ps
+top and lane, shift, SS        +1,571.71 ps and +5.53 ps setup
+=============================  =========================================
+
+The port budgets of the top's netlist count, at SS, from
+``u_reference_channel_5.u_fifo.rd_gray[2]`` (core_clk, 425.6 ps),
+``u_reference_channel_2.u_fifo.entry[7][17]`` (ref_clk, 328.0 ps),
+``u_ring_node.request_data[3]`` (ring_clk, 438.2 ps), each lane's rx_clk
+pin (73.7 to 113.9 ps) and ``scan_lockup_3_33880`` in shift (631.8 ps).

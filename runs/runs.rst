@@ -117,7 +117,6 @@ and ``agave_top_place.png``, written by the flow's picture steps
 (``flow/lib/picture.tcl``, ``flow/agave_top/picture.tcl``), and those of the
 routed lane and top are ``agave_lane_route.png`` and ``agave_top_route.png``,
 written by ``flow/lib/route_picture.tcl`` (``make pictures``) from the final
-databases of signoff_7. ``signoff.csv`` holds the lane's figures of signoff_8
-(the same as signoff_7's) and the top's of signoff_7, the top's last
-sign-off run in a clean ``make signoff``; the trial top_route_10_retry
-recorded its figures only in its own worktree.
+databases of signoff_9. ``signoff.csv`` holds the figures of signoff_9's
+recording runs of both levels (the lane's rows are the same as signoff_8's),
+against which its release runs' record checks passed.

@@ -256,3 +256,122 @@ flat, for want of the top's netlist. ``make signoff`` exited with status 1.
 
 The retry's fix (commit 0c6bf1a) was tried on a copy of this build,
 top_route_10_retry (``top_route.rst``, section 17), not in a clean run.
+
+-----------------
+10. signoff_9
+-----------------
+
+``make signoff`` was run from a fresh clone of commit cfa4646 with an empty
+build folder (started 11:15 UTC). The clone was not moved during the run,
+no stamp was copied and no stage was skipped. Commit cfa4646 is 1fa9e61 (the
+ECO's slew split off clock nets) with the SRAM groups on a clock trunk of
+their own (``top_route.rst``, section 18).
+
+The lane (lane_route_12) repeats lane_route_11: its recorded figures are
+the same, and its record left ``signoff.csv`` unchanged. Detailed route
+3,653 s and the ECO's route 1,925 s (16 cells changed), with other runs
+beside it. Its sign-off run:
+
+.. code-block:: text
+
+   SIGNOFF PASS agave_lane: 27 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults, record
+
+The lane's release run on the same build (``signoff run
+signoff/agave_lane.toml --release``, own output folder, started after the
+lane's sign-off run, beside the top's flow):
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS agave_lane: 28 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults
+
+The top (top_route_11, ``top_route.rst``, section 19) routed with no
+violation and its ECO's route ended clean with no DRT-1231. Its sign-off run
+failed electrical on one pin:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 278 s
+           fail slew/func/SS: 1 pins over; worst slew_eco_39_10918/A 0.4276 ns (at most 0.32)
+           fail slew/func/TT: 1 pins over; worst slew_eco_39_10918/A 0.4202 ns (at most 0.32)
+           fail slew/func/FF: 1 pins over; worst slew_eco_39_10918/A 0.4173 ns (at most 0.32)
+
+and the same pin in shift. Every check that had ended by then passed (lock,
+size, structure, design, equiv, grid, parasitics, slack, placement,
+crossings, corners, coverage, rtl, bench, gatesim, macros, power, clocks,
+constrained, exceptions, sdc, lvs, routing, ir, mutants). The cause is in
+the ECO's slew split: the net from ``wire6459`` (a BUFx12f in the channel
+east of lane 5) to ``out4_i[15]`` (308.3 ps in the ECO's reading of the
+routed top, under the limit and over the split's 85 %) has one load, so
+the split put its buffer at the midpoint of driver and load, which lies on
+lane 5; legalization moved it 43 um north, to the strip above the lane,
+and its input wire grew longer than the net it was to split. The run was
+stopped at 14:57 UTC, before drc, levels and the project's checks had
+ended, and commit f412fc0 makes the split leave every group whose buffer
+would stand on a lane or an SRAM.
+
+Commit f412fc0 was pulled into the same clone and ``make signoff`` was run
+again there (started 15:00 UTC). The content stamps of every stage before
+the top's ECO were unchanged, so it ran the lane's sign-off again, the
+top's ECO and every stage after it (top_route_12, ``top_route.rst``,
+section 20), the top's sign-off and the project's checks. This is the run
+of record. It is not a clean run from an empty build with one commit: the
+lane and the top up to its routed database come from the first pass of
+commit cfa4646, whose flow files for those stages are the same in
+f412fc0.
+
+.. code-block:: text
+
+   SIGNOFF PASS agave_lane: 27 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults, record
+   SIGNOFF PASS agave_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+   faults, record
+
+The top's figures: setup +105.11 ps at SS (``u_reference_channel_0``'s FIFO
+read pointer to ``lane_ref_data[4]``); hold +11.75 / +8.08 / +2.01 ps at SS
+/ TT / FF in both modes; clock slew 39.6 ps at TT; worst slew 316.0 ps at SS
+(``out7_q[23]$_DFF_P_/D``); IR drop 1.29 % on VDD and 1.31 % on VSS; power
+156.4 mW at TT with each lane at its own run's 10.35 mW; drc passed on 226
+of the die's 1,128 windows; levels passed on the lane's run of the same
+build; die 107,483 um2 against the goal of 107,500 um2. Its record wrote
+the top's rows of ``signoff.csv``; the lane's rows were unchanged.
+
+The project's checks (``make checks``) passed every figure: lane hold
+buffers 3.09 %, top 7.43 %; SLVT 10.64 % lane, 6.07 % top, 10.22 % chip;
+channels 9.98 to 10.03 um with no logic; flat timing with every lane's
+SPEF, no driver without parasitics: setup +7.3 ps at SS, functional hold
++11.8 / +8.1 / +2.0 ps and shift hold +11.8 / +8.1 / +2.0 ps at SS / TT / FF,
+core_clk insertion from the top root 480.4 / 362.8 / 297.9 ps, skew across
+the levels 82.3 / 64.6 / 55.2 ps, group offsets at SS: SRAM -133.9 ps
+(window -160 to -100), bank +3.9, launch +3.4, top -8.1 ps; scan: 8
+chains of 5,239 to 5,248 flops shift at the top and 8 lane chains of 581
+or 582 flops in the lane; reset: the four-state simulations pass at both
+levels; the top's floorplan check: 22 passed. ``make signoff`` ended with
+status 0 at 16:32 UTC.
+
+The release runs on the same build, each with its own output folder and no
+``--record`` (``signoff run signoff/agave_lane.toml --release`` after the
+first pass, ``signoff run signoff/agave_top.toml --release`` after the
+second pass's top sign-off, beside the project's checks and ``make
+handoff``):
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS agave_lane: 28 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS agave_top: 30 passed; not applicable: frozen, antenna, rebuilt,
+   faults
+
+Release 1.0 is recorded on these two runs.
+
+The lane's release run judged the first pass's lane, which the second
+pass did not change (its sign-off run of the second pass recorded the same
+figures). ``make handoff`` and ``make pictures`` followed on the same build
+(handoff_3, ``handoff.rst``, section 3).

@@ -808,9 +808,9 @@ are; its repair session on this routed top (a scratch database) left the
 14 groups and added 31 buffers, with 5 pins over the limit in its own
 reading, as before.
 
--------------------------------------------------
+----------------------------------------------------
 20. top_route_12 (signoff_9, after commit f412fc0)
--------------------------------------------------
+----------------------------------------------------
 
 top_route_11's routed database (``7_route.odb``) with the ECO of commit
 f412fc0, which ``make signoff`` ran again on signoff_9's build once the
