@@ -412,7 +412,16 @@ proc make_region {name box members} {
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]
     set group [odb::dbGroup_create $region $name]
-    set members [lsort -unique $members]
+    # Members join in name order. A list of handles sorts by address, which
+    # changes from one session to the next, and the group's order steers
+    # global placement: two clean runs of one commit (signoff_9 and
+    # signoff_10) placed the top apart and met setup at the routed top's
+    # ECO by +103.95 and +66.33 ps.
+    set named [dict create]
+    foreach inst $members {
+        dict set named [$inst getName] $inst
+    }
+    set members [lmap inst_name [lsort [dict keys $named]] {dict get $named $inst_name}]
     foreach inst $members {
         $group addInst $inst
     }
