@@ -113,20 +113,43 @@ proc eco_pin_centre {pin} {
 # buffers as the common hold repair places them, up to that margin.
 set lane_hold_margin 12.0
 
+# The ECO's routing also moves endpoints that it does not edit. In
+# signoff_10, txref_data_port[11] read +0.32 ps at FF before the ECO and
+# -0.02 ps after it, with no cell of its path changed, and sign-off failed
+# it. Every other endpoint that reads from zero to hold_guard at some corner
+# takes delay buffers in the same way, up to the level's hold margin.
+set hold_guard 2.0
+
 proc eco_lane_hold {} {
-    set endpoints [dict create]
+    set lowest [dict create]
+    set from_lane [dict create]
     foreach corner $::corners {
         foreach entry [read_endpoints $::report_dir/eco_before_func_${corner}.txt] {
             lassign $entry check endpoint startpoint slack
-            if {$check ne "hold" || ![string match u_lane_* $startpoint]} continue
-            if {$slack < $::lane_hold_margin} {
-                dict set endpoints $endpoint 1
+            if {$check ne "hold"} continue
+            if {![dict exists $lowest $endpoint] || $slack < [dict get $lowest $endpoint]} {
+                dict set lowest $endpoint $slack
             }
+            if {[string match u_lane_* $startpoint]} {
+                dict set from_lane $endpoint 1
+            }
+        }
+    }
+    set endpoints [dict create]
+    set guarded 0
+    dict for {endpoint slack} $lowest {
+        if {[dict exists $from_lane $endpoint]} {
+            if {$slack < $::lane_hold_margin} {
+                dict set endpoints $endpoint $::lane_hold_margin
+            }
+        } elseif {$slack >= 0 && $slack < $::hold_guard} {
+            dict set endpoints $endpoint $::hold_margin
+            incr guarded
         }
     }
     set delay_cells [list BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L]
     set count 0
-    foreach endpoint [dict keys $endpoints] {
+    dict for {endpoint target} $endpoints {
         set pin [find_endpoint $endpoint]
         if {$pin eq ""} continue
         foreach {check delay} {setup max hold min} {
@@ -136,7 +159,7 @@ proc eco_lane_hold {} {
                     [expr {[endpoint_slack $pin $delay $corner] - $slack}]
             }
         }
-        for {set tries 0} {$tries < 4 && [reported_slack $pin hold] < $::lane_hold_margin} {incr tries} {
+        for {set tries 0} {$tries < 4 && [reported_slack $pin hold] < $target} {incr tries} {
             incr count
             set name hold_eco_lane_${count}_
             insert_buffer -load_pins $pin -buffer_cell [lindex $delay_cells 0] \
@@ -162,7 +185,20 @@ proc eco_lane_hold {} {
         }
         puts [format "lane hold: %s now %.2f ps" $endpoint [reported_slack $pin hold]]
     }
-    puts "lane hold: [dict size $endpoints] endpoints under $::lane_hold_margin ps, $count buffers"
+    puts "lane hold: [expr {[dict size $endpoints] - $guarded}] endpoints from the lanes under $::lane_hold_margin ps,\
+        $guarded others under $::hold_guard ps, $count buffers"
+}
+
+# The block whose outline meets the box from (x1, y1) to (x2, y2), in
+# database units.
+proc eco_block_under {macros x1 y1 x2 y2} {
+    foreach {macro box} $macros {
+        if {max($x1, $x2) >= [$box xMin] && min($x1, $x2) <= [$box xMax]
+            && max($y1, $y2) >= [$box yMin] && min($y1, $y2) <= [$box yMax]} {
+            return $macro
+        }
+    }
+    return ""
 }
 
 proc eco_level_repair {} {
@@ -200,7 +236,13 @@ proc eco_level_repair {} {
     # a single load behind lane 5 (wire6459 to out4_i[15], 308 ps in the
     # ECO's reading) put its buffer's midpoint on the lane, legalization
     # moved it 43 um north, and sign-off read 427.6 ps at the buffer's input.
-    # Such a group is left as it is.
+    # A single load then takes its buffer at a corner of the L between
+    # driver and load, on the driver's side of the block, so that the new
+    # buffer drives the wire over the block and the driver only the leg
+    # beside it. In signoff_10, where such loads were left as they were,
+    # place5246 drove out7_i[15] 104 um across lane 6 and 50 um along its
+    # edge, and sign-off read 332.6 ps. A group with no such corner is left
+    # as it is.
     set macros {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -229,11 +271,18 @@ proc eco_level_repair {} {
                 set x [expr {($x + $driver_x) / 2.0}]
                 set y [expr {($y + $driver_y) / 2.0}]
             }
-            set covering ""
-            foreach {macro box} $macros {
-                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-                    set covering $macro
-                    break
+            set covering [eco_block_under $macros $x $y $x $y]
+            if {$covering ne "" && [llength $loads] == 1} {
+                lassign [eco_pin_centre [lindex $members 0]] load_x load_y
+                foreach {corner_x corner_y} [list $driver_x $load_y $load_x $driver_y] {
+                    if {[eco_block_under $macros $driver_x $driver_y $corner_x $corner_y] eq ""} {
+                        puts [format "slew split: %s, single load, buffer at the corner (%.1f, %.1f) um beside %s" \
+                            $name [expr {$corner_x / $dbu}] [expr {$corner_y / $dbu}] $covering]
+                        set x $corner_x
+                        set y $corner_y
+                        set covering ""
+                        break
+                    }
                 }
             }
             if {$covering ne ""} {
