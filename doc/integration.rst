@@ -13,7 +13,7 @@ pins and two supply pins. Its function, registers and the ring protocol are
 given in the AGAVE-SIC Specification and the AGAVE-SIC Interface
 Specification.
 
-The figures of this note come from signoff_9, the run of record, in which
+The figures of this note come from signoff_10, the run of record, in which
 both levels are signed off (SIGNOFF PASS), and stand in tables with the run
 that produced them. The runs named in this note are listed in the following
 table.
@@ -21,13 +21,13 @@ table.
 =============  ============================================================
 Run            Content
 =============  ============================================================
-lane_route_12  routed lane of signoff_9, with its sign-off run (SIGNOFF
+lane_route_13  routed lane of signoff_10, with its sign-off run (SIGNOFF
                PASS) and the project's lane measurements
-top_route_12   routed top of signoff_9, with its sign-off run (SIGNOFF
+top_route_14   routed top of signoff_10, with its sign-off run (SIGNOFF
                PASS), the project's measurements (``make measure``) and
                scan and reset simulations
-handoff_3      ``make handoff`` and the read-back of every view, on the
-               databases of signoff_9
+handoff_4      ``make handoff`` and the read-back of every view, on the
+               databases of signoff_10
 =============  ============================================================
 
 -----------------
@@ -72,11 +72,11 @@ enter every arc. The SDCs source the sign-off tool's ``sdc.tcl`` for
 ``at_mean_arrival``, which must be present where they are read.
 
 Each view is read back by the tool that consumes it, and a view that does not
-load fails ``make handoff``. The results of handoff_3 are given in the
+load fails ``make handoff``. The results of handoff_4 are given in the
 following table.
 
 ============================  =========  ===============================================
-Check                         Tool       Result (handoff_3)
+Check                         Tool       Result (handoff_4)
 ============================  =========  ===============================================
 LEF                           OpenROAD   block 463.644 x 231.822 um, 941 signal pins,
                                          VDD and VSS, no obstruction in the keep-out
@@ -84,9 +84,9 @@ Liberty SS, TT, FF            OpenSTA    each loads, 943 pins equal to the LEF's
 GDS                           KLayout    top cell agave_top, 166 cells, 8 agave_lane and
                                          16 fakeram7_256x32 placements, outline equal to
                                          the LEF, no mask shape in the keep-out
-top netlist and SPEF, func    OpenSTA    setup +105.11 ps at SS, sign-off +105.11 ps
+top netlist and SPEF, func    OpenSTA    setup +72.51 ps at SS, sign-off +72.50 ps
 lane netlist and SPEF, func   OpenSTA    setup +1.09 ps at SS, sign-off +1.09 ps
-top and lane, shift           OpenSTA    both load and time at SS (setup +1,571.71 and
+top and lane, shift           OpenSTA    both load and time at SS (setup +1,568.37 and
                                          +5.53 ps)
 ============================  =========  ===============================================
 
@@ -106,33 +106,33 @@ Every functional clock enters at its own port, passes a clock mux at the top
 beside the port, and selects scan_clk while ``scan_mode`` is high. The
 insertion delay from each clock pin is given in the following table, in ps,
 for an ideal edge at the pin, read in the hand-off session of each corner
-(handoff_3, ``build/handoff/reports/clocks_*.txt``). Lane registers are
+(handoff_4, ``build/handoff/reports/clocks_*.txt``). Lane registers are
 reached through the lane clock pin and the lane's own tree, whose range is
 taken from the lane's timing view.
 
 ==========  ======  ============  ============  ===========
 Pin         Corner  Top regs      Lane pins     Lane tree
 ==========  ======  ============  ============  ===========
-core_clk    SS      370.3-494.5   231.1-255.2   170.5-220.8
-core_clk    TT      279.2-376.4   175.2-195.4   127.8-163.5
-core_clk    FF      226.7-310.3   144.7-162.7   103.5-131.1
-ref_clk     SS      283.4-446.8   none          none
-ref_clk     TT      209.9-341.7   none          none
-ref_clk     FF      170.6-283.1   none          none
-ring_clk    SS      384.7-517.5   348.7-382.8   62.1-77.5
-ring_clk    TT      284.0-389.9   257.4-287.1   48.5-61.7
-ring_clk    FF      228.1-320.3   207.5-234.5   40.5-53.1
-rx_clk_k    SS      none          39.5-116.2    76.0-85.7
-rx_clk_k    TT      none          30.2-83.5     57.1-64.7
-rx_clk_k    FF      none          24.6-65.5     46.5-53.1
+core_clk    SS      372.0-498.6   231.7-254.8   170.5-220.8
+core_clk    TT      279.5-380.0   175.8-194.7   127.8-163.5
+core_clk    FF      226.5-313.9   145.2-162.1   103.5-131.1
+ref_clk     SS      283.5-448.1   none          none
+ref_clk     TT      210.0-342.7   none          none
+ref_clk     FF      170.7-284.0   none          none
+ring_clk    SS      371.1-511.9   342.6-376.9   62.1-77.5
+ring_clk    TT      274.2-381.4   253.8-283.8   48.5-61.7
+ring_clk    FF      219.5-313.1   205.7-232.9   40.5-53.1
+rx_clk_k    SS      none          39.5-114.6    76.0-85.7
+rx_clk_k    TT      none          30.2-82.4     57.1-64.7
+rx_clk_k    FF      none          24.6-64.6     46.5-53.1
 ==========  ======  ============  ============  ===========
 
 Each rx_clk_k reaches lane k only, and the range is over the eight lanes.
-The flat timing of top_route_12 (``make measure-flat``) gives 480.4 ps at
-SS, 362.8 ps at TT and 297.9 ps at FF from the core_clk pin to the latest
-register, against the 600 ps target, and 82.3 / 64.6 / 55.2 ps of skew
-across the levels, against 100 ps. The SRAM clock pins stand 133.9 ps ahead
-of the mean lane register at SS (planned 130 ps), the output bank 3.9 ps
+The flat timing of top_route_14 (``make measure-flat``) gives 478.9 ps at
+SS, 361.5 ps at TT and 296.8 ps at FF from the core_clk pin to the latest
+register, against the 600 ps target, and 80.1 / 62.8 / 53.6 ps of skew
+across the levels, against 100 ps. The SRAM clock pins stand 135.4 ps ahead
+of the mean lane register at SS (planned 130 ps), the output bank 3.6 ps
 behind, the launch registers into the lanes 3.4 ps behind and the top's
 other registers 8.1 ps ahead.
 
@@ -141,23 +141,23 @@ the one nearest the mean arrival over the registers of that clock, which the
 constraints choose with ``at_mean_arrival``. The registers and their arrivals
 in the timing of the top's hand-off netlist with its SPEF and constraints,
 with the driving cell on the clock ports, are given in the following table
-(handoff_3, SS).
+(handoff_4, SS).
 
 ==========  ======================================================  ===========
 Clock       Register clock pin                                      Arrival
 ==========  ======================================================  ===========
-core_clk    u_reference_channel_5.u_fifo.rd_gray[2]$_SDFFE_PP0P_    425.6 ps
-ref_clk     u_reference_channel_2.u_fifo.entry[7][17]$_DFFE_PP_     328.0 ps
-ring_clk    u_ring_node.request_data[3]$_SDFFE_PN0P_                438.2 ps
+core_clk    lane_ref_data[57]$_DFF_P_                               425.9 ps
+ref_clk     u_reference_channel_2.u_fifo.entry[5][20]$_DFFE_PP_     327.9 ps
+ring_clk    u_ring_node.request_addr[0]$_SDFFE_PN0P_                425.9 ps
 rx_clk_k    u_lane_k/rx_clk                                         73.7 to
-                                                                    113.9 ps
-scan_clk    scan_lockup_3_33880, shift mode                         631.8 ps
+                                                                    112.4 ps
+scan_clk    scan_lockup_3_33880, shift mode                         638.1 ps
 ==========  ======================================================  ===========
 
 Note that a session which holds the routed database leaves the lanes and
 SRAMs out of that choice. The timing models were written in such a session,
-so their budgets count from the mean over the top's own registers (422.5 ps
-for core_clk at SS, 317.6 ps at TT, 258.4 ps at FF) and, for rx_clk_k, from
+so their budgets count from the mean over the top's own registers (422.9 ps
+for core_clk at SS, 317.9 ps at TT, 258.7 ps at FF) and, for rx_clk_k, from
 the edge at the port.
 
 ----------------
@@ -246,8 +246,8 @@ the following table.
 ==========  ======  =================================  ==============
 Level       Limit   Measured                           Run
 ==========  ======  =================================  ==============
-agave_lane  1 %     0.18 %                             lane_route_12
-agave_top   2 %     1.31 %                             top_route_12
+agave_lane  1 %     0.18 %                             lane_route_13
+agave_top   2 %     1.32 %                             top_route_14
 ==========  ======  =================================  ==============
 
 --------------
@@ -265,10 +265,10 @@ not on a chain. The chain figures are given in the following table.
 ==============================  =====================  ==============
 Figure                          Value                  Run
 ==============================  =====================  ==============
-chains                          8                      top_route_12
-flops per chain                 5,239 to 5,248         top_route_12
-flops per lane segment          581 or 582             lane_route_12
-lockup latches per segment      2 or 3                 lane_route_12
+chains                          8                      top_route_14
+flops per chain                 5,239 to 5,248         top_route_14
+flops per lane segment          581 or 582             lane_route_13
+lockup latches per segment      2 or 3                 lane_route_13
 shift clock                     scan_clk, 100 MHz      constraints
 ==============================  =====================  ==============
 
@@ -319,15 +319,15 @@ The figures of the last recorded runs are given in the following table.
 Level       Limit   Cells      Area               Hold func SS / TT / FF    Hold shift SS / TT / FF
 ==========  ======  =========  =================  ========================  ========================
 agave_lane  < 8 %   1,985      144.9 um2, 3.09 %  +16.5 / +6.5 / +2.2 ps    +21.0 / +7.1 / +1.6 ps
-agave_top   < 10 %  3,923      286.0 um2, 7.43 %  +11.8 / +8.1 / +2.0 ps    +11.8 / +8.1 / +2.0 ps
+agave_top   < 10 %  3,927      286.3 um2, 7.44 %  +10.5 / +7.6 / +2.4 ps    +10.5 / +7.6 / +2.4 ps
 ==========  ======  =========  =================  ========================  ========================
 
 The shares are of the level's own standard-cell area (4,691.2 um2 in a lane,
-3,847.7 um2 at the top), from ``make measure`` on signoff_9
+3,847.8 um2 at the top), from ``make measure`` on signoff_10
 (``scripts/hold_area.tcl``), and the hold figures are the sign-off runs' of
-lane_route_12 and top_route_12. Flat timing of both levels together, with
-every lane's SPEF, reads functional hold of +11.8 / +8.1 / +2.0 ps and
-shift hold of +11.8 / +8.1 / +2.0 ps at SS / TT / FF, the same as the top's
+lane_route_13 and top_route_14. Flat timing of both levels together, with
+every lane's SPEF, reads functional hold of +10.5 / +7.6 / +2.4 ps and
+shift hold of +10.5 / +7.6 / +2.4 ps at SS / TT / FF, the same as the top's
 own reading with the lane views at the 0.1 ps to which the flat figures
 are rounded.
 
@@ -349,8 +349,8 @@ clipped sample at or below the threshold is adapted on as a normal sample.
 -----------------------
 
 The testbench figures of record are given in the following table. They come
-from the bench of signoff_9's sign-off runs (both levels, commits cfa4646
-and f412fc0, whose RTL and bench are the same), and are recorded in
+from the bench of signoff_10's sign-off runs (both levels, commits f299c92
+and b95c3ab, whose RTL and bench are the same), and are recorded in
 ``runs/signoff.csv``.
 
 ==================  ========  =========

@@ -115,3 +115,34 @@ The port budgets of the top's netlist count, at SS, from
 ``u_reference_channel_2.u_fifo.entry[7][17]`` (ref_clk, 328.0 ps),
 ``u_ring_node.request_data[3]`` (ring_clk, 438.2 ps), each lane's rx_clk
 pin (73.7 to 113.9 ps) and ``scan_lockup_3_33880`` in shift (631.8 ps).
+
+--------------
+4. handoff_4
+--------------
+
+``make handoff`` was run in signoff_10's clone once the top's sign-off
+run of the second pass had ended, on the final databases of lane_route_13
+and top_route_14, beside the project's checks and the top's release run.
+No flow stage ran again; it wrote the views and read each one back, and
+ended with status 0. The read-back:
+
+=============================  =========================================
+Check                          Result
+=============================  =========================================
+LEF, OpenROAD                  class BLOCK, 463.644 x 231.822 um, 941
+                               signal pins, VDD and VSS, 0 layers
+                               obstructed in the keep-out
+Liberty SS, TT, FF, OpenSTA    943 pins each, equal to the LEF
+GDS, KLayout                   top agave_top, 166 cells, 8 lanes and 16
+                               SRAMs placed, outline equal to the LEF, no
+                               mask shape in the keep-out
+top, func, SS                  +72.51 ps setup, sign-off +72.50 ps
+lane, func, SS                 +1.09 ps setup, sign-off +1.09 ps
+top and lane, shift, SS        +1,568.37 ps and +5.53 ps setup
+=============================  =========================================
+
+The port budgets of the top's netlist count, at SS, from
+``lane_ref_data[57]`` (core_clk, 425.9 ps),
+``u_reference_channel_2.u_fifo.entry[5][20]`` (ref_clk, 327.9 ps),
+``u_ring_node.request_addr[0]`` (ring_clk, 425.9 ps), each lane's rx_clk
+pin (73.7 to 112.4 ps) and ``scan_lockup_3_33880`` in shift (638.1 ps).

@@ -71,10 +71,19 @@ top_sram_1          agave_top   ECO route     +23.62    0         +0.83     0   
 lane_route_12       agave_lane  GDS (ECO)     +1.09     0         +1.64     0         pass   4,691.2
 top_route_11        agave_top   GDS (ECO)     +105.11   0         +2.01     0         n/a    n/a
 top_route_12        agave_top   GDS (ECO)     +105.11   0         +2.01     0         pass   3,847.7
+lane_route_13       agave_lane  GDS (ECO)     +1.09     0         +1.64     0         pass   4,691.2
+top_route_13        agave_top   GDS (ECO)     +58.2     0         -0.02     0         n/a    n/a
+top_route_14        agave_top   GDS (ECO)     +72.5     0         +2.36     0         pass   3,847.8
 ==================  ==========  ============  ========  ========  ========  ========  =====  ==========
 
+lane_route_13 and top_route_14 are the levels of signoff_10, the run of
+record: SIGNOFF PASS at both levels. lane_route_13 is the same database as
+lane_route_12 (the same final DEF). top_route_13 is signoff_10's first top,
+whose sign-off failed slack and electrical and was stopped before drc
+ended; top_route_14 is its second top, built again from the floorplan after
+commits 35aa5b6 and b95c3ab (``top_route.rst``, sections 21 and 22).
 lane_route_12 and top_route_12 are the levels of signoff_9, the run of
-record: SIGNOFF PASS at both levels. top_route_11 is signoff_9's top with
+record before it. top_route_11 is signoff_9's top with
 the ECO of commit cfa4646, whose sign-off failed electrical on one pin and
 was stopped; top_route_12 is the same routed database with the ECO of
 commit f412fc0 (``top_route.rst``, sections 19 and 20). top_sram_1 is a
@@ -100,16 +109,16 @@ The records are:
 - ``taps_sweep.rst``: the TAPS choice from the first lane synthesis,
 - ``lane_place.rst``: lane_place_1 and lane_place_2,
 - ``top_place.rst``: top_place_1 and top_place_2,
-- ``lane_route.rst``: lane_route_1 to lane_route_9 (lane_route_10 of signoff_7, lane_route_11 of signoff_8 and lane_route_12 of signoff_9 repeat lane_route_9: their ECO repair reports and recorded sign-off figures are identical; they are recorded in ``signoff.rst``),
+- ``lane_route.rst``: lane_route_1 to lane_route_9 (lane_route_10 of signoff_7, lane_route_11 of signoff_8, lane_route_12 of signoff_9 and lane_route_13 of signoff_10 repeat lane_route_9: their ECO repair reports and recorded sign-off figures are identical; they are recorded in ``signoff.rst``),
 - ``top_cts.rst``: the top's clock tree runs top_cts_0 to top_cts_19 (top_cts_15 is recorded with top_groute_4),
-- ``top_route.rst``: top_route_1 to top_route_12, top_route_8_pre, eco_retry_1, the top_eco_9, top_route_9_ndr, top_route_10_retry and top_sram_1 trials and top_groute_1 to top_groute_6,
+- ``top_route.rst``: top_route_1 to top_route_14, top_route_8_pre, eco_retry_1, the top_eco_9, top_route_9_ndr, top_route_10_retry and top_sram_1 trials and top_groute_1 to top_groute_6,
 - ``bench.rst``: the testbench, coverage and mutant rounds,
-- ``handoff.rst``: handoff_1 and the top floorplan check,
+- ``handoff.rst``: handoff_1, the top floorplan check, handoff_3 and handoff_4,
 - ``shift_exception.rst``: the shift cut on unselected D pins, timed on top_route_4,
 - ``lane_eco.rst``: the timing ECO stage, lane_eco_1 to lane_eco_5,
 - ``rtl_check.rst``: the lane's rtl check and the scratch runs rtl_names_1
   and rtl_names_2,
-- ``signoff.rst``: the sign-off runs signoff_1 to signoff_9 of ``make
+- ``signoff.rst``: the sign-off runs signoff_1 to signoff_10 of ``make
   signoff`` and the release runs.
 
 The layout pictures of the placed lane and top are ``agave_lane_place.png``
@@ -117,6 +126,6 @@ and ``agave_top_place.png``, written by the flow's picture steps
 (``flow/lib/picture.tcl``, ``flow/agave_top/picture.tcl``), and those of the
 routed lane and top are ``agave_lane_route.png`` and ``agave_top_route.png``,
 written by ``flow/lib/route_picture.tcl`` (``make pictures``) from the final
-databases of signoff_9. ``signoff.csv`` holds the figures of signoff_9's
-recording runs of both levels (the lane's rows are the same as signoff_8's),
-against which its release runs' record checks passed.
+databases of signoff_10. ``signoff.csv`` holds the figures of signoff_10's
+recording runs of both levels, against which its release runs' record
+checks passed.

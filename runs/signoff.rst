@@ -375,3 +375,104 @@ The lane's release run judged the first pass's lane, which the second
 pass did not change (its sign-off run of the second pass recorded the same
 figures). ``make handoff`` and ``make pictures`` followed on the same build
 (handoff_3, ``handoff.rst``, section 3).
+
+-----------------
+11. signoff_10
+-----------------
+
+``make signoff`` was run from a fresh clone of commit f299c92 (the release
+commit of signoff_9) with an empty build folder, started 17:08 UTC, to
+repeat signoff_9 in one clean run.
+
+The lane (lane_route_13) repeats lane_route_12 bit for bit: its final DEF
+is identical to signoff_9's. Its sign-off run and its release run on the
+same build (own output folder, no ``--record``):
+
+.. code-block:: text
+
+   SIGNOFF PASS agave_lane: 27 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults, record
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS agave_lane: 28 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults
+
+The top (top_route_13, ``top_route.rst``, section 21) did not repeat
+signoff_9's, since the fence groups took their members in address order.
+Its sign-off run failed two checks:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 284 s
+           fail slew/func/SS: 1 pins over; worst out7_i[15]$_DFF_P_/D 0.3326 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst out7_i[15]$_DFF_P_/D 0.3326 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed, 285 s
+           fail hold/func/FF: -2.1e-05 ns (at least 0), txref_i[11] to txref_data_port[11]$_DFF_P_/D; 1 of 11260 endpoints miss, by 2.1e-05 ns in all
+
+Setup was +58.2 ps at SS. Every other check that had ended passed (lock,
+size, structure, crossings, design, equiv, bench, grid, placement,
+parasitics, corners, coverage, power, clocks, constrained, exceptions,
+sdc, lvs, rtl, gatesim, routing, macros, ir). The run was stopped at 19:58
+UTC, before mutants, drc and levels had ended and before the project's
+checks, and commits 35aa5b6 (fence members by name) and b95c3ab (the ECO's
+hold guard and the corner split of single loads) followed.
+
+Both commits were pulled into the same clone and ``make signoff`` was run
+again there (started 19:59 UTC). The content stamp of the top's floorplan
+had changed, so the top was built again from its floorplan (top_route_14,
+``top_route.rst``, section 22) on the first pass's lane, whose stages were
+unchanged; the lane's sign-off ran again. This is the run of record. It is
+not a clean run from an empty build with one commit: the lane and the top's
+synthesis and views come from the first pass of commit f299c92, whose flow
+files for those stages are the same in b95c3ab.
+
+.. code-block:: text
+
+   SIGNOFF PASS agave_lane: 27 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults, record
+   SIGNOFF PASS agave_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+   faults, record
+
+The top's figures: setup +72.5 ps at SS; hold +10.49 / +7.59 / +2.36 ps at
+SS / TT / FF in both modes; clock slew 37.0 ps at TT; worst slew 314.1 ps
+at SS (``_34151_/Y``); IR drop 1.32 % on the worse rail; power 156.4 mW at
+TT with each lane at its own run's 10.35 mW; drc passed on 226 of the
+die's 1,128 windows; levels passed on the lane's run of the same build;
+die 107,483 um2 against the goal of 107,500 um2. Its record wrote the top's
+rows of ``signoff.csv``; the lane's rows were unchanged.
+
+The project's checks (``make checks``) passed every figure: lane hold
+buffers 3.09 %, top 7.44 %; SLVT 10.64 % lane, 6.07 % top, 10.22 % chip;
+channels 9.98 to 10.03 um with no logic; flat timing with every lane's
+SPEF, no driver without parasitics: setup +7.3 ps at SS, functional hold
++10.5 / +7.6 / +2.4 ps and shift hold +10.5 / +7.6 / +2.4 ps at SS / TT /
+FF, core_clk insertion from the top root 478.9 / 361.5 / 296.8 ps, skew
+across the levels 80.1 / 62.8 / 53.6 ps, group offsets at SS: SRAM -135.4
+ps (window -160 to -100), bank +3.6, launch +3.4, top -8.1 ps; scan: 8
+chains of 5,239 to 5,248 flops shift at the top and 8 lane chains of 581
+or 582 flops in the lane; reset: the four-state simulations pass at both
+levels; the top's floorplan check: 22 passed. ``make signoff`` ended with
+status 0 at 22:05 UTC.
+
+The release runs on the same build, each with its own output folder and no
+``--record`` (``signoff run signoff/agave_lane.toml --release`` after the
+first pass's lane sign-off, ``signoff run signoff/agave_top.toml
+--release`` after the second pass's top sign-off, beside the project's
+checks and ``make handoff``):
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS agave_lane: 28 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS agave_top: 30 passed; not applicable: frozen, antenna, rebuilt,
+   faults
+
+Release 1.1 is recorded on these two runs. The lane's release run judged
+the first pass's lane, which the second pass did not change (its sign-off
+run of the second pass recorded the same figures). ``make handoff`` and
+``make pictures`` followed on the same build (handoff_4, ``handoff.rst``,
+section 4).

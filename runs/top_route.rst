@@ -833,3 +833,93 @@ Sign-off: SIGNOFF PASS agave_top, 29 passed (``signoff.rst``, section 10).
 The worst slew is 316.0 ps at SS on ``out7_q[23]$_DFF_P_/D``, 4 ps under
 the limit, and ``out4_i[15]``, whose split failed in top_route_11, reads
 301.2 ps at TT unsplit.
+
+-------------------------------------------------
+21. top_route_13 (signoff_10, first pass)
+-------------------------------------------------
+
+The top of signoff_10's first pass, a clean ``make signoff`` of commit
+f299c92, whose flow is signoff_9's. The lane of the same run was
+bit-identical to signoff_9's (the same final DEF), but the top was not: it
+differed from its floorplan on, and met setup by +88.4 ps at global route
+against signoff_9's +102.2 ps. The floorplans of the two runs differ only
+in the order of the members of each fence group (the same cells), because
+``make_region`` sorted the instance handles, whose text is their address,
+and the address changes from one session to the next. Detailed route
+2,020 s with no violation. ECO: 91 cells changed, 138 nets routed again,
+route 1,210 s with no DRT-1231.
+
+.. code-block:: text
+
+   mode   corner check     before_ps  failing     after_ps  failing
+   func   FF     hold         -12.13       20        -0.02        1
+   func   SS     setup         66.33        0        58.22        0
+   func   SS     hold          -6.42        1        10.69        0
+   func   TT     hold          -9.63        1         7.18        0
+   shift  FF     hold           3.76        0         3.94        0
+
+Its sign-off run failed two checks and was stopped before mutants, drc,
+levels and the project's checks had ended (``signoff.rst``, section 11):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 284 s
+           fail slew/func/SS: 1 pins over; worst out7_i[15]$_DFF_P_/D 0.3326 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst out7_i[15]$_DFF_P_/D 0.3326 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed, 285 s
+           fail hold/func/FF: -2.1e-05 ns (at least 0), txref_i[11] to txref_data_port[11]$_DFF_P_/D; 1 of 11260 endpoints miss, by 2.1e-05 ns in all
+
+The hold miss is on an endpoint that the ECO did not touch: it read
++0.32 ps at FF before the ECO and -0.02 ps after it, in the ECO's reading
+as in sign-off's, with no cell of its path changed. The ECO repaired only
+endpoints under zero, so nothing guarded one that stood a fraction of a
+picosecond above it. The slew miss is a single load across a lane:
+``place5246``, a BUFx6f in the plain channel west of lane 6, drives
+``out7_i[15]`` in the centre gap, 104 um across lane 6 and 50 um along
+its edge, and commit f412fc0 left all six such groups unsplit (three behind
+lane 5, three behind lane 6). In signoff_9 the same groups had stayed under
+the limit by 4 ps.
+
+Two commits followed. Commit 35aa5b6 adds the fence members by name, and
+three builds of the top from this lane then gave identical reports from
+the floorplan to global route (26 of 26): two scratch builds in two
+checkouts, and the second pass of signoff_10. Commit b95c3ab gives every
+functional hold endpoint that reads from 0 to 2 ps at some corner delay
+buffers up to the hold margin of 10 ps, and puts a single load's split
+buffer at the corner of the L between driver and load on the driver's side
+of the block, so that the new buffer drives the wire over the lane. Its
+repair session on this routed top (a scratch database) lifted the four
+guarded endpoints to 10.15 ps or more and legalized the six corner buffers
+within 1 um of their corners, in the channels.
+
+------------------------------------------------------------------
+22. top_route_14 (signoff_10, after commits 35aa5b6 and b95c3ab)
+------------------------------------------------------------------
+
+The top of signoff_10's second pass: ``make signoff`` in the same clone
+after the two commits of section 21. The floorplan's content stamp changed,
+so the top was built again from its floorplan, on the lane of the first
+pass. Its reports from the floorplan to global route equal those of the
+two scratch builds of section 21, report for report. Global route: no
+overflow, setup +103.6 ps at SS. Detailed route 1,723 s with no violation.
+ECO: the hold guard took one endpoint, the slew split took 20 nets with 37
+buffers, 11 of them single loads across lane 5 or lane 6 with their buffer
+at the corner on the driver's side; 108 cells changed and 169 nets were
+routed again. The first routing session stopped after 358 s with DRT-1231
+on ``u_reference_channel_2.u_fifo.u_wr_pointer_sync.d[4]$_SDFFE_PP0P_/SE``,
+a pin of an untouched net, and the scripted retry, which destroys that
+net's wires as well, routed clean in 1,210 s.
+
+.. code-block:: text
+
+   mode   corner check     before_ps  failing     after_ps  failing
+   func   FF     hold         -13.74       24         2.37        0
+   func   SS     setup         69.52        0        72.51        0
+   func   SS     hold          -8.13        1        10.49        0
+   func   TT     hold         -11.61        6         7.59        0
+   shift  FF     hold           0.56        0         2.37        0
+
+Sign-off: SIGNOFF PASS agave_top, 29 passed (``signoff.rst``, section 11).
+Setup +72.5 ps at SS, hold +10.49 / +7.59 / +2.36 ps at SS / TT / FF in
+both modes. The worst slew is 314.1 ps at SS on ``_34151_/Y``, a cell
+output that the split does not treat, 6 ps under the limit.
