@@ -13,10 +13,13 @@ pins and two supply pins. Its function, registers and the ring protocol are
 given in the AGAVE-SIC Specification and the AGAVE-SIC Interface
 Specification.
 
-The figures of this note come from signoff_10, the run of record, in which
-both levels are signed off (SIGNOFF PASS), and stand in tables with the run
-that produced them. The runs named in this note are listed in the following
-table.
+The figures of this note come from signoff_10, in which both levels are
+signed off (SIGNOFF PASS), and stand in tables with the run that produced
+them. signoff_11, the run of record (one clean ``make signoff``), built the
+same final databases at both levels (lane_route_14 and top_route_15, the
+same DEFs), repeated each sign-off and project figure, and wrote views
+that differ from handoff_4's in their dates only (handoff_5). The runs named in this note are listed in the
+following table.
 
 =============  ============================================================
 Run            Content

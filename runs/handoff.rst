@@ -146,3 +146,21 @@ The port budgets of the top's netlist count, at SS, from
 ``u_reference_channel_2.u_fifo.entry[5][20]`` (ref_clk, 327.9 ps),
 ``u_ring_node.request_addr[0]`` (ring_clk, 425.9 ps), each lane's rx_clk
 pin (73.7 to 112.4 ps) and ``scan_lockup_3_33880`` in shift (638.1 ps).
+
+--------------
+5. handoff_5
+--------------
+
+``make handoff`` was run in signoff_11's clone once ``make signoff`` had
+ended, on the final databases of lane_route_14 and top_route_15, beside the
+top's release run. No flow stage ran again; it wrote the views and read
+each one back, and ended with status 0. Every read-back line equals
+handoff_4's (section 4): the LEF (class BLOCK, 463.644 x 231.822 um, 941
+signal pins), the three Liberty views (943 pins each), the GDS (166 cells,
+8 lanes and 16 SRAMs placed), top func setup +72.51 ps against sign-off's
++72.50 ps, lane func setup +1.09 ps against +1.09 ps, shift setup
++1,568.37 ps at the top and +5.53 ps in the lane. The views themselves
+equal handoff_4's byte for byte (LEF, Liberty, SDC and netlists), except
+for dates: the SPEF files differ only in their ``*DATE`` line, and the GDS
+only in the date fields of its BGNLIB record and its 165 BGNSTR records,
+read record by record.

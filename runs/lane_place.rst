@@ -31,18 +31,18 @@ sees a packet that is already under way.
 The second placement (commit 18f71e2) is the lane of record. It is given in the
 following table against the first.
 
-=================  ============  ============
-Figure             lane_place_1  lane_place_2
-=================  ============  ============
-core_clk WNS (ps)  -5.8          -6.3
-core_clk TNS (ps)  -32.3         -24.7
-ring_clk WNS (ps)  -360.6        +30.2
-rx_clk WNS (ps)    +96.9         +100.9
-cells              29,183        29,390
-utilization        57.6 %        57.9 %
-SLVT share         10.2 %        8.6 %
-die (um)           92.72 x 79.92 92.50 x 79.92
-=================  ============  ============
+=================  =============  =============
+Figure             lane_place_1   lane_place_2
+=================  =============  =============
+core_clk WNS (ps)  -5.8           -6.3
+core_clk TNS (ps)  -32.3          -24.7
+ring_clk WNS (ps)  -360.6         +30.2
+rx_clk WNS (ps)    +96.9          +100.9
+cells              29,183         29,390
+utilization        57.6 %         57.9 %
+SLVT share         10.2 %         8.6 %
+die (um)           92.72 x 79.92  92.50 x 79.92
+=================  =============  =============
 
 The eight remaining core_clk misses are register-to-pin outputs. The worst,
 ``snap_addr[5]``, has 131 ps from the flop's clock to the pin against 125 ps

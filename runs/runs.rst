@@ -74,10 +74,20 @@ top_route_12        agave_top   GDS (ECO)     +105.11   0         +2.01     0   
 lane_route_13       agave_lane  GDS (ECO)     +1.09     0         +1.64     0         pass   4,691.2
 top_route_13        agave_top   GDS (ECO)     +58.2     0         -0.02     0         n/a    n/a
 top_route_14        agave_top   GDS (ECO)     +72.5     0         +2.36     0         pass   3,847.8
+lane_route_14       agave_lane  GDS (ECO)     +1.09     0         +1.64     0         pass   4,691.2
+top_route_15        agave_top   GDS (ECO)     +72.5     0         +2.36     0         pass   3,847.8
+handoff_5           both        hand-off      +72.51    n/a       n/a       n/a       n/a    n/a
 ==================  ==========  ============  ========  ========  ========  ========  =====  ==========
 
+lane_route_14 and top_route_15 are the levels of signoff_11, the run of
+record: one clean ``make signoff`` from a fresh clone of commit 74063c8
+with an empty build folder, SIGNOFF PASS at both levels and every project
+check passing. Their final DEFs equal those of lane_route_13 and
+top_route_14 (the same MD5 sums), so their figures are the same
+(``signoff.rst``, section 12; ``top_route.rst``, section 23). handoff_5 is
+``make handoff`` on that build (``handoff.rst``, section 5).
 lane_route_13 and top_route_14 are the levels of signoff_10, the run of
-record: SIGNOFF PASS at both levels. lane_route_13 is the same database as
+record before it: SIGNOFF PASS at both levels. lane_route_13 is the same database as
 lane_route_12 (the same final DEF). top_route_13 is signoff_10's first top,
 whose sign-off failed slack and electrical and was stopped before drc
 ended; top_route_14 is its second top, built again from the floorplan after
@@ -109,16 +119,16 @@ The records are:
 - ``taps_sweep.rst``: the TAPS choice from the first lane synthesis,
 - ``lane_place.rst``: lane_place_1 and lane_place_2,
 - ``top_place.rst``: top_place_1 and top_place_2,
-- ``lane_route.rst``: lane_route_1 to lane_route_9 (lane_route_10 of signoff_7, lane_route_11 of signoff_8, lane_route_12 of signoff_9 and lane_route_13 of signoff_10 repeat lane_route_9: their ECO repair reports and recorded sign-off figures are identical; they are recorded in ``signoff.rst``),
+- ``lane_route.rst``: lane_route_1 to lane_route_9 (lane_route_10 of signoff_7, lane_route_11 of signoff_8, lane_route_12 of signoff_9, lane_route_13 of signoff_10 and lane_route_14 of signoff_11 repeat lane_route_9: their ECO repair reports and recorded sign-off figures are identical; they are recorded in ``signoff.rst``),
 - ``top_cts.rst``: the top's clock tree runs top_cts_0 to top_cts_19 (top_cts_15 is recorded with top_groute_4),
-- ``top_route.rst``: top_route_1 to top_route_14, top_route_8_pre, eco_retry_1, the top_eco_9, top_route_9_ndr, top_route_10_retry and top_sram_1 trials and top_groute_1 to top_groute_6,
+- ``top_route.rst``: top_route_1 to top_route_15, top_route_8_pre, eco_retry_1, the top_eco_9, top_route_9_ndr, top_route_10_retry and top_sram_1 trials and top_groute_1 to top_groute_6,
 - ``bench.rst``: the testbench, coverage and mutant rounds,
-- ``handoff.rst``: handoff_1, the top floorplan check, handoff_3 and handoff_4,
+- ``handoff.rst``: handoff_1, the top floorplan check, handoff_3, handoff_4 and handoff_5,
 - ``shift_exception.rst``: the shift cut on unselected D pins, timed on top_route_4,
 - ``lane_eco.rst``: the timing ECO stage, lane_eco_1 to lane_eco_5,
 - ``rtl_check.rst``: the lane's rtl check and the scratch runs rtl_names_1
   and rtl_names_2,
-- ``signoff.rst``: the sign-off runs signoff_1 to signoff_10 of ``make
+- ``signoff.rst``: the sign-off runs signoff_1 to signoff_11 of ``make
   signoff`` and the release runs.
 
 The layout pictures of the placed lane and top are ``agave_lane_place.png``
@@ -126,6 +136,8 @@ and ``agave_top_place.png``, written by the flow's picture steps
 (``flow/lib/picture.tcl``, ``flow/agave_top/picture.tcl``), and those of the
 routed lane and top are ``agave_lane_route.png`` and ``agave_top_route.png``,
 written by ``flow/lib/route_picture.tcl`` (``make pictures``) from the final
-databases of signoff_10. ``signoff.csv`` holds the figures of signoff_10's
-recording runs of both levels, against which its release runs' record
-checks passed.
+databases of signoff_10; signoff_11's pictures, written by the same step
+from its final databases, are equal to them byte for byte.
+``signoff.csv`` holds the figures of signoff_10's recording runs of both
+levels; signoff_11's recording runs wrote the same content, and its
+release runs' record checks passed against it.

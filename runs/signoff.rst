@@ -476,3 +476,67 @@ the first pass's lane, which the second pass did not change (its sign-off
 run of the second pass recorded the same figures). ``make handoff`` and
 ``make pictures`` followed on the same build (handoff_4, ``handoff.rst``,
 section 4).
+
+-----------------
+12. signoff_11
+-----------------
+
+``make signoff`` was run from a fresh clone of commit 74063c8 with an empty
+build folder (started 22:44 UTC, ended with status 0 at 02:14 UTC), once,
+with no flow file changed during the run, no ``make -o`` and no copied
+stamp. This is the run of record: one clean ``make signoff``.
+
+Both levels repeat signoff_10 bit for bit. The lane (lane_route_14) has the
+final DEF of lane_route_13, and the top (top_route_15) the final DEF of
+top_route_14 (the same MD5 sum); every stage log of both levels up to the
+detailed route, and every ECO log of the top up to its route, equals
+signoff_10's once run times are left out. The top's ECO route stopped on
+DRT-1231 at the same pin as in top_route_14, and the scripted retry routed
+clean in 1,209 s. Stage times: lane detailed route 2,319 s and ECO route
+1,665 s; top detailed route 1,748 s. The lane's views were written at
+00:03 UTC and the top's final database at 01:18 UTC.
+
+.. code-block:: text
+
+   SIGNOFF PASS agave_lane: 27 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults, record
+   SIGNOFF PASS agave_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+   faults, record
+
+The recorded figures equal signoff_10's: the recording runs rewrote
+``signoff.csv`` with the same content. The top: setup +72.5 ps at SS; hold
++10.49 / +7.59 / +2.36 ps at SS / TT / FF in both modes; worst slew 314.1
+ps at SS; IR drop 1.32 %; power 156.42 mW; 18,976 timed endpoints. The
+lane: setup +1.09 ps, hold +1.64 ps, power 10.345 mW. The project's checks
+(``make checks``) passed; their measure and flat reports equal
+signoff_10's line for line, and the scan and reset reports differ from
+them in run times only: lane hold buffers 3.09 %, top
+7.44 %; SLVT 10.64 % lane, 6.07 % top, 10.22 % chip; lane utilization
+62.07 %; channels 9.98 to 10.03 um with no logic; flat setup +7.3 ps at
+SS, flat hold +10.5 / +7.6 / +2.4 ps at SS / TT / FF in both modes, every
+driver annotated; core_clk insertion from the top root 478.9 / 361.5 /
+296.8 ps; skew across the levels 80.1 / 62.8 / 53.6 ps; group offsets at
+SS: SRAM -135.4, bank +3.6, launch +3.4, top -8.1 ps; the scan shift
+simulations (8 lane chains of 581 or 582 flops, 8 top chains of 5,239 to
+5,248 flops), the four-state reset simulations and the top's floorplan
+check pass.
+
+The release runs on the same build, each with its own output folder and no
+``--record`` (the lane's after the lane's sign-off run had ended, the top's
+after the top's, beside the project's checks and ``make handoff``):
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS agave_lane: 28 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS agave_top: 30 passed; not applicable: frozen, antenna, rebuilt,
+   faults
+
+Release 1.2 is recorded on these two runs. ``make handoff`` (handoff_5,
+``handoff.rst``, section 5) and ``make pictures`` followed on the same
+build; both routed pictures equal the committed ones.
