@@ -339,13 +339,21 @@ are rounded.
 -------------------------
 
 Each lane flags a sample as saturated when it carries the converter's
-overrange flag or when one of its components exceeds ``THRESHOLD`` in
+overrange flag or when one of its components reaches ``THRESHOLD`` in
 magnitude (AGAVE-SIC Specification, section 5.3). A converter that clips
 without raising its overrange flag is caught only by the threshold, so
-``THRESHOLD`` must be set at least one below the magnitude that the converter
-delivers when it clips, for example 32766 or lower for a converter that clips
-at +/-32767. The reset value 0x7FFF flags only a component at -32768, and a
-clipped sample at or below the threshold is adapted on as a normal sample.
+``THRESHOLD`` must be set no higher than the magnitude that the converter
+delivers when it clips. The reset value 0x7FFF therefore serves a converter
+that clips at +/-32767 or at full scale, because it flags +32767, -32767 and
+-32768. A clipped sample below the threshold is adapted on as a normal
+sample.
+
+This rule holds from release 1.3. In release 1.2 a component was flagged only
+above ``THRESHOLD``, so the threshold had to be set at least one below the
+clipping magnitude (32766 or lower for a converter that clips at +/-32767),
+and the reset value flagged only a component at -32768. A setting made for
+release 1.2 still flags every clipped sample in release 1.3, and flags in
+addition each component whose magnitude equals it.
 
 -----------------------
 11. Testbench figures

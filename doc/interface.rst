@@ -226,7 +226,10 @@ Addr       Name             Access        Reset         Fields
                                                         [2] RESTORE_ENABLE
 0x01       DELAY            rw            0x0000        [7:0] D, reference delay in samples. A
                                                         write clears every snapshot valid bit.
-0x02       THRESHOLD        rw            0x7FFF        [15:0] magnitude threshold
+0x02       THRESHOLD        rw            0x7FFF        [15:0] magnitude threshold. From
+                                                        release 1.3 a component at or above it
+                                                        in magnitude flags the sample, in
+                                                        release 1.2 only one above it.
 0x03       STATUS           see fields    0x0000        [0] RX_OVERFLOW, [1] REF_FAULT,
                                                         [2] RX_RESET, sticky, write one to clear.
                                                         [3] PAIRING_FAULT, read only, cleared at

@@ -260,13 +260,27 @@ For sample n, g(n) is the gain state and ovr(n) the overrange flag. The
 detector forms::
 
     mag(n)     = max(|d_i|, |d_q|)                  |-32768| = 32768
-    over(n)    = ovr(n) or mag(n) > THRESHOLD
+    over(n)    = ovr(n) or mag(n) >= THRESHOLD
     change(n)  = (n > 0) and (g(n) != g_cur)
     flagged(n) = over(n) or change(n)
 
-At n = 0 the current state g_cur is set to g(0), and no event is raised. Note
-that the reset value of ``THRESHOLD`` (0x7FFF) flags only a component at
--32768.
+At n = 0 the current state g_cur is set to g(0), and no event is raised. A
+component is flagged when its magnitude is at or above ``THRESHOLD``, so the
+reset value 0x7FFF flags +32767, -32767 and -32768. A ``THRESHOLD`` of 0 flags
+every sample, and one above 32768 flags no sample by magnitude.
+
+This rule holds from release 1.3. In release 1.2 and earlier a component was
+flagged only when its magnitude exceeded ``THRESHOLD`` (mag(n) > THRESHOLD),
+so the reset value flagged only a component at -32768 and never a positive
+full-scale sample. The components that each release flags are given in the
+following table.
+
+===============  =====================  =========================
+THRESHOLD        Release 1.2            Release 1.3
+===============  =====================  =========================
+0x7FFF (reset)   -32768                 +32767, -32767 and -32768
+T                ``|d| > T``            ``|d| >= T``
+===============  =====================  =========================
 
 5.4 Estimate, output and error
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -899,10 +913,11 @@ self-checking top-level testbench is written from this specification by someone
 other than the RTL's author and compares every cleaned sample of every lane
 with the model. The model also carries the cycles of section 4.3, and with them
 the testbench predicts every ``RESTORE_LAST`` and ``RESTORE_MAX`` exactly from
-the port timing of the gain changes. It places symbol strobes on both sides of
-the cycle in which a residual record is taken into P and compares
-``SYMBOL_RESIDUAL`` with the model's residual after that record. Sample spacing
-is measured by the testbench. The simulation model of fakeram7_256x32 used
+the port timing of the gain changes. It holds the model's flag of every
+sample to the rule of section 5.3 before it uses the flags. It places symbol
+strobes on both sides of the cycle in which a residual record is taken into P
+and compares ``SYMBOL_RESIDUAL`` with the model's residual after that record.
+Sample spacing is measured by the testbench. The simulation model of fakeram7_256x32 used
 by the testbench stores a write as written, because the kit's behavioural
 model ORs a write into the old contents.
 
@@ -920,7 +935,10 @@ restore        restore from valid rows, +6 dB and -6 dB switches, bit exact,
                giving reconverge_samples and restore_cycles
 rescale        rows not valid and RESTORE_ENABLE clear, bit exact
 saturation     overrange bursts, a gain switch inside a burst, a stuck overrange
-               flag, magnitude events, bit exact
+               flag, magnitude events, single components at T - 1, T and T + 1
+               of both signs on I and Q at the reset and a written
+               ``THRESHOLD``, and components whose sum with T has one bit set,
+               bit exact
 ring           every register of every node, walking ones, read-only and unmapped
                addresses, one request outstanding, response latency
 symbol         13 normal and 1 long symbol, a missing and an early strobe
@@ -985,3 +1003,8 @@ of the requirements, as a patch applied to a copy by the build, with a sign-off
 configuration of their own. At freeze the lane outline is 96.39 x 82.89 um
 (58 % starting utilization of the synthesized cells with scan flops) and the
 die outline is 463.64 x 231.82 um (107,483 um2).
+
+ECO 1 (release 1.3) changes the detector's threshold test of section 5.3. Its
+patches stand in ``eco/eco1`` and are applied by ``make eco1-sources``, and
+its configurations are ``signoff/agave_lane_eco1.toml`` and
+``signoff/agave_top_eco1.toml``.

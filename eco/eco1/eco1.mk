@@ -1,0 +1,139 @@
+# ==============================================================================
+# eco1.mk  ECO 1 on the routed release levels
+# ==============================================================================
+
+# The ECO's databases live in the patched tree's own build folder, where the
+# release's flow scripts and make rules run unchanged with the patched RTL.
+# A make call in that tree takes the patched, routed lane as its routed
+# database and the release top's final views as its own, so that none of the
+# stages before them is run again there.
+ECO1_LANE    := $(ECO1_ROOT)/build/agave_lane
+ECO1_TOP     := $(ECO1_ROOT)/build/agave_top
+ECO1_KEPT    := build/agave_lane/7_route.odb $(addprefix build/agave_top/final.,odb def v spef)
+ECO1_MAKE    := $(MAKE) -C $(ECO1_ROOT) -f $(CURDIR)/Makefile $(addprefix -o ,$(ECO1_KEPT))
+ECO1_IN_ROOT := cd $(ECO1_ROOT) &&
+ECO1_LEFS    := $(foreach vt,L SL R,$(KIT_LEF_$(vt)))
+
+.PHONY: eco1 eco1-lane eco1-top eco1-lane-synth
+
+eco1: eco1-lane eco1-top
+
+# ------------------------------------------------------------------------------
+# Changed registers
+# ------------------------------------------------------------------------------
+# Release and patched RTL are matched by name. The signals that stay
+# unproven lead to the registers whose cones the patch replaces.
+$(ECO1)/changed/equiv_status.txt: $(ECO1_SOURCES) eco/eco1/changed.tcl $(KIT_LIBS)
+	mkdir -p $(@D)
+	$(RUN) $(ECO1)/logs/changed.log env KIT_LIBS=build/kit/lib TOP=agave_lane RELEASE_ROOT=. \
+	    ECO_ROOT=$(ECO1_ROOT) OUTPUT_DIR=$(@D) $(YOSYS) eco/eco1/changed.tcl
+	grep -E 'Found|Unproven' $@
+
+# ------------------------------------------------------------------------------
+# Lane
+# ------------------------------------------------------------------------------
+# The release's synthesis rule, run in the patched tree, which leaves the
+# netlist's date alone while its inputs' content stands.
+$(ECO1_LANE)/synth.v: $(ECO1_SOURCES) FORCE
+	$(ECO1_MAKE) build/agave_lane/synth.v
+
+eco1-lane-synth: $(ECO1_LANE)/synth.v
+
+# Cones of the changed registers, from the patched netlist
+$(ECO1_LANE)/patch_plan.txt: $(ECO1)/changed/equiv_status.txt $(ECO1_LANE)/synth.v $(LANE)/synth.v \
+	    $(LANE)/final.v eco/eco1/cone.py
+	mkdir -p $(ECO1_LANE)/reports
+	python3 eco/eco1/cone.py --status $< --design $(ECO1)/changed/gate.json \
+	    --old $(LANE)/synth.v --new $(ECO1_LANE)/synth.v --layout $(LANE)/final.v \
+	    --lef $(ECO1_LEFS) --plan $@ --report $(ECO1_LANE)/reports/patch_cone.txt
+
+# Patch and incremental route of the release lane. The routed result takes
+# the place of the lane's routed database, so every database after it in the
+# tree is removed. The routing session is the timing ECO's, and runs a
+# second time only after DRT-1231.
+ECO1_ROUTE := env BLOCK=agave_lane KIT_LIBS=$(ECO_LIB_DIR) ECO_STEP=route ECO_FROM=7_patch
+
+$(ECO1_LANE)/7_route.odb: $(ECO1_LANE)/patch_plan.txt $(LANE)/final.odb eco/eco1/patch.tcl \
+	    flow/lib/eco.tcl $(ECO_LIBS)
+	rm -rf $(ECO1_LANE)/reports/eco* $(ECO1_LANE)/reports/patch $(ECO1_LANE)/7_* $(ECO1_LANE)/final.* \
+	    $(ECO1_TOP)/lane_views
+	$(ECO1_IN_ROOT) $(RUN) build/agave_lane/logs/7_patch.log env BLOCK=agave_lane \
+	    RELEASE_DATABASE=$(CURDIR)/$(LANE)/final.odb PATCH_PLAN=build/agave_lane/patch_plan.txt \
+	    $(OPENROAD) eco/eco1/patch.tcl
+	$(ECO1_IN_ROOT) $(RUN) build/agave_lane/logs/7_patch_route.log $(ECO1_ROUTE) $(OPENROAD) flow/lib/eco.tcl || \
+	$(ECO1_IN_ROOT) $(RUN) build/agave_lane/logs/7_patch_route_retry.log $(ECO1_ROUTE) \
+	    ECO_RETRY_LOG=build/agave_lane/logs/7_patch_route.log $(OPENROAD) flow/lib/eco.tcl
+	mkdir -p $(ECO1_LANE)/reports/patch
+	mv $(ECO1_LANE)/reports/eco_* $(ECO1_LANE)/reports/patch/
+	mv $(ECO1_LANE)/7_eco.odb $@
+	cat $(ECO1_LANE)/reports/patch/eco_route.txt
+
+# The release's timing ECO, final views, GDS and lane views, run in the
+# patched tree
+eco1-lane: $(ECO1_LANE)/7_route.odb
+	$(ECO1_MAKE) build/agave_lane/final.gds top-views
+
+# ------------------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------------------
+# The top keeps its released netlist, placement and routing. Its GDS is
+# streamed again with the ECO's lane.
+ECO1_TOP_FINAL := $(addprefix $(ECO1_TOP)/final.,odb def v spef)
+
+$(ECO1_TOP_FINAL) &: $(addprefix $(TOP)/final.,odb def v spef)
+	mkdir -p $(ECO1_TOP)
+	cp $^ $(ECO1_TOP)/
+
+eco1-top: eco1-lane $(ECO1_TOP_FINAL)
+	$(ECO1_MAKE) build/agave_top/synth.v build/agave_top/final.gds
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+.PHONY: signoff-eco1 signoff-lane-eco1 signoff-top-eco1
+
+signoff-eco1:
+	$(MAKE) -k signoff-lane-eco1 eco1-top; first=$$?; \
+	$(MAKE) -k signoff-top-eco1 checks-eco1; second=$$?; \
+	exit $$(( first || second ))
+
+signoff-lane-eco1: eco1-lane
+	signoff run signoff/agave_lane_eco1.toml -j 8 --record --out build/signoff/agave_lane_eco1
+
+signoff-top-eco1: eco1-top
+	signoff run signoff/agave_top_eco1.toml -j 8 --record --out build/signoff/agave_top_eco1
+
+# ------------------------------------------------------------------------------
+# Project checks on the ECO's design
+# ------------------------------------------------------------------------------
+# The release's measurements and simulations, pointed at the ECO's netlists,
+# parasitics and databases. The top's floorplan is the release's, so its
+# check is not repeated.
+ECO1_CHECKS := build/checks_eco1
+
+.PHONY: checks-eco1
+checks-eco1:
+	$(MAKE) -k measure check-scan-lane check-scan-top check-reset-lane check-reset-top \
+	    MEASURE=$(ECO1_CHECKS) CHECK_OUT=$(ECO1_CHECKS) \
+	    MEASURE_TOP_NETLIST=build/signoff/agave_top_eco1/layout/final.v \
+	    MEASURE_LANE_NETLIST=build/signoff/agave_lane_eco1/layout/final.v \
+	    MEASURE_TOP_SPEF_DIR=build/signoff/agave_top_eco1/parasitics \
+	    MEASURE_LANE_SPEF_DIR=build/signoff/agave_lane_eco1/parasitics \
+	    MEASURE_TOP_DATABASE=$(ECO1_TOP)/final.odb MEASURE_LANE_DATABASE=$(ECO1_LANE)/final.odb \
+	    TOP_NETLIST=$(ECO1_TOP)/final.v LANE_NETLIST=$(ECO1_LANE)/final.v
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# The release's hand-off rules, run in the patched tree. Their read-back
+# compares each level's timing with its last recorded sign-off figure, which
+# for the ECO's levels stands under their own names.
+ECO1_FIGURES := $(ECO1_ROOT)/runs/signoff.csv
+
+$(ECO1_FIGURES): runs/signoff.csv
+	mkdir -p $(@D)
+	awk -F, 'NR == 1 { print; next } $$1 ~ /_eco1$$/ { sub(/_eco1$$/, "", $$1); print }' OFS=, $< > $@
+
+.PHONY: handoff-eco1
+handoff-eco1: $(ECO1_FIGURES) eco1-top
+	$(ECO1_MAKE) handoff
