@@ -23,11 +23,37 @@ model = ["build/eco1/root/tb/models/fakeram7_256x32.v"]
 # Frozen layout
 # ------------------------------------------------------------------------------
 # The ECO starts from release 1.2's routed lane. Only the detector's flag
-# cone changes, so every start cell keeps its place.
+# cone changes, so every start cell keeps its place but the 128 gates of the
+# old cone of u_engine.detect_over, which the patch leaves without a load and
+# removes (build/eco1/root/build/agave_lane/reports/patch/eco_repair_patch.txt).
 [frozen]
 start  = "build/agave_lane/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "functional ECO on the released lane: the detector flags a component at or above THRESHOLD"
+reason = "functional ECO on the released lane (the detector flags a component at or above THRESHOLD); the excepted cells are the old flag cone's gates, dead once the new cone drives u_engine.detect_over"
+except = [
+    "_54484_", "_54485_", "_54486_", "_54487_", "_54488_", "_54489_",
+    "_54490_", "_54491_", "_54492_", "_54493_", "_54494_", "_54495_",
+    "_54496_", "_54497_", "_54498_", "_54499_", "_54500_", "_54501_",
+    "_54502_", "_54503_", "_54504_", "_54505_", "_54506_", "_54507_",
+    "_54508_", "_54509_", "_54510_", "_54511_", "_54513_", "_54514_",
+    "_54515_", "_54516_", "_54517_", "_54520_", "_54521_", "_54522_",
+    "_54523_", "_54524_", "_54527_", "_54528_", "_54529_", "_54530_",
+    "_54531_", "_54532_", "_54533_", "_54534_", "_54535_", "_54536_",
+    "_54537_", "_54538_", "_54539_", "_54540_", "_54541_", "_54542_",
+    "_54543_", "_54544_", "_54545_", "_54546_", "_54547_", "_54548_",
+    "_54549_", "_54551_", "_54552_", "_54553_", "_54554_", "_54555_",
+    "_54556_", "_54557_", "_54558_", "_54559_", "_54560_", "_54561_",
+    "_54562_", "_54563_", "_54564_", "_54565_", "_54566_", "_54567_",
+    "_54568_", "_54569_", "_54570_", "_54571_", "_54572_", "_54573_",
+    "_54574_", "_54575_", "_54576_", "_54579_", "_54580_", "_54581_",
+    "_54584_", "_54585_", "_54586_", "_54587_", "_54588_", "_54589_",
+    "_54590_", "_54591_", "_54592_", "_54593_", "_54594_", "_54595_",
+    "_54596_", "_54597_", "_54598_", "_54599_", "_54600_", "_54601_",
+    "_54602_", "_54603_", "_54604_", "_54605_", "_54606_", "_54607_",
+    "_54608_", "_54609_", "_54610_", "_54611_", "_54612_", "_54613_",
+    "_54614_", "_54615_", "_54616_", "_54617_", "_54618_", "_54619_",
+    "_54620_", "_54621_"
+]
 
 # The ECO's own bounds, set from the synthesized cone before its first
 # layout run. The patch adds the 210 cells of the new cone of
@@ -212,4 +238,5 @@ reason = "scan enable, held low in functional operation and high through shift"
 # Power
 # ------------------------------------------------------------------------------
 [power]
-workload = "test=workload +cases=build/eco1/root/tests/cases"
+# The runs are named after their plusargs, with the case folder's last part.
+workload = "test=workload,cases=cases"

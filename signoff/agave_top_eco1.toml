@@ -188,4 +188,5 @@ reason = "scan enable, held low in functional operation and high through shift"
 # Power
 # ------------------------------------------------------------------------------
 [power]
-workload = "test=workload +cases=build/eco1/root/tests/cases"
+# The runs are named after their plusargs, with the case folder's last part.
+workload = "test=workload,cases=cases"

@@ -60,9 +60,9 @@ $(ECO1_LANE)/7_route.odb: $(ECO1_LANE)/patch_plan.txt $(LANE)/final.odb eco/eco1
 	$(ECO1_IN_ROOT) $(RUN) build/agave_lane/logs/7_patch.log env BLOCK=agave_lane \
 	    RELEASE_DATABASE=$(CURDIR)/$(LANE)/final.odb PATCH_PLAN=build/agave_lane/patch_plan.txt \
 	    $(OPENROAD) eco/eco1/patch.tcl
-	$(ECO1_IN_ROOT) $(RUN) build/agave_lane/logs/7_patch_route.log $(ECO1_ROUTE) $(OPENROAD) flow/lib/eco.tcl || \
-	$(ECO1_IN_ROOT) $(RUN) build/agave_lane/logs/7_patch_route_retry.log $(ECO1_ROUTE) \
-	    ECO_RETRY_LOG=build/agave_lane/logs/7_patch_route.log $(OPENROAD) flow/lib/eco.tcl
+	$(ECO1_IN_ROOT) { $(RUN) build/agave_lane/logs/7_patch_route.log $(ECO1_ROUTE) $(OPENROAD) flow/lib/eco.tcl || \
+	    $(RUN) build/agave_lane/logs/7_patch_route_retry.log $(ECO1_ROUTE) \
+	    ECO_RETRY_LOG=build/agave_lane/logs/7_patch_route.log $(OPENROAD) flow/lib/eco.tcl; }
 	mkdir -p $(ECO1_LANE)/reports/patch
 	mv $(ECO1_LANE)/reports/eco_* $(ECO1_LANE)/reports/patch/
 	mv $(ECO1_LANE)/7_eco.odb $@

@@ -9,6 +9,10 @@ read_db $::env(RELEASE_DATABASE)
 set block [ord::get_db_block]
 set prefix eco1_
 
+# Setup margin of the new cone at placement. Routed and extracted, the cone
+# as synthesized read 37 ps worse than its placement estimate.
+set patch_setup_margin 50
+
 # ------------------------------------------------------------------------------
 # Lookups
 # ------------------------------------------------------------------------------
@@ -22,6 +26,11 @@ proc find_object {kind name} {
         }
     }
     error "the database has no [string tolower $kind] $name"
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc net_terms {net} {
@@ -143,6 +152,7 @@ foreach endpoint $endpoints {
 # The old cone is swept from the released nets back to the registers and
 # ports, one gate at a time as its outputs lose their last load.
 set removed {}
+set removed_places {}
 set emptied {}
 set removed_nets {}
 set nets $released
@@ -166,6 +176,7 @@ while {[llength $nets]} {
                 }
             }
             lappend removed [list [$inst getName] [[$inst getMaster] getName]]
+            lappend removed_places [inst_center $inst]
             odb::dbInst_destroy $inst
         }
         lappend emptied $net
@@ -182,31 +193,34 @@ foreach net [lsort -unique $emptied] {
 # ------------------------------------------------------------------------------
 # Placement of the new cells
 # ------------------------------------------------------------------------------
-# Each new cell starts at the mean of the pins that it connects to, taken
-# over a few rounds so that the cells inside the cone follow its inputs. Every
-# release cell is locked while the detailed placer legalizes the new ones
-# into free sites.
-proc inst_center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
+# The new cone goes where the old one stood, whose cells and nets the sweep
+# freed. Spread over the means of the pins that its cells connect to, the
+# first patch reached across 70 x 35 um of the lane, and its 317 nets made
+# detailed routing move 695 nets in all. Each new cell starts at the old
+# cone's centre and moves, over a few rounds, to the mean of the pins that it
+# connects to, held inside the old cone's box with a margin. Every release
+# cell is locked while the detailed placer legalizes the new ones into free
+# sites.
 set new_names {}
 foreach inst $added {
     dict set new_names [$inst getName] 1
 }
-set anchors {}
-foreach endpoint $endpoints {
-    lappend anchors [inst_center [find_object Inst [lindex [split [lindex $endpoint 0] /] 0]]]
+if {![llength $removed_places]} {
+    error "the sweep removed no cell, so the patch has no place of its own"
 }
-set start_x 0
-set start_y 0
-foreach anchor $anchors {
-    set start_x [expr {$start_x + [lindex $anchor 0] / [llength $anchors]}]
-    set start_y [expr {$start_y + [lindex $anchor 1] / [llength $anchors]}]
+set cone_margin [expr {int(3.0 * [$block getDbUnitsPerMicron])}]
+set cone_x {}
+set cone_y {}
+foreach place $removed_places {
+    lappend cone_x [lindex $place 0]
+    lappend cone_y [lindex $place 1]
 }
+set box_x0 [expr {[tcl::mathfunc::min {*}$cone_x] - $cone_margin}]
+set box_x1 [expr {[tcl::mathfunc::max {*}$cone_x] + $cone_margin}]
+set box_y0 [expr {[tcl::mathfunc::min {*}$cone_y] - $cone_margin}]
+set box_y1 [expr {[tcl::mathfunc::max {*}$cone_y] + $cone_margin}]
 foreach inst $added {
-    set position([$inst getName]) [list $start_x $start_y]
+    set position([$inst getName]) [list [expr {($box_x0 + $box_x1) / 2}] [expr {($box_y0 + $box_y1) / 2}]]
 }
 for {set round 0} {$round < 20} {incr round} {
     foreach inst $added {
@@ -231,7 +245,9 @@ for {set round 0} {$round < 20} {incr round} {
             }
         }
         if {$count} {
-            set position([$inst getName]) [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+            set x [expr {min(max(int($sum_x / $count), $box_x0), $box_x1)}]
+            set y [expr {min(max(int($sum_y / $count), $box_y0), $box_y1)}]
+            set position([$inst getName]) [list $x $y]
         }
     }
 }
@@ -248,6 +264,48 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
 }
 detailed_placement
+
+# ------------------------------------------------------------------------------
+# Timing of the new cone
+# ------------------------------------------------------------------------------
+# Synthesis leaves the cone in its mapped sizes, which missed setup at
+# u_engine.detect_over by 73 ps once routed. The new cells are sized and
+# their nets buffered against the placement estimate before routing, with
+# every release cell held, and the cone is legalized again.
+flow_constraints
+estimate_parasitics -placement
+set_dont_touch [get_cells *]
+foreach inst $added {
+    unset_dont_touch [get_cells [$inst getName]]
+}
+set patched_pins {}
+foreach endpoint $endpoints {
+    lappend patched_pins [get_pins [lindex $endpoint 0]]
+}
+report_checks -path_delay max -to $patched_pins -digits 1 > $report_dir/patch_setup_before.txt
+
+# The release's endpoints, whose cells are held, are set aside, so that the
+# repair works on the patched endpoints alone.
+set others {}
+foreach pin [all_registers -data_pins] {
+    if {$pin ni $patched_pins} {
+        lappend others $pin
+    }
+}
+set_false_path -to $others
+set_false_path -to [all_outputs]
+repair_design
+repair_timing -setup -setup_margin $patch_setup_margin -skip_gate_cloning
+report_checks -path_delay max -to $patched_pins -digits 1 > $report_dir/patch_setup_after.txt
+unset_dont_touch [get_cells *]
+set added {}
+foreach inst [$block getInsts] {
+    if {![info exists origin_before([$inst getName])]} {
+        lappend added $inst
+    }
+}
+detailed_placement
+
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists status($name)]} {

@@ -14,7 +14,7 @@ ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_SOURCES := $(ECO1_ROOT)/sources.stamp
 
 $(ECO1)/sources_input.stamp: FORCE
-	@$(STAMP) $@ $(ECO1_PATCHES) $(shell find $(ECO1_COPIED) -type f | sort)
+	@$(STAMP) $@ eco/eco1/sources.mk $(ECO1_PATCHES) $(shell find $(ECO1_COPIED) -type f | sort)
 
 $(ECO1_SOURCES): $(ECO1)/sources_input.stamp
 	rm -rf $(addprefix $(ECO1_ROOT)/,$(ECO1_COPIED))
