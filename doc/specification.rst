@@ -755,7 +755,7 @@ launch registers and the SRAM clock pins have the planned offsets of
 section 14.1.
 
 14.1 core_clk
--------------
+~~~~~~~~~~~~~
 
 The core_clk port enters at the south end of the centre column and passes the
 clock mux (section 3) to a root buffer at the centre of the spine. The root
@@ -815,7 +815,7 @@ the launch offset under the 600 ps from the top root. The lane's own tree takes
 about 220 ps.
 
 14.2 ref_clk
-------------
+~~~~~~~~~~~~
 
 ref_clk enters at the south end of the centre column beside core_clk. It passes
 the ref_clk mux to a trunk of the same shape as core_clk's, whose four taps
@@ -826,7 +826,7 @@ delay line brings their mean arrival within 7 ps of the mean arrival of all
 ref_clk registers. The txref port delays count from that mean.
 
 14.3 ring_clk and rx_clk
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ring_clk enters at the west end of the spine. One buffer carries it to the
 spine centre, where a trunk of the same shape as core_clk's starts, and each

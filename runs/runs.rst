@@ -77,7 +77,22 @@ top_route_14        agave_top   GDS (ECO)     +72.5     0         +2.36     0   
 lane_route_14       agave_lane  GDS (ECO)     +1.09     0         +1.64     0         pass   4,691.2
 top_route_15        agave_top   GDS (ECO)     +72.5     0         +2.36     0         pass   3,847.8
 handoff_5           both        hand-off      +72.51    n/a       n/a       n/a       n/a    n/a
+eco1_lane_1         agave_lane  ECO 1 route   -73.49    -73.49    n/a       n/a       n/a    n/a
+eco1_lane_2         agave_lane  ECO 1 patch   n/a       n/a       n/a       n/a       n/a    n/a
+eco1_lane_3         agave_lane  GDS (ECO 1)   +0.97     0         +1.69     n/a       pass   4,700.9
+eco1_lane_4         agave_lane  ECO 1 route   n/a       n/a       n/a       n/a       n/a    n/a
+eco1_top_1          agave_top   GDS (ECO 1)   +72.5     0         +2.36     n/a       pass   3,847.8
 ==================  ==========  ============  ========  ========  ========  ========  =====  ==========
+
+The eco1 rows are ECO 1 (release 1.3) on signoff_11's build
+(``eco1_layout.rst``). eco1_lane_1 gives the timing ECO's own report of the
+routed patch, whose setup repair then stopped; eco1_lane_2 was stopped in
+routing; eco1_lane_4 is a scratch routing of a variant, judged by the
+sign-off command's frozen and goals checks alone. eco1_lane_3 is the ECO's
+lane, with the sign-off command's figures (SIGNOFF OPEN on its own bound of
+rerouted nets). Its overflow is n/a because the patch is routed by an
+incremental global route, which gives none. eco1_top_1 is the released top
+with the ECO's lane views and layout (SIGNOFF OPEN on levels alone).
 
 lane_route_14 and top_route_15 are the levels of signoff_11, the run of
 record: one clean ``make signoff`` from a fresh clone of commit 74063c8
@@ -129,7 +144,11 @@ The records are:
 - ``rtl_check.rst``: the lane's rtl check and the scratch runs rtl_names_1
   and rtl_names_2,
 - ``signoff.rst``: the sign-off runs signoff_1 to signoff_11 of ``make
-  signoff`` and the release runs.
+  signoff``, the ECO 1 sign-off runs and the release runs,
+- ``eco1_function.rst``: ECO 1's patches, its testbench cases, the run on
+  the released RTL, and its mutants and coverage,
+- ``eco1_layout.rst``: ECO 1's layout runs, eco1_lane_1 to eco1_lane_4 and
+  eco1_top_1.
 
 The layout pictures of the placed lane and top are ``agave_lane_place.png``
 and ``agave_top_place.png``, written by the flow's picture steps

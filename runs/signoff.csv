@@ -17,6 +17,24 @@ agave_lane,setup_slack_ns,0.001088
 agave_lane,synth_cells,30358
 agave_lane,timed_endpoints,14272
 agave_lane,wire_length_um,136373
+agave_lane_eco1,bench_reconverge_samples,384
+agave_lane_eco1,bench_restore_cycles,22
+agave_lane_eco1,bench_sample_cycles,18
+agave_lane_eco1,bench_traffic_end_ns,95441
+agave_lane_eco1,bench_traffic_start_ns,28735
+agave_lane_eco1,cell_area_um2,4700.85
+agave_lane_eco1,core_area_um2,7607.19
+agave_lane_eco1,die_area_um2,7989.77
+agave_lane_eco1,excepted_endpoints,5858
+agave_lane_eco1,exceptions,24
+agave_lane_eco1,hold_slack_ns,0.00169
+agave_lane_eco1,max_delays_ns,1.088
+agave_lane_eco1,period_ns,0.888
+agave_lane_eco1,power_mw,10.3496
+agave_lane_eco1,setup_slack_ns,0.00097
+agave_lane_eco1,synth_cells,30132
+agave_lane_eco1,timed_endpoints,14272
+agave_lane_eco1,wire_length_um,137682
 agave_top,bench_reconverge_samples,384
 agave_top,bench_restore_cycles,22
 agave_top,bench_sample_cycles,18
@@ -35,3 +53,21 @@ agave_top,setup_slack_ns,0.072505
 agave_top,synth_cells,20195
 agave_top,timed_endpoints,18976
 agave_top,wire_length_um,401925
+agave_top_eco1,bench_reconverge_samples,384
+agave_top_eco1,bench_restore_cycles,22
+agave_top_eco1,bench_sample_cycles,18
+agave_top_eco1,bench_traffic_end_ns,95441
+agave_top_eco1,bench_traffic_start_ns,28735
+agave_top_eco1,cell_area_um2,3847.79
+agave_top_eco1,core_area_um2,104423
+agave_top_eco1,die_area_um2,107483
+agave_top_eco1,excepted_endpoints,5935
+agave_top_eco1,exceptions,28
+agave_top_eco1,hold_slack_ns,0.002365
+agave_top_eco1,max_delays_ns,10.888
+agave_top_eco1,period_ns,0.888
+agave_top_eco1,power_mw,156.461
+agave_top_eco1,setup_slack_ns,0.072505
+agave_top_eco1,synth_cells,20195
+agave_top_eco1,timed_endpoints,18976
+agave_top_eco1,wire_length_um,401925

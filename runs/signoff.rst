@@ -540,3 +540,76 @@ after the top's, beside the project's checks and ``make handoff``):
 Release 1.2 is recorded on these two runs. ``make handoff`` (handoff_5,
 ``handoff.rst``, section 5) and ``make pictures`` followed on the same
 build; both routed pictures equal the committed ones.
+
+-----------------------------
+13. ECO 1 (release 1.3)
+-----------------------------
+
+ECO 1's levels were built on signoff_11's build by the committed rules
+(``eco1_layout.rst``): ``make eco1-lane`` (eco1_lane_3) and ``make
+eco1-top`` (eco1_top_1), then ``make signoff-lane-eco1`` and ``make
+signoff-top-eco1``, each recording its figures in ``runs/signoff.csv``
+under its configuration's name. The release 1.2 rows are unchanged.
+
+The lane's first sign-off run failed power and ir: the configuration named
+the workload by its plusargs, and the testbench's run is named
+``test=workload,cases=cases`` since the patched testbench takes the case
+folder as a plusarg. The configurations now name the run, and the lane's
+run was made again in full:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 116 s
+           note: placement: frozen.except allows 128 changes
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail nets_rerouted: 677 (at most 640) [open: ...]
+   SIGNOFF OPEN agave_lane_eco1 (not signed off): 27 passed; open: goals;
+   not applicable: macros, antenna, rebuilt, levels, faults, record
+
+Every other check passed, equiv and rtl against the patched design among
+them. The lane's figures: setup +0.97 ps at SS (release 1.2: +1.09), hold
++16.73 / +6.44 / +2.31 ps in func and +21.04 / +7.16 / +1.69 ps in shift
+at SS / TT / FF, worst slew 271.4 ps at FF, power 10.350 mW, IR drop
+0.184 %, cells added 228, removed 128, resized 0, moved 0.
+
+The top's first sign-off run stopped the frozen check, since its table
+started from a copy of the final database itself:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 21 s
+           error run: frozen.start is the final layout itself
+
+It was stopped during drc, the table now starts from the release top's
+``final.def``, and the run was made again in full:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 228 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail agave_lane: build/signoff/agave_lane_eco1/report.json says OPEN [open: listed at the block's level]
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF OPEN agave_top_eco1 (not signed off): 29 passed; open: levels;
+   not applicable: antenna, rebuilt, faults, record
+
+The top's setup, hold, slew and IR figures are release 1.2's, and its
+power is 156.46 mW. ``make checks-eco1`` passed every figure on the ECO's
+design: flat setup +7.3 ps at SS, flat hold +10.5 / +7.6 / +2.4 ps in both
+modes at SS / TT / FF, core_clk insertion from the top root 478.9 / 361.5 /
+296.8 ps, skew across the levels 80.0 / 62.6 / 53.5 ps, group offsets at
+SS: SRAM -135.5, bank +3.4, launch +3.3, top -8.3 ps; lane hold buffers
+3.08 %, top 7.44 %; SLVT 10.88 % lane, 10.44 % chip; the scan shift and
+four-state reset simulations of both ECO netlists.
+
+The lane's release run, in its own output folder after the lane's
+sign-off run:
+
+.. code-block:: text
+
+   FAIL  goals        4 of 5 items passed, 0 s
+           fail nets_rerouted: 677 (at most 640) [open: ...]
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL agave_lane_eco1 (not signed off): 28 passed; failed: goals;
+   not applicable: macros, antenna, rebuilt, levels, faults
+
+Release 1.3 is therefore not signed off.

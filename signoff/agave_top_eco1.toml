@@ -31,7 +31,7 @@ lib  = { slow = "build/eco1/root/build/agave_top/lane_views/agave_lane_SS.lib", 
 # The top takes the ECO's lane views with its own netlist, placement and
 # routing as released.
 [frozen]
-start  = "build/agave_top/final.odb"
+start  = "build/agave_top/final.def"
 keep   = ["netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 reason = "the lane's functional ECO leaves the top's own layout as released"
 

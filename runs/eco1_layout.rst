@@ -1,0 +1,252 @@
+==============================
+ECO 1: layout of both levels
+==============================
+
+ECO 1 (release 1.3) changes the detector's threshold test
+(``runs/eco1_function.rst``). It is taken on the routed databases of
+release 1.2, signoff_11's lane (lane_route_14) and top (top_route_15), by
+the rules of ``eco/eco1/eco1.mk``. The ECO's databases are written in
+``build/eco1/root``, a copy of the release's sources with the patches of
+``eco/eco1`` applied, in which the release's own flow scripts and make
+rules run.
+
+---------------
+1. The patch
+---------------
+
+The stage runs in the following order.
+
+=================  ===========================================================
+Step               Work
+=================  ===========================================================
+changed registers  Yosys reads the release and the patched RTL alike and
+                   matches them by name (``eco/eco1/changed.tcl``). The
+                   signals that stay unproven are followed forward to the
+                   registers that they reach.
+synthesis          the release's synthesis rule, run on the patched RTL
+plan               ``eco/eco1/cone.py`` takes the fan-in cone of each changed
+                   register's data pin from the new netlist, down to
+                   registers, ports and constants, and names the release
+                   nets that it reads by their flops
+patch              ``eco/eco1/patch.tcl`` on the release lane's
+                   ``final.odb``: new cells, the data pin moved to the new
+                   cone, the old cone swept gate by gate as it loses its
+                   last load, the new cells placed and sized, every release
+                   cell locked, and the wires of every changed net removed
+route              the timing ECO's routing session (``flow/lib/eco.tcl``):
+                   incremental global route, detailed route and fill
+timing ECO         the release's own sessions on the routed patch: extraction,
+                   reports at each mode and corner, repair of the failing
+                   endpoints only, final views, GDS and the lane's views
+=================  ===========================================================
+
+The RTL equivalence run left four signals unproven, ``above_i``,
+``above_q``, ``below_i`` and ``below_q`` of ``u_engine.u_detector``, and
+all four reach one register:
+
+.. code-block:: text
+
+   Found 12023 $equiv cells in equiv:
+     Of those cells 12019 are proven and 4 are unproven.
+   RTL signals unproven 4
+   endpoints changed 1
+     u_engine.detect_over$_SDFFE_PN0P_/D
+   cells to add 210
+   release nets reused 32
+
+The new cone has 210 cells (25 MAJx2, 23 XNOR2x2, 15 XOR2x2 and the
+comparators' and-or logic). It reads 83 release nets, 32 of them inner nets
+of the release netlist whose logic the new netlist has as well. The sweep
+removed the 128 gates that only the old cone used, all of them synthesis
+gates, from a 7.2 x 6.2 um patch of the lane.
+
+---------------------------------
+2. Placement and routing attempts
+---------------------------------
+
+The patch was placed and routed four times on the same plan. Each routing
+session started from the same release database and routed clean, and each
+ended with no start cell moved. The figures of the sign-off command's
+``frozen`` and ``goals`` checks on the routed databases (a configuration
+copy pointed at each database, in ``build/eco1_try``, run with ``--only
+frozen,goals``) are given in the following table, together with the setup
+slack at ``u_engine.detect_over``.
+
+============  ==========================================  =========  ========  ============  =================
+Run           Placement of the new cone                   Cells      Nets      Violations    detect_over setup
+                                                          added      rerouted  (iterations)  at SS (ps)
+============  ==========================================  =========  ========  ============  =================
+eco1_lane_1   means of the pins that each cell connects   210        695       3,250 to 0    -73.49 routed
+              to, spread over 70 x 35 um, sizes as            (7)
+              synthesized
+eco1_lane_2   as eco1_lane_1, then sized at placement     227        n/a       stopped       +104.6 estimated
+eco1_lane_3   inside the old cone's box with 3 um of      228        677       3,271 to 0    passes (no path
+              margin (13.5 x 12.4 um), sized at                                (7)           within 50 ps)
+              placement
+eco1_lane_4   as eco1_lane_3 with one site of padding     227        657       3,327 to 0    not timed
+              on each side of every new cell                                   (5)
+============  ==========================================  =========  ========  ============  =================
+
+eco1_lane_1 placed each new cell at the mean of the pins that it connects
+to. The cone's inputs lie across the lane (the sample registers of the
+engine and the THRESHOLD register), so the cone spread over 70 x 35 um. It
+routed clean in 2,271 s, and the timing ECO's first report read:
+
+.. code-block:: text
+
+   setup    -73.49  u_engine.detect_over$_SDFFE_PN0P_/D from u_engine.sample_q[0]$_DFFE_PP_/QN
+
+The cone came from synthesis in its mapped sizes, and its comparisons are
+ripple chains of ten MAJx2 cells (about 40 ps each at SS). The timing ECO's
+setup repair (``rsz::repair_setup_pin``) then stopped the session:
+
+.. code-block:: text
+
+   Signal 11 received
+    2# sta::Network::isTopLevelPort(sta::Pin const*) const
+    3# rsz::Rebuffer::rebufferPin(sta::Pin const*)
+    4# rsz::BufferMove::doMove(sta::Path const*, float)
+
+The routing rule's retry line of this run also had a fault: written as
+``cd ... && A || cd ... && B``, it ran the DRT-1231 retry after a
+successful route, and that session truncated ``eco_route.txt`` before it
+stopped on the missing DRT-1231. The rule now groups the two sessions,
+and the run's report was restored from a scratch tree that had routed the
+same database (equal MD5) with the same session.
+
+The patch now sizes the new cone before routing (``patch.tcl``, timing of
+the new cone). Every release cell is held (``set_dont_touch``), every
+release endpoint is set aside by a false path for that session only, and
+``repair_design`` and ``repair_timing -setup -setup_margin 50`` work on the
+patched endpoint alone. The margin covers the 37 ps by which the routed
+cone of eco1_lane_1 read worse than its placement estimate (-73.5 against
+-36.2 ps). eco1_lane_2 did this on the spread placement (-36.2 to +104.6
+ps estimated, 17 buffers, 71 cells resized, 70 of them to SLVT) and was
+stopped during routing, once the cone's extent was seen.
+
+eco1_lane_3 holds each new cell inside the box of the 128 removed cells,
+widened by 3 um, where the sweep freed the sites and the old cone's wires.
+The cone then lies within 13.5 x 12.4 um. Its estimate before sizing was
+-13.6 ps, and +103.6 ps after (18 buffers, 63 cells resized, 62 of them to
+SLVT). It routed clean in 2,171 s, and no endpoint failed afterwards, so
+the timing ECO passed it through unchanged:
+
+.. code-block:: text
+
+   228 cells changed, 335 nets routed again.
+   No cell changed: 7_eco.odb is 7_route.odb unchanged.
+
+eco1_lane_4 was a scratch run beside eco1_lane_3 (``build/eco1dev``, a
+copy of ``patch.tcl`` with ``set_placement_padding -left 1 -right 1`` on
+each new cell), to see whether room beside the new pins spares the
+neighbours. It moved 20 nets fewer.
+
+None of the four meets the ECO's own bound of 640 rerouted nets, set
+before the first layout run at twice the 317 nets that the plan's patch
+connected or cut. The detailed router, starting from some 3,300
+violations, moves about as many routed nets beside the patch as the patch
+itself changes. ``nets_rerouted`` stands in ``signoff/pending`` with its
+figures. Holding every other net as special wiring while the patched nets
+are routed, and splicing their wires back, is the remedy that remains; it
+is not built. eco1_lane_3 is the run of record, as the one made by the
+committed rules.
+
+---------------------
+3. The top
+---------------------
+
+eco1_top_1 is the released top with the ECO's lane. ``make eco1-top``
+copied the release top's final database, DEF, netlist and SPEF into the
+ECO's tree, synthesized the top from the patched RTL (the netlist equals
+release 1.2's, since the lane is a black box there) and streamed the top's
+GDS again with the ECO's lane layout. The lane's abstract is unchanged. Its
+timing views moved by a few tenths of a picosecond, as routing beside the
+patch changed the lane's clock and port wires a little (the core_clk pin's
+capacitance at FF went from 10.74 to 10.87 fF). The top needed no change of
+its own.
+
+The top's frozen table first named the release top's ``final.odb``, of
+which the ECO's tree holds a copy, and sign-off stopped the check:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 21 s
+           error run: frozen.start is the final layout itself
+
+The table now starts from the release top's ``final.def``, written from
+the same database, and the check compares the two.
+
+----------------------
+4. Sign-off
+----------------------
+
+Both levels' sign-off runs (``runs/signoff.rst``, section 13) ended as
+follows:
+
+.. code-block:: text
+
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail nets_rerouted: 677 (at most 640) [open: ...]
+   SIGNOFF OPEN agave_lane_eco1 (not signed off): 27 passed; open: goals;
+   not applicable: macros, antenna, rebuilt, levels, faults, record
+
+   PASS  frozen       7 of 7 items passed, 228 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail agave_lane: build/signoff/agave_lane_eco1/report.json says OPEN [open: listed at the block's level]
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF OPEN agave_top_eco1 (not signed off): 29 passed; open: levels;
+   not applicable: antenna, rebuilt, faults, record
+
+The lane's frozen table held ports, pins, pin order, outline, clock tree
+and placement (the 128 swept gates excepted), and the top's held netlist,
+clock tree, placement, base layers, pins, pin order and outline. equiv and
+rtl passed at both levels against the patched design, and drc, lvs and
+routing passed on the new GDS. The ECO's figures are given against release
+1.2's in the following table (release 1.2 from signoff_11, ECO 1 from the
+runs above and ``make checks-eco1``).
+
+===================================  ==========================  ==========================
+Figure                               Release 1.2                 ECO 1
+===================================  ==========================  ==========================
+setup, lane, func / shift SS         +1.09 / +14.96 ps           +0.97 / +14.96 ps
+hold, lane, func SS / TT / FF        +16.52 / +6.47 / +2.25 ps   +16.73 / +6.44 / +2.31 ps
+hold, lane, shift SS / TT / FF       +21.04 / +7.14 / +1.64 ps   +21.04 / +7.16 / +1.69 ps
+setup, top, func SS                  +72.50 ps                   +72.50 ps
+hold, top, func SS / TT / FF         +10.49 / +7.59 / +2.36 ps   +10.49 / +7.59 / +2.36 ps
+hold, top, shift SS / TT / FF        +10.49 / +7.59 / +2.36 ps   +10.49 / +7.59 / +2.36 ps
+worst slew, lane (FF)                276.7 ps (``_42033_/A2``)   271.4 ps (``_42033_/A2``)
+worst slew, top (SS)                 314.1 ps (``_34151_/Y``)    314.1 ps (``_34151_/Y``)
+flat setup, func SS                  +7.3 ps                     +7.3 ps
+flat hold, both modes, SS / TT / FF  +10.5 / +7.6 / +2.4 ps      +10.5 / +7.6 / +2.4 ps
+core_clk insertion from top root     478.9 / 361.5 / 296.8 ps    478.9 / 361.5 / 296.8 ps
+skew across levels                   80.1 / 62.8 / 53.6 ps       80.0 / 62.6 / 53.5 ps
+hold buffers, lane / top             3.09 / 7.44 %               3.08 / 7.44 %
+SLVT, lane / top / chip              10.64 / 6.07 / 10.22 %      10.88 / 6.07 / 10.44 %
+lane utilization                     62.07 %                     62.20 %
+power at TT, lane / top              10.345 / 156.42 mW          10.350 / 156.46 mW
+IR drop, lane / top                  0.18 / 1.32 %               0.18 / 1.32 %
+lane cell area                       4,691.2 um2                 4,700.9 um2
+===================================  ==========================  ==========================
+
+The lane's setup at SS lost 0.12 ps and its shift hold at FF gained 0.05 ps.
+Neither path passes the patch. They moved with the wires that routing
+re-laid beside it. The top's figures are release 1.2's to the hundredth of
+a picosecond, and its power rose by the lanes' 0.005 mW each. The scan
+shift simulations (lane, and top with lane models) and the four-state reset
+simulations passed on the ECO's netlists.
+
+-----------------------------
+5. Open and not checked
+-----------------------------
+
+- ``nets_rerouted`` (677 against the ECO's own bound of 640) is open at the
+  lane, and with it ``levels`` at the top. Release 1.3 is therefore not
+  signed off.
+- The runs were made on signoff_11's build with the committed rules, not
+  in one clean ``make signoff`` from an empty build folder.
+- eco1_lane_4 (657 nets) was routed in a scratch tree and judged by the
+  frozen and goals checks alone; it was not timed or signed off.
+- The changed registers come from Yosys's ``equiv_simple`` on the two
+  RTLs. A register that it wrongly proved equal would keep its old cone,
+  and only sign-off's ``equiv`` and ``rtl`` checks against the patched
+  design stand behind that; both passed.
