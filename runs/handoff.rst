@@ -164,3 +164,20 @@ equal handoff_4's byte for byte (LEF, Liberty, SDC and netlists), except
 for dates: the SPEF files differ only in their ``*DATE`` line, and the GDS
 only in the date fields of its BGNLIB record and its 165 BGNSTR records,
 read record by record.
+
+--------------------------------
+6. handoff_eco1_1 (release 1.3)
+--------------------------------
+
+``make handoff-eco1`` wrote ECO 1's views into
+``build/eco1/root/build/handoff`` from the ECO's lane (eco1_lane_3) and the
+released top with the ECO's lane views, on signoff_11's build. Every
+read-back passed: the views (7 passed), the GDS (7 passed) and the timing
+of both netlists in both modes (3 passed each). Top func setup read +72.51
+ps against sign-off's +72.50 ps, and lane func setup +0.97 ps against
++0.97 ps.
+
+Its first call stopped after the views and their checks had passed, since
+it asked the tree's make for ``handoff``, which now calls ``handoff-eco1``
+again. The rule now asks for ``handoff-views handoff-checks``, and the
+second call passed.

@@ -82,6 +82,7 @@ eco1_lane_2         agave_lane  ECO 1 patch   n/a       n/a       n/a       n/a 
 eco1_lane_3         agave_lane  GDS (ECO 1)   +0.97     0         +1.69     n/a       pass   4,700.9
 eco1_lane_4         agave_lane  ECO 1 route   n/a       n/a       n/a       n/a       n/a    n/a
 eco1_top_1          agave_top   GDS (ECO 1)   +72.5     0         +2.36     n/a       pass   3,847.8
+handoff_eco1_1      both        hand-off      +72.51    n/a       n/a       n/a       n/a    n/a
 ==================  ==========  ============  ========  ========  ========  ========  =====  ==========
 
 The eco1 rows are ECO 1 (release 1.3) on signoff_11's build
@@ -138,7 +139,7 @@ The records are:
 - ``top_cts.rst``: the top's clock tree runs top_cts_0 to top_cts_19 (top_cts_15 is recorded with top_groute_4),
 - ``top_route.rst``: top_route_1 to top_route_15, top_route_8_pre, eco_retry_1, the top_eco_9, top_route_9_ndr, top_route_10_retry and top_sram_1 trials and top_groute_1 to top_groute_6,
 - ``bench.rst``: the testbench, coverage and mutant rounds,
-- ``handoff.rst``: handoff_1, the top floorplan check, handoff_3, handoff_4 and handoff_5,
+- ``handoff.rst``: handoff_1, the top floorplan check, handoff_3, handoff_4, handoff_5 and handoff_eco1_1,
 - ``shift_exception.rst``: the shift cut on unselected D pins, timed on top_route_4,
 - ``lane_eco.rst``: the timing ECO stage, lane_eco_1 to lane_eco_5,
 - ``rtl_check.rst``: the lane's rtl check and the scratch runs rtl_names_1

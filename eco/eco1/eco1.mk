@@ -134,6 +134,10 @@ $(ECO1_FIGURES): runs/signoff.csv
 	mkdir -p $(@D)
 	awk -F, 'NR == 1 { print; next } $$1 ~ /_eco1$$/ { sub(/_eco1$$/, "", $$1); print }' OFS=, $< > $@
 
+# The tree's make takes the views and their checks by name, since its
+# handoff target would call this one again.
 .PHONY: handoff-eco1
 handoff-eco1: $(ECO1_FIGURES) eco1-top
-	$(ECO1_MAKE) handoff
+	$(ECO1_MAKE) handoff-views handoff-checks
+	ls -l $(ECO1_ROOT)/build/handoff
+	cat $(ECO1_ROOT)/build/handoff/checks/*.txt
