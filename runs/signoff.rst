@@ -612,4 +612,15 @@ sign-off run:
    SIGNOFF FAIL agave_lane_eco1 (not signed off): 28 passed; failed: goals;
    not applicable: macros, antenna, rebuilt, levels, faults
 
+The top's release run, in its own output folder after the top's sign-off
+run, beside ``make checks-eco1`` and ``make handoff-eco1``:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail agave_lane: build/signoff/agave_lane_eco1/report.json says OPEN [open: listed at the block's level]
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL agave_top_eco1 (not signed off): 30 passed; failed: levels;
+   not applicable: antenna, rebuilt, faults
+
 Release 1.3 is therefore not signed off.
