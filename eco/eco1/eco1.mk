@@ -49,20 +49,23 @@ $(ECO1_LANE)/patch_plan.txt: $(ECO1)/changed/equiv_status.txt $(ECO1_LANE)/synth
 
 # Patch and incremental route of the release lane. The routed result takes
 # the place of the lane's routed database, so every database after it in the
-# tree is removed. The routing session is the timing ECO's, and runs a
-# second time only after DRT-1231.
-ECO1_ROUTE := env BLOCK=agave_lane KIT_LIBS=$(ECO_LIB_DIR) ECO_STEP=route ECO_FROM=7_patch
+# tree is removed. The routing sessions (route.tcl) hold every net that kept
+# its wires and route the patched nets, then free the held nets beside the
+# violations left and route again. The first runs a second time only after
+# DRT-1231.
+ECO1_ROUTE := env BLOCK=agave_lane KIT_LIBS=$(ECO_LIB_DIR) ECO_FROM=7_patch
 
 $(ECO1_LANE)/7_route.odb: $(ECO1_LANE)/patch_plan.txt $(LANE)/final.odb eco/eco1/patch.tcl \
-	    flow/lib/eco.tcl $(ECO_LIBS)
+	    eco/eco1/route.tcl $(ECO_LIBS)
 	rm -rf $(ECO1_LANE)/reports/eco* $(ECO1_LANE)/reports/patch $(ECO1_LANE)/7_* $(ECO1_LANE)/final.* \
 	    $(ECO1_TOP)/lane_views
 	$(ECO1_IN_ROOT) $(RUN) build/agave_lane/logs/7_patch.log env BLOCK=agave_lane \
 	    RELEASE_DATABASE=$(CURDIR)/$(LANE)/final.odb PATCH_PLAN=build/agave_lane/patch_plan.txt \
 	    $(OPENROAD) eco/eco1/patch.tcl
-	$(ECO1_IN_ROOT) { $(RUN) build/agave_lane/logs/7_patch_route.log $(ECO1_ROUTE) $(OPENROAD) flow/lib/eco.tcl || \
-	    $(RUN) build/agave_lane/logs/7_patch_route_retry.log $(ECO1_ROUTE) \
-	    ECO_RETRY_LOG=build/agave_lane/logs/7_patch_route.log $(OPENROAD) flow/lib/eco.tcl; }
+	$(ECO1_IN_ROOT) { $(RUN) build/agave_lane/logs/7_patch_route.log $(ECO1_ROUTE) ROUTE_PASS=1 $(OPENROAD) eco/eco1/route.tcl || \
+	    $(RUN) build/agave_lane/logs/7_patch_route_retry.log $(ECO1_ROUTE) ROUTE_PASS=1 \
+	    ECO_RETRY_LOG=build/agave_lane/logs/7_patch_route.log $(OPENROAD) eco/eco1/route.tcl; }
+	$(ECO1_IN_ROOT) $(RUN) build/agave_lane/logs/7_patch_route_2.log $(ECO1_ROUTE) ROUTE_PASS=2 $(OPENROAD) eco/eco1/route.tcl
 	mkdir -p $(ECO1_LANE)/reports/patch
 	mv $(ECO1_LANE)/reports/eco_* $(ECO1_LANE)/reports/patch/
 	mv $(ECO1_LANE)/7_eco.odb $@

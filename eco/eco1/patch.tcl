@@ -348,6 +348,12 @@ foreach name [dict keys $moved] {
     }
 }
 
+# Access points of every pin, written while every net is a plain one: the
+# routing session holds the routed nets as special nets, and the router
+# stops when it writes access points for pins on special nets.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+pin_access
+
 save_stage 7_patch
 
 # ------------------------------------------------------------------------------

@@ -1,0 +1,427 @@
+# ==============================================================================
+# route.tcl  ECO 1: incremental route of the patched lane, every other net held
+# ==============================================================================
+# The release's routing session (the timing ECO's route step) lets detailed
+# routing rip up any net in a region with a violation, so routing the 335
+# patched nets moved as many routed neighbours (nets_rerouted 677 against the
+# ECO's bound of 640). Here a net that is not to be routed is held: its
+# wires, vias and patches are copied to special wiring of the same net, its
+# own wire is detached, and the net is marked special, so that the router
+# sees the copy as fixed shapes. Afterwards the special wiring is removed and
+# the net's own wire is attached again.
+#
+# ROUTE_PASS 1 reads the patch, holds every routed net, and routes the nets
+# without wires for a few rounds. It writes 7_route_held.odb and the list of
+# the nets that the second pass routes: the patched nets, and the held nets
+# that a remaining violation names or whose wiring touches its box.
+# ROUTE_PASS 2 holds every other net, routes to the end, fills and writes
+# 7_eco.odb.
+#
+# The release's route step stays byte-identical to release 1.2, so its rules
+# for nets without a guide and for DRT-1231 are repeated here.
+
+source flow/lib/open.tcl
+set ::clock_tree_built 1
+
+# Rounds of the first pass, and the reach of a remaining violation's box
+# within which a held net is released.
+set first_pass_rounds 20
+set marker_margin_um  0.1
+
+set pass $::env(ROUTE_PASS)
+set free_list $report_dir/eco_route_free.txt
+if {$pass == 1} {
+    read_db $build_dir/$::env(ECO_FROM).odb
+} else {
+    read_db $build_dir/7_route_held.odb
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+set changes 0
+foreach file [glob $report_dir/eco_repair_*.txt] {
+    set input [open $file]
+    regexp {changed cells (\d+)} [read $input] -> count
+    close $input
+    incr changes $count
+}
+
+# ------------------------------------------------------------------------------
+# Retry after DRT-1231
+# ------------------------------------------------------------------------------
+# The router names the pin as "[ERROR DRT-1231] Pin <instance>/<pin> does
+# not have access point". The nets on those pins lose their wires, so they
+# are routed with the patched nets and not held.
+if {$pass == 1 && [info exists ::env(ECO_RETRY_LOG)]} {
+    set input [open $::env(ECO_RETRY_LOG)]
+    set log [read $input]
+    close $input
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log]
+    if {![llength $pins]} {
+        error "no DRT-1231 in $::env(ECO_RETRY_LOG), so a second attempt would fail the same way"
+    }
+    foreach {match owner term} $pins {
+        if {$owner eq "PIN"} {
+            set net [[$block findBTerm $term] getNet]
+        } else {
+            set inst [$block findInst $owner]
+            if {$inst eq "NULL"} {
+                error "DRT-1231 names $owner, which the database does not hold"
+            }
+            set net [[$inst findITerm $term] getNet]
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "DRT-1231 on $owner/$term: wires of [$net getName] removed"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Held nets
+# ------------------------------------------------------------------------------
+# A routed signal net is held. Its entry count and shapes are kept, to show
+# after routing that its wire came back as it was.
+proc wire_signature {wire} {
+    set text "[$wire count] [$wire length]"
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    while {[$paths getNextPath $path]} {
+        set path_shape [odb::dbWirePathShape]
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            append text " [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+        }
+    }
+    return $text
+}
+
+# In the second pass the nets of the first pass's list are free.
+array set free {}
+if {$pass == 2} {
+    set input [open $free_list]
+    foreach name [split [string trim [read $input]] "\n"] {
+        set free($name) 1
+    }
+    close $input
+}
+set held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] eq "NULL" || [info exists free([$net getName])]} continue
+    lappend held $net
+    set signature([$net getName]) [wire_signature [$net getWire]]
+}
+
+# Wires and vias, path by path. A via's shape is its bounding box, from which
+# its origin follows.
+proc copy_wire {net} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::dbWirePath]
+    set count 0
+    while {[$paths getNextPath $path]} {
+        set path_shape [odb::dbWirePathShape]
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set box [$via getBBox]
+                odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
+                    [expr {[$shape yMin] - [$box yMin]}] NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                    [$shape xMax] [$shape yMax] NONE
+            }
+            incr count
+        }
+    }
+    return $count
+}
+
+# The router's patches (RECT entries of a wire) are not given by the path
+# iterator, nor by the database's Tcl interface, so they are read from a DEF
+# of the same database: "NEW <layer> [TAPER] ( x y ) RECT ( dx1 dy1 dx2 dy2 )".
+proc copy_patches {def_file} {
+    set stream [open $def_file]
+    set in_nets 0
+    set swire NULL
+    set count 0
+    while {[gets $stream line] >= 0} {
+        if {!$in_nets} {
+            if {[regexp {^NETS } $line]} {
+                set in_nets 1
+            }
+            continue
+        }
+        if {[regexp {^END NETS} $line]} break
+        if {[regexp {^\s*- (\S+)} $line -> name]} {
+            set swire NULL
+            if {[info exists ::held_swire($name)]} {
+                set swire $::held_swire($name)
+            }
+            continue
+        }
+        if {[string first RECT $line] < 0} continue
+        if {![regexp {(?:NEW|ROUTED) (\S+)(?: TAPER)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
+                  $line -> layer x y dx1 dy1 dx2 dy2]} {
+            error "unread patch line in $def_file: $line"
+        }
+        # A free net keeps its own patches.
+        if {$swire eq "NULL"} continue
+        odb::dbSBox_create $swire [$::tech findLayer $layer] [expr {$x + $dx1}] [expr {$y + $dy1}] \
+            [expr {$x + $dx2}] [expr {$y + $dy2}] NONE
+        incr count
+    }
+    close $stream
+    return $count
+}
+
+# The router reads every net's global-route guides and stops on those of a
+# special net (DRT-0218), so a held net's guides are kept aside and put back
+# afterwards. It also stops with signal 11 when it writes the access points
+# of pins on special nets (drt::io::Writer::updateDbAccessPoints), so the
+# patch step writes every pin's access points while all nets are plain ones,
+# and detailed routing reads them from the database (-no_pin_access).
+set shapes 0
+set guides 0
+foreach net $held {
+    set kept {}
+    foreach guide [$net getGuides] {
+        lappend kept [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                          [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    set held_guides([$net getName]) $kept
+    incr guides [llength $kept]
+    $net clearGuides
+    incr shapes [copy_wire $net]
+    set held_swire([$net getName]) [lindex [$net getSWires] 0]
+}
+write_def $report_dir/eco_held.def
+set patches [copy_patches $report_dir/eco_held.def]
+file delete $report_dir/eco_held.def
+# The router destroys the wires of special nets, so each held net's wire is
+# detached from it, with its content, while the router runs.
+foreach net $held {
+    set held_wire([$net getName]) [$net getWire]
+    [$net getWire] detach
+    $net setSpecial
+}
+puts "held nets [llength $held]: $shapes wire and via shapes, $patches patches, $guides guides kept aside"
+
+# ------------------------------------------------------------------------------
+# Global routing of the nets without wires
+# ------------------------------------------------------------------------------
+# In the first pass only; the second pass's free nets keep the guides that
+# they have.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set unrouted {}
+if {$pass == 1} {
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -start_incremental
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    grt::add_net_to_route $net
+    lappend unrouted $net
+}
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# Guides of local nets, as the release's route step gives them: a net whose
+# pins lie in one routing cell gets no guide from the incremental global
+# route, and takes M1 and M2 over the cells around its pins.
+set cell_size [lindex [[$block getGCellGrid] getGridX] 1]
+foreach net $unrouted {
+    if {[llength [$net getGuides]] || [llength [$net getBTerms]]} continue
+    set box {}
+    foreach iterm [$net getITerms] {
+        set pin [$iterm getBBox]
+        if {![llength $box]} {
+            set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+        }
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, [$pin xMin])}] [expr {min($y0, [$pin yMin])}] \
+                     [expr {max($x1, [$pin xMax])}] [expr {max($y1, [$pin yMax])}]]
+    }
+    lassign $box x0 y0 x1 y1
+    set area [odb::Rect]
+    $area init [expr {$x0 / $cell_size * $cell_size}] [expr {$y0 / $cell_size * $cell_size}] \
+        [expr {($x1 + $cell_size - 1) / $cell_size * $cell_size}] \
+        [expr {($y1 + $cell_size - 1) / $cell_size * $cell_size}]
+    foreach layer {M1 M2} {
+        set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer M2] $area 0]
+        $guide setIsConnectedToTerm 1
+    }
+    puts "local net [$net getName]: guides on M1 and M2"
+}
+}
+
+# ------------------------------------------------------------------------------
+# Detailed routing of the patched nets
+# ------------------------------------------------------------------------------
+# A held net goes back to its own wires and guides.
+proc release_net {net} {
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    $::held_wire([$net getName]) attach $net
+    foreach kept $::held_guides([$net getName]) {
+        lassign $kept layer via box congested term jumper
+        set guide [odb::dbGuide_create $net $layer $via $box $congested]
+        $guide setIsConnectedToTerm $term
+        $guide setIsJumper $jumper
+    }
+}
+
+# The router's markers: each violation names its type, its sources
+# ("net:NAME", among others) and its box in microns on a layer.
+proc read_markers {file} {
+    set stream [open $file]
+    set markers {}
+    set type ""
+    set sources {}
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^violation type: (.*)$} $line -> type]} {
+            set sources {}
+        } elseif {[regexp {^\s*srcs: (.*)$} $line -> list]} {
+            set sources [regexp -all -inline {net:\S+} $list]
+        } elseif {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} \
+                       $line -> x0 y0 x1 y1 layer]} {
+            lappend markers [list $type $sources $x0 $y0 $x1 $y1 $layer]
+        } elseif {[string trim $line] ne ""} {
+            error "unread line in $file: $line"
+        }
+    }
+    close $stream
+    return $markers
+}
+
+set_thread_count $threads
+if {$pass == 1} {
+    # Every routed net held. A violation that remains lies where a patched net
+    # cannot get by a held one, so the held nets that a remaining marker names,
+    # or whose wiring touches its box, are freed for the second pass. The
+    # first pass stops early: the router's count no longer fell after about
+    # twenty rounds in the first trial (18 to 40 violations).
+    detailed_route \
+        -no_pin_access \
+        -output_drc $report_dir/eco_drc_held.rpt \
+        -droute_end_iter $first_pass_rounds \
+        -verbose 1
+    set markers [read_markers $report_dir/eco_drc_held.rpt]
+    set dbu [$block getDbUnitsPerMicron]
+    set marker_margin [expr {round($marker_margin_um * $dbu)}]
+    set released {}
+    foreach net $held {
+        set name [$net getName]
+        set touch 0
+        foreach marker $markers {
+            lassign $marker type sources x0 y0 x1 y1 layer
+            if {"net:$name" in $sources} {
+                set touch 1
+                break
+            }
+            set bx0 [expr {round($x0 * $dbu) - $marker_margin}]
+            set by0 [expr {round($y0 * $dbu) - $marker_margin}]
+            set bx1 [expr {round($x1 * $dbu) + $marker_margin}]
+            set by1 [expr {round($y1 * $dbu) + $marker_margin}]
+            foreach box [$held_swire($name) getWires] {
+                if {[$box xMax] < $bx0 || [$box xMin] > $bx1 || [$box yMax] < $by0 || [$box yMin] > $by1} continue
+                set touch 1
+                break
+            }
+            if {$touch} break
+        }
+        if {$touch} {
+            lappend released $name
+        }
+    }
+    set stream [open $free_list w]
+    if {[llength $markers]} {
+        foreach net $unrouted {
+            puts $stream [$net getName]
+        }
+        foreach name $released {
+            puts $stream $name
+        }
+    }
+    close $stream
+} elseif {[array size free]} {
+    detailed_route \
+        -no_pin_access \
+        -output_drc $report_dir/eco_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+} else {
+    file copy -force $report_dir/eco_drc_held.rpt $report_dir/eco_drc.rpt
+}
+
+# ------------------------------------------------------------------------------
+# Held nets back
+# ------------------------------------------------------------------------------
+set changed_held 0
+foreach net $held {
+    if {[$net isSpecial]} {
+        release_net $net
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [wire_signature $wire] ne $signature([$net getName])} {
+        incr changed_held
+        puts "held net [$net getName] changed"
+    }
+}
+
+set stream [open $report_dir/eco_route_pass$pass.txt w]
+puts $stream "[llength $held] nets held ($shapes wire and via shapes, $patches patches), $guides guides kept aside."
+if {$pass == 1} {
+    puts $stream "[llength $unrouted] nets routed, $first_pass_rounds rounds: [llength $markers] violations left."
+    puts $stream "Held nets freed for the second pass: [llength $released]."
+} else {
+    set input [open $free_list]
+    puts $stream "Nets routed: [llength [split [string trim [read $input]] "\n"]]."
+    close $input
+}
+puts $stream "Held nets whose wires changed: $changed_held."
+close $stream
+
+# ------------------------------------------------------------------------------
+# Pass 1: the database for the second pass
+# ------------------------------------------------------------------------------
+# With no violation left, the second pass has no net to route (an empty
+# list), and only fills.
+if {$pass == 1} {
+    save_stage 7_route_held
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+set fillers {}
+foreach vt {L SL R} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+save_stage 7_eco
+set stream [open $report_dir/eco_route.txt w]
+set input [open $report_dir/eco_route_pass1.txt]
+puts $stream "$changes cells changed."
+puts $stream "First pass: [string trim [read $input]]"
+close $input
+set input [open $report_dir/eco_route_pass2.txt]
+puts $stream "Second pass: [string trim [read $input]]"
+close $input
+close $stream
+report_cells $report_dir/eco_cells.txt
