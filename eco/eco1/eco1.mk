@@ -51,7 +51,8 @@ $(ECO1_LANE)/patch_plan.txt: $(ECO1)/changed/equiv_status.txt $(ECO1_LANE)/synth
 # the place of the lane's routed database, so every database after it in the
 # tree is removed. The routing sessions (route.tcl) hold every net that kept
 # its wires and route the patched nets, then free the held nets beside the
-# violations left and route again. The first runs a second time only after
+# violations left and route again, and last let the router check and repair
+# the lane with no net held. The first runs a second time only after
 # DRT-1231.
 ECO1_ROUTE := env BLOCK=agave_lane KIT_LIBS=$(ECO_LIB_DIR) ECO_FROM=7_patch
 
@@ -66,6 +67,7 @@ $(ECO1_LANE)/7_route.odb: $(ECO1_LANE)/patch_plan.txt $(LANE)/final.odb eco/eco1
 	    $(RUN) build/agave_lane/logs/7_patch_route_retry.log $(ECO1_ROUTE) ROUTE_PASS=1 \
 	    ECO_RETRY_LOG=build/agave_lane/logs/7_patch_route.log $(OPENROAD) eco/eco1/route.tcl; }
 	$(ECO1_IN_ROOT) $(RUN) build/agave_lane/logs/7_patch_route_2.log $(ECO1_ROUTE) ROUTE_PASS=2 $(OPENROAD) eco/eco1/route.tcl
+	$(ECO1_IN_ROOT) $(RUN) build/agave_lane/logs/7_patch_route_3.log $(ECO1_ROUTE) ROUTE_PASS=3 $(OPENROAD) eco/eco1/route.tcl
 	mkdir -p $(ECO1_LANE)/reports/patch
 	mv $(ECO1_LANE)/reports/eco_* $(ECO1_LANE)/reports/patch/
 	mv $(ECO1_LANE)/7_eco.odb $@
@@ -75,6 +77,14 @@ $(ECO1_LANE)/7_route.odb: $(ECO1_LANE)/patch_plan.txt $(LANE)/final.odb eco/eco1
 # patched tree
 eco1-lane: $(ECO1_LANE)/7_route.odb
 	$(ECO1_MAKE) build/agave_lane/final.gds top-views
+
+# Layout picture of the patch
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_LANE)/patch.png
+
+$(ECO1_LANE)/patch.png: $(ECO1_LANE)/final.odb eco/eco1/picture.tcl
+	$(ECO1_IN_ROOT) $(RUN) build/agave_lane/logs/9_patch_picture.log env PICTURE=build/agave_lane/patch.png \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/eco1/picture.tcl
 
 # ------------------------------------------------------------------------------
 # Top

@@ -14,8 +14,14 @@
 # without wires for a few rounds. It writes 7_route_held.odb and the list of
 # the nets that the second pass routes: the patched nets, and the held nets
 # that a remaining violation names or whose wiring touches its box.
-# ROUTE_PASS 2 holds every other net, routes to the end, fills and writes
-# 7_eco.odb.
+# ROUTE_PASS 2 holds every other net, routes the listed ones to the end and
+# writes 7_route_free.odb.
+# ROUTE_PASS 3 holds nothing and lets the router check and repair the whole
+# lane with every net a plain one, fills and writes 7_eco.odb. The router
+# does not hold a routed net to the corner-to-corner spacing of M2 and M3
+# against special wiring: after the second pass alone, sign-off's routing
+# check found 35 such pairs (M2 5, M3 30), each with one net that the second
+# pass routed, and its DRC 16.
 #
 # The release's route step stays byte-identical to release 1.2, so its rules
 # for nets without a guide and for DRT-1231 are repeated here.
@@ -30,10 +36,16 @@ set marker_margin_um  0.1
 
 set pass $::env(ROUTE_PASS)
 set free_list $report_dir/eco_route_free.txt
-if {$pass == 1} {
-    read_db $build_dir/$::env(ECO_FROM).odb
-} else {
-    read_db $build_dir/7_route_held.odb
+switch $pass {
+    1 { read_db $build_dir/$::env(ECO_FROM).odb }
+    2 { read_db $build_dir/7_route_held.odb }
+    3 { read_db $build_dir/7_route_free.odb }
+    default { error "ROUTE_PASS is 1, 2 or 3, not $pass" }
+}
+# Fill goes in after the last pass. A database that has it already is
+# routed without it.
+if {$pass == 3} {
+    remove_fillers
 }
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -106,12 +118,17 @@ if {$pass == 2} {
     }
     close $input
 }
+# In the third pass no net is held, and every routed net's wire is kept to
+# count those that the router moves.
 set held {}
+set routed {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    if {[$net getWire] eq "NULL" || [info exists free([$net getName])]} continue
-    lappend held $net
+    if {[$net getWire] eq "NULL"} continue
     set signature([$net getName]) [wire_signature [$net getWire]]
+    lappend routed $net
+    if {$pass == 3 || [info exists free([$net getName])]} continue
+    lappend held $net
 }
 
 # Wires and vias, path by path. A via's shape is its bounding box, from which
@@ -202,9 +219,12 @@ foreach net $held {
     incr shapes [copy_wire $net]
     set held_swire([$net getName]) [lindex [$net getSWires] 0]
 }
-write_def $report_dir/eco_held.def
-set patches [copy_patches $report_dir/eco_held.def]
-file delete $report_dir/eco_held.def
+set patches 0
+if {[llength $held]} {
+    write_def $report_dir/eco_held.def
+    set patches [copy_patches $report_dir/eco_held.def]
+    file delete $report_dir/eco_held.def
+}
 # The router destroys the wires of special nets, so each held net's wire is
 # detached from it, with its content, while the router runs.
 foreach net $held {
@@ -355,14 +375,22 @@ if {$pass == 1} {
         }
     }
     close $stream
-} elseif {[array size free]} {
+} elseif {$pass == 2} {
+    if {[array size free]} {
+        detailed_route \
+            -no_pin_access \
+            -output_drc $report_dir/eco_drc_free.rpt \
+            -droute_end_iter 64 \
+            -verbose 1
+    } else {
+        file copy -force $report_dir/eco_drc_held.rpt $report_dir/eco_drc_free.rpt
+    }
+} else {
     detailed_route \
         -no_pin_access \
         -output_drc $report_dir/eco_drc.rpt \
         -droute_end_iter 64 \
         -verbose 1
-} else {
-    file copy -force $report_dir/eco_drc_held.rpt $report_dir/eco_drc.rpt
 }
 
 # ------------------------------------------------------------------------------
@@ -385,21 +413,35 @@ puts $stream "[llength $held] nets held ($shapes wire and via shapes, $patches p
 if {$pass == 1} {
     puts $stream "[llength $unrouted] nets routed, $first_pass_rounds rounds: [llength $markers] violations left."
     puts $stream "Held nets freed for the second pass: [llength $released]."
-} else {
+} elseif {$pass == 2} {
     set input [open $free_list]
     puts $stream "Nets routed: [llength [split [string trim [read $input]] "\n"]]."
     close $input
+    puts $stream "Violations left: [llength [read_markers $report_dir/eco_drc_free.rpt]]."
+} else {
+    set moved 0
+    foreach net $routed {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [wire_signature $wire] ne $signature([$net getName])} {
+            incr moved
+        }
+    }
+    puts $stream "Every net plain: $moved of [llength $routed] routed nets changed, [llength [read_markers $report_dir/eco_drc.rpt]] violations left."
 }
 puts $stream "Held nets whose wires changed: $changed_held."
 close $stream
 
 # ------------------------------------------------------------------------------
-# Pass 1: the database for the second pass
+# Passes 1 and 2: the database for the next pass
 # ------------------------------------------------------------------------------
-# With no violation left, the second pass has no net to route (an empty
-# list), and only fills.
+# With no violation left after the first pass, the second has no net to
+# route (an empty list).
 if {$pass == 1} {
     save_stage 7_route_held
+    exit
+}
+if {$pass == 2} {
+    save_stage 7_route_free
     exit
 }
 
@@ -422,6 +464,9 @@ puts $stream "First pass: [string trim [read $input]]"
 close $input
 set input [open $report_dir/eco_route_pass2.txt]
 puts $stream "Second pass: [string trim [read $input]]"
+close $input
+set input [open $report_dir/eco_route_pass3.txt]
+puts $stream "Third pass: [string trim [read $input]]"
 close $input
 close $stream
 report_cells $report_dir/eco_cells.txt
