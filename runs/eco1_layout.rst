@@ -32,9 +32,18 @@ patch              ``eco/eco1/patch.tcl`` on the release lane's
                    ``final.odb``: new cells, the data pin moved to the new
                    cone, the old cone swept gate by gate as it loses its
                    last load, the new cells placed and sized, every release
-                   cell locked, and the wires of every changed net removed
-route              the timing ECO's routing session (``flow/lib/eco.tcl``):
-                   incremental global route, detailed route and fill
+                   cell locked, the wires of every changed net removed,
+                   and, for the held routing, the access points of every
+                   pin written
+route              ``flow/lib/eco.tcl``, the timing ECO's routing session
+                   (``ECO1_ROUTING = release``, eco1_lane_1 to 4), or
+                   ``eco/eco1/route.tcl`` in three sessions
+                   (``ECO1_ROUTING = held``, eco1_lane_5): every routed net
+                   held as special wiring while the changed nets are
+                   globally routed and detail-routed for 20 rounds; the
+                   held nets beside the violations left freed and routed
+                   to the end; then the router's check and repair with no
+                   net held; fill
 timing ECO         the release's own sessions on the routed patch: extraction,
                    reports at each mode and corner, repair of the failing
                    endpoints only, final views, GDS and the lane's views
@@ -85,6 +94,9 @@ eco1_lane_3   inside the old cone's box with 3 um of      228        677       3
               placement
 eco1_lane_4   as eco1_lane_3 with one site of padding     227        657       3,327 to 0    not timed
               on each side of every new cell                                   (5)
+eco1_lane_5   as eco1_lane_3; routed with every other     228        506       3,215 to 14   passes (no path
+              net held (section 2.1)                                           (20), then    within 50 ps)
+                                                                               to 0
 ============  ==========================================  =========  ========  ============  =================
 
 eco1_lane_1 placed each new cell at the mean of the pins that it connects
@@ -141,15 +153,110 @@ copy of ``patch.tcl`` with ``set_placement_padding -left 1 -right 1`` on
 each new cell), to see whether room beside the new pins spares the
 neighbours. It moved 20 nets fewer.
 
-None of the four meets the ECO's own bound of 640 rerouted nets, set
-before the first layout run at twice the 317 nets that the plan's patch
+None of the first four meets the ECO's own bound of 640 rerouted nets,
+set before the first layout run at twice the 317 nets that the plan's patch
 connected or cut. The detailed router, starting from some 3,300
 violations, moves about as many routed nets beside the patch as the patch
-itself changes. ``nets_rerouted`` stands in ``signoff/pending`` with its
-figures. Holding every other net as special wiring while the patched nets
-are routed, and splicing their wires back, is the remedy that remains; it
-is not built. eco1_lane_3 is the run of record, as the one made by the
-committed rules.
+itself changes: its repair rips up every net in a region with a
+violation.
+
+2.1 Routing with the other nets held
+------------------------------------
+
+eco1_lane_5 keeps eco1_lane_3's patch and replaces its routing session by
+``eco/eco1/route.tcl``. Each routed signal net is held: its wires and vias
+(read path by path) and its patches (the RECT entries of its wire, read
+from a DEF of the same database, since the database's Tcl interface gives
+none) are copied to special wiring of the same net, its own wire is
+detached from it, and the net is marked special. The router then sees
+31,970 special nets as fixed shapes and routes only the 335 patched nets.
+Afterwards the special wiring is removed and each net's own wire is
+attached again. Each session compares every held net's wire (entry count
+and every shape) before and after, and reports how many changed.
+
+Four faults were met on the way, each in a trial on a scratch copy of the
+patched database or in the first run of the rule:
+
+- The router reads every net's global-route guides and stopped on those
+  of the special nets (``[ERROR DRT-0218] Guide is not connected to design``).
+  A held net's guides are now kept aside and put back with its wire.
+- After routing, the router stopped with signal 11 in
+  ``drt::io::Writer::updateDbAccessPoints`` (``odb::dbITerm::setAccessPoint``),
+  writing access points for pins on special nets. The patch step now
+  writes every pin's access points (``pin_access``) while all nets are
+  plain ones, and the routing sessions read them (``detailed_route
+  -no_pin_access``). Called in the routing session itself, ``pin_access``
+  was followed by a detailed route of all 32,303 nets as plain ones (the
+  router kept the design that it had read for pin access, before any net
+  was held), so the access points are written in the patch's session.
+- The router destroys the wires of special nets: the first run of the
+  rule found every held net without its wire afterwards. The held nets'
+  wires are now detached while the router runs.
+- The first pass's count of violations stopped falling at 14 to 40 after
+  about 20 rounds, all of them shorts on M2 between a patched net and a
+  held one beside the new cells. A patched net there cannot get by
+  without moving a held one.
+
+The routing therefore runs in two sessions. The first holds every routed
+net and stops after 20 rounds, from 3,215 violations to 14. Every held net
+that a remaining violation names, or whose wiring comes within 0.1 um of
+its box, is freed: 64 nets. The second session holds the other 31,904 and
+routes the 399 free nets to the end, from 123 violations to 0. No held net
+changed in either session:
+
+.. code-block:: text
+
+   228 cells changed.
+   First pass: 31968 nets held (576917 wire and via shapes, 52772 patches), 290188 guides kept aside.
+   335 nets routed, 20 rounds: 14 violations left.
+   Held nets freed for the second pass: 64.
+   Held nets whose wires changed: 0.
+   Second pass: 31904 nets held (570457 wire and via shapes, 52245 patches), 287384 guides kept aside.
+   Nets routed: 399.
+   Held nets whose wires changed: 0.
+
+The sign-off command counted 506 rerouted nets on that database (the
+frozen and goals checks on a configuration copy pointed at it, as above),
+against the bound of 640. It counts 107 nets more than the 399 that the
+router drew; the sweep's destroyed nets and the new cone's new nets are
+among the nets that the patch changes without routing, and the count was
+not broken down further. The first session took 1,545 s and the second
+285 s, against 2,171 s for eco1_lane_3's single session.
+
+The lane's sign-off run on that layout (after the release's timing ECO,
+which found no failing endpoint: setup +1.21 ps at SS before repair) then
+failed routing and drc, and was stopped:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 7 items passed, 314 s
+           fail rules/Corner_Spacing/M2: 5 in .../routing/violations.txt: _00626_ and net1056 at 72.353 44.685 um, ...
+           fail rules/Corner_Spacing/M3: 30 in .../routing/violations.txt: _00625_ and _22107_ at 70.479 46.061 um, ...
+   FAIL  drc          3 of 5 items passed, 862 s
+           fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (44.92, 48.73) in agave_lane; ...
+           fail rule/M3.S.6: 15 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (51.87, 55.72) in agave_lane, ...
+
+Each of the 35 pairs has one net that the second session routed (read
+against its list of free nets), and some lie more than 10 um from the patch, on the
+patched nets that reach the cone's inputs across the lane. The router does
+not hold a routed net to the corner-to-corner spacing of M2 and M3 against
+special wiring. A third session was therefore added: it holds no net and
+lets the router check and repair the whole lane with every net a plain
+one. On the second session's database it read 131 violations after its
+first round, 131 after the next two and 23 after the fourth, and ended
+with none:
+
+.. code-block:: text
+
+   Third pass: 0 nets held (0 wire and via shapes, 0 patches), 0 guides kept aside.
+   Every net plain: 284 of 32303 routed nets changed, 0 violations left.
+
+That third session was run by hand on the second session's database with
+the rule's command line, since the first two had run by the rule before
+the third existed. Its first result was lost to a slip of the driving
+script (it removed ``7_eco*`` after the session had written
+``7_eco.odb``), and the session was run again with the same input and
+thread count.
 
 ---------------------
 3. The top

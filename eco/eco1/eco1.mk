@@ -49,25 +49,50 @@ $(ECO1_LANE)/patch_plan.txt: $(ECO1)/changed/equiv_status.txt $(ECO1_LANE)/synth
 
 # Patch and incremental route of the release lane. The routed result takes
 # the place of the lane's routed database, so every database after it in the
-# tree is removed. The routing sessions (route.tcl) hold every net that kept
-# its wires and route the patched nets, then free the held nets beside the
-# violations left and route again, and last let the router check and repair
-# the lane with no net held. The first runs a second time only after
-# DRT-1231.
-ECO1_ROUTE := env BLOCK=agave_lane KIT_LIBS=$(ECO_LIB_DIR) ECO_FROM=7_patch
+# tree is removed.
+#
+# ECO1_ROUTING chooses the routing:
+# - release (the default, and the rule of the run of record): the timing
+#   ECO's routing session, which runs a second time only after DRT-1231;
+# - held: route.tcl in three sessions, every net that kept its wires held
+#   while the patched nets are routed, then the held nets beside the
+#   violations left freed, then the router's own check and repair with no
+#   net held. Its first two sessions rerouted 506 nets, but left 35 pairs of
+#   nets under M2 and M3 corner-to-corner spacing, and the third session did
+#   not clear them (eco1_layout.rst, section 2.1). It is not part of
+#   make signoff.
+ECO1_ROUTING ?= release
+ECO1_ROUTE   := env BLOCK=agave_lane KIT_LIBS=$(ECO_LIB_DIR) ECO_FROM=7_patch
+ECO1_ROUTE_SCRIPTS := $(if $(filter held,$(ECO1_ROUTING)),eco/eco1/route.tcl,flow/lib/eco.tcl)
 
-$(ECO1_LANE)/7_route.odb: $(ECO1_LANE)/patch_plan.txt $(LANE)/final.odb eco/eco1/patch.tcl \
-	    eco/eco1/route.tcl $(ECO_LIBS)
-	rm -rf $(ECO1_LANE)/reports/eco* $(ECO1_LANE)/reports/patch $(ECO1_LANE)/7_* $(ECO1_LANE)/final.* \
-	    $(ECO1_TOP)/lane_views
-	$(ECO1_IN_ROOT) $(RUN) build/agave_lane/logs/7_patch.log env BLOCK=agave_lane \
-	    RELEASE_DATABASE=$(CURDIR)/$(LANE)/final.odb PATCH_PLAN=build/agave_lane/patch_plan.txt \
-	    $(OPENROAD) eco/eco1/patch.tcl
+ifeq ($(ECO1_ROUTING),held)
+define eco1_route
 	$(ECO1_IN_ROOT) { $(RUN) build/agave_lane/logs/7_patch_route.log $(ECO1_ROUTE) ROUTE_PASS=1 $(OPENROAD) eco/eco1/route.tcl || \
 	    $(RUN) build/agave_lane/logs/7_patch_route_retry.log $(ECO1_ROUTE) ROUTE_PASS=1 \
 	    ECO_RETRY_LOG=build/agave_lane/logs/7_patch_route.log $(OPENROAD) eco/eco1/route.tcl; }
 	$(ECO1_IN_ROOT) $(RUN) build/agave_lane/logs/7_patch_route_2.log $(ECO1_ROUTE) ROUTE_PASS=2 $(OPENROAD) eco/eco1/route.tcl
 	$(ECO1_IN_ROOT) $(RUN) build/agave_lane/logs/7_patch_route_3.log $(ECO1_ROUTE) ROUTE_PASS=3 $(OPENROAD) eco/eco1/route.tcl
+endef
+ECO1_PATCH_ACCESS := PATCH_PIN_ACCESS=1
+else ifeq ($(ECO1_ROUTING),release)
+define eco1_route
+	$(ECO1_IN_ROOT) { $(RUN) build/agave_lane/logs/7_patch_route.log $(ECO1_ROUTE) ECO_STEP=route $(OPENROAD) flow/lib/eco.tcl || \
+	    $(RUN) build/agave_lane/logs/7_patch_route_retry.log $(ECO1_ROUTE) ECO_STEP=route \
+	    ECO_RETRY_LOG=build/agave_lane/logs/7_patch_route.log $(OPENROAD) flow/lib/eco.tcl; }
+endef
+ECO1_PATCH_ACCESS :=
+else
+$(error ECO1_ROUTING is release or held, not $(ECO1_ROUTING))
+endif
+
+$(ECO1_LANE)/7_route.odb: $(ECO1_LANE)/patch_plan.txt $(LANE)/final.odb eco/eco1/patch.tcl \
+	    $(ECO1_ROUTE_SCRIPTS) $(ECO_LIBS)
+	rm -rf $(ECO1_LANE)/reports/eco* $(ECO1_LANE)/reports/patch $(ECO1_LANE)/7_* $(ECO1_LANE)/final.* \
+	    $(ECO1_TOP)/lane_views
+	$(ECO1_IN_ROOT) $(RUN) build/agave_lane/logs/7_patch.log env BLOCK=agave_lane $(ECO1_PATCH_ACCESS) \
+	    RELEASE_DATABASE=$(CURDIR)/$(LANE)/final.odb PATCH_PLAN=build/agave_lane/patch_plan.txt \
+	    $(OPENROAD) eco/eco1/patch.tcl
+	$(eco1_route)
 	mkdir -p $(ECO1_LANE)/reports/patch
 	mv $(ECO1_LANE)/reports/eco_* $(ECO1_LANE)/reports/patch/
 	mv $(ECO1_LANE)/7_eco.odb $@

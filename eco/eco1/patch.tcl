@@ -348,11 +348,14 @@ foreach name [dict keys $moved] {
     }
 }
 
-# Access points of every pin, written while every net is a plain one: the
-# routing session holds the routed nets as special nets, and the router
-# stops when it writes access points for pins on special nets.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-pin_access
+# For the held routing (ECO1_ROUTING = held), the access points of every
+# pin, written while every net is a plain one: its routing sessions hold the
+# routed nets as special nets, and the router stops when it writes access
+# points for pins on special nets.
+if {[info exists ::env(PATCH_PIN_ACCESS)]} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    pin_access
+}
 
 save_stage 7_patch
 
