@@ -218,11 +218,10 @@ ci-lane-floorplan: $(LANE)/4_place.odb
 .PHONY: signoff signoff-lane signoff-top
 signoff:
 	$(MAKE) -k -j 3 signoff-lane top eco1-lane; first=$$?; \
-	$(MAKE) -k -j 2 signoff-top signoff-lane-eco1; second=$$?; \
-	$(MAKE) -k -j 2 checks eco1-top; third=$$?; \
-	$(MAKE) -k signoff-top-eco1; fourth=$$?; \
-	$(MAKE) -k checks-eco1; fifth=$$?; \
-	exit $$(( first || second || third || fourth || fifth ))
+	$(MAKE) -k -j 3 signoff-top signoff-lane-eco1 eco1-top; second=$$?; \
+	$(MAKE) -k -j 2 checks signoff-top-eco1; third=$$?; \
+	$(MAKE) -k checks-eco1; fourth=$$?; \
+	exit $$(( first || second || third || fourth ))
 
 signoff-lane: lane
 	signoff run signoff/agave_lane.toml -j 8 --record --out build/signoff/agave_lane

@@ -54,13 +54,13 @@ $(ECO1_LANE)/patch_plan.txt: $(ECO1)/changed/equiv_status.txt $(ECO1_LANE)/synth
 # ECO1_ROUTING chooses the routing:
 # - release (the default, and the rule of the run of record): the timing
 #   ECO's routing session, which runs a second time only after DRT-1231;
-# - held: route.tcl in three sessions, every net that kept its wires held
-#   while the patched nets are routed, then the held nets beside the
-#   violations left freed, then the router's own check and repair with no
-#   net held. Its first two sessions rerouted 506 nets, but left 35 pairs of
-#   nets under M2 and M3 corner-to-corner spacing, and the third session did
-#   not clear them (eco1_layout.rst, section 2.1). It is not part of
-#   make signoff.
+# - held: route.tcl. Every net that kept its wires is held while the
+#   patched nets are routed, then the held nets beside the violations left
+#   are freed and routed; then, up to four times, a check with every net
+#   plain names the nets of the violations that the router does not see
+#   against held wiring (corner-to-corner spacing), and a repair routes
+#   those alone with the others held; a last session repairs what is left
+#   with no net held, and fills (eco1_layout.rst, section 2.1).
 ECO1_ROUTING ?= release
 ECO1_ROUTE   := env BLOCK=agave_lane KIT_LIBS=$(ECO_LIB_DIR) ECO_FROM=7_patch
 ECO1_ROUTE_SCRIPTS := $(if $(filter held,$(ECO1_ROUTING)),eco/eco1/route.tcl,flow/lib/eco.tcl)
@@ -71,8 +71,17 @@ define eco1_route
 	    $(RUN) build/agave_lane/logs/7_patch_route_retry.log $(ECO1_ROUTE) ROUTE_PASS=1 \
 	    ECO_RETRY_LOG=build/agave_lane/logs/7_patch_route.log $(OPENROAD) eco/eco1/route.tcl; }
 	$(ECO1_IN_ROOT) $(RUN) build/agave_lane/logs/7_patch_route_2.log $(ECO1_ROUTE) ROUTE_PASS=2 $(OPENROAD) eco/eco1/route.tcl
-	$(ECO1_IN_ROOT) $(RUN) build/agave_lane/logs/7_patch_route_3.log $(ECO1_ROUTE) ROUTE_PASS=3 $(OPENROAD) eco/eco1/route.tcl
+	$(ECO1_IN_ROOT) for round in $(ECO1_CHECK_ROUNDS); do \
+	    $(RUN) build/agave_lane/logs/7_patch_check_$$round.log $(ECO1_ROUTE) ROUTE_PASS=3 ROUTE_ROUND=$$round \
+	        $(OPENROAD) eco/eco1/route.tcl || exit 1; \
+	    cat build/agave_lane/reports/eco_route_check_$$round.txt; \
+	    [ -s build/agave_lane/reports/eco_route_check.txt ] || break; \
+	    $(RUN) build/agave_lane/logs/7_patch_repair_$$round.log $(ECO1_ROUTE) ROUTE_PASS=4 ROUTE_ROUND=$$round \
+	        $(OPENROAD) eco/eco1/route.tcl || exit 1; \
+	done
+	$(ECO1_IN_ROOT) $(RUN) build/agave_lane/logs/7_patch_route_5.log $(ECO1_ROUTE) ROUTE_PASS=5 $(OPENROAD) eco/eco1/route.tcl
 endef
+ECO1_CHECK_ROUNDS := 1 2 3 4
 ECO1_PATCH_ACCESS := PATCH_PIN_ACCESS=1
 else ifeq ($(ECO1_ROUTING),release)
 define eco1_route

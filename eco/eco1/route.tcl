@@ -16,12 +16,21 @@
 # that a remaining violation names or whose wiring touches its box.
 # ROUTE_PASS 2 holds every other net, routes the listed ones to the end and
 # writes 7_route_free.odb.
-# ROUTE_PASS 3 holds nothing and lets the router check and repair the whole
-# lane with every net a plain one, fills and writes 7_eco.odb. The router
-# does not hold a routed net to the corner-to-corner spacing of M2 and M3
-# against special wiring: after the second pass alone, sign-off's routing
-# check found 35 such pairs (M2 5, M3 30), each with one net that the second
-# pass routed, and its DRC 16.
+# The router does not hold a routed net to the corner-to-corner spacing of
+# M2 and M3 against special wiring: after the second pass alone, sign-off's
+# routing check found 35 such pairs (M2 5, M3 30), each with one net that
+# the second pass routed, and its DRC 16. Left to repair the lane with no
+# net held, the router moved 284 routed nets. So the violations are found
+# with every net plain, and only their nets are freed:
+# ROUTE_PASS 3 (a check) holds nothing, runs one round of the router on
+# 7_route_free.odb and writes the nets that its violations name, for the
+# round ROUTE_ROUND, to eco_route_check.txt (empty when none is left). It
+# does not save the database.
+# ROUTE_PASS 4 (a repair) holds every net but those, routes them to the end
+# and writes 7_route_free.odb again.
+# ROUTE_PASS 5 holds nothing and lets the router check and repair the whole
+# lane with every net a plain one, unless the last check found no
+# violation, fills and writes 7_eco.odb.
 #
 # The release's route step stays byte-identical to release 1.2, so its rules
 # for nets without a guide and for DRT-1231 are repeated here.
@@ -36,15 +45,20 @@ set marker_margin_um  0.1
 
 set pass $::env(ROUTE_PASS)
 set free_list $report_dir/eco_route_free.txt
+set check_list $report_dir/eco_route_check.txt
+set round 0
+if {$pass in {3 4}} {
+    set round $::env(ROUTE_ROUND)
+}
 switch $pass {
     1 { read_db $build_dir/$::env(ECO_FROM).odb }
     2 { read_db $build_dir/7_route_held.odb }
-    3 { read_db $build_dir/7_route_free.odb }
-    default { error "ROUTE_PASS is 1, 2 or 3, not $pass" }
+    3 - 4 - 5 { read_db $build_dir/7_route_free.odb }
+    default { error "ROUTE_PASS is 1 to 5, not $pass" }
 }
 # Fill goes in after the last pass. A database that has it already is
 # routed without it.
-if {$pass == 3} {
+if {$pass == 5} {
     remove_fillers
 }
 set block [ord::get_db_block]
@@ -109,17 +123,18 @@ proc wire_signature {wire} {
     return $text
 }
 
-# In the second pass the nets of the first pass's list are free.
+# In the second pass the nets of the first pass's list are free, in a
+# repair those of the check before it.
 array set free {}
-if {$pass == 2} {
-    set input [open $free_list]
+if {$pass in {2 4}} {
+    set input [open [expr {$pass == 2 ? $free_list : $check_list}]]
     foreach name [split [string trim [read $input]] "\n"] {
         set free($name) 1
     }
     close $input
 }
-# In the third pass no net is held, and every routed net's wire is kept to
-# count those that the router moves.
+# In a check and in the last pass no net is held, and every routed net's
+# wire is kept to count those that the router moves.
 set held {}
 set routed {}
 foreach net [$block getNets] {
@@ -127,7 +142,7 @@ foreach net [$block getNets] {
     if {[$net getWire] eq "NULL"} continue
     set signature([$net getName]) [wire_signature [$net getWire]]
     lappend routed $net
-    if {$pass == 3 || [info exists free([$net getName])]} continue
+    if {$pass in {3 5} || [info exists free([$net getName])]} continue
     lappend held $net
 }
 
@@ -375,22 +390,98 @@ if {$pass == 1} {
         }
     }
     close $stream
-} elseif {$pass == 2} {
+} elseif {$pass in {2 4}} {
+    set drc_file [expr {$pass == 2 ? "$report_dir/eco_drc_free.rpt" : "$report_dir/eco_drc_repair_$round.rpt"}]
     if {[array size free]} {
         detailed_route \
             -no_pin_access \
-            -output_drc $report_dir/eco_drc_free.rpt \
+            -output_drc $drc_file \
             -droute_end_iter 64 \
             -verbose 1
     } else {
-        file copy -force $report_dir/eco_drc_held.rpt $report_dir/eco_drc_free.rpt
+        file copy -force $report_dir/eco_drc_held.rpt $drc_file
     }
-} else {
+} elseif {$pass == 3} {
+    # One round finds the violations. The nets that a violation names are
+    # freed for the repair; a violation that names no routed signal net
+    # frees the routed nets whose wiring comes within the margin of its box.
     detailed_route \
         -no_pin_access \
-        -output_drc $report_dir/eco_drc.rpt \
-        -droute_end_iter 64 \
+        -output_drc $report_dir/eco_drc_check_$round.rpt \
+        -droute_end_iter 0 \
         -verbose 1
+    set markers [read_markers $report_dir/eco_drc_check_$round.rpt]
+    set dbu [$block getDbUnitsPerMicron]
+    set marker_margin [expr {round($marker_margin_um * $dbu)}]
+    array set is_routed {}
+    foreach net $routed {
+        set is_routed([$net getName]) 1
+    }
+    array set named {}
+    array set types {}
+    foreach marker $markers {
+        lassign $marker type sources x0 y0 x1 y1 layer
+        incr types($type)
+        set found 0
+        foreach source $sources {
+            set name [string range $source 4 end]
+            if {[info exists is_routed($name)]} {
+                set named($name) 1
+                set found 1
+            }
+        }
+        if {$found} continue
+        set bx0 [expr {round($x0 * $dbu) - $marker_margin}]
+        set by0 [expr {round($y0 * $dbu) - $marker_margin}]
+        set bx1 [expr {round($x1 * $dbu) + $marker_margin}]
+        set by1 [expr {round($y1 * $dbu) + $marker_margin}]
+        foreach net $routed {
+            foreach {xa ya xb yb} [lrange $signature([$net getName]) 2 end] {
+                if {$xb < $bx0 || $xa > $bx1 || $yb < $by0 || $ya > $by1} continue
+                set named([$net getName]) 1
+                break
+            }
+        }
+    }
+    set stream [open $check_list w]
+    foreach name [lsort [array names named]] {
+        puts $stream $name
+    }
+    close $stream
+    set kinds {}
+    foreach type [lsort [array names types]] {
+        lappend kinds "$type $types($type)"
+    }
+    if {![llength $kinds]} {
+        set kinds none
+    }
+    set stream [open $report_dir/eco_route_check_$round.txt w]
+    puts $stream "Check $round: [llength $markers] violations ([join $kinds {, }]); nets freed: [array size named]."
+    close $stream
+    exit
+} else {
+    # The last pass repairs with every net plain, unless the last session
+    # before it was a check that found no violation.
+    set last 0
+    while {[file exists $report_dir/eco_route_check_[expr {$last + 1}].txt]} {
+        incr last
+    }
+    set clean 0
+    if {$last && ![file exists $report_dir/eco_route_repair_$last.txt]} {
+        set input [open $report_dir/eco_route_check_$last.txt]
+        set clean [regexp {^Check \d+: 0 violations} [read $input]]
+        close $input
+    }
+    if {$clean} {
+        puts "check $last found no violation: no routing"
+        file copy -force $report_dir/eco_drc_check_$last.rpt $report_dir/eco_drc.rpt
+    } else {
+        detailed_route \
+            -no_pin_access \
+            -output_drc $report_dir/eco_drc.rpt \
+            -droute_end_iter 64 \
+            -verbose 1
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -408,16 +499,22 @@ foreach net $held {
     }
 }
 
-set stream [open $report_dir/eco_route_pass$pass.txt w]
+set stream [open $report_dir/[expr {$pass == 4 ? "eco_route_repair_$round.txt" : "eco_route_pass$pass.txt"}] w]
 puts $stream "[llength $held] nets held ($shapes wire and via shapes, $patches patches), $guides guides kept aside."
 if {$pass == 1} {
     puts $stream "[llength $unrouted] nets routed, $first_pass_rounds rounds: [llength $markers] violations left."
     puts $stream "Held nets freed for the second pass: [llength $released]."
-} elseif {$pass == 2} {
-    set input [open $free_list]
-    puts $stream "Nets routed: [llength [split [string trim [read $input]] "\n"]]."
-    close $input
-    puts $stream "Violations left: [llength [read_markers $report_dir/eco_drc_free.rpt]]."
+} elseif {$pass in {2 4}} {
+    set moved 0
+    foreach net $routed {
+        if {![info exists free([$net getName])]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [wire_signature $wire] ne $signature([$net getName])} {
+            incr moved
+        }
+    }
+    puts $stream "Nets routed: [array size free], of which $moved with wires before changed."
+    puts $stream "Violations left: [llength [read_markers $drc_file]]."
 } else {
     set moved 0
     foreach net $routed {
@@ -432,7 +529,7 @@ puts $stream "Held nets whose wires changed: $changed_held."
 close $stream
 
 # ------------------------------------------------------------------------------
-# Passes 1 and 2: the database for the next pass
+# Passes 1, 2 and 4: the database for the next pass
 # ------------------------------------------------------------------------------
 # With no violation left after the first pass, the second has no net to
 # route (an empty list).
@@ -440,7 +537,7 @@ if {$pass == 1} {
     save_stage 7_route_held
     exit
 }
-if {$pass == 2} {
+if {$pass in {2 4}} {
     save_stage 7_route_free
     exit
 }
@@ -465,8 +562,18 @@ close $input
 set input [open $report_dir/eco_route_pass2.txt]
 puts $stream "Second pass: [string trim [read $input]]"
 close $input
-set input [open $report_dir/eco_route_pass3.txt]
-puts $stream "Third pass: [string trim [read $input]]"
+for {set number 1} {[file exists $report_dir/eco_route_check_$number.txt]} {incr number} {
+    set input [open $report_dir/eco_route_check_$number.txt]
+    puts $stream [string trim [read $input]]
+    close $input
+    if {[file exists $report_dir/eco_route_repair_$number.txt]} {
+        set input [open $report_dir/eco_route_repair_$number.txt]
+        puts $stream "Repair $number: [string trim [read $input]]"
+        close $input
+    }
+}
+set input [open $report_dir/eco_route_pass5.txt]
+puts $stream "Last pass: [string trim [read $input]]"
 close $input
 close $stream
 report_cells $report_dir/eco_cells.txt
