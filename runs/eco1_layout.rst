@@ -37,13 +37,14 @@ patch              ``eco/eco1/patch.tcl`` on the release lane's
                    pin written
 route              ``flow/lib/eco.tcl``, the timing ECO's routing session
                    (``ECO1_ROUTING = release``, eco1_lane_1 to 4), or
-                   ``eco/eco1/route.tcl`` in three sessions
-                   (``ECO1_ROUTING = held``, eco1_lane_5): every routed net
-                   held as special wiring while the changed nets are
-                   globally routed and detail-routed for 20 rounds; the
-                   held nets beside the violations left freed and routed
-                   to the end; then the router's check and repair with no
-                   net held; fill
+                   ``eco/eco1/route.tcl`` (``ECO1_ROUTING = held``,
+                   eco1_lane_5 and 6): every routed net held as special
+                   wiring while the changed nets are globally routed and
+                   detail-routed for 20 rounds; the held nets beside the
+                   violations left freed and routed to the end; then
+                   rounds of a check with every net plain and a repair of
+                   the checked nets with the others held; a last session
+                   with no net held; fill
 timing ECO         the release's own sessions on the routed patch: extraction,
                    reports at each mode and corner, repair of the failing
                    endpoints only, final views, GDS and the lane's views
@@ -96,6 +97,10 @@ eco1_lane_4   as eco1_lane_3 with one site of padding     227        657       3
               on each side of every new cell                                   (5)
 eco1_lane_5   as eco1_lane_3; routed with every other     228        506       3,215 to 14   passes (no path
               net held (section 2.1)                                           (20), then    within 50 ps)
+                                                                               to 0
+eco1_lane_6   as eco1_lane_5, on a rebuilt release lane   228        510,      as            not timed
+              (section 2.2); then a plain session,                   then      eco1_lane_5,
+              or checked repairs                                     710       then 138
                                                                                to 0
 ============  ==========================================  =========  ========  ============  =================
 
@@ -256,7 +261,80 @@ the rule's command line, since the first two had run by the rule before
 the third existed. Its first result was lost to a slip of the driving
 script (it removed ``7_eco*`` after the session had written
 ``7_eco.odb``), and the session was run again with the same input and
-thread count.
+thread count. The build folder, with that second result, was lost with
+the machine's cache before the result was signed off or its rerouted
+nets were counted.
+
+2.2 Checked repairs on a rebuilt release
+----------------------------------------
+
+eco1_lane_6 repeats eco1_lane_5 on a new build folder. The release lane
+and top were built again from commit 19f4e7a's rules (``make top``), and
+their final DEFs equal signoff_11's (MD5 057c27bd... for the lane,
+5cf68cde... for the top), so the ECO starts from release 1.2's databases.
+The patch (267 s) and the first two routing sessions ran by the rule
+(``make ECO1_ROUTING=held eco1-lane``). The first session ended as in
+eco1_lane_5, with 14 violations after 20 rounds (2,034 s), but freed 67
+held nets where eco1_lane_5 freed 64. The second session routed 402 nets
+to 0 violations in 405 s and changed the wires of 87 of them; the sign-off
+command's frozen and goals checks on a copy of its database counted 510
+rerouted nets.
+
+.. code-block:: text
+
+   First pass: 31968 nets held (576917 wire and via shapes, 52772 patches), 290188 guides kept aside.
+   335 nets routed, 20 rounds: 14 violations left.
+   Held nets freed for the second pass: 67.
+   Second pass: 31901 nets held (570310 wire and via shapes, 52239 patches), 287348 guides kept aside.
+   Nets routed: 402, of which 87 with wires before changed.
+   Violations left: 0.
+
+Three ways to clear the spacing that the router misses against held
+wiring were then tried on that database:
+
+- A session with every net plain (eco1_lane_5's third session), on a
+  scratch copy: 138 violations after each of its first three rounds, 17,
+  3 and 0 after the next three, 319 of 32,303 routed nets changed, 1,992
+  s. The frozen and goals checks counted 710 rerouted nets, more than
+  eco1_lane_3's 677.
+- A check and a repair, by the rule that commit 23cb6c5 holds: one round of the
+  router with every net plain named the nets of its violations (138, each
+  reported as Metal Spacing: 87 on M2, 27 on M4, 13 on M5, 7 on M1, 4 on
+  M3; 133 nets), and a session with every other net held routed those
+  nets. The check ran two rounds in 1,435 s, since ``-droute_end_iter 1``
+  runs rounds 0 and 1; with ``-droute_end_iter 0`` on a scratch copy it
+  ran one round in 751 s and named the same nets, and the rule now runs
+  one. The repair read 240 violations after each of its first three
+  rounds, then 87, 85, 85, 41, 41, 29 and 29, at 3 to 16 minutes a round,
+  and was stopped in its eleventh round after 76 minutes, before it wrote
+  a database. Only 45 of the 138 violations named a net that the
+  second session had routed; the other 93 lay in wiring that the ECO had
+  not touched, among them clock nets against VSS (``clknet_0_...`` and
+  ``delaynet_7_core_clk`` on M1 and M2), so the repair had freed clock
+  nets that the ECO had no need to move.
+- A check that counts only the violations that name a net routed by the
+  ECO (the second session's list or an earlier repair's), and a repair of
+  the nets that those name, by the rule now committed. The other 93 are
+  release 1.2's own: the same check on release 1.2's routed lane (a
+  scratch copy of ``final.odb``) read 93 violations, and they are the 93
+  above, box for box and net for net. The check counted 45 violations and
+  freed 43 nets (732 s). The repair, with every other net held, read 94
+  violations after each of its first three rounds, then 61, 31, 31, 8, 8
+  and 4, and stayed at 4 for the next 14 rounds; it was stopped after 38
+  minutes, before it wrote a database. The four are left where a freed
+  net cannot get by a held one, as in the first session, and the rule
+  does not yet free the held nets beside them.
+
+.. code-block:: text
+
+   Check 1: 138 violations (Metal Spacing 138), 45 naming a net that the ECO routed; nets freed: 43.
+
+None of the three gave a routed database within the bound. The next step
+that the record supports is to free, in the repair, the held nets that
+the remaining violations name or touch, as the first session does for the
+second, and to sign off the result; it has not been run. The held routing
+stays off the default (``ECO1_ROUTING = release``), and eco1_lane_3
+remains the ECO's lane of record.
 
 ---------------------
 3. The top
@@ -348,7 +426,9 @@ simulations passed on the ECO's netlists.
 
 - ``nets_rerouted`` (677 against the ECO's own bound of 640) is open at the
   lane, and with it ``levels`` at the top. Release 1.3 is therefore not
-  signed off.
+  signed off. The held routing (sections 2.1 and 2.2) rerouted 510 nets
+  before its spacing repair, but no run of it has yet given a routed
+  database that is clean and within the bound.
 - The runs were made on signoff_11's build with the committed rules, not
   in one clean ``make signoff`` from an empty build folder.
 - eco1_lane_4 (657 nets) was routed in a scratch tree and judged by the

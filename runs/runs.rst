@@ -83,6 +83,10 @@ eco1_lane_3         agave_lane  GDS (ECO 1)   +0.97     0         +1.69     n/a 
 eco1_lane_4         agave_lane  ECO 1 route   n/a       n/a       n/a       n/a       n/a    n/a
 eco1_top_1          agave_top   GDS (ECO 1)   +72.5     0         +2.36     n/a       pass   3,847.8
 handoff_eco1_1      both        hand-off      +72.51    n/a       n/a       n/a       n/a    n/a
+eco1_lane_5         agave_lane  ECO 1 route   n/a       n/a       n/a       n/a       fail   n/a
+lane_route_15       agave_lane  GDS (ECO)     n/a       n/a       n/a       n/a       n/a    n/a
+top_route_16        agave_top   GDS (ECO)     n/a       n/a       n/a       n/a       n/a    n/a
+eco1_lane_6         agave_lane  ECO 1 route   n/a       n/a       n/a       n/a       n/a    n/a
 ==================  ==========  ============  ========  ========  ========  ========  =====  ==========
 
 The eco1 rows are ECO 1 (release 1.3) on signoff_11's build
@@ -94,6 +98,17 @@ lane, with the sign-off command's figures (SIGNOFF OPEN on its own bound of
 rerouted nets). Its overflow is n/a because the patch is routed by an
 incremental global route, which gives none. eco1_top_1 is the released top
 with the ECO's lane views and layout (SIGNOFF OPEN on levels alone).
+eco1_lane_5 and eco1_lane_6 route eco1_lane_3's patch with every other net
+held (``eco1_layout.rst``, sections 2.1 and 2.2). eco1_lane_5's sign-off
+run after its second routing session failed routing and drc on corner
+spacing and was stopped, so it has no timing figures; eco1_lane_6 was
+judged by the frozen and goals checks alone.
+
+lane_route_15 and top_route_16 are the levels of signoff_12, a clean
+``make signoff`` from a fresh clone of commit 9f70db6: SIGNOFF PASS at both
+levels, with the final DEFs of lane_route_14 and top_route_15. Their
+sign-off reports were lost with the build folder before their figures were
+read, so the table gives none (``signoff.rst``, section 14).
 
 lane_route_14 and top_route_15 are the levels of signoff_11, the run of
 record: one clean ``make signoff`` from a fresh clone of commit 74063c8
@@ -144,11 +159,11 @@ The records are:
 - ``lane_eco.rst``: the timing ECO stage, lane_eco_1 to lane_eco_5,
 - ``rtl_check.rst``: the lane's rtl check and the scratch runs rtl_names_1
   and rtl_names_2,
-- ``signoff.rst``: the sign-off runs signoff_1 to signoff_11 of ``make
+- ``signoff.rst``: the sign-off runs signoff_1 to signoff_12 of ``make
   signoff``, the ECO 1 sign-off runs and the release runs,
 - ``eco1_function.rst``: ECO 1's patches, its testbench cases, the run on
   the released RTL, and its mutants and coverage,
-- ``eco1_layout.rst``: ECO 1's layout runs, eco1_lane_1 to eco1_lane_4 and
+- ``eco1_layout.rst``: ECO 1's layout runs, eco1_lane_1 to eco1_lane_6 and
   eco1_top_1.
 
 The layout pictures of the placed lane and top are ``agave_lane_place.png``

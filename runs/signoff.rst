@@ -624,3 +624,28 @@ run, beside ``make checks-eco1`` and ``make handoff-eco1``:
    not applicable: antenna, rebuilt, faults
 
 Release 1.3 is therefore not signed off.
+
+-----------------------------------------
+14. signoff_12 and a rebuilt release
+-----------------------------------------
+
+signoff_12 was ``make signoff`` from a fresh clone of commit 9f70db6 with
+an empty build folder (started 14:00 UTC on 2026-12-26). Its release
+levels repeated signoff_11 bit for bit: the final DEFs of the lane and the
+top have signoff_11's MD5 sums (057c27bd... and 5cf68cde...), and the
+sign-off runs gave SIGNOFF PASS agave_lane (27 passed) and SIGNOFF PASS
+agave_top (29 passed). Their reports were lost with the build folder
+(below), so only these figures, read during the run, are given here.
+
+Its ECO part used the release routing of that commit, whose result
+eco1_lane_3 had already given. The lane's ECO sign-off run was stopped by
+a process kill aimed at another run (make reported Error 143), and the
+machine was restarted before the later steps ended; the build folder was
+lost with it. signoff_12 therefore records only that release 1.2's levels
+build again to the same layouts from a fresh clone.
+
+On a new build folder the release lane and top were built once more, by
+``make top`` with the rules of commit 19f4e7a (the release's rules are
+those of release 1.2), for eco1_lane_6 (``eco1_layout.rst``, section 2.2).
+Their final DEFs again have the MD5 sums above. No sign-off run was made
+on that build.

@@ -58,9 +58,12 @@ $(ECO1_LANE)/patch_plan.txt: $(ECO1)/changed/equiv_status.txt $(ECO1_LANE)/synth
 #   patched nets are routed, then the held nets beside the violations left
 #   are freed and routed; then, up to four times, a check with every net
 #   plain names the nets of the violations that the router does not see
-#   against held wiring (corner-to-corner spacing), and a repair routes
-#   those alone with the others held; a last session repairs what is left
-#   with no net held, and fills (eco1_layout.rst, section 2.1).
+#   against held wiring (spacing, corner-to-corner among it), counting
+#   only those that name a net that the ECO routed, and a repair routes
+#   those nets alone with the others held; a last session repairs with no
+#   net held unless the last check was clean, and fills. It has not been
+#   signed off (eco1_layout.rst, sections 2.1 and 2.2), so it is not part
+#   of make signoff.
 ECO1_ROUTING ?= release
 ECO1_ROUTE   := env BLOCK=agave_lane KIT_LIBS=$(ECO_LIB_DIR) ECO_FROM=7_patch
 ECO1_ROUTE_SCRIPTS := $(if $(filter held,$(ECO1_ROUTING)),eco/eco1/route.tcl,flow/lib/eco.tcl)

@@ -20,17 +20,18 @@
 # M2 and M3 against special wiring: after the second pass alone, sign-off's
 # routing check found 35 such pairs (M2 5, M3 30), each with one net that
 # the second pass routed, and its DRC 16. Left to repair the lane with no
-# net held, the router moved 284 routed nets. So the violations are found
-# with every net plain, and only their nets are freed:
+# net held, the router moved 284 and 319 routed nets in two runs. So the
+# violations are found with every net plain, and only their nets are freed:
 # ROUTE_PASS 3 (a check) holds nothing, runs one round of the router on
 # 7_route_free.odb and writes the nets that its violations name, for the
-# round ROUTE_ROUND, to eco_route_check.txt (empty when none is left). It
-# does not save the database.
+# round ROUTE_ROUND, to eco_route_check.txt (empty when none is left),
+# counting only violations that name a net that the ECO routed. It does
+# not save the database.
 # ROUTE_PASS 4 (a repair) holds every net but those, routes them to the end
 # and writes 7_route_free.odb again.
 # ROUTE_PASS 5 holds nothing and lets the router check and repair the whole
-# lane with every net a plain one, unless the last check found no
-# violation, fills and writes 7_eco.odb.
+# lane with every net a plain one, unless the last check freed no net,
+# fills and writes 7_eco.odb.
 #
 # The release's route step stays byte-identical to release 1.2, so its rules
 # for nets without a guide and for DRT-1231 are repeated here.
@@ -402,52 +403,64 @@ if {$pass == 1} {
         file copy -force $report_dir/eco_drc_held.rpt $drc_file
     }
 } elseif {$pass == 3} {
-    # One round finds the violations. The nets that a violation names are
-    # freed for the repair; a violation that names no routed signal net
-    # frees the routed nets whose wiring comes within the margin of its box.
+    # One round finds the violations. The router also reports some in the
+    # release's own wiring, which sign-off passed (on release 1.2's routed
+    # lane it read 93 such, among them clock nets against VSS), so only a
+    # violation that names a net routed by the ECO counts: a net of the
+    # second pass's list or of an earlier repair. Every routed net that a
+    # counted violation names is freed for the repair.
     detailed_route \
         -no_pin_access \
         -output_drc $report_dir/eco_drc_check_$round.rpt \
         -droute_end_iter 0 \
         -verbose 1
     set markers [read_markers $report_dir/eco_drc_check_$round.rpt]
-    set dbu [$block getDbUnitsPerMicron]
-    set marker_margin [expr {round($marker_margin_um * $dbu)}]
+    array set eco_net {}
+    set lists [list $free_list]
+    for {set number 1} {$number < $round} {incr number} {
+        lappend lists $report_dir/eco_route_check_$number.list
+    }
+    foreach file $lists {
+        set input [open $file]
+        foreach name [split [string trim [read $input]] "\n"] {
+            set eco_net($name) 1
+        }
+        close $input
+    }
     array set is_routed {}
     foreach net $routed {
         set is_routed([$net getName]) 1
     }
     array set named {}
     array set types {}
+    set counted 0
     foreach marker $markers {
         lassign $marker type sources x0 y0 x1 y1 layer
         incr types($type)
-        set found 0
+        set names {}
+        set eco 0
         foreach source $sources {
             set name [string range $source 4 end]
             if {[info exists is_routed($name)]} {
-                set named($name) 1
-                set found 1
+                lappend names $name
+            }
+            if {[info exists eco_net($name)]} {
+                set eco 1
             }
         }
-        if {$found} continue
-        set bx0 [expr {round($x0 * $dbu) - $marker_margin}]
-        set by0 [expr {round($y0 * $dbu) - $marker_margin}]
-        set bx1 [expr {round($x1 * $dbu) + $marker_margin}]
-        set by1 [expr {round($y1 * $dbu) + $marker_margin}]
-        foreach net $routed {
-            foreach {xa ya xb yb} [lrange $signature([$net getName]) 2 end] {
-                if {$xb < $bx0 || $xa > $bx1 || $yb < $by0 || $ya > $by1} continue
-                set named([$net getName]) 1
-                break
-            }
+        if {!$eco} continue
+        incr counted
+        foreach name $names {
+            set named($name) 1
         }
     }
-    set stream [open $check_list w]
-    foreach name [lsort [array names named]] {
-        puts $stream $name
+    foreach file [list $check_list $report_dir/eco_route_check_$round.list] {
+        set stream [open $file w]
+        foreach name [lsort [array names named]] {
+            puts $stream $name
+        }
+        close $stream
     }
-    close $stream
     set kinds {}
     foreach type [lsort [array names types]] {
         lappend kinds "$type $types($type)"
@@ -456,12 +469,13 @@ if {$pass == 1} {
         set kinds none
     }
     set stream [open $report_dir/eco_route_check_$round.txt w]
-    puts $stream "Check $round: [llength $markers] violations ([join $kinds {, }]); nets freed: [array size named]."
+    puts $stream "Check $round: [llength $markers] violations ([join $kinds {, }]), $counted naming a net that the ECO routed; nets freed: [array size named]."
     close $stream
     exit
 } else {
     # The last pass repairs with every net plain, unless the last session
-    # before it was a check that found no violation.
+    # before it was a check that found no violation on a net that the ECO
+    # routed.
     set last 0
     while {[file exists $report_dir/eco_route_check_[expr {$last + 1}].txt]} {
         incr last
@@ -469,11 +483,11 @@ if {$pass == 1} {
     set clean 0
     if {$last && ![file exists $report_dir/eco_route_repair_$last.txt]} {
         set input [open $report_dir/eco_route_check_$last.txt]
-        set clean [regexp {^Check \d+: 0 violations} [read $input]]
+        set clean [regexp {nets freed: 0\.} [read $input]]
         close $input
     }
     if {$clean} {
-        puts "check $last found no violation: no routing"
+        puts "check $last found no violation on a net that the ECO routed: no routing"
         file copy -force $report_dir/eco_drc_check_$last.rpt $report_dir/eco_drc.rpt
     } else {
         detailed_route \
