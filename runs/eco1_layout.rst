@@ -42,9 +42,11 @@ route              ``flow/lib/eco.tcl``, the timing ECO's routing session
                    wiring while the changed nets are globally routed and
                    detail-routed for 20 rounds; the held nets beside the
                    violations left freed and routed to the end; then
-                   rounds of a check with every net plain and a repair of
-                   the checked nets with the others held; a last session
-                   with no net held; fill
+                   rounds of a check with every net plain (the router's
+                   rule checker, against its count on release 1.2's
+                   lane) and a repair of the checked nets with the others
+                   held, in two sessions as before; a last session with
+                   no net held unless the last check was clean; fill
 timing ECO         the release's own sessions on the routed patch: extraction,
                    reports at each mode and corner, repair of the failing
                    endpoints only, final views, GDS and the lane's views
@@ -102,6 +104,12 @@ eco1_lane_6   as eco1_lane_5, on a rebuilt release lane   228        510,      a
               (section 2.2); then a plain session,                   then      eco1_lane_5,
               or checked repairs                                     710       then 138
                                                                                to 0
+eco1_lane_7   as eco1_lane_6, repairs in two sessions     228        515       4 to 0,       not timed
+              (section 2.3); then the rule checker as                (repair   then 67 to
+              the check; stopped in the first repair                 1)        14, stopped
+eco1_lane_8   eco1_lane_7's first repair, the clock       228        548       34 to 0,      not timed
+              trunk freed only when named (section 2.3)              (repair   then 44 to
+                                                                     1)        ...
 ============  ==========================================  =========  ========  ============  =================
 
 eco1_lane_1 placed each new cell at the mean of the pins that it connects
@@ -330,11 +338,103 @@ wiring were then tried on that database:
    Check 1: 138 violations (Metal Spacing 138), 45 naming a net that the ECO routed; nets freed: 43.
 
 None of the three gave a routed database within the bound. The next step
-that the record supports is to free, in the repair, the held nets that
-the remaining violations name or touch, as the first session does for the
-second, and to sign off the result; it has not been run. The held routing
-stays off the default (``ECO1_ROUTING = release``), and eco1_lane_3
-remains the ECO's lane of record.
+that the record supported, to free in the repair the held nets that the
+remaining violations name or touch, as the first session does for the
+second, is section 2.3. The held routing stays off the default
+(``ECO1_ROUTING = release``), and eco1_lane_3 remains the ECO's lane of
+record.
+
+2.3 The router's rule checker as the check
+------------------------------------------
+
+eco1_lane_7 continues on eco1_lane_6's build, from the second session's
+database (a copy saved before the repair of section 2.2 was started), by
+command lines equal to the rule's (``build/eco1/root``, four threads). It
+first extended the repair as section 2.2's open step says: a first repair
+session of 10 rounds, then every held net that a remaining violation names
+or whose wiring comes within 0.1 um of its box is freed, and a second
+session routes the lot to the end. With section 2.2's check (one router
+round), the first session routed the check's 43 nets to 4 violations in
+10 rounds (1,910 s) and freed 39 held nets, and the second routed the 82
+nets to 0 violations (1,674 s). The frozen and goals checks counted 515
+rerouted nets on that database. The next check read 94 violations, 3 of
+them on nets that the ECO had routed: two clock nets against VDD in the
+same boxes as in release 1.2's own wiring (the repair had freed those
+clock nets) and one pair beside ``ring_clk``.
+
+Sign-off's routing check on a copy of that database (``--only routing``,
+225 s) failed on 54 corner-spacing pairs (M2 12, M3 41, M4 1), each naming
+a net that the ECO routed. None of them was among the check's
+violations. A round of the router reports what it leaves after it has
+rerouted the regions of the violations that it found, so the
+corner-spacing pairs that it mends in that round, and that a held session
+then makes again, never reach its list: the check did not see what the
+repair had to mend.
+
+The router's rule checker (``drt::check_drc``) reports without routing.
+With every net plain and every non-default rule cleared (sign-off's
+routing check holds such nets to the technology's spacing), it read 464
+violations on that database in 175 s with four threads, and 414 on
+release 1.2's routed lane. The 54 that the release's lane does not have,
+matched box for box, are exactly the 54 pairs of sign-off's routing
+check. So the check (``ROUTE_PASS 3``) now runs that checker and counts
+the violations that release 1.2's lane does not have, read from one run
+of the checker on the release's ``final.odb`` (``ROUTE_PASS 0``, 195 s),
+and the repair frees the routed nets that the counted ones name.
+
+With that check, eco1_lane_7 ran again from the second session's
+database:
+
+.. code-block:: text
+
+   Check 1: 453 violations, 43 not in release 1.2's lane (Corner Spacing 43); nets freed: 71.
+   Repair 1: 32232 nets held (581469 wire and via shapes, 53001 patches), 289720 guides kept aside.
+   Nets routed: 71, 10 rounds, of which 46 with wires before changed.
+   Violations left: 4.
+   Held nets freed for the second session: 45.
+
+The check took 177 s and the repair's first session 872 s. The second
+session, routing 116 nets, read 67 violations after its first round and
+then 67, 67, 62, 62, 42, 42, 30, 30, 19, 19, 18, 18, 14, 14, 14, 14, 20,
+20 and 14, at 16 s to 10 minutes a round (the rounds that work along the
+guides ran on one thread, about 5 minutes each), and was stopped after
+about 110 minutes, before it wrote a database. Among the 45 nets freed
+by the box rule was ``clknet_0_ring_clk``, a trunk of the clock tree with
+a double-spacing rule; the counts of that session's later rounds were
+mostly spacing on M4 and M5, the trunk's layers, where its rule meets
+held wiring.
+
+eco1_lane_8 is a scratch run (a tree of its own beside the build, with
+the rule's scripts) from eco1_lane_7's database after the repair's first
+session, with one change to the rule, now committed: a held net with a
+non-default rule is freed only when a remaining violation names it, not
+for its box. The first session had run before that change, so the second
+session's list was written by hand as the rule now gives it: the first
+session's list without ``clknet_0_ring_clk``, the only such net in it
+(115 nets). That session read 34 violations after its first round, then 34, 34,
+30, 30 and 0 (1,245 s). On its database the frozen and goals checks
+counted 548 rerouted nets, and sign-off's routing check (``--only
+frozen,goals,routing``) failed on 15 corner-spacing pairs on M3. The next
+check counted 25 (16 of them corner spacing, and 9 of other kinds:
+``Lef58EolKeepOut`` 5, ``Min Width`` 2, ``Lef58SpacingEndOfLine`` 1,
+``Metal Spacing`` 1, which sign-off's routing check did not fail on) and
+freed 33 nets:
+
+.. code-block:: text
+
+   Check 2: 435 violations, 25 not in release 1.2's lane (Corner Spacing 16, Lef58EolKeepOut 5, Lef58SpacingEndOfLine 1, Metal Spacing 1, Min Width 2); nets freed: 33.
+   Repair 2: 32270 nets held (584406 wire and via shapes, 53278 patches), 290987 guides kept aside.
+   Nets routed: 33, 10 rounds, of which 25 with wires before changed.
+   Violations left: 8.
+   Held nets freed for the second session: 59.
+
+A probe on the same database (eco1_lane_7's, after the repair's first
+session) tried the router's own hold on nets in place of special wiring:
+every routed net but eco1_lane_8's 115 marked do-not-touch, and three
+rounds of the router with every net plain (2,201 s). The router read 142
+violations after each round and changed the wires of 219 of the
+do-not-touch nets, so it does not keep them, and the held routing keeps
+special wiring.
 
 ---------------------
 3. The top

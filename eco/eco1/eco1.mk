@@ -57,13 +57,15 @@ $(ECO1_LANE)/patch_plan.txt: $(ECO1)/changed/equiv_status.txt $(ECO1_LANE)/synth
 # - held: route.tcl. Every net that kept its wires is held while the
 #   patched nets are routed, then the held nets beside the violations left
 #   are freed and routed; then, up to four times, a check with every net
-#   plain names the nets of the violations that the router does not see
-#   against held wiring (spacing, corner-to-corner among it), counting
-#   only those that name a net that the ECO routed, and a repair routes
-#   those nets alone with the others held; a last session repairs with no
-#   net held unless the last check was clean, and fills. It has not been
-#   signed off (eco1_layout.rst, sections 2.1 and 2.2), so it is not part
-#   of make signoff.
+#   plain (the router's rule checker) names the nets of the violations
+#   that the router does not see against held wiring (corner-to-corner
+#   spacing among them), counting only those that release 1.2's routed
+#   lane does not have, and a repair routes
+#   those nets with the others held, for a few rounds and then, with the
+#   held nets at the violations left freed, to the end; a last session
+#   repairs with no net held unless the last check was clean, and fills.
+#   It has not been signed off (eco1_layout.rst, sections 2.1 to 2.3),
+#   so it is not part of make signoff.
 ECO1_ROUTING ?= release
 ECO1_ROUTE   := env BLOCK=agave_lane KIT_LIBS=$(ECO_LIB_DIR) ECO_FROM=7_patch
 ECO1_ROUTE_SCRIPTS := $(if $(filter held,$(ECO1_ROUTING)),eco/eco1/route.tcl,flow/lib/eco.tcl)
@@ -74,6 +76,8 @@ define eco1_route
 	    $(RUN) build/agave_lane/logs/7_patch_route_retry.log $(ECO1_ROUTE) ROUTE_PASS=1 \
 	    ECO_RETRY_LOG=build/agave_lane/logs/7_patch_route.log $(OPENROAD) eco/eco1/route.tcl; }
 	$(ECO1_IN_ROOT) $(RUN) build/agave_lane/logs/7_patch_route_2.log $(ECO1_ROUTE) ROUTE_PASS=2 $(OPENROAD) eco/eco1/route.tcl
+	$(ECO1_IN_ROOT) $(RUN) build/agave_lane/logs/7_patch_check_release.log $(ECO1_ROUTE) ROUTE_PASS=0 \
+	    RELEASE_DATABASE=$(CURDIR)/$(LANE)/final.odb $(OPENROAD) eco/eco1/route.tcl
 	$(ECO1_IN_ROOT) for round in $(ECO1_CHECK_ROUNDS); do \
 	    $(RUN) build/agave_lane/logs/7_patch_check_$$round.log $(ECO1_ROUTE) ROUTE_PASS=3 ROUTE_ROUND=$$round \
 	        $(OPENROAD) eco/eco1/route.tcl || exit 1; \
@@ -81,6 +85,11 @@ define eco1_route
 	    [ -s build/agave_lane/reports/eco_route_check.txt ] || break; \
 	    $(RUN) build/agave_lane/logs/7_patch_repair_$$round.log $(ECO1_ROUTE) ROUTE_PASS=4 ROUTE_ROUND=$$round \
 	        $(OPENROAD) eco/eco1/route.tcl || exit 1; \
+	    cat build/agave_lane/reports/eco_route_repair_$$round.txt; \
+	    [ -s build/agave_lane/reports/eco_route_repair_$$round.list ] || continue; \
+	    $(RUN) build/agave_lane/logs/7_patch_repair_$${round}_2.log $(ECO1_ROUTE) ROUTE_PASS=4 ROUTE_ROUND=$$round \
+	        ROUTE_PART=2 $(OPENROAD) eco/eco1/route.tcl || exit 1; \
+	    cat build/agave_lane/reports/eco_route_repair_$${round}_2.txt; \
 	done
 	$(ECO1_IN_ROOT) $(RUN) build/agave_lane/logs/7_patch_route_5.log $(ECO1_ROUTE) ROUTE_PASS=5 $(OPENROAD) eco/eco1/route.tcl
 endef

@@ -21,14 +21,30 @@
 # routing check found 35 such pairs (M2 5, M3 30), each with one net that
 # the second pass routed, and its DRC 16. Left to repair the lane with no
 # net held, the router moved 284 and 319 routed nets in two runs. So the
-# violations are found with every net plain, and only their nets are freed:
-# ROUTE_PASS 3 (a check) holds nothing, runs one round of the router on
-# 7_route_free.odb and writes the nets that its violations name, for the
-# round ROUTE_ROUND, to eco_route_check.txt (empty when none is left),
-# counting only violations that name a net that the ECO routed. It does
-# not save the database.
-# ROUTE_PASS 4 (a repair) holds every net but those, routes them to the end
-# and writes 7_route_free.odb again.
+# violations are found with every net plain, by the router's rule checker
+# (drt::check_drc), and only their nets are freed. A round of the router
+# does not serve as the check: it reports what it leaves after rerouting
+# the violations' regions, and in eco1_lane_7 it named none of the 54
+# corner-spacing pairs that sign-off's routing check then found on the
+# database that its repair had left clean to the router. The checker also reports 414 violations in release 1.2's own
+# routed lane, which sign-off passed, so a violation counts only if that
+# lane does not have it, box for box:
+# ROUTE_PASS 0 runs the checker on the release's routed lane
+# (RELEASE_DATABASE) and writes eco_drc_release.rpt.
+# ROUTE_PASS 3 (a check) holds nothing, runs the checker on
+# 7_route_free.odb and writes the nets that its counted violations name,
+# for the round ROUTE_ROUND, to eco_route_check.txt (empty when none is
+# left). It does not save the database.
+# Both clear every net's non-default rule first, as sign-off's routing
+# check holds such nets to the technology's spacing (the clock tree's
+# double spacing is the router's aim, which the release itself misses).
+# ROUTE_PASS 4 (a repair) holds every net but those and routes them, as the
+# first two passes route the patched nets, in two sessions: ROUTE_PART 1
+# routes them for a few rounds and lists them, with the held nets that a
+# remaining violation names or whose wiring touches its box (the list is
+# empty when none is left); ROUTE_PART 2 routes that list to the end. Each
+# writes 7_route_free.odb again. A repair that routed only the check's nets
+# stalled at four shorts against held wiring (eco1_lane_6).
 # ROUTE_PASS 5 holds nothing and lets the router check and repair the whole
 # lane with every net a plain one, unless the last check freed no net,
 # fills and writes 7_eco.odb.
@@ -43,6 +59,10 @@ set ::clock_tree_built 1
 # within which a held net is released.
 set first_pass_rounds 20
 set marker_margin_um  0.1
+# Rounds of a repair's first session: the repair of eco1_lane_6, which
+# routed only the check's nets, reached its last count (4) in round 8 and
+# kept it for 19 more.
+set repair_rounds 10
 
 set pass $::env(ROUTE_PASS)
 set free_list $report_dir/eco_route_free.txt
@@ -51,11 +71,21 @@ set round 0
 if {$pass in {3 4}} {
     set round $::env(ROUTE_ROUND)
 }
+set part 1
+if {$pass == 4 && [info exists ::env(ROUTE_PART)]} {
+    set part $::env(ROUTE_PART)
+}
+if {$part ni {1 2}} {
+    error "ROUTE_PART is 1 or 2, not $part"
+}
+set repair_list $report_dir/eco_route_repair_$round.list
+set repair_name [expr {$part == 1 ? "eco_route_repair_$round" : "eco_route_repair_${round}_2"}]
 switch $pass {
+    0 { read_db $::env(RELEASE_DATABASE) }
     1 { read_db $build_dir/$::env(ECO_FROM).odb }
     2 { read_db $build_dir/7_route_held.odb }
     3 - 4 - 5 { read_db $build_dir/7_route_free.odb }
-    default { error "ROUTE_PASS is 1 to 5, not $pass" }
+    default { error "ROUTE_PASS is 0 to 5, not $pass" }
 }
 # Fill goes in after the last pass. A database that has it already is
 # routed without it.
@@ -125,10 +155,17 @@ proc wire_signature {wire} {
 }
 
 # In the second pass the nets of the first pass's list are free, in a
-# repair those of the check before it.
+# repair's first session those of the check before it and in its second
+# those of its first.
 array set free {}
 if {$pass in {2 4}} {
-    set input [open [expr {$pass == 2 ? $free_list : $check_list}]]
+    if {$pass == 2} {
+        set input [open $free_list]
+    } elseif {$part == 1} {
+        set input [open $check_list]
+    } else {
+        set input [open $repair_list]
+    }
     foreach name [split [string trim [read $input]] "\n"] {
         set free($name) 1
     }
@@ -143,7 +180,7 @@ foreach net [$block getNets] {
     if {[$net getWire] eq "NULL"} continue
     set signature([$net getName]) [wire_signature [$net getWire]]
     lappend routed $net
-    if {$pass in {3 5} || [info exists free([$net getName])]} continue
+    if {$pass in {0 3 5} || [info exists free([$net getName])]} continue
     lappend held $net
 }
 
@@ -341,6 +378,45 @@ proc read_markers {file} {
     return $markers
 }
 
+# The held nets that a marker names, or whose wiring comes within the
+# margin of its box. A net with a non-default rule (the clock tree's trunks)
+# is freed only when a marker names it: in eco1_lane_7 the repair's second
+# session freed clknet_0_ring_clk by its box alone and stalled at 14 to 20
+# violations, spacing on M4 and M5 among them, where the trunk's double
+# spacing meets held wiring.
+proc held_at_markers {held markers} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set marker_margin [expr {round($::marker_margin_um * $dbu)}]
+    set released {}
+    foreach net $held {
+        set name [$net getName]
+        set touch 0
+        foreach marker $markers {
+            lassign $marker type sources x0 y0 x1 y1 layer
+            if {"net:$name" in $sources} {
+                set touch 1
+                break
+            }
+            if {[$net getNonDefaultRule] ne "NULL"} continue
+            set bx0 [expr {round($x0 * $dbu) - $marker_margin}]
+            set by0 [expr {round($y0 * $dbu) - $marker_margin}]
+            set bx1 [expr {round($x1 * $dbu) + $marker_margin}]
+            set by1 [expr {round($y1 * $dbu) + $marker_margin}]
+            foreach box [$::held_swire($name) getWires] {
+                if {[$box xMax] < $bx0 || [$box xMin] > $bx1 || [$box yMax] < $by0 || [$box yMin] > $by1} continue
+                set touch 1
+                break
+            }
+            if {$touch} break
+        }
+        if {$touch} {
+            lappend released $name
+        }
+    }
+    return $released
+}
+
 set_thread_count $threads
 if {$pass == 1} {
     # Every routed net held. A violation that remains lies where a patched net
@@ -354,33 +430,7 @@ if {$pass == 1} {
         -droute_end_iter $first_pass_rounds \
         -verbose 1
     set markers [read_markers $report_dir/eco_drc_held.rpt]
-    set dbu [$block getDbUnitsPerMicron]
-    set marker_margin [expr {round($marker_margin_um * $dbu)}]
-    set released {}
-    foreach net $held {
-        set name [$net getName]
-        set touch 0
-        foreach marker $markers {
-            lassign $marker type sources x0 y0 x1 y1 layer
-            if {"net:$name" in $sources} {
-                set touch 1
-                break
-            }
-            set bx0 [expr {round($x0 * $dbu) - $marker_margin}]
-            set by0 [expr {round($y0 * $dbu) - $marker_margin}]
-            set bx1 [expr {round($x1 * $dbu) + $marker_margin}]
-            set by1 [expr {round($y1 * $dbu) + $marker_margin}]
-            foreach box [$held_swire($name) getWires] {
-                if {[$box xMax] < $bx0 || [$box xMin] > $bx1 || [$box yMax] < $by0 || [$box yMin] > $by1} continue
-                set touch 1
-                break
-            }
-            if {$touch} break
-        }
-        if {$touch} {
-            lappend released $name
-        }
-    }
+    set released [held_at_markers $held $markers]
     set stream [open $free_list w]
     if {[llength $markers]} {
         foreach net $unrouted {
@@ -391,8 +441,26 @@ if {$pass == 1} {
         }
     }
     close $stream
+} elseif {$pass == 4 && $part == 1} {
+    # The repair's first session, which lists its nets and the held nets at
+    # its remaining violations for the second.
+    set drc_file $report_dir/eco_drc_repair_$round.rpt
+    detailed_route \
+        -no_pin_access \
+        -output_drc $drc_file \
+        -droute_end_iter $repair_rounds \
+        -verbose 1
+    set markers [read_markers $drc_file]
+    set released [held_at_markers $held $markers]
+    set stream [open $repair_list w]
+    if {[llength $markers]} {
+        foreach name [lsort [concat [array names free] $released]] {
+            puts $stream $name
+        }
+    }
+    close $stream
 } elseif {$pass in {2 4}} {
-    set drc_file [expr {$pass == 2 ? "$report_dir/eco_drc_free.rpt" : "$report_dir/eco_drc_repair_$round.rpt"}]
+    set drc_file [expr {$pass == 2 ? "$report_dir/eco_drc_free.rpt" : "$report_dir/eco_drc_repair_${round}_2.rpt"}]
     if {[array size free]} {
         detailed_route \
             -no_pin_access \
@@ -402,30 +470,23 @@ if {$pass == 1} {
     } else {
         file copy -force $report_dir/eco_drc_held.rpt $drc_file
     }
-} elseif {$pass == 3} {
-    # One round finds the violations. The router also reports some in the
-    # release's own wiring, which sign-off passed (on release 1.2's routed
-    # lane it read 93 such, among them clock nets against VSS), so only a
-    # violation that names a net routed by the ECO counts: a net of the
-    # second pass's list or of an earlier repair. Every routed net that a
-    # counted violation names is freed for the repair.
-    detailed_route \
-        -no_pin_access \
-        -output_drc $report_dir/eco_drc_check_$round.rpt \
-        -droute_end_iter 0 \
-        -verbose 1
-    set markers [read_markers $report_dir/eco_drc_check_$round.rpt]
-    array set eco_net {}
-    set lists [list $free_list]
-    for {set number 1} {$number < $round} {incr number} {
-        lappend lists $report_dir/eco_route_check_$number.list
-    }
-    foreach file $lists {
-        set input [open $file]
-        foreach name [split [string trim [read $input]] "\n"] {
-            set eco_net($name) 1
+} elseif {$pass in {0 3}} {
+    # The rule checker, with every net plain and no non-default rule
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
         }
-        close $input
+    }
+    set drc_file [expr {$pass == 0 ? "$report_dir/eco_drc_release.rpt" : "$report_dir/eco_drc_check_$round.rpt"}]
+    drt::check_drc -output_file $drc_file
+    set markers [read_markers $drc_file]
+    if {$pass == 0} {
+        puts "release lane: [llength $markers] violations"
+        exit
+    }
+    array set release {}
+    foreach marker [read_markers $report_dir/eco_drc_release.rpt] {
+        set release($marker) 1
     }
     array set is_routed {}
     foreach net $routed {
@@ -436,22 +497,14 @@ if {$pass == 1} {
     set counted 0
     foreach marker $markers {
         lassign $marker type sources x0 y0 x1 y1 layer
+        if {[info exists release($marker)]} continue
+        incr counted
         incr types($type)
-        set names {}
-        set eco 0
         foreach source $sources {
             set name [string range $source 4 end]
             if {[info exists is_routed($name)]} {
-                lappend names $name
+                set named($name) 1
             }
-            if {[info exists eco_net($name)]} {
-                set eco 1
-            }
-        }
-        if {!$eco} continue
-        incr counted
-        foreach name $names {
-            set named($name) 1
         }
     }
     foreach file [list $check_list $report_dir/eco_route_check_$round.list] {
@@ -469,7 +522,7 @@ if {$pass == 1} {
         set kinds none
     }
     set stream [open $report_dir/eco_route_check_$round.txt w]
-    puts $stream "Check $round: [llength $markers] violations ([join $kinds {, }]), $counted naming a net that the ECO routed; nets freed: [array size named]."
+    puts $stream "Check $round: [llength $markers] violations, $counted not in release 1.2's lane ([join $kinds {, }]); nets freed: [array size named]."
     close $stream
     exit
 } else {
@@ -513,7 +566,7 @@ foreach net $held {
     }
 }
 
-set stream [open $report_dir/[expr {$pass == 4 ? "eco_route_repair_$round.txt" : "eco_route_pass$pass.txt"}] w]
+set stream [open $report_dir/[expr {$pass == 4 ? "$repair_name.txt" : "eco_route_pass$pass.txt"}] w]
 puts $stream "[llength $held] nets held ($shapes wire and via shapes, $patches patches), $guides guides kept aside."
 if {$pass == 1} {
     puts $stream "[llength $unrouted] nets routed, $first_pass_rounds rounds: [llength $markers] violations left."
@@ -527,8 +580,15 @@ if {$pass == 1} {
             incr moved
         }
     }
-    puts $stream "Nets routed: [array size free], of which $moved with wires before changed."
+    if {$pass == 4 && $part == 1} {
+        puts $stream "Nets routed: [array size free], $repair_rounds rounds, of which $moved with wires before changed."
+    } else {
+        puts $stream "Nets routed: [array size free], of which $moved with wires before changed."
+    }
     puts $stream "Violations left: [llength [read_markers $drc_file]]."
+    if {$pass == 4 && $part == 1} {
+        puts $stream "Held nets freed for the second session: [llength $released]."
+    }
 } else {
     set moved 0
     foreach net $routed {
@@ -583,6 +643,11 @@ for {set number 1} {[file exists $report_dir/eco_route_check_$number.txt]} {incr
     if {[file exists $report_dir/eco_route_repair_$number.txt]} {
         set input [open $report_dir/eco_route_repair_$number.txt]
         puts $stream "Repair $number: [string trim [read $input]]"
+        close $input
+    }
+    if {[file exists $report_dir/eco_route_repair_${number}_2.txt]} {
+        set input [open $report_dir/eco_route_repair_${number}_2.txt]
+        puts $stream "Repair $number, second session: [string trim [read $input]]"
         close $input
     }
 }
