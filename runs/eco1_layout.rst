@@ -109,7 +109,10 @@ eco1_lane_7   as eco1_lane_6, repairs in two sessions     228        515       4
               the check; stopped in the first repair                 1)        14, stopped
 eco1_lane_8   eco1_lane_7's first repair, the clock       228        548       34 to 0,      not timed
               trunk freed only when named (section 2.3)              (repair   then 44 to
-                                                                     1)        ...
+                                                                     1)        7
+eco1_lane_9   eco1_lane_8's second repair, held nets      228        557       4 to 0        not timed
+              freed only when named (section 2.3)                    (repair
+                                                                     2)
 ============  ==========================================  =========  ========  ============  =================
 
 eco1_lane_1 placed each new cell at the mean of the pins that it connects
@@ -428,8 +431,36 @@ freed 33 nets:
    Violations left: 8.
    Held nets freed for the second session: 59.
 
-A probe on the same database (eco1_lane_7's, after the repair's first
-session) tried the router's own hold on nets in place of special wiring:
+The second session of that repair, 92 nets, read 44 violations after its
+first round, then 44, 44, 34, 34, 20, 20, 13, 13, 7, 7, 7 and 7, at 2 to 9
+minutes a round.
+
+eco1_lane_9 is a second scratch tree from eco1_lane_8's database after
+that repair's first session, with the second session's list made by the
+rule now committed: the check's nets and the held nets that a remaining
+violation names (5), not those that touch its box (38 nets in all). That
+session read 4, 4, 4, 3, 3 and 0 violations (510 s). On its database the
+frozen and goals checks counted 557 rerouted nets, and sign-off's
+routing check failed on 13 corner-spacing pairs (M2 4, M3 6, M4 3). The
+next check, by eco1_lane_8's rule, read:
+
+.. code-block:: text
+
+   Check 3: 433 violations, 23 not in release 1.2's lane (Corner Spacing 14, Lef58EolKeepOut 5, Lef58SpacingEndOfLine 1, Metal Spacing 1, Min Width 2); nets freed: 25.
+
+The nine of other kinds are those of check 2, in the same boxes, though
+both repairs had routed every net that they name to no violation that
+the router saw, and sign-off's routing check failed on none of them. The
+check now reports them and counts corner spacing alone, the rule that
+the router does not hold against held wiring; on the same database it
+counted the 14 and freed 20 nets (209 s, a tree of its own). Counted
+corner spacing went from 43 (check 1) to 16 and 14, and sign-off's
+routing check from 54 pairs on eco1_lane_7's old-check database to 15
+and 13: each repair mends the pairs that it is given and makes a few new
+ones against held wiring, so the count falls slowly.
+
+A probe on eco1_lane_7's database after the repair's first session
+tried the router's own hold on nets in place of special wiring:
 every routed net but eco1_lane_8's 115 marked do-not-touch, and three
 rounds of the router with every net plain (2,201 s). The router read 142
 violations after each round and changed the wires of 219 of the

@@ -89,6 +89,7 @@ top_route_16        agave_top   GDS (ECO)     n/a       n/a       n/a       n/a 
 eco1_lane_6         agave_lane  ECO 1 route   n/a       n/a       n/a       n/a       n/a    n/a
 eco1_lane_7         agave_lane  ECO 1 route   n/a       n/a       n/a       n/a       fail   n/a
 eco1_lane_8         agave_lane  ECO 1 route   n/a       n/a       n/a       n/a       fail   n/a
+eco1_lane_9         agave_lane  ECO 1 route   n/a       n/a       n/a       n/a       fail   n/a
 ==================  ==========  ============  ========  ========  ========  ========  =====  ==========
 
 The eco1 rows are ECO 1 (release 1.3) on signoff_11's build
@@ -104,11 +105,11 @@ eco1_lane_5 and eco1_lane_6 route eco1_lane_3's patch with every other net
 held (``eco1_layout.rst``, sections 2.1 and 2.2). eco1_lane_5's sign-off
 run after its second routing session failed routing and drc on corner
 spacing and was stopped, so it has no timing figures; eco1_lane_6 was
-judged by the frozen and goals checks alone. eco1_lane_7 and eco1_lane_8
-(section 2.3) carry on from eco1_lane_6's second routing session with the
-router's rule checker as the check; their DRC column is sign-off's
-routing check (``--only routing``) on a repaired database, and neither
-reached a lane for sign-off.
+judged by the frozen and goals checks alone. eco1_lane_7, eco1_lane_8
+and eco1_lane_9 (section 2.3) carry on from eco1_lane_6's second routing
+session with the router's rule checker as the check; their DRC column is
+sign-off's routing check (``--only routing``) on a repaired database, and
+none of them reached a lane for sign-off.
 
 lane_route_15 and top_route_16 are the levels of signoff_12, a clean
 ``make signoff`` from a fresh clone of commit 9f70db6: SIGNOFF PASS at both
@@ -169,7 +170,7 @@ The records are:
   signoff``, the ECO 1 sign-off runs and the release runs,
 - ``eco1_function.rst``: ECO 1's patches, its testbench cases, the run on
   the released RTL, and its mutants and coverage,
-- ``eco1_layout.rst``: ECO 1's layout runs, eco1_lane_1 to eco1_lane_8 and
+- ``eco1_layout.rst``: ECO 1's layout runs, eco1_lane_1 to eco1_lane_9 and
   eco1_top_1.
 
 The layout pictures of the placed lane and top are ``agave_lane_place.png``

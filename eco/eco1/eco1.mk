@@ -58,12 +58,12 @@ $(ECO1_LANE)/patch_plan.txt: $(ECO1)/changed/equiv_status.txt $(ECO1_LANE)/synth
 #   patched nets are routed, then the held nets beside the violations left
 #   are freed and routed; then, up to four times, a check with every net
 #   plain (the router's rule checker) names the nets of the violations
-#   that the router does not see against held wiring (corner-to-corner
-#   spacing among them), counting only those that release 1.2's routed
-#   lane does not have, and a repair routes
-#   those nets with the others held, for a few rounds and then, with the
-#   held nets at the violations left freed, to the end; a last session
-#   repairs with no net held unless the last check was clean, and fills.
+#   that the router does not see against held wiring, counting only
+#   corner-to-corner spacing that release 1.2's routed lane does not
+#   have, and a repair routes those nets with the others held, for a few
+#   rounds and then, with the held nets that the violations left name
+#   freed, to the end; a last session repairs with no net held unless the
+#   last check was clean, and fills.
 #   It has not been signed off (eco1_layout.rst, sections 2.1 to 2.3),
 #   so it is not part of make signoff.
 ECO1_ROUTING ?= release

@@ -28,7 +28,8 @@
 # corner-spacing pairs that sign-off's routing check then found on the
 # database that its repair had left clean to the router. The checker also reports 414 violations in release 1.2's own
 # routed lane, which sign-off passed, so a violation counts only if that
-# lane does not have it, box for box:
+# lane does not have it, box for box, and if it is corner spacing (see the
+# check below):
 # ROUTE_PASS 0 runs the checker on the release's routed lane
 # (RELEASE_DATABASE) and writes eco_drc_release.rpt.
 # ROUTE_PASS 3 (a check) holds nothing, runs the checker on
@@ -41,8 +42,8 @@
 # ROUTE_PASS 4 (a repair) holds every net but those and routes them, as the
 # first two passes route the patched nets, in two sessions: ROUTE_PART 1
 # routes them for a few rounds and lists them, with the held nets that a
-# remaining violation names or whose wiring touches its box (the list is
-# empty when none is left); ROUTE_PART 2 routes that list to the end. Each
+# remaining violation names (the list is empty when none is left);
+# ROUTE_PART 2 routes that list to the end. Each
 # writes 7_route_free.odb again. A repair that routed only the check's nets
 # stalled at four shorts against held wiring (eco1_lane_6).
 # ROUTE_PASS 5 holds nothing and lets the router check and repair the whole
@@ -378,13 +379,13 @@ proc read_markers {file} {
     return $markers
 }
 
-# The held nets that a marker names, or whose wiring comes within the
-# margin of its box. A net with a non-default rule (the clock tree's trunks)
-# is freed only when a marker names it: in eco1_lane_7 the repair's second
-# session freed clknet_0_ring_clk by its box alone and stalled at 14 to 20
-# violations, spacing on M4 and M5 among them, where the trunk's double
-# spacing meets held wiring.
-proc held_at_markers {held markers} {
+# The held nets that a marker names, or, with by_box, whose wiring comes
+# within the margin of its box. A net with a non-default rule (the clock
+# tree's trunks) is freed only when a marker names it: in eco1_lane_7 the
+# repair's second session freed clknet_0_ring_clk by its box alone and
+# stalled at 14 to 20 violations, spacing on M4 and M5 among them, where
+# the trunk's double spacing meets held wiring.
+proc held_at_markers {held markers by_box} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set marker_margin [expr {round($::marker_margin_um * $dbu)}]
@@ -398,7 +399,7 @@ proc held_at_markers {held markers} {
                 set touch 1
                 break
             }
-            if {[$net getNonDefaultRule] ne "NULL"} continue
+            if {!$by_box || [$net getNonDefaultRule] ne "NULL"} continue
             set bx0 [expr {round($x0 * $dbu) - $marker_margin}]
             set by0 [expr {round($y0 * $dbu) - $marker_margin}]
             set bx1 [expr {round($x1 * $dbu) + $marker_margin}]
@@ -430,7 +431,7 @@ if {$pass == 1} {
         -droute_end_iter $first_pass_rounds \
         -verbose 1
     set markers [read_markers $report_dir/eco_drc_held.rpt]
-    set released [held_at_markers $held $markers]
+    set released [held_at_markers $held $markers 1]
     set stream [open $free_list w]
     if {[llength $markers]} {
         foreach net $unrouted {
@@ -451,7 +452,12 @@ if {$pass == 1} {
         -droute_end_iter $repair_rounds \
         -verbose 1
     set markers [read_markers $drc_file]
-    set released [held_at_markers $held $markers]
+    # Only the held nets that a violation names are freed: in eco1_lane_8
+    # the box rule freed 59 held nets for 8 violations, and the second
+    # session of those 92 nets read 44 violations after its first round
+    # and 7 after its eleventh (45 minutes); freeing the 5 named ones (38
+    # nets) took it from 4 to 0 in six rounds (eco1_lane_9).
+    set released [held_at_markers $held $markers 0]
     set stream [open $repair_list w]
     if {[llength $markers]} {
         foreach name [lsort [concat [array names free] $released]] {
@@ -494,12 +500,22 @@ if {$pass == 1} {
     }
     array set named {}
     array set types {}
+    # Of the violations that the release's lane does not have, only corner
+    # spacing counts, the rule that the router does not hold against held
+    # wiring. In eco1_lane_9 nine of other kinds (Lef58EolKeepOut 5,
+    # Min Width 2, Lef58SpacingEndOfLine 1, Metal Spacing 1) stood in the
+    # same boxes after two repairs had routed their nets to no violation
+    # that the router saw, and sign-off's routing check did not fail on
+    # them; they are reported, not counted.
+    set new 0
     set counted 0
     foreach marker $markers {
         lassign $marker type sources x0 y0 x1 y1 layer
         if {[info exists release($marker)]} continue
-        incr counted
+        incr new
         incr types($type)
+        if {$type ne "Corner Spacing"} continue
+        incr counted
         foreach source $sources {
             set name [string range $source 4 end]
             if {[info exists is_routed($name)]} {
@@ -522,7 +538,7 @@ if {$pass == 1} {
         set kinds none
     }
     set stream [open $report_dir/eco_route_check_$round.txt w]
-    puts $stream "Check $round: [llength $markers] violations, $counted not in release 1.2's lane ([join $kinds {, }]); nets freed: [array size named]."
+    puts $stream "Check $round: [llength $markers] violations, $new not in release 1.2's lane ([join $kinds {, }]), $counted counted; nets freed: [array size named]."
     close $stream
     exit
 } else {
