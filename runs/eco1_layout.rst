@@ -110,9 +110,9 @@ eco1_lane_7   as eco1_lane_6, repairs in two sessions     228        515       4
 eco1_lane_8   eco1_lane_7's first repair, the clock       228        548       34 to 0,      not timed
               trunk freed only when named (section 2.3)              (repair   then 44 to
                                                                      1)        7
-eco1_lane_9   eco1_lane_8's second repair, held nets      228        557       4 to 0        not timed
-              freed only when named (section 2.3)                    (repair
-                                                                     2)
+eco1_lane_9   eco1_lane_8's second repair, held nets      228        557       4 to 0,       not timed
+              freed only when named (section 2.3)                    (repair   then 26
+                                                                     2)        to 0
 ============  ==========================================  =========  ========  ============  =================
 
 eco1_lane_1 placed each new cell at the mean of the pins that it connects
@@ -432,8 +432,9 @@ freed 33 nets:
    Held nets freed for the second session: 59.
 
 The second session of that repair, 92 nets, read 44 violations after its
-first round, then 44, 44, 34, 34, 20, 20, 13, 13, 7, 7, 7 and 7, at 2 to 9
-minutes a round.
+first round, then 44, 44, 34, 34, 20, 20, 13, 13, 7, 7, 7 and 7, at 13 s
+to 12 minutes a round, and was stopped after 62 minutes, before it wrote
+a database.
 
 eco1_lane_9 is a second scratch tree from eco1_lane_8's database after
 that repair's first session, with the second session's list made by the
@@ -458,6 +459,16 @@ corner spacing went from 43 (check 1) to 16 and 14, and sign-off's
 routing check from 54 pairs on eco1_lane_7's old-check database to 15
 and 13: each repair mends the pairs that it is given and makes a few new
 ones against held wiring, so the count falls slowly.
+
+eco1_lane_9's third repair (the 25 nets of check 3) read 26, 26, 26, 18,
+18, 1, 1 and 0 violations in its first session (753 s), and then stopped
+with a Tcl error (``wrong # args: extra words after "else" clause``)
+before it wrote its report or database. Its script had been replaced in
+the tree with the corner-only check while the session ran; OpenROAD reads
+a script command by command, so the session went on reading at its old
+position in the new content. The committed script ran the same case (a
+first repair session that ends with no violation) in a tree of its own
+without an error. Check 4 was not reached.
 
 A probe on eco1_lane_7's database after the repair's first session
 tried the router's own hold on nets in place of special wiring:

@@ -455,8 +455,8 @@ if {$pass == 1} {
     # Only the held nets that a violation names are freed: in eco1_lane_8
     # the box rule freed 59 held nets for 8 violations, and the second
     # session of those 92 nets read 44 violations after its first round
-    # and 7 after its eleventh (45 minutes); freeing the 5 named ones (38
-    # nets) took it from 4 to 0 in six rounds (eco1_lane_9).
+    # and 7 after its tenth (46 minutes), and kept 7; freeing the 5 named
+    # ones (38 nets) took it from 4 to 0 in six rounds (eco1_lane_9).
     set released [held_at_markers $held $markers 0]
     set stream [open $repair_list w]
     if {[llength $markers]} {
