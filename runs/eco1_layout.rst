@@ -468,7 +468,25 @@ the tree with the corner-only check while the session ran; OpenROAD reads
 a script command by command, so the session went on reading at its old
 position in the new content. The committed script ran the same case (a
 first repair session that ends with no violation) in a tree of its own
-without an error. Check 4 was not reached.
+without an error. Check 4 was not reached there.
+
+The third round was then run again in the same tree with the committed
+script, from the repair-2 database:
+
+.. code-block:: text
+
+   Check 3: 433 violations, 23 not in release 1.2's lane (Corner Spacing 14, Lef58EolKeepOut 5, Lef58SpacingEndOfLine 1, Metal Spacing 1, Min Width 2), 14 counted; nets freed: 20.
+   Repair 3: 32283 nets held (586055 wire and via shapes, 53441 patches), 291661 guides kept aside.
+   Nets routed: 20, 10 rounds, of which 15 with wires before changed.
+   Violations left: 7.
+   Held nets freed for the second session: 7.
+
+Its first session read 24, 24, 24, 16, 16, 7, 7, 7 and 7 violations.
+The second session (27 nets) read 10, 10, 10, 9, 9 and 6 in its first
+six rounds, and had not ended when the work stopped; it and check 4 were
+ended with it. The third round thus mended 14 counted pairs only in part
+within 40 minutes, and the held routing has not yet given a lane that
+the check finds clean.
 
 A probe on eco1_lane_7's database after the repair's first session
 tried the router's own hold on nets in place of special wiring:
