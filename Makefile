@@ -163,12 +163,6 @@ include flow/agave_top/top.mk
 include flow/lib/eco.mk
 
 # ------------------------------------------------------------------------------
-# ECO 1: detector threshold taken at or above THRESHOLD (release 1.3)
-# ------------------------------------------------------------------------------
-include eco/eco1/sources.mk
-include eco/eco1/eco1.mk
-
-# ------------------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------------------
 # The steps run side by side and all of them run, so one failure does not
@@ -178,22 +172,18 @@ SIGNOFF    := signoff run -j 5
 CI_CHECKS  := lock,design,bench,mutants,coverage
 LANE_VIEWS := $(foreach corner,SS TT FF,build/agave_top/lane_views/agave_lane_$(corner).lib)
 
-.PHONY: ci ci-lane ci-top ci-lane-early ci-top-early ci-lane-floorplan ci-lane-eco1
+.PHONY: ci ci-lane ci-top ci-lane-early ci-top-early ci-lane-floorplan
 
 # CI takes the top's lane views from the placed lane, since it does not route.
 ci:
 	$(MAKE) -k -j 3 TOP_LANE_DB=$(LANE)/4_place.odb ci-lane ci-top ci-lane-early ci-top-early ci-lane-floorplan \
-	    check-floorplan-top ci-lane-eco1
+	    check-floorplan-top
 
 ci-lane:
 	$(SIGNOFF) signoff/agave_lane.toml --only $(CI_CHECKS) --out $(CI_OUT)/agave_lane
 
 ci-top:
 	$(SIGNOFF) signoff/agave_top.toml --only $(CI_CHECKS) --out $(CI_OUT)/agave_top
-
-# The lane's ECO configuration on the patched sources
-ci-lane-eco1: $(ECO1_SOURCES)
-	$(SIGNOFF) signoff/agave_lane_eco1.toml --only lock,design,bench --out $(CI_OUT)/agave_lane_eco1
 
 ci-lane-early: $(LANE)/4_place.odb
 	$(SIGNOFF) signoff/agave_lane.toml --early $(LANE)/4_place.odb --out $(CI_OUT)/agave_lane.early
@@ -210,18 +200,15 @@ ci-lane-floorplan: $(LANE)/4_place.odb
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# Every check on both levels, first of release 1.2 and then of ECO 1. The
-# lane's run and the lane's ECO go side by side with the top's flow, and each
-# top's run follows its lane's, since it reads the lane's. Each run records
-# its figures in runs/signoff.csv. The project's own checks follow each
-# top's run, and every step runs even when one before it fails.
+# Every check on both levels. The lane's run goes side by side with the top's
+# flow, and the top's run follows, since it reads the lane. Each run records
+# its figures in runs/signoff.csv. The project's own checks follow the top's
+# flow, and every step runs even when one before it fails.
 .PHONY: signoff signoff-lane signoff-top
 signoff:
-	$(MAKE) -k -j 3 signoff-lane top eco1-lane; first=$$?; \
-	$(MAKE) -k -j 3 signoff-top signoff-lane-eco1 eco1-top; second=$$?; \
-	$(MAKE) -k -j 2 checks signoff-top-eco1; third=$$?; \
-	$(MAKE) -k checks-eco1; fourth=$$?; \
-	exit $$(( first || second || third || fourth ))
+	$(MAKE) -k -j 2 signoff-lane top; first=$$?; \
+	$(MAKE) -k -j 2 signoff-top checks; second=$$?; \
+	exit $$(( first || second ))
 
 signoff-lane: lane
 	signoff run signoff/agave_lane.toml -j 8 --record --out build/signoff/agave_lane
@@ -249,9 +236,6 @@ checks:
 # ------------------------------------------------------------------------------
 build/%/final.png: build/%/final.odb flow/lib/route_picture.tcl
 	$(RUN) build/$*/logs/9_picture.log env BLOCK=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/route_picture.tcl
-
-# The hand-off includes the ECO's views, written in the patched tree.
-handoff: handoff-eco1
 
 .PHONY: pictures
 pictures: $(LANE)/final.png build/agave_top/final.png

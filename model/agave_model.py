@@ -183,7 +183,7 @@ class Lane:
     # transient detector
     def detect(self, n, rx_i, rx_q, gain, overrange):
         magnitude = max(abs(rx_i), abs(rx_q))
-        over = bool(overrange) or magnitude > self.config.threshold
+        over = bool(overrange) or magnitude >= self.config.threshold
         if n == 0:
             self.gain_current = gain
         change = n > 0 and gain != self.gain_current

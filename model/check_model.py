@@ -114,7 +114,21 @@ def check_timing():
     return f"RESTORE_LAST 22 with no wait, record taken at pop + 46, + 35, + {taken} after a switch"
 
 
-CHECKS = (check_convergence, check_restore, check_rescale, check_pairing, check_pairing_converges, check_timing)
+def check_detector():
+    cases = ((0x7FFF, ((32766, False), (32767, True), (-32766, False), (-32767, True), (-32768, True))),
+             (16384, ((16383, False), (16384, True), (16385, True), (-16383, False), (-16384, True), (-16385, True))),
+             (0, ((0, True), (1, True), (-1, True))))
+    for threshold, components in cases:
+        lane = agave_model.Lane(LaneConfig(threshold=threshold))
+        for value, expected in components:
+            for rx_i, rx_q in ((value, 0), (0, value)):
+                over, _ = lane.detect(1, rx_i, rx_q, 0, 0)
+                assert over == expected, (threshold, rx_i, rx_q, over)
+    return "flagged at or above THRESHOLD on I and Q, at 0x7FFF, 16384 and 0"
+
+
+CHECKS = (check_convergence, check_restore, check_rescale, check_pairing, check_pairing_converges, check_timing,
+          check_detector)
 
 
 if __name__ == "__main__":

@@ -19,6 +19,7 @@
 #   timing.hex   cycles of the schedule after the pop, in the order of TIMING_FIELDS
 
 import dataclasses
+import itertools
 import pathlib
 import shutil
 import sys
@@ -61,6 +62,7 @@ class LaneSetup:
     overrange:     numpy.ndarray = None
     blocker:       numpy.ndarray = None
     flag_clipping: bool = True
+    placed:        tuple = ()
 
 
 @dataclasses.dataclass
@@ -91,6 +93,24 @@ def mask(count, ranges):
     for start, end in ranges:
         flags[start:end] = True
     return flags
+
+
+def boundary_components(first, spacing, values):
+    """Single samples with one component set, I first and then Q, as
+    (sample, component, value)."""
+    pairs = itertools.product(("i", "q"), values)
+    return tuple((first + index * spacing, component, value) for index, (component, value) in enumerate(pairs))
+
+
+def threshold_values(threshold):
+    return (threshold - 1, threshold, threshold + 1, 1 - threshold, -threshold, -threshold - 1)
+
+
+def carry_values(threshold):
+    """Components below the threshold in magnitude whose sum with it has a
+    single bit set. The detector's negative test forms that sum, so each of
+    its bits alone then decides whether the sample is flagged."""
+    return tuple((1 << bit) - threshold for bit in range(18) if (1 << bit) < 2 * threshold)
 
 
 def tone_bursts(count, ranges, amplitude, frequency):
@@ -197,20 +217,27 @@ def case_saturation():
     states = segments(count, [(0, 8), (950, 6), (1600, 8)])
     lanes.append(LaneSetup(lane_config(delay=delays[2]), states, mask(count, [(800, 1100)])))
 
-    # magnitude threshold on leakage peaks
-    lanes.append(LaneSetup(lane_config(delay=delays[3], threshold=7700), numpy.full(count, 8)))
+    # magnitude threshold on leakage peaks, with every component next to it
+    lanes.append(LaneSetup(lane_config(delay=delays[3], threshold=7700), numpy.full(count, 8),
+                           placed=boundary_components(1040, 16, threshold_values(7700))))
 
-    # magnitude threshold on blocker bursts that stay below clipping
+    # magnitude threshold on blocker bursts that stay below clipping, and on
+    # single components next to it
     bursts = [(800, 820), (1200, 1300)]
     lanes.append(LaneSetup(lane_config(delay=delays[4], threshold=16384), numpy.full(count, 8),
-                           blocker=tone_bursts(count, bursts, 12000.0, 0.31)))
+                           blocker=tone_bursts(count, bursts, 12000.0, 0.31),
+                           placed=boundary_components(1350, 40, threshold_values(16384))))
 
-    # clipping without the overrange flag, only -32768 exceeds the default threshold
+    # clipping without the overrange flag, caught by the default threshold at
+    # +32767, -32767 and -32768, and single components at full scale and
+    # below the threshold
     # The last burst runs to the end, so the residual power read after the
     # case is close to full scale.
     bursts = [(900, 940), (1700, 1710), (1948, 2048)]
+    placed = boundary_components(420, 40, (32766, 32767, -32766, -32767, -32768))
+    placed += boundary_components(960, 22, carry_values(0x7FFF))
     lanes.append(LaneSetup(lane_config(delay=delays[5]), numpy.full(count, 8),
-                           blocker=tone_bursts(count, bursts, 36000.0, 0.05), flag_clipping=False))
+                           blocker=tone_bursts(count, bursts, 36000.0, 0.05), flag_clipping=False, placed=placed))
 
     # single flagged samples, some right before a gain switch
     singles = list(range(700, 2000, 100))
@@ -301,6 +328,18 @@ def visited_gains(setup):
     return dataclasses.replace(config, gain=gain, inv_gain=inverse)
 
 
+def check_placed(case, lane, setup, rx, state):
+    """A placed component must meet an adapting lane and be the only cause
+    of its sample's flag."""
+    threshold = setup.config.threshold
+    for sample, component, _ in setup.placed:
+        i, q, _, overrange = rx[sample]
+        other = q if component == "i" else i
+        adapting = not state.trace[sample - 2][0] and not state.trace[sample - 1][0] and state.trace[sample - 1][1]
+        if overrange or abs(other) >= threshold - 1 or not adapting:
+            raise ValueError(f"case {case.name} lane {lane}: placed sample {sample} is not alone in an adapting lane")
+
+
 def build_case(case):
     for setup in case.lanes:
         setup.config = visited_gains(setup)
@@ -316,8 +355,12 @@ def build_case(case):
         if setup.blocker is not None:
             input_signal = input_signal + setup.blocker
         rx = signals.rx_stream(input_signal, setup.states, setup.overrange, setup.flag_clipping)
+        for sample, component, value in setup.placed:
+            i, q, gain, overrange = rx[sample]
+            rx[sample] = (value, q, gain, overrange) if component == "i" else (i, value, gain, overrange)
 
         outputs, state = agave_model.run_lane(setup.config, reference_samples, rx)
+        check_placed(case, lane, setup, rx, state)
 
         received = numpy.array([i + 1j * q for i, q, _, _ in rx])
         cleaned = numpy.array([i + 1j * q for _, i, q in outputs]) / 65536.0
@@ -361,7 +404,7 @@ def summarize(case, results, detail):
     for lane, (rx, outputs, state, interference, error_power) in enumerate(results):
         registers = state.registers()
         threshold = case.lanes[lane].config.threshold
-        flagged = sum(1 for i, q, _, overrange in rx if overrange or max(abs(i), abs(q)) > threshold)
+        flagged = sum(1 for i, q, _, overrange in rx if overrange or max(abs(i), abs(q)) >= threshold)
         restores = sum(1 for switch in state.switches if switch[3] == "restore")
         rescales = len(state.switches) - restores
         early = residual_db(interference, 768, 1024)

@@ -248,11 +248,47 @@
   //  saturation
   // ------------------------------------------------------------------------------
 
+  // Components that the detector rule can reach at a threshold, in the bit
+  // order of threshold_cover
+  function automatic logic [11:0] threshold_reach(input logic [15:0] threshold);
+    logic [11:0] reach;
+    for (int half = 0; half < 2; half++) begin
+      for (int offset = 0; offset < 3; offset++) begin
+        reach[6 * half + offset]     = int'(threshold) - 1 + offset <= 32767;
+        reach[6 * half + 3 + offset] = 1 - int'(threshold) - offset >= -32768;
+      end
+    end
+    return reach;
+  endfunction
+
+  // The case must hold, in an adapting lane, every component next to the
+  // reset THRESHOLD and next to a written one, on I and Q and of both signs.
+  task automatic check_threshold_cases();
+    logic [15:0] threshold;
+    logic [11:0] covered;
+    bit          reset_covered;
+    bit          written_covered;
+    reset_covered   = 1'b0;
+    written_covered = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      if (!case_enable[0][k]) continue;
+      threshold = setup_value(k + 1, LANE_THRESHOLD, 16'h7FFF);
+      covered   = threshold_cover_of(k, threshold) & threshold_reach(threshold);
+      if (covered != threshold_reach(threshold)) continue;
+      if (threshold == 16'h7FFF) reset_covered = 1'b1;
+      else written_covered = 1'b1;
+      $display("%s: lane %0d holds every component next to THRESHOLD %0d", case_name, k, threshold);
+    end
+    if (!reset_covered) fail($sformatf("case %s holds no lane with every component next to the reset THRESHOLD", case_name));
+    if (!written_covered) fail($sformatf("case %s holds no lane with every component next to a written THRESHOLD", case_name));
+  endtask
+
   task automatic run_saturation();
     int restore_largest;
     arm_watchdog(900000.0);
     power_on(100.0);
     load_case("saturation");
+    check_threshold_cases();
     apply_case_setup();
     run_case_probed(STREAM_RATED, -RX_PERIOD * random_fraction());
     check_case_status(case_enable[0]);

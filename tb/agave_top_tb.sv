@@ -165,6 +165,7 @@ module agave_top_tb;
   string       test_name     = "";
   real         watchdog_time = 1.0e6;
 
+  string       case_root     = "tests/cases";
   string       case_name     = "";
   string       case_path     = "";
   event        load_request;
@@ -446,6 +447,7 @@ module agave_top_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
     random_state = 32'h9E37_79B9 ^ seed;
     void'(next_random());
 
