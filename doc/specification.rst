@@ -355,7 +355,7 @@ step shift of sample n is SHIFT[st]. After sample n:
 
 - if change(n) or over(n), st and cnt return to 0, so the schedule is held at
   its start during a saturation burst and restarts when the burst ends,
-- otherwise, if st < 3, cnt is incremented, and when cnt reaches
+- otherwise, if st < 3, cnt is incremented, and when cnt reaches or passes
   max(LENGTH[st], 1) the stage advances and cnt returns to 0.
 
 Stage 3 has no length and lasts until the next event.
