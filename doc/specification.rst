@@ -372,11 +372,13 @@ advances ridx to (ridx + 1) mod TAPS.
 
 Sixteen valid bits, one per gain state, are held in flops. Enable and every
 event (change or over) set ridx to 0 and mark the next refresh pass as the
-first. The first
-refresh write after an event clears the valid bit of g_cur. The write with
-ridx = TAPS - 1 sets it and ends the first pass. A row is therefore valid only
-when all TAPS coefficients of the current pass are in it. All valid bits are
-cleared at enable, on a write to ``DELAY`` and on a pairing fault.
+first. The first refresh write after an event clears the valid bit of g_cur.
+Every refresh write with ridx = TAPS - 1 sets it, and the first of them ends
+the first pass. A row is therefore valid only when all TAPS coefficients of the
+current pass are in it. All valid bits are cleared at enable, on a write to
+``DELAY`` and on a pairing fault. A ``DELAY`` write does not restart the pass,
+so after one in the middle of a later pass the row of g_cur is valid again at
+the end of that pass.
 
 A refresh write never meets a restore read in one cycle, because a restore
 happens only in the schedule of a gain-change sample, where no update and
