@@ -47,7 +47,8 @@ ring_in_data          in   8      ring_clk    ring beat from the chip
 ring_in_valid         in   1      ring_clk    ring beat valid
 ring_out_data         out  8      ring_clk    ring beat to the chip
 ring_out_valid        out  1      ring_clk    ring beat valid
-sym_strobe            in   1      core_clk    symbol strobe
+sym_strobe            in   1      core_clk    symbol strobe, taken once at a high
+                                              sample that follows a low one
 scan_clk              in   1                  scan clock, 100 MHz
 scan_mode             in   1      static      selects scan_clk on every root
 scan_en               in   1      scan_clk    scan shift enable

@@ -487,8 +487,11 @@ the response latency are given in the AGAVE-SIC Interface Specification.
 The symbol timer at the top counts reference samples between symbol strobes.
 A 4-bit Gray counter of ``txref_valid`` samples in ref_clk is synchronized into
 core_clk, and each step of it is one reference sample. The count cnt saturates
-at 65535, and ``sym_strobe`` is registered at its port. The first strobe after
-reset only arms the timer (cnt returns to 0 and a symbol-start pulse is sent).
+at 65535, and ``sym_strobe`` is registered at its port. A strobe is a
+``sym_strobe`` sampled high at a core_clk edge after it was sampled low at the
+edge before, so a strobe held high for several cycles counts once. The first
+strobe after reset only arms the timer (cnt returns to 0 and a symbol-start
+pulse is sent).
 Each later strobe has the outcome given in the following table, with L =
 ``SYMBOL_LENGTH`` and LL = ``SYMBOL_LENGTH_LONG``.
 
