@@ -506,7 +506,8 @@ any other count                          no        none          held
 At every strobe after the first, ``STROBE_INTERVAL`` takes cnt, cnt returns to
 0, and a symbol-start pulse goes to all lanes. If cnt reaches LL + 2 with no
 strobe, ``MISSING_STROBE`` is set, a symbol-start pulse is sent and cnt returns
-to 0, so the timer runs on the long length until the next strobe. Counting
+to 0, so the timer runs on the long length until the next strobe. Before the
+first strobe the timer sets no ``MISSING_STROBE`` and sends no pulse. Counting
 reference samples rather than core cycles keeps the check exact, and the two
 lengths (2,192 samples, and 2,224 for the long-prefix symbol that comes every
 14th) are both accepted within one sample.
