@@ -571,10 +571,12 @@ rx_rst_n_k   The write side of lane k's rx FIFO is         4 rx_clk cycles (32.6
              clears the read side and sets RX_RESET and
              PAIRING_FAULT of lane k.
 ref_rst_n    The write side of all eight reference FIFOs   4 ref_clk cycles (32.6 ns),
-             and the symbol timer's sample counter are     which is 36 core_clk cycles
-             cleared. Synchronized into core_clk, it
-             clears their read sides and sends a
-             reference fault to every lane.
+             and the symbol timer's 4-bit Gray counter     which is 36 core_clk cycles
+             in ref_clk are cleared. Synchronized into
+             core_clk, it clears the FIFOs' read sides
+             and sends a reference fault to every lane.
+             The timer's cnt is not cleared and keeps
+             the samples counted before the reset.
 ring_rst_n   The ring side of every ring node and of the   4 ring_clk cycles (40 ns), which
              top node is cleared. Synchronized into        is 45 core_clk cycles
              core_clk, it clears the core side of every
