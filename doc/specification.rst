@@ -533,10 +533,13 @@ reset ports        each      top for shared resets, lane for rx  reset synchroni
                    domain                                        the far side of each crossing
 =================  ========  ==================================  ===============================
 
-A FIFO writer judges fullness from its synchronized copy of the read pointer,
-so a word that arrives while the FIFO reads full is dropped even if the reader
-has just popped. Overflow is reported to the read side through a synchronized
-toggle.
+Each reference FIFO holds 16 samples of 24 bits. The reference can therefore
+run at most 16 samples ahead of the rx samples that an enabled lane has
+consumed, and a 17th unread sample is dropped and sets ``REF_FAULT`` of the
+lane. A FIFO writer judges fullness from its synchronized copy of the read
+pointer, so a word that arrives while the FIFO reads full is dropped even if
+the reader has just popped. Overflow is reported to the read side through a
+synchronized toggle.
 
 ----------
 10. Resets
