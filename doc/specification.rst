@@ -774,8 +774,8 @@ drives one branch buffer for each half of the die, midway between that half's
 two lane columns, and each branch drives one tap buffer on the spine at the
 mean x of its column's two lane clock pins. The die is symmetric about its
 centre, so the four taps see equal trunk delays. The root, branch and tap nets
-are driven by x16 buffers and routed on M4 to M7 with twice the width and
-spacing. No other clock net keeps a non-default rule.
+are driven by x16 buffers and routed on M4 to M7 at minimum width with twice
+the minimum spacing. No other clock net keeps a non-default rule.
 
 A tap drives the clock pins of its column's two lanes (lane k in the south row
 and lane 7-k in the north row) with no buffer between, and the delay lines of
