@@ -65,8 +65,9 @@ area) dominate. ``TAPS`` is therefore set to 12, the value nearest 24,000,
 and the planned lane size is corrected to about 30,000 cells. The top's own
 content synthesizes to about 20,200 cells, so the design holds about 261,000
 placed cells in all (8 x 29,390 in the lanes and 20,446 at the top after
-placement). The locked sign-off limits carry 48,000 cells for the lane and
-36,000 for the top as their planned sizes.
+placement). The locked sign-off limits carry 32,000 cells for the lane and
+24,000 for the top as their planned sizes, and the size check allows 1.5 times
+these figures (48,000 and 36,000 cells).
 
 -------------------
 3. Clocks and modes
