@@ -177,7 +177,7 @@ op    Packet
 ====  ===============================================================
 0x1   write request
 0x2   read request
-0x9   write response, carrying the data written
+0x9   write response, carrying the request's data at every address
 0xA   read response, carrying the data read
 0xC   not-ready response, carrying data 0
 ====  ===============================================================
