@@ -253,8 +253,10 @@ Addr       Name             Access        Reset         Fields
 0x0E       RESIDUAL         ro            0x0000        residual power P[31:16]
 0x0F       SNAPSHOT_VALID   ro            0x0000        [g] valid bit of the row of gain state g
 0x10       SAMPLE_COUNT     ro            0x0000        samples since enable, low 16 bits
-0x11       SYMBOL_RESIDUAL  ro            0x0000        P[31:16] at the last symbol start
-0x12       SYMBOL_COUNT     ro            0x0000        symbol-start pulses since reset
+0x11       SYMBOL_RESIDUAL  ro            0x0000        P[31:16] at the last symbol start, taken
+                                                        while the lane is disabled as well
+0x12       SYMBOL_COUNT     ro            0x0000        symbol-start pulses since reset, counted
+                                                        while the lane is disabled as well
 0x20-0x2F  GAIN_0..15       rw            0x1000        [15:0] gain of state g, unsigned Q4.12
 0x30-0x3F  INV_GAIN_0..15   rw            0x1000        [15:0] inverse gain of state g, unsigned
                                                         Q4.12
