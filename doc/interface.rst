@@ -310,8 +310,13 @@ ENABLE = 1                next one, and the order is free. This holds for the ga
                           tables during a rescale as well. Configuration is meant to be
                           written while the lane is disabled. A DELAY write clears the
                           valid bits at once.
-ENABLE cleared during a   The sample in progress may leave as a cleaned sample or be
-sample                    discarded, and the order is free. No later sample leaves.
+ENABLE cleared during a   Up to two popped samples can be in progress, because a sample
+sample                    leaves more than 18 cycles after its pop (AGAVE-SIC
+                          Specification, section 4.3). Each may leave as a cleaned
+                          sample or be discarded, and the order is free. A discarded
+                          sample may still have been counted in SAMPLE_COUNT and
+                          applied to the coefficients, the refresh and P. No later
+                          sample leaves.
 ENABLE set while a        A sample that becomes readable in the cycle of the rising
 sample becomes readable   edge is either discarded or taken as sample 0, and the order
                           is free. Lanes are enabled with both streams idle.
