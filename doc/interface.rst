@@ -307,9 +307,13 @@ update of one register    cycle of its update returns the old or the new value. 
 ring write to             The write takes effect in the core cycle after the handshake.
 configuration while       The engine may apply it to the sample in progress or to the
 ENABLE = 1                next one, and the order is free. This holds for the gain
-                          tables during a rescale as well. Configuration is meant to be
-                          written while the lane is disabled. A DELAY write clears the
-                          valid bits at once.
+                          tables during a rescale as well. The residual monitor scales
+                          a record with INV_GAIN as it stands in the cycle S in which
+                          the record is scaled (AGAVE-SIC Specification, section
+                          4.3), which can fall after a later sample has started, so an
+                          INV_GAIN write can also reach the record of an earlier
+                          sample. Configuration is meant to be written while the lane
+                          is disabled. A DELAY write clears the valid bits at once.
 ENABLE cleared during a   Up to two popped samples can be in progress, because a sample
 sample                    leaves more than 18 cycles after its pop (AGAVE-SIC
                           Specification, section 4.3). Each may leave as a cleaned
