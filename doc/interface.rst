@@ -310,10 +310,11 @@ ENABLE = 1                next one, and the order is free. This holds for the ga
                           tables during a rescale as well. The residual monitor scales
                           a record with INV_GAIN as it stands in the cycle S in which
                           the record is scaled (AGAVE-SIC Specification, section
-                          4.3), which can fall after a later sample has started, so an
-                          INV_GAIN write can also reach the record of an earlier
-                          sample. Configuration is meant to be written while the lane
-                          is disabled. A DELAY write clears the valid bits at once.
+                          4.3), which can fall after a later sample has started. An
+                          INV_GAIN write can therefore also reach the record of an
+                          earlier sample. Configuration is meant to be written while
+                          the lane is disabled. A DELAY write clears the valid bits at
+                          once.
 ENABLE cleared during a   Up to two popped samples can be in progress, because a sample
 sample                    leaves more than 18 cycles after its pop (AGAVE-SIC
                           Specification, section 4.3). Each may leave as a cleaned

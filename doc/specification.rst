@@ -377,9 +377,9 @@ first. The first refresh write after an event clears the valid bit of g_cur.
 Every refresh write with ridx = TAPS - 1 sets it, and the first of them ends
 the first pass. A row is therefore valid only when all TAPS coefficients of the
 current pass are in it. All valid bits are cleared at enable, on a write to
-``DELAY`` and on a pairing fault. A ``DELAY`` write does not restart the pass,
-so after one in the middle of a later pass the row of g_cur is valid again at
-the end of that pass.
+``DELAY`` and on a pairing fault. A ``DELAY`` write does not restart the pass.
+After one in the middle of a later pass, the row of g_cur is therefore valid
+again at the end of that pass.
 
 A refresh write never meets a restore read in one cycle, because a restore
 happens only in the schedule of a gain-change sample, where no update and
