@@ -200,24 +200,25 @@ The response latency is independent of the hop, because every packet travels
 the whole loop once. The addressed node's turnaround is counted at its ports.
 At a lane, the first response beat is launched on ``ring_out_data`` 7 ring_clk
 cycles after the edge that samples the last request beat on ``ring_in_data``,
-or 8 when a synchronizer resolves late, and the top node takes the same from
-its input register to its output register. The turnaround covers the request
-toggle into core_clk, the register access and the acknowledge back into
-ring_clk. Every other node forwards a beat through its input register and its
-output register in two cycles. The request passes the nodes ahead of the
-addressed one and the response the nodes behind it, eight nodes in all.
-Counted from the ring_clk edge that captures the last request beat at
-``ring_in``, the input register there takes 1 cycle, the turnaround 7, the
+or 8 when a synchronizer resolves late, and the top node takes the same between
+its own input and output registers. The turnaround covers the request toggle
+into core_clk, the register access and the acknowledge back into ring_clk.
+Every other node forwards a beat through its input register and its output
+register in two cycles. The request passes the nodes ahead of the addressed one
+and the response the nodes behind it, eight nodes in all. Counted from the
+ring_clk edge at which the port register at ``ring_in`` captures the last
+request beat, the step into the top node takes 1 cycle, the turnaround 7, the
 three later response beats 3, the eight other nodes 16 and the top output
 register 1. The last response beat therefore leaves ``ring_out`` 28 ring_clk
 cycles after that edge, or 29 when a synchronizer resolves late, and a
-testbench must accept 28 to 30 cycles. A write or read response that arrives
-sooner has left before the core access. A not-ready response from a node whose
-core side is already in reset starts in the cycle after the last request beat
-and arrives sooner. A request that the node has taken and a core reset then
-drops is answered not-ready no later than its write or read response would
-have been. A register write takes effect in the core cycle after the handshake
-reaches the core side.
+testbench must accept 28 to 30 cycles.
+
+A write or read response that arrives sooner has left before the core access. A
+not-ready response from a node whose core side is already in reset starts in
+the cycle after the last request beat and arrives sooner. A request that the
+node has taken and a core reset then drops is answered not-ready no later than
+its write or read response would have been. A register write takes effect in
+the core cycle after the handshake reaches the core side.
 
 ---------------------
 5. Lane register map
