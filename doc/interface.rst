@@ -47,7 +47,8 @@ ring_in_data          in   8      ring_clk    ring beat from the chip
 ring_in_valid         in   1      ring_clk    ring beat valid
 ring_out_data         out  8      ring_clk    ring beat to the chip
 ring_out_valid        out  1      ring_clk    ring beat valid
-sym_strobe            in   1      core_clk    symbol strobe
+sym_strobe            in   1      core_clk    symbol strobe, taken once at a high
+                                              sample that follows a low one
 scan_clk              in   1                  scan clock, 100 MHz
 scan_mode             in   1      static      selects scan_clk on every root
 scan_en               in   1      scan_clk    scan shift enable
@@ -176,7 +177,7 @@ op    Packet
 ====  ===============================================================
 0x1   write request
 0x2   read request
-0x9   write response, carrying the data written
+0x9   write response, carrying the request's data at every address
 0xA   read response, carrying the data read
 0xC   not-ready response, carrying data 0
 ====  ===============================================================
@@ -196,19 +197,28 @@ gap. A gap in valid restarts beat counting, and a node discards a run of fewer
 than four beats without an access or a response. The master ignores such a run at ``ring_out``.
 
 The response latency is independent of the hop, because every packet travels
-the whole loop once. The addressed node's turnaround, from taking the last
-request beat to sending the first response beat, is 6 ring_clk cycles, or 7
-when a synchronizer resolves late. It covers the request toggle into core_clk,
-the register access and the acknowledge back into ring_clk. Forwarding adds
-two cycles per node (its input register and its output register), one for the
-top output register and one for the input register at ``ring_in``. The last
-response beat therefore leaves ``ring_out`` at most 30 ring_clk cycles after
-the last request beat enters ``ring_in``, and never sooner than 28 cycles,
-counted from the ring_clk edge that captures the last request beat. A write
-or read response that arrives sooner has left before the core access. A
-not-ready response starts in the cycle after the last request beat and
-arrives sooner. A register write takes effect in the core cycle after the
-handshake reaches the core side.
+the whole loop once. The addressed node's turnaround is counted at its ports.
+At a lane, the first response beat is launched on ``ring_out_data`` 7 ring_clk
+cycles after the edge that samples the last request beat on ``ring_in_data``,
+or 8 when a synchronizer resolves late, and the top node takes the same between
+its own input and output registers. The turnaround covers the request toggle
+into core_clk, the register access and the acknowledge back into ring_clk.
+Every other node forwards a beat through its input register and its output
+register in two cycles. The request passes the nodes ahead of the addressed one
+and the response the nodes behind it, eight nodes in all. Counted from the
+ring_clk edge at which the port register at ``ring_in`` captures the last
+request beat, the step into the top node takes 1 cycle, the turnaround 7, the
+three later response beats 3, the eight other nodes 16 and the top output
+register 1. The last response beat therefore leaves ``ring_out`` 28 ring_clk
+cycles after that edge, or 29 when a synchronizer resolves late, and a
+testbench must accept 28 to 30 cycles.
+
+A write or read response that arrives sooner has left before the core access. A
+not-ready response from a node whose core side is already in reset starts in
+the cycle after the last request beat and arrives sooner. A request that the
+node has taken and a core reset then drops is answered not-ready no later than
+its write or read response would have been. A register write takes effect in
+the core cycle after the handshake reaches the core side.
 
 ---------------------
 5. Lane register map
@@ -244,8 +254,10 @@ Addr       Name             Access        Reset         Fields
 0x0E       RESIDUAL         ro            0x0000        residual power P[31:16]
 0x0F       SNAPSHOT_VALID   ro            0x0000        [g] valid bit of the row of gain state g
 0x10       SAMPLE_COUNT     ro            0x0000        samples since enable, low 16 bits
-0x11       SYMBOL_RESIDUAL  ro            0x0000        P[31:16] at the last symbol start
-0x12       SYMBOL_COUNT     ro            0x0000        symbol-start pulses since reset
+0x11       SYMBOL_RESIDUAL  ro            0x0000        P[31:16] at the last symbol start, taken
+                                                        while the lane is disabled as well
+0x12       SYMBOL_COUNT     ro            0x0000        symbol-start pulses since reset, counted
+                                                        while the lane is disabled as well
 0x20-0x2F  GAIN_0..15       rw            0x1000        [15:0] gain of state g, unsigned Q4.12
 0x30-0x3F  INV_GAIN_0..15   rw            0x1000        [15:0] inverse gain of state g, unsigned
                                                         Q4.12
@@ -296,11 +308,21 @@ update of one register    cycle of its update returns the old or the new value. 
 ring write to             The write takes effect in the core cycle after the handshake.
 configuration while       The engine may apply it to the sample in progress or to the
 ENABLE = 1                next one, and the order is free. This holds for the gain
-                          tables during a rescale as well. Configuration is meant to be
-                          written while the lane is disabled. A DELAY write clears the
-                          valid bits at once.
-ENABLE cleared during a   The sample in progress may leave as a cleaned sample or be
-sample                    discarded, and the order is free. No later sample leaves.
+                          tables during a rescale as well. The residual monitor scales
+                          a record with INV_GAIN as it stands in the cycle S in which
+                          the record is scaled (AGAVE-SIC Specification, section
+                          4.3), which can fall after a later sample has started. An
+                          INV_GAIN write can therefore also reach the record of an
+                          earlier sample. Configuration is meant to be written while
+                          the lane is disabled. A DELAY write clears the valid bits at
+                          once.
+ENABLE cleared during a   Up to two popped samples can be in progress, because a sample
+sample                    leaves more than 18 cycles after its pop (AGAVE-SIC
+                          Specification, section 4.3). Each may leave as a cleaned
+                          sample or be discarded, and the order is free. A discarded
+                          sample may still have been counted in SAMPLE_COUNT and
+                          applied to the coefficients, the refresh and P. No later
+                          sample leaves.
 ENABLE set while a        A sample that becomes readable in the cycle of the rising
 sample becomes readable   edge is either discarded or taken as sample 0, and the order
                           is free. Lanes are enabled with both streams idle.

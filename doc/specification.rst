@@ -65,8 +65,9 @@ area) dominate. ``TAPS`` is therefore set to 12, the value nearest 24,000,
 and the planned lane size is corrected to about 30,000 cells. The top's own
 content synthesizes to about 20,200 cells, so the design holds about 261,000
 placed cells in all (8 x 29,390 in the lanes and 20,446 at the top after
-placement). The locked sign-off limits carry 48,000 cells for the lane and
-36,000 for the top as their planned sizes.
+placement). The locked sign-off limits carry 32,000 cells for the lane and
+24,000 for the top as their planned sizes, and the size check allows 1.5 times
+these figures (48,000 and 36,000 cells).
 
 -------------------
 3. Clocks and modes
@@ -355,7 +356,7 @@ step shift of sample n is SHIFT[st]. After sample n:
 
 - if change(n) or over(n), st and cnt return to 0, so the schedule is held at
   its start during a saturation burst and restarts when the burst ends,
-- otherwise, if st < 3, cnt is incremented, and when cnt reaches
+- otherwise, if st < 3, cnt is incremented, and when cnt reaches or passes
   max(LENGTH[st], 1) the stage advances and cnt returns to 0.
 
 Stage 3 has no length and lasts until the next event.
@@ -372,11 +373,13 @@ advances ridx to (ridx + 1) mod TAPS.
 
 Sixteen valid bits, one per gain state, are held in flops. Enable and every
 event (change or over) set ridx to 0 and mark the next refresh pass as the
-first. The first
-refresh write after an event clears the valid bit of g_cur. The write with
-ridx = TAPS - 1 sets it and ends the first pass. A row is therefore valid only
-when all TAPS coefficients of the current pass are in it. All valid bits are
-cleared at enable, on a write to ``DELAY`` and on a pairing fault.
+first. The first refresh write after an event clears the valid bit of g_cur.
+Every refresh write with ridx = TAPS - 1 sets it, and the first of them ends
+the first pass. A row is therefore valid only when all TAPS coefficients of the
+current pass are in it. All valid bits are cleared at enable, on a write to
+``DELAY`` and on a pairing fault. A ``DELAY`` write does not restart the pass.
+After one in the middle of a later pass, the row of g_cur is therefore valid
+again at the end of that pass.
 
 A refresh write never meets a restore read in one cycle, because a restore
 happens only in the schedule of a gain-change sample, where no update and
@@ -485,8 +488,11 @@ the response latency are given in the AGAVE-SIC Interface Specification.
 The symbol timer at the top counts reference samples between symbol strobes.
 A 4-bit Gray counter of ``txref_valid`` samples in ref_clk is synchronized into
 core_clk, and each step of it is one reference sample. The count cnt saturates
-at 65535, and ``sym_strobe`` is registered at its port. The first strobe after
-reset only arms the timer (cnt returns to 0 and a symbol-start pulse is sent).
+at 65535, and ``sym_strobe`` is registered at its port. A strobe is a
+``sym_strobe`` sampled high at a core_clk edge after it was sampled low at the
+edge before, so a strobe held high for several cycles counts once. The first
+strobe after reset only arms the timer (cnt returns to 0 and a symbol-start
+pulse is sent).
 Each later strobe has the outcome given in the following table, with L =
 ``SYMBOL_LENGTH`` and LL = ``SYMBOL_LENGTH_LONG``.
 
@@ -501,7 +507,8 @@ any other count                          no        none          held
 At every strobe after the first, ``STROBE_INTERVAL`` takes cnt, cnt returns to
 0, and a symbol-start pulse goes to all lanes. If cnt reaches LL + 2 with no
 strobe, ``MISSING_STROBE`` is set, a symbol-start pulse is sent and cnt returns
-to 0, so the timer runs on the long length until the next strobe. Counting
+to 0, so the timer runs on the long length until the next strobe. Before the
+first strobe the timer sets no ``MISSING_STROBE`` and sends no pulse. Counting
 reference samples rather than core cycles keeps the check exact, and the two
 lengths (2,192 samples, and 2,224 for the long-prefix symbol that comes every
 14th) are both accepted within one sample.
@@ -527,10 +534,13 @@ reset ports        each      top for shared resets, lane for rx  reset synchroni
                    domain                                        the far side of each crossing
 =================  ========  ==================================  ===============================
 
-A FIFO writer judges fullness from its synchronized copy of the read pointer,
-so a word that arrives while the FIFO reads full is dropped even if the reader
-has just popped. Overflow is reported to the read side through a synchronized
-toggle.
+Each reference FIFO holds 16 samples of 24 bits. The reference can therefore
+run at most 16 samples ahead of the rx samples that an enabled lane has
+consumed, and a 17th unread sample is dropped and sets ``REF_FAULT`` of the
+lane. A FIFO writer judges fullness from its synchronized copy of the read
+pointer, so a word that arrives while the FIFO reads full is dropped even if
+the reader has just popped. Overflow is reported to the read side through a
+synchronized toggle.
 
 ----------
 10. Resets
@@ -565,10 +575,12 @@ rx_rst_n_k   The write side of lane k's rx FIFO is         4 rx_clk cycles (32.6
              clears the read side and sets RX_RESET and
              PAIRING_FAULT of lane k.
 ref_rst_n    The write side of all eight reference FIFOs   4 ref_clk cycles (32.6 ns),
-             and the symbol timer's sample counter are     which is 36 core_clk cycles
-             cleared. Synchronized into core_clk, it
-             clears their read sides and sends a
-             reference fault to every lane.
+             and the symbol timer's 4-bit Gray counter     which is 36 core_clk cycles
+             in ref_clk are cleared. Synchronized into
+             core_clk, it clears the FIFOs' read sides
+             and sends a reference fault to every lane.
+             The timer's cnt is not cleared and keeps
+             the samples counted before the reset.
 ring_rst_n   The ring side of every ring node and of the   4 ring_clk cycles (40 ns), which
              top node is cleared. Synchronized into        is 45 core_clk cycles
              core_clk, it clears the core side of every
@@ -763,8 +775,8 @@ drives one branch buffer for each half of the die, midway between that half's
 two lane columns, and each branch drives one tap buffer on the spine at the
 mean x of its column's two lane clock pins. The die is symmetric about its
 centre, so the four taps see equal trunk delays. The root, branch and tap nets
-are driven by x16 buffers and routed on M4 to M7 with twice the width and
-spacing. No other clock net keeps a non-default rule.
+are driven by x16 buffers and routed on M4 to M7 at minimum width with twice
+the minimum spacing. No other clock net keeps a non-default rule.
 
 A tap drives the clock pins of its column's two lanes (lane k in the south row
 and lane 7-k in the north row) with no buffer between, and the delay lines of
