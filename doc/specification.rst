@@ -776,7 +776,10 @@ two lane columns, and each branch drives one tap buffer on the spine at the
 mean x of its column's two lane clock pins. The die is symmetric about its
 centre, so the four taps see equal trunk delays. The root, branch and tap nets
 are driven by x16 buffers and routed on M4 to M7 at minimum width with twice
-the minimum spacing. No other clock net keeps a non-default rule.
+the minimum spacing. The same rule is given to every other placed trunk
+net, which are the core_clk SRAM trunk described below and the ref_clk and
+ring_clk trunks, and the rules that the tree builder sets on its own nets are
+removed before global routing.
 
 A tap drives the clock pins of its column's two lanes (lane k in the south row
 and lane 7-k in the north row) with no buffer between, and the delay lines of
