@@ -859,6 +859,81 @@
     endcase
   endtask
 
+  // Reads under a core reset. At each node a register of known value is read
+  // while core_rst_n starts a quarter ring_clk cycle later at each step. The
+  // node at hop h sends its request toggle 6.5 + 2h ring_clk cycles after
+  // beat 0 is driven and takes the acknowledged word about four cycles later,
+  // so the sweep starts half a cycle after the toggle and covers four cycles.
+  // A lane register returns to its reset value, so it is written again
+  // before every read.
+  localparam logic [15:0] SWEEP_READ_VALUE = 16'h2E6B;
+  localparam int          READ_SWEEP_STEPS = 16;
+
+  int sweep_reads_refused = 0;
+  int sweep_reads_before  = 0;
+  int sweep_reads_after   = 0;
+
+  task automatic read_sweep();
+    for (int hop = 0; hop <= 8; hop++) begin
+      logic [7:0]  address;
+      logic [15:0] value_before;
+      logic [15:0] value_after;
+      int          refused;
+      int          taken;
+
+      address      = hop == 0 ? TOP_ID : LANE_THRESHOLD;
+      value_before = hop == 0 ? ID_VALUE : SWEEP_READ_VALUE;
+      value_after  = hop == 0 ? ID_VALUE : 16'h7FFF;
+      refused      = 0;
+      taken        = 0;
+
+      for (int step = 0; step < READ_SWEEP_STEPS; step++) begin
+        real         start;
+        logic [3:0]  resp_op;
+        logic [15:0] resp_data;
+        bit          answered;
+        string       label;
+
+        start = RING_PERIOD * (7.0 + 2.0 * hop) + 0.25 * RING_PERIOD * step;
+        label = $sformatf("read of hop %0d address %h, core_rst_n %0.1f ns after beat 0", hop, address, start);
+        if (hop != 0) ring_write(hop, address, SWEEP_READ_VALUE);
+
+        @(negedge ring_clk);
+        fork
+          ring_access(OP_READ, hop, address, 16'h0000, 1'b1, resp_op, resp_data, answered);
+          begin
+            #(start);
+            pulse_core_reset();
+          end
+        join
+        wait_ring(10);
+
+        if (!answered) begin
+          fail($sformatf("%s: no answer", label));
+        end else if (resp_op == OP_NOT_READY) begin
+          refused++;
+        end else if (resp_op != OP_READ_RESP) begin
+          fail($sformatf("%s: answered op %h", label, resp_op));
+        end else if (resp_data === value_before) begin
+          taken++;
+          sweep_reads_before++;
+        end else if (resp_data === value_after) begin
+          taken++;
+          sweep_reads_after++;
+        end else begin
+          fail($sformatf("%s: read response with data %h, expected %h or %h", label, resp_data, value_before,
+                         value_after));
+        end
+      end
+
+      sweep_reads_refused += refused;
+      if (refused == 0 || taken == 0)
+        fail($sformatf("read sweep of hop %0d: %0d refused and %0d answered, so the reset missed the handshake",
+                       hop, refused, taken));
+    end
+    for (int k = 0; k < 8; k++) lane_ctrl_shadow[k] = CTRL_DEFAULT;
+  endtask
+
   task automatic run_reset_sweep();
     int   kinds     [9];
     int   transfers [9];
@@ -913,6 +988,12 @@
     end
     $display("reset_sweep: lane %0d, %0d steps, interrupted writes %0d ignored and %0d refused",
              sweep_lane, steps, sweep_ignored, sweep_refused);
+
+    // Every node read across a core reset, with the lanes disabled
+    disable_lanes(sweep_mask);
+    read_sweep();
+    $display("reset_sweep: %0d reads across a core reset, %0d refused, %0d with the held and %0d with the reset value",
+             9 * READ_SWEEP_STEPS, sweep_reads_refused, sweep_reads_before, sweep_reads_after);
   endtask
 
   // ------------------------------------------------------------------------------
