@@ -585,10 +585,12 @@ within 8 cycles of the slowest clock that the reset clears.
 
 Every crossing is cleared by either of its two resets, because each reset is
 also synchronized into the far domain of every crossing that it touches. One
-reset alone thus clears both pointers of a FIFO, or both toggles and the held
-word of a handshake. A crossing accepts no transfer until both its sides are
-out of reset, and no port accepts a transfer while the logic behind it is in
-reset:
+reset alone thus clears both pointers of a FIFO, or both toggles of a
+handshake. The word read for a ring handshake is qualified by its toggle and
+is not cleared, because the ring side may take it after a core reset has
+started and before that reset reaches the ring side. A crossing accepts no
+transfer until both its sides are out of reset, and no port accepts a transfer
+while the logic behind it is in reset:
 
 - an rx sample is dropped while either side of its FIFO is in reset,
 - a reference sample is dropped while either side of its FIFO is in reset,

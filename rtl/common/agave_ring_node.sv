@@ -333,6 +333,9 @@ module agave_ring_node (
     // Register access
     // request_write, request_addr and request_data are held by the ring side
     // from the toggle until the acknowledge, so they are taken here unsynchronized.
+    // read_data is kept through a core reset, because the ring side takes it up
+    // to three ring_clk edges after the acknowledge and may not yet have seen a
+    // reset that started in between. The acknowledge toggle qualifies the word.
     always_ff @(posedge core_clk) begin
         if (core_hold) begin
             core_state <= CORE_IDLE;
@@ -341,7 +344,6 @@ module agave_ring_node (
             reg_read <= 1'b0;
             reg_addr <= 8'd0;
             reg_wdata <= 16'd0;
-            read_data <= 16'd0;
         end else begin
             case (core_state)
                 CORE_IDLE: begin
