@@ -163,6 +163,40 @@ include flow/agave_top/top.mk
 include flow/lib/eco.mk
 
 # ------------------------------------------------------------------------------
+# Testbench with 16-tap lanes
+# ------------------------------------------------------------------------------
+# The top sets no parameter of its lanes, so the bench is built from a copy of
+# the RTL whose lane default is rewritten to 16. Only the taps16 run is made,
+# since every other case is generated for the default.
+BENCH16      := build/bench_taps16
+BENCH16_RTL  := $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv))
+BENCH16_TB   := tb/models/asap7_cells.sv tb/models/fakeram7_256x32.v tb/agave_top_tb.sv
+BENCH16_LINT := -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY
+
+.PHONY: bench-taps16
+
+$(BENCH16)/build.stamp: FORCE
+	@$(STAMP) $@ $(BENCH16_RTL) $(BENCH16_TB) $(wildcard tb/*.svh)
+
+$(BENCH16)/obj/bench: $(BENCH16)/build.stamp
+	rm -rf $(BENCH16)/rtl $(BENCH16)/obj
+	mkdir -p $(BENCH16)/rtl
+	cp $(BENCH16_RTL) $(BENCH16)/rtl/
+	sed -i 's/^\(    parameter int TAPS = \)[0-9]*$$/\116/' $(BENCH16)/rtl/agave_lane.sv
+	grep -q '^    parameter int TAPS = 16$$' $(BENCH16)/rtl/agave_lane.sv
+	$(RUN) $(BENCH16)/build.log verilator --binary --timing --assert --timescale 1ns/1ps $(BENCH16_LINT) \
+	    --x-initial unique --x-assign unique --top-module agave_top_tb -Itb -j 2 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
+	    --Mdir $(BENCH16)/obj -o bench \
+	    $(addprefix $(BENCH16)/rtl/,$(notdir $(BENCH16_RTL))) $(BENCH16_TB)
+
+# The run passes on BENCH PASS with no failed assertion or error line.
+bench-taps16: $(BENCH16)/obj/bench
+	$(BENCH16)/obj/bench +test=taps16 +period_ns=0.888 > $(BENCH16)/taps16.log 2>&1; \
+	status=$$?; grep -E 'ERROR|BENCH|taps16:|%Error|Assertion' $(BENCH16)/taps16.log | head -n 40; \
+	[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(BENCH16)/taps16.log && \
+	    ! grep -qE '%Error|Assertion failed|BENCH FAIL' $(BENCH16)/taps16.log
+
+# ------------------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------------------
 # The steps run side by side and all of them run, so one failure does not
@@ -177,7 +211,7 @@ LANE_VIEWS := $(foreach corner,SS TT FF,build/agave_top/lane_views/agave_lane_$(
 # CI takes the top's lane views from the placed lane, since it does not route.
 ci:
 	$(MAKE) -k -j 3 TOP_LANE_DB=$(LANE)/4_place.odb ci-lane ci-top ci-lane-early ci-top-early ci-lane-floorplan \
-	    check-floorplan-top
+	    check-floorplan-top bench-taps16
 
 ci-lane:
 	$(SIGNOFF) signoff/agave_lane.toml --only $(CI_CHECKS) --out $(CI_OUT)/agave_lane

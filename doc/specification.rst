@@ -955,6 +955,14 @@ phases         DELAY 0, 255 and mid with several rx and reference clock phases,
                rx leading and lagging, bit exact
 =============  ==================================================================
 
+The delivered lanes have TAPS = 12, and the sign-off runs build them so. A
+thirteenth run, taps16, is made by ``make bench-taps16`` on the same testbench
+with every lane built at TAPS = 16. Its case has restores and rescales in
+consecutive samples, popped 18 to 21 cycles apart. It compares every cleaned
+sample, predicts ``RESTORE_LAST`` and ``RESTORE_MAX`` with the held loads of
+section 4.3, probes the residual timing with symbol starts, and fails unless
+both a last load and an earlier one were held.
+
 The testbench prints three figures, which are held to the goals in the
 following table.
 

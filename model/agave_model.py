@@ -34,29 +34,37 @@ class Timing:
     ratio        = 3
     first_tap    = 5
     first_load   = 7
-    scale        = 24
     square       = 5
     commit       = 6
     symbol       = 2
 
     # The load sequence leaves out its fifteenth cycle, where the gain ratio of
     # the next switch may fall, so more than 14 taps finish one cycle later.
+    # A ratio that falls on a later load holds the sequence for one cycle.
     load_gap     = 14
 
     def __init__(self, taps=TAPS):
         late = int(taps > self.load_gap)
         self.taps = taps
         self.output = taps + 10
+        self.scale = taps + 12
         self.restore_done = taps + 10 + late
         self.last_tap = self.first_tap + taps - 1
         self.last_load = self.first_load + taps - 1 + late
 
-    def restore_last(self, readable, pop):
-        return pop + self.restore_done - readable
+    def restore_last(self, readable, pop, held=False):
+        return pop + self.restore_done + int(held) - readable
+
+    def held(self, pop, next_pop):
+        """Whether the gain ratio of the switch popped in next_pop holds the
+        load sequence of the switch popped in pop for one cycle."""
+        offset = next_pop + self.ratio - pop
+        return self.first_load <= offset <= self.last_load and offset != self.first_load + self.load_gap
 
     def busy(self, cycle, others):
         """Whether a fixed operation of another sample, given as (pop, applied,
         change), holds the update multiplier in this cycle."""
+        switches = [pop for pop, _, change in others if change]
         for pop, applied, change in others:
             offset = cycle - pop
             if applied and self.first_tap <= offset <= self.last_tap:
@@ -64,6 +72,8 @@ class Timing:
             if change and offset == self.ratio:
                 return True
             if change and self.first_load <= offset <= self.last_load and offset != self.first_load + self.load_gap:
+                return True
+            if change and offset == self.last_load + 1 and any(self.held(pop, later) for later in switches):
                 return True
         return False
 

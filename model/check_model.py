@@ -111,7 +111,13 @@ def check_timing():
     switching = [(spacing, False, True), (2 * spacing, True, False)]
     taken = timing.residual_taken(0, switching)
     assert taken == 43, taken
-    return f"RESTORE_LAST 22 with no wait, record taken at pop + 46, + 35, + {taken} after a switch"
+    wide = agave_model.Timing(16)
+    assert [wide.held(0, spacing + late) for late in range(4)] == [False, True, True, False]
+    assert wide.restore_last(readable=100, pop=100, held=wide.held(100, 119)) == 28
+    assert wide.busy(42, [(18, False, True), (37, False, True)])
+    assert not wide.busy(42, [(18, False, True), (36, False, True)])
+    return (f"RESTORE_LAST 22 with no wait, record taken at pop + 46, + 35, + {taken} after a switch; "
+            "at 16 taps a switch 19 or 20 cycles later holds the loads, RESTORE_LAST 28")
 
 
 def check_detector():

@@ -74,9 +74,9 @@ class Case:
     full_setup: bool = True
 
 
-def lane_config(ctrl=CTRL_RUN, delay=0, threshold=0x7FFF, lengths=STEP_LENGTHS):
+def lane_config(ctrl=CTRL_RUN, delay=0, threshold=0x7FFF, lengths=STEP_LENGTHS, taps=agave_model.TAPS):
     return LaneConfig(ctrl=ctrl, delay=delay, threshold=threshold, shifts=STEP_SHIFTS,
-                      lengths=lengths, gain=signals.gain_table(), inv_gain=signals.inverse_gain_table())
+                      lengths=lengths, gain=signals.gain_table(), inv_gain=signals.inverse_gain_table(), taps=taps)
 
 
 def segments(count, changes):
@@ -252,7 +252,32 @@ def case_saturation():
     return Case("saturation", count, 606, lanes)
 
 
-CASES = (case_short, case_workload, case_capacity, case_restore, case_rescale, case_saturation)
+def alternating(first, count, states):
+    return [(first + index, states[index % len(states)]) for index in range(count)]
+
+
+# Gain switches in consecutive samples with the lanes built at 16 taps, restores
+# and rescales mixed. The testbench slows the rx clocks of lanes 5 to 7 over
+# samples 96 to 159, so their switches also pop 20 and 21 cycles apart.
+def case_taps16():
+    count = 256
+    lengths = (1, 1, 1)
+    switches = (
+        (CTRL_RUN, 0, [(0, 0), (100, 1)] + alternating(200, 10, (0, 1))),
+        (CTRL_NO_RESTORE, 0, [(0, 0)] + alternating(40, 5, (1, 2, 3, 4, 5))),
+        (CTRL_RUN, 3, [(0, 6), (60, 8), (120, 6)] + alternating(180, 16, (8, 6))),
+        (CTRL_NO_RESTORE, 17, [(0, 8)] + alternating(60, 16, (10, 8)) + alternating(120, 4, (9, 8, 7, 6))),
+        (CTRL_RUN, 40, [(0, 6), (70, 7), (140, 6)] + alternating(200, 13, (7, 9, 6))),
+        (CTRL_RUN, 5, [(0, 2)] + alternating(110, 7, (3, 4, 5, 6, 7, 8, 9))),
+        (CTRL_RUN, 9, [(0, 0), (50, 1)] + alternating(103, 10, (0, 1))),
+        (CTRL_NO_RESTORE, 1, [(0, 8)] + alternating(120, 8, (9, 10, 11, 10, 9, 8, 7, 6))),
+    )
+    lanes = [LaneSetup(lane_config(ctrl=ctrl, delay=delay, lengths=lengths, taps=16), segments(count, changes))
+             for ctrl, delay, changes in switches]
+    return Case("taps16", count, 707, lanes)
+
+
+CASES = (case_short, case_workload, case_capacity, case_restore, case_rescale, case_saturation, case_taps16)
 
 
 # ------------------------------------------------------------------------------

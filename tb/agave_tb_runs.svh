@@ -1,5 +1,5 @@
 // ==============================================================================
-//  agave_tb_runs.svh    The twelve testbench runs
+//  agave_tb_runs.svh    Testbench runs
 // ==============================================================================
 
   bit  poll_stop         = 1'b0;
@@ -36,6 +36,7 @@
   localparam int PROBE_HORIZON = 40;
 
   bit probe_stop    = 1'b0;
+  int probe_first   = PROBE_FIRST;
   int probes_before = 0;
   int probes_after  = 0;
 
@@ -60,7 +61,7 @@
     probe = 0;
     while (!probe_stop) begin
       lane_index = probe % 8;
-      offset     = PROBE_FIRST + probe % PROBE_SPAN;
+      offset     = probe_first + probe % PROBE_SPAN;
       probe++;
       if (!mask[lane_index]) continue;
 
@@ -1144,4 +1145,51 @@
       run_case_pass(STREAM_RATED, leads[index]);
     end
     $display("phases: case %s passed at %0d phase and lead settings", case_name, 6);
+  endtask
+
+  // ------------------------------------------------------------------------------
+  //  taps16
+  // ------------------------------------------------------------------------------
+
+  // Consecutive gain switches. The case needs every lane built at 16 taps,
+  // as make bench-taps16 builds them, so this is no sign-off run. Lanes 5 to
+  // 7 run slow while they send samples 96 to 159, so their switches pop 19 to
+  // 21 cycles apart, and those of the other lanes 18 or 19.
+  task automatic run_taps16();
+    int restore_largest;
+    int held;
+    int held_last;
+    arm_watchdog(400000.0);
+    power_on(100.0);
+    load_case("taps16");
+    apply_case_setup();
+
+    for (int k = 5; k < 8; k++) begin
+      rx_slow_first[k] = 96;
+      rx_slow_end[k]   = 160;
+    end
+    rx_slow[5] = 1.0;
+    rx_slow[6] = 0.45;
+    rx_slow[7] = 0.45;
+
+    // While every sample updates, a record is taken about 63 cycles after
+    // its pop at 16 taps, against 46 at 12, so the probes sweep 56 to 72.
+    probe_first = 56;
+    run_case_probed(STREAM_RATED, 0.0);
+
+    check_case_status(case_enable[0]);
+    check_restore_figures(case_enable[0], restore_largest);
+    $display("taps16: restore_cycles %0d", restore_largest);
+    if (restore_largest > 72) fail($sformatf("restore took %0d cycles, limit 72", restore_largest));
+
+    // Both loads that a ratio can hold at 16 taps must have been held
+    held      = 0;
+    held_last = 0;
+    for (int k = 0; k < 8; k++) begin
+      held      += loads_held[k];
+      held_last += last_loads_held[k];
+    end
+    $display("taps16: %0d switches held a load of the switch before them, %0d of them its last load", held,
+             held_last);
+    if (held_last == 0 || held == held_last) fail("the case did not hold both the last load and an earlier one");
   endtask

@@ -26,6 +26,22 @@
       return out_cycle[index] - longint'(case_timing[TIMING_OUTPUT]);
     endfunction
 
+    // Offset of a switch's gain ratio from the pop of the switch before it,
+    // or 0 when the sample before it is no switch
+    function automatic longint ratio_offset(input int index);
+      if (index < 2 || !switch_at(index) || !switch_at(index - 1)) return 0;
+      return pop_cycle(index) + case_timing[TIMING_RATIO] - pop_cycle(index - 1);
+    endfunction
+
+    // A switch whose gain ratio falls on a load of the switch before it
+    // holds that load, and every later one, for one cycle
+    function automatic bit load_held(input int index);
+      longint offset;
+      offset = ratio_offset(index);
+      return offset >= case_timing[TIMING_FIRST_LOAD] && offset <= case_timing[TIMING_LAST_LOAD] &&
+             offset != case_timing[TIMING_FIRST_LOAD] + case_timing[TIMING_LOAD_GAP];
+    endfunction
+
     // A fixed operation of a later sample holds the update multiplier
     function automatic bit multiplier_busy(input longint cycle, input int first, input int last);
       longint offset;
@@ -36,6 +52,9 @@
         if (switch_at(index) && offset == case_timing[TIMING_RATIO]) return 1'b1;
         if (switch_at(index) && offset >= case_timing[TIMING_FIRST_LOAD] && offset <= case_timing[TIMING_LAST_LOAD] &&
             offset != case_timing[TIMING_FIRST_LOAD] + case_timing[TIMING_LOAD_GAP])
+          return 1'b1;
+        if (switch_at(index) && offset == case_timing[TIMING_LAST_LOAD] + 1 && index + 1 < out_seen[k] &&
+            load_held(index + 1))
           return 1'b1;
       end
       return 1'b0;
@@ -81,6 +100,16 @@
       if (restore_switches[k] == 0 || figure > restore_max_low[k]) restore_max_low[k] = figure;
       if (restore_switches[k] == 0 || figure + int'(tie) > restore_max_high[k]) restore_max_high[k] = figure + int'(tie);
       restore_switches[k]++;
+    endtask
+
+    // The figure of the switch before a held one grows by the held cycle.
+    task automatic note_held(input int index);
+      restore_last_low[k]++;
+      restore_last_high[k]++;
+      if (restore_last_low[k] > restore_max_low[k]) restore_max_low[k] = restore_last_low[k];
+      if (restore_last_high[k] > restore_max_high[k]) restore_max_high[k] = restore_last_high[k];
+      loads_held[k]++;
+      if (ratio_offset(index) == longint'(case_timing[TIMING_LAST_LOAD])) last_loads_held[k]++;
     endtask
 
     // A burst holds a gain-change sample until at most one sample is ahead of
@@ -218,7 +247,10 @@
             mismatches[k]++;
           end
 
-          if (index < rx_captured[k] && index < MAX_SAMPLES && switch_at(index)) note_restore(index);
+          if (index < rx_captured[k] && index < MAX_SAMPLES && switch_at(index)) begin
+            if (load_held(index)) note_held(index);
+            note_restore(index);
+          end
 
           // The first sample at a new gain state is filtered with the old set,
           // so only the output of the sample after it proves the restore done.

@@ -64,7 +64,11 @@
 
   // A core reset clears RESTORE_LAST and RESTORE_MAX.
   function automatic void forget_restores();
-    for (int k = 0; k < 8; k++) restore_switches[k] = 0;
+    for (int k = 0; k < 8; k++) begin
+      restore_switches[k] = 0;
+      loads_held[k]       = 0;
+      last_loads_held[k]  = 0;
+    end
   endfunction
 
   task automatic assert_all_resets();

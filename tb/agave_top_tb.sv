@@ -154,6 +154,9 @@ module agave_top_tb;
 
   real    core_period   = 0.888;
   real    rx_stretch [8];
+  real    rx_slow    [8];
+  int     rx_slow_first [8];
+  int     rx_slow_end   [8];
   real    ref_stretch   = 0.0;
   longint core_cycle    = 0;
   real    core_edge_time [EDGE_HISTORY];
@@ -208,6 +211,8 @@ module agave_top_tb;
   longint port_bound     [8];
 
   int     restore_switches  [8];
+  int     loads_held        [8];
+  int     last_loads_held   [8];
   int     restore_last_low  [8];
   int     restore_last_high [8];
   int     restore_max_low   [8];
@@ -234,7 +239,8 @@ module agave_top_tb;
   end
 
   // A stretch lengthens one low phase, which moves the clock phase without a
-  // short pulse.
+  // short pulse. A slow lane stretches every low phase while it sends the
+  // samples of its window.
   for (genvar k = 0; k < 8; k++) begin : rx_clock
     initial begin
       #(RX_PERIOD / 2.0);
@@ -242,6 +248,7 @@ module agave_top_tb;
         rx_clk[k] = 1'b1;
         #(RX_PERIOD / 2.0);
         rx_clk[k] = 1'b0;
+        if (rx_sent[k] >= rx_slow_first[k] && rx_sent[k] < rx_slow_end[k]) rx_stretch[k] += rx_slow[k];
         #(RX_PERIOD / 2.0 + rx_stretch[k]);
         rx_stretch[k] = 0.0;
       end
@@ -422,6 +429,9 @@ module agave_top_tb;
     $assertoff;
     for (int k = 0; k < 8; k++) begin
       rx_stretch[k]       = 0.0;
+      rx_slow[k]          = 0.0;
+      rx_slow_first[k]    = 0;
+      rx_slow_end[k]      = 0;
       rx_i[k]             = '0;
       rx_q[k]             = '0;
       rx_gain[k]          = '0;
@@ -464,6 +474,7 @@ module agave_top_tb;
       "overflow":    run_overflow();
       "release":     run_release();
       "phases":      run_phases();
+      "taps16":      run_taps16();
       default:       fail($sformatf("unknown run %s", test_name));
     endcase
 
