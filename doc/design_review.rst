@@ -104,13 +104,16 @@ flow run that covers each of them.
 |     |                                      |          | fault (section 5.8).                   |                        |
 +-----+--------------------------------------+----------+----------------------------------------+------------------------+
 | S4  | Filtering the first sample at a new  | serious  | The first sample is filtered with the  | capacity, restore,     |
-|     | gain state with the new set needed   |          | old set. The restore or rescale, and   | rescale                |
+|     | gain state with the new set needed   |          | old set. The restore or rescale, and   | rescale, taps16        |
 |     | the ratio, from two table reads and  |          | the ratio, are formed in that sample's |                        |
 |     | a pipelined multiply, before         |          | own schedule, where no update uses the |                        |
 |     | coefficient 0 was rescaled three     |          | update multiplier, and the new set is  |                        |
 |     | cycles ahead of slot 0, with the     |          | in place for the next sample.          |                        |
 |     | sample popped only four cycles       |          | restore_cycles stays under 72 (section |                        |
 |     | ahead.                               |          | 5.6).                                  |                        |
+|     |                                      |          | At TAPS = 15 and 16 a load that meets  |                        |
+|     |                                      |          | the ratio of the next switch waits one |                        |
+|     |                                      |          | cycle (section 4.3).                   |                        |
 +-----+--------------------------------------+----------+----------------------------------------+------------------------+
 | S5  | The M6 and M7 straps planned over    | serious  | The keep-out is blocked for cells,     | top floorplan run,     |
 |     | the whole die crossed the 40 x 25 um |          | routing and power straps on every      | power-grid run,        |
@@ -126,7 +129,8 @@ flow run that covers each of them.
 
 Every testbench run named in the table passes in the sign-off tool's bench
 check at commit c66ccb0, on the RTL and on the synthesized and routed lane
-netlists. The placement runs lane_place_2 and top_place_2 cover R10 and R11
+netlists, except taps16, which is no sign-off run. It is made by ``make
+bench-taps16`` in CI, on lanes built at TAPS = 16. The placement runs lane_place_2 and top_place_2 cover R10 and R11
 (see the run register). R9 is covered by the flat timing run of the routed
 levels (``make measure-flat``), with the hold-buffer area of each level and the
 clock arrival of each register group, on the layouts of lane_route_3 and

@@ -321,6 +321,11 @@ restore                   A gain switch at sample n + 1 is filtered with that se
                           starts its own sequence from the state of sample n. Switches
                           in consecutive samples are each handled in full, with no
                           stall and none merged or dropped.
+gain ratio and a          The ratio of the later switch takes the update multiplier.
+coefficient load of the   The load in that cycle and every later load of the earlier
+switch before it          switch wait one cycle, so its RESTORE_LAST grows by one.
+                          Only TAPS of 15 and 16 reach this case (AGAVE-SIC
+                          Specification, section 4.3).
 gain switch during        The switch restores or rescales as usual. The step schedule
 saturation                stays at its start until the burst ends.
 rx or reference sample    The writer judges fullness from its synchronized copy of the

@@ -167,37 +167,59 @@ a sample at the rx_clk edge after the one that samples ``rxk_valid`` high at
 the top port. The sample becomes readable in cycle R, in which its write count
 first shows on the read side. In RTL simulation R is E + 2, where E is the
 first core_clk edge after the write, and an rx_clk edge that coincides with a
-core_clk edge may fall on either side. The engine pops the sample in cycle
+core_clk edge may fall on either side. The top connects ``rxk_*`` and
+``rx_clk_k`` to the lane's ``rx_*`` and ``rx_clk`` ports with no register
+between, and the lane's port registers are the ones that sample
+``rxk_valid``, so R is the same cycle whether the sample is counted from the
+top ports or from the lane's own rx ports. The engine pops the sample in cycle
 I >= R, which is R itself when the previous pop lies at least 18 cycles back
-and a reference sample is available. The cycles of a sample popped in cycle I
-are given in the following table for TAPS = 12.
+and a reference sample is available.
 
-===========================================================  ==================
-Event                                                        Cycle
-===========================================================  ==================
-gain ratio on the update multiplier (gain change only)       I + 3
-tap k read by the filter, and by the update if applied       I + 5 + k
-coefficient k loaded by a restore or rescale                 I + 7 + k
-last restored or rescaled coefficient written                I + 22
-cleaned sample on ``outk_*`` with ``outk_valid`` high        I + 22
-residual record scaled on the update multiplier (S)          first free cycle
-                                                             from I + 24
-residual record squared (Q)                                  first free cycle
-                                                             from S + 5
-record taken into P, so ``RESIDUAL`` includes it             Q + 6
-===========================================================  ==================
+The cycles of a sample popped in cycle I are given in the following table,
+with T = ``TAPS``. L is 1 for T >= 15 and 0 otherwise, and H is 1 when the
+loads are held as described below. The last column gives the values at the
+delivered T = 12.
 
-``RESTORE_LAST`` of a gain change is therefore (I + 22) - R, which is 22 when
-the sample is popped in the cycle it becomes readable. Every cycle that the
-sample waits in the rx FIFO adds one.
+==========================================================  ===================  ===========
+Event                                                       Cycle                T = 12
+==========================================================  ===================  ===========
+gain ratio on the update multiplier (gain change only)      I + 3                I + 3
+tap k read by the filter, and by the update if applied      I + 5 + k            I + 5 + k
+coefficient k loaded by a restore or rescale, k < 14        I + 7 + k            I + 7 + k
+coefficient k loaded by a restore or rescale, k >= 14       I + 8 + k, or        none
+                                                            I + 9 + k when held
+last restored or rescaled coefficient written               I + T + 10 + L + H   I + 22
+cleaned sample on the lane's ``out_*``, ``out_valid`` high  I + T + 9            I + 21
+cleaned sample on ``outk_*``, ``outk_valid`` high           I + T + 10           I + 22
+residual record scaled on the update multiplier (S)         first free cycle     from I + 24
+                                                            from I + T + 12
+residual record squared (Q)                                 first free cycle     from S + 5
+                                                            from S + 5
+record taken into P, so ``RESIDUAL`` includes it            Q + 6                Q + 6
+==========================================================  ===================  ===========
+
+The loads leave out cycle I + 21, where the gain ratio of a switch popped 18
+cycles later falls. From T = 15 the loads of taps 14 and 15 lie in cycles
+I + 22 and I + 23, where the ratio of a switch popped in J = I + 19, or at
+T = 16 also in J = I + 20, can fall as well. The ratio then keeps the update
+multiplier, and the load in that cycle and every load after it move one cycle
+later (H = 1). A sample holds the loads of only the switch before it, so a
+sequence is held at most once. Below T = 15 every load ends by I + 20 and H is
+always 0.
+
+``RESTORE_LAST`` of a gain change is therefore (I + T + 10 + L + H) - R, which
+is 22 at T = 12 when the sample is popped in the cycle it becomes readable.
+At T = 16 it is 27, or 28 when the next sample is a switch popped 19 or 20
+cycles later. Every cycle that the sample waits in the rx FIFO adds one.
 
 The residual monitor uses the update multiplier only in free cycles. A cycle
 is taken by a fixed operation of another sample, popped in cycle J, in three
-cases: J + 5 to J + 16 when that sample applies an update, and J + 3 and
-J + 7 to J + 18 when it is a gain change. A flagged sample leaves P as it is
-and takes no multiplier cycle. At 18 cycles per sample with no gain change, a record enters
-P in cycle I + 46 when the next sample applies an update and in cycle I + 35
-when it does not.
+cases: J + 5 to J + T + 4 when that sample applies an update, and J + 3 and
+its load cycles of the table when it is a gain change. A flagged sample leaves
+P as it is and takes no multiplier cycle. At 18 cycles per sample with no gain
+change, a record enters P in cycle I + 46 at T = 12 (I + 63 at T = 16) when
+the next sample applies an update, and in cycle I + 35 (I + 39) when it does
+not.
 
 A ``sym_strobe`` sampled high at edge E sends a symbol-start pulse to the
 lanes, and ``SYMBOL_RESIDUAL`` takes P as it stands in cycle E + 2, including

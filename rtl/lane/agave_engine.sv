@@ -526,6 +526,7 @@ module agave_engine #(
     logic       load_valid;
     logic       load_restore;
     logic [3:0] load_tap;
+    logic       ratio_op;
 
     agave_reconvergence #(
         .TAPS (TAPS)
@@ -545,6 +546,7 @@ module agave_engine #(
         .latch_gain      (detect_gain),
         .latch_timestamp (sample_timestamp),
         .slot            (slot),
+        .ratio_busy      (ratio_op),
         .filter_i        (coefficient_i),
         .filter_q        (coefficient_q),
         .op_valid        (load_valid),
@@ -608,10 +610,10 @@ module agave_engine #(
     //  Update multiplier operations
     // -------------------------------------------------------------------------
 
-    // Taps, the gain ratio and coefficient loads have fixed cycles that never
-    // meet. The residual monitor takes whatever cycles they leave.
+    // Taps, the gain ratio and coefficient loads never meet, because a load
+    // that falls on the ratio of the next switch waits a cycle. The residual
+    // monitor takes whatever cycles they leave.
     logic        tap_op;
-    logic        ratio_op;
     logic        fixed_op;
     operation_t  issue_kind;
     logic [3:0]  issue_tap;

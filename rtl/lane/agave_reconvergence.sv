@@ -23,6 +23,7 @@ module agave_reconvergence #(
     input  logic [11:0] latch_timestamp,
 
     input  logic [4:0]  slot,
+    input  logic        ratio_busy,
     input  logic [15:0] filter_i,
     input  logic [15:0] filter_q,
 
@@ -174,7 +175,14 @@ module agave_reconvergence #(
         end
     end
 
-    assign op_valid   = active & (step != 5'd14);
+    // From 15 taps on, the loads after slot 16 can meet the ratio of a switch
+    // popped 19 or 20 cycles after this one. The ratio keeps the multiplier
+    // and the sequence waits one cycle. Below 15 taps no load comes late
+    // enough, and the wait is left out of the logic.
+    logic hold;
+
+    assign hold       = (TAPS > 14) & ratio_busy & active & (step != 5'd14);
+    assign op_valid   = active & (step != 5'd14) & ~hold;
     assign op_restore = active_restore;
     assign op_last    = op_valid & (op_tap == LAST_TAP);
 
@@ -187,7 +195,7 @@ module agave_reconvergence #(
             step   <= '0;
         end else if (op_last) begin
             active <= 1'b0;
-        end else if (active) begin
+        end else if (active && !hold) begin
             step   <= step + 5'd1;
         end
     end
