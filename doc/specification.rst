@@ -221,6 +221,12 @@ change, a record enters P in cycle I + 46 at T = 12 (I + 63 at T = 16) when
 the next sample applies an update, and in cycle I + 35 (I + 39) when it does
 not.
 
+The monitor also scales a record only after the record before it has been
+squared, or has left the square stage when it is flagged. The model and the
+testbench leave this wait out. Every probe of the capacity, saturation and
+taps16 runs gives the cycles above, but from T = 13 the wait can delay a
+record.
+
 A ``sym_strobe`` sampled high at edge E sends a symbol-start pulse to the
 lanes, and ``SYMBOL_RESIDUAL`` takes P as it stands in cycle E + 2, including
 a record taken into P at edge E + 2.
