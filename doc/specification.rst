@@ -221,11 +221,16 @@ change, a record enters P in cycle I + 46 at T = 12 (I + 63 at T = 16) when
 the next sample applies an update, and in cycle I + 35 (I + 39) when it does
 not.
 
-The monitor also scales a record only after the record before it has been
-squared, or has left the square stage when it is flagged. The model and the
-testbench leave this wait out. Every probe of the capacity, saturation and
-taps16 runs gives the cycles above, but from T = 13 the wait can delay a
-record.
+The monitor holds one record in its scale stage and one in its square stage,
+and a flagged record passes both with no multiplier cycle. A record therefore
+also waits for the record before it. After an unflagged record, S comes after
+that record's Q. A flagged record moves into the square stage in cycle F, the
+first cycle from its own I + T + 12 in which the record before has left that
+stage (from Q + 5, or from the cycle after a flagged record leaves). It leaves
+in the first cycle from F + 1 that follows the cycle in which the record
+before was taken into P, or that lies three cycles after a flagged record
+before it left. The record after a flagged one is scaled only after that one
+has left.
 
 A ``sym_strobe`` sampled high at edge E sends a symbol-start pulse to the
 lanes, and ``SYMBOL_RESIDUAL`` takes P as it stands in cycle E + 2, including

@@ -77,6 +77,33 @@ class Timing:
                 return True
         return False
 
+    def residual_chain(self, samples):
+        """Cycle in which P takes each record, None for a flagged one, from
+        every sample as (pop, applied, change, flagged). A record waits for
+        the monitor's scale and square stages to be left by the record
+        before it, and a flagged record passes them with no multiplier cycle."""
+        taken = []
+        scale_free = scale_wait = square_free = commit_free = 0
+        for index, (pop, _, _, flagged) in enumerate(samples):
+            others = [sample[:3] for sample in samples[index + 1:index + 4]]
+            cycle = max(pop + self.scale, scale_free)
+            if flagged:
+                enter = max(cycle, square_free)
+                leave = max(enter + 1, commit_free)
+                scale_free, scale_wait, square_free, commit_free = enter + 2, leave + 1, leave + 1, leave + 3
+                taken.append(None)
+                continue
+            cycle = max(cycle, scale_wait)
+            while self.busy(cycle, others):
+                cycle += 1
+            scale = cycle
+            cycle += self.square
+            while self.busy(cycle, others):
+                cycle += 1
+            scale_free, scale_wait, square_free, commit_free = scale + 6, cycle + 1, cycle + 5, cycle + 7
+            taken.append(cycle + self.commit)
+        return taken
+
     def residual_taken(self, pop, others):
         """Cycle in which P takes the record of an unflagged sample."""
         cycle = pop + self.scale

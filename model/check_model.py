@@ -116,8 +116,14 @@ def check_timing():
     assert wide.restore_last(readable=100, pop=100, held=wide.held(100, 119)) == 28
     assert wide.busy(42, [(18, False, True), (37, False, True)])
     assert not wide.busy(42, [(18, False, True), (36, False, True)])
+    rated = [(spacing * index, True, False, False) for index in range(8)]
+    assert timing.residual_chain(rated)[:4] == [46, 64, 82, 100]
+    narrow = agave_model.Timing(15)
+    slow = [(pop, True, False, False) for pop in (0, 19, 38, 58, 79, 97, 115)]
+    assert narrow.residual_chain(slow)[2] == 105, narrow.residual_chain(slow)
     return (f"RESTORE_LAST 22 with no wait, record taken at pop + 46, + 35, + {taken} after a switch; "
-            "at 16 taps a switch 19 or 20 cycles later holds the loads, RESTORE_LAST 28")
+            "at 16 taps a switch 19 or 20 cycles later holds the loads, RESTORE_LAST 28; "
+            "at 15 taps a record waits for the square of the one before it")
 
 
 def check_detector():

@@ -61,16 +61,50 @@
     endfunction
 
     // Cycle in which P takes the record of an unflagged sample, from the pops
-    // of the three samples after it that have left
+    // of the three samples after it that have left. Each record of the six
+    // before it may still hold the monitor's scale or square stage, which a
+    // flagged record passes with no multiplier cycle. The stage times follow
+    // the monitor's registers.
     function automatic longint residual_taken(input int index);
       longint cycle;
+      longint scale_cycle;
+      longint square_cycle;
+      longint leave_cycle;
+      longint scale_free;
+      longint scale_wait;
+      longint square_free;
+      longint commit_free;
       int     last;
-      last  = index + 3 < out_seen[k] ? index + 3 : out_seen[k] - 1;
-      cycle = pop_cycle(index) + case_timing[TIMING_SCALE];
-      while (multiplier_busy(cycle, index + 1, last)) cycle++;
-      cycle += case_timing[TIMING_SQUARE];
-      while (multiplier_busy(cycle, index + 1, last)) cycle++;
-      return cycle + case_timing[TIMING_COMMIT];
+      scale_free  = 0;
+      scale_wait  = 0;
+      square_free = 0;
+      commit_free = 0;
+      for (int record = index > 6 ? index - 6 : 0; record <= index; record++) begin
+        last  = record + 3 < out_seen[k] ? record + 3 : out_seen[k] - 1;
+        cycle = pop_cycle(record) + case_timing[TIMING_SCALE];
+        if (cycle < scale_free) cycle = scale_free;
+        if (!trace[record][17]) begin
+          if (cycle < scale_wait) cycle = scale_wait;
+          while (multiplier_busy(cycle, record + 1, last)) cycle++;
+          scale_cycle = cycle;
+          cycle += case_timing[TIMING_SQUARE];
+          while (multiplier_busy(cycle, record + 1, last)) cycle++;
+          square_cycle = cycle;
+          if (record == index) return square_cycle + case_timing[TIMING_COMMIT];
+          scale_free  = scale_cycle + 6;
+          scale_wait  = square_cycle + 1;
+          square_free = square_cycle + 5;
+          commit_free = square_cycle + 7;
+        end else begin
+          if (cycle < square_free) cycle = square_free;
+          leave_cycle = cycle + 1 > commit_free ? cycle + 1 : commit_free;
+          scale_free  = cycle + 2;
+          scale_wait  = leave_cycle + 1;
+          square_free = leave_cycle + 1;
+          commit_free = leave_cycle + 3;
+        end
+      end
+      return 0;
     endfunction
 
     // RESIDUAL as it stood in a cycle, from the latest record taken by then
