@@ -26,6 +26,22 @@
       return out_cycle[index] - longint'(case_timing[TIMING_OUTPUT]);
     endfunction
 
+    // Offset of a switch's gain ratio from the pop of the switch before it,
+    // or 0 when the sample before it is no switch
+    function automatic longint ratio_offset(input int index);
+      if (index < 2 || !switch_at(index) || !switch_at(index - 1)) return 0;
+      return pop_cycle(index) + case_timing[TIMING_RATIO] - pop_cycle(index - 1);
+    endfunction
+
+    // A switch whose gain ratio falls on a load of the switch before it
+    // holds that load, and every later one, for one cycle
+    function automatic bit load_held(input int index);
+      longint offset;
+      offset = ratio_offset(index);
+      return offset >= case_timing[TIMING_FIRST_LOAD] && offset <= case_timing[TIMING_LAST_LOAD] &&
+             offset != case_timing[TIMING_FIRST_LOAD] + case_timing[TIMING_LOAD_GAP];
+    endfunction
+
     // A fixed operation of a later sample holds the update multiplier
     function automatic bit multiplier_busy(input longint cycle, input int first, input int last);
       longint offset;
@@ -37,21 +53,58 @@
         if (switch_at(index) && offset >= case_timing[TIMING_FIRST_LOAD] && offset <= case_timing[TIMING_LAST_LOAD] &&
             offset != case_timing[TIMING_FIRST_LOAD] + case_timing[TIMING_LOAD_GAP])
           return 1'b1;
+        if (switch_at(index) && offset == case_timing[TIMING_LAST_LOAD] + 1 && index + 1 < out_seen[k] &&
+            load_held(index + 1))
+          return 1'b1;
       end
       return 1'b0;
     endfunction
 
     // Cycle in which P takes the record of an unflagged sample, from the pops
-    // of the three samples after it that have left
+    // of the three samples after it that have left. Each record of the six
+    // before it may still hold the monitor's scale or square stage, which a
+    // flagged record passes with no multiplier cycle. The stage times follow
+    // the monitor's registers.
     function automatic longint residual_taken(input int index);
       longint cycle;
+      longint scale_cycle;
+      longint square_cycle;
+      longint leave_cycle;
+      longint scale_free;
+      longint scale_wait;
+      longint square_free;
+      longint commit_free;
       int     last;
-      last  = index + 3 < out_seen[k] ? index + 3 : out_seen[k] - 1;
-      cycle = pop_cycle(index) + case_timing[TIMING_SCALE];
-      while (multiplier_busy(cycle, index + 1, last)) cycle++;
-      cycle += case_timing[TIMING_SQUARE];
-      while (multiplier_busy(cycle, index + 1, last)) cycle++;
-      return cycle + case_timing[TIMING_COMMIT];
+      scale_free  = 0;
+      scale_wait  = 0;
+      square_free = 0;
+      commit_free = 0;
+      for (int record = index > 6 ? index - 6 : 0; record <= index; record++) begin
+        last  = record + 3 < out_seen[k] ? record + 3 : out_seen[k] - 1;
+        cycle = pop_cycle(record) + case_timing[TIMING_SCALE];
+        if (cycle < scale_free) cycle = scale_free;
+        if (!trace[record][17]) begin
+          if (cycle < scale_wait) cycle = scale_wait;
+          while (multiplier_busy(cycle, record + 1, last)) cycle++;
+          scale_cycle = cycle;
+          cycle += case_timing[TIMING_SQUARE];
+          while (multiplier_busy(cycle, record + 1, last)) cycle++;
+          square_cycle = cycle;
+          if (record == index) return square_cycle + case_timing[TIMING_COMMIT];
+          scale_free  = scale_cycle + 6;
+          scale_wait  = square_cycle + 1;
+          square_free = square_cycle + 5;
+          commit_free = square_cycle + 7;
+        end else begin
+          if (cycle < square_free) cycle = square_free;
+          leave_cycle = cycle + 1 > commit_free ? cycle + 1 : commit_free;
+          scale_free  = cycle + 2;
+          scale_wait  = leave_cycle + 1;
+          square_free = leave_cycle + 1;
+          commit_free = leave_cycle + 3;
+        end
+      end
+      return 0;
     endfunction
 
     // RESIDUAL as it stood in a cycle, from the latest record taken by then
@@ -81,6 +134,16 @@
       if (restore_switches[k] == 0 || figure > restore_max_low[k]) restore_max_low[k] = figure;
       if (restore_switches[k] == 0 || figure + int'(tie) > restore_max_high[k]) restore_max_high[k] = figure + int'(tie);
       restore_switches[k]++;
+    endtask
+
+    // The figure of the switch before a held one grows by the held cycle.
+    task automatic note_held(input int index);
+      restore_last_low[k]++;
+      restore_last_high[k]++;
+      if (restore_last_low[k] > restore_max_low[k]) restore_max_low[k] = restore_last_low[k];
+      if (restore_last_high[k] > restore_max_high[k]) restore_max_high[k] = restore_last_high[k];
+      loads_held[k]++;
+      if (ratio_offset(index) == longint'(case_timing[TIMING_LAST_LOAD])) last_loads_held[k]++;
     endtask
 
     // A burst holds a gain-change sample until at most one sample is ahead of
@@ -218,7 +281,10 @@
             mismatches[k]++;
           end
 
-          if (index < rx_captured[k] && index < MAX_SAMPLES && switch_at(index)) note_restore(index);
+          if (index < rx_captured[k] && index < MAX_SAMPLES && switch_at(index)) begin
+            if (load_held(index)) note_held(index);
+            note_restore(index);
+          end
 
           // The first sample at a new gain state is filtered with the old set,
           // so only the output of the sample after it proves the restore done.
