@@ -22,8 +22,7 @@ set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 # a repair session writes back. They are read ahead of the constraints,
 # whose port delays count from the clock arrivals. Nets that an earlier
 # session changed have no wires yet and keep the placement estimate.
-proc read_timing {} {
-    source $::kit_dir/setRC.tcl
+proc read_parasitics {} {
     estimate_parasitics -placement
     set spef $::build_dir/$::from.spef
     if {[llength $::corners] > 1} {
@@ -33,6 +32,11 @@ proc read_timing {} {
     } else {
         read_spef $spef
     }
+}
+
+proc read_timing {} {
+    source $::kit_dir/setRC.tcl
+    read_parasitics
     read_sdc [set ::sdc_$::mode]
     foreach pattern $::kit_dont_use {
         set_dont_use [get_lib_cells $pattern]
@@ -444,6 +448,15 @@ if {$step eq "repair"} {
         for {set pass 0} {$pass < 10 && [reported_slack $pin setup] < $setup_repair_target} {incr pass} {
             rsz::repair_setup_pin $pin
         }
+    }
+
+    # A cell that the setup repair resized, even one put back to its old
+    # size, leaves the resizer's parasitics inconsistent with the extracted
+    # ones, and the next insert_buffer stops with EST-0104 (the lane of the
+    # ba07e23 build, with four output port and four hold failures). The
+    # parasitics are estimated and read again, as at the start.
+    if {[llength [lsearch -all -index 0 $failures setup]]} {
+        read_parasitics
     }
 
     # Hold
