@@ -80,6 +80,22 @@ def check_rescale():
     return f"ratio {ratio}, RECONVERGE_LAST {last}"
 
 
+def check_step_rounding():
+    """Each step is p / 2^SHIFT rounded half up: with e = 1 the product p is
+    the reference component itself."""
+    lane = agave_model.Lane(config(0))
+    shift = lane.config.shifts[0]
+    half = 1 << (shift - 1)
+    components = (half - 1, half, -half, -half - 1, 3 * half - 1, 3 * half)
+    expected = (0, 1, 0, -1, 1, 2)
+    lane.history.extend([((1, 0), False, lane.gain_current)] * 2)
+    lane.tap_line = [(0, 0)] * 2 + [(value, 0) for value in components] + [(0, 0)] * (lane.config.taps - 6)
+    assert lane.update(2, False, False)
+    steps = tuple(coefficient_i for coefficient_i, _ in lane.coefficients[:6])
+    assert steps == expected, f"steps {steps} for products {components}, expected {expected}"
+    return f"products {components} at SHIFT {shift} step {steps}"
+
+
 def check_pairing():
     reference = [(n % 2000 - 1000, 1000 - n % 1999) for n in range(600)]
     rx = [(0, 0, 8, 0)] * 600
@@ -127,7 +143,7 @@ def check_detector():
     return "flagged at or above THRESHOLD on I and Q, at 0x7FFF, 16384 and 0"
 
 
-CHECKS = (check_convergence, check_restore, check_rescale, check_pairing, check_pairing_converges, check_timing,
+CHECKS = (check_convergence, check_restore, check_rescale, check_step_rounding, check_pairing, check_pairing_converges, check_timing,
           check_detector)
 
 

@@ -17,6 +17,8 @@
 #                order RECONVERGE_LAST, SNAPSHOT_VALID, SAMPLE_COUNT, RESIDUAL
 #   trace_K.hex  per sample of lane K, {flagged, update applied, RESIDUAL after it}
 #   timing.hex   cycles of the schedule after the pop, in the order of TIMING_FIELDS
+#   reconverge_K.hex  per gain switch of lane K, {switch sample, sample that ends
+#                its reconvergence or ffff, RECONVERGE_LAST it leaves or ffff}
 
 import dataclasses
 import itertools
@@ -39,6 +41,7 @@ CTRL_RUN          = CTRL_ENABLE | CTRL_ADAPT_ENABLE | CTRL_RESTORE_ENABLE
 CTRL_NO_RESTORE   = CTRL_ENABLE | CTRL_ADAPT_ENABLE
 
 STATUS_REGISTERS  = ("RECONVERGE_LAST", "SNAPSHOT_VALID", "SAMPLE_COUNT", "RESIDUAL")
+MAX_SWITCHES      = 64
 TIMING_FIELDS     = ("output", "restore_done", "ratio", "first_tap", "last_tap", "first_load", "last_load",
                      "load_gap", "scale", "square", "commit", "readable", "symbol")
 
@@ -72,6 +75,7 @@ class Case:
     seed:       int
     lanes:      list
     full_setup: bool = True
+    uniform:    bool = False
 
 
 def lane_config(ctrl=CTRL_RUN, delay=0, threshold=0x7FFF, lengths=STEP_LENGTHS):
@@ -184,6 +188,23 @@ def case_restore():
     return Case("restore", count, 404, lanes)
 
 
+def case_gain_steps():
+    """Steps of 12 and 18 dB each way on a white full-scale reference, with
+    the step registers at their reset values. Even lanes start high and odd
+    lanes low, so every step is taken once by rescale and once by restore."""
+    count = 4800
+    delays = (0, 0, 9, 40, 0, 130, 255, 3)
+    pairs = ((0, 3), (0, 3), (0, 2), (0, 2), (1, 3), (1, 3), (0, 3), (0, 3))
+    lanes = []
+    for lane, (delay, (high, low)) in enumerate(zip(delays, pairs)):
+        order = (high, low, high) if lane % 2 == 0 else (low, high, low)
+        changes = list(zip((0, 1600, 3200), order))
+        config = LaneConfig(ctrl=CTRL_RUN, delay=delay, gain=signals.step_gain_table(),
+                            inv_gain=signals.step_inverse_gain_table())
+        lanes.append(LaneSetup(config, segments(count, changes)))
+    return Case("gain_steps", count, 707, lanes, uniform=True)
+
+
 def case_rescale():
     count = 2200
     delays = (5, 60, 255, 0, 18, 133, 90, 240)
@@ -252,7 +273,7 @@ def case_saturation():
     return Case("saturation", count, 606, lanes)
 
 
-CASES = (case_short, case_workload, case_capacity, case_restore, case_rescale, case_saturation)
+CASES = (case_short, case_workload, case_capacity, case_restore, case_gain_steps, case_rescale, case_saturation)
 
 
 # ------------------------------------------------------------------------------
@@ -343,18 +364,28 @@ def check_placed(case, lane, setup, rx, state):
 def build_case(case):
     for setup in case.lanes:
         setup.config = visited_gains(setup)
-    reference = signals.reference_stream(case.count, case.seed)
+    if case.uniform:
+        reference = signals.uniform_reference(case.count, case.seed)
+        table = signals.step_gain_table()
+    else:
+        reference = signals.reference_stream(case.count, case.seed)
+        table = signals.gain_table()
     reference_samples = [(int(sample.real), int(sample.imag)) for sample in reference]
-    gains = numpy.array(signals.gain_table(), dtype=float) / agave_model.UNITY_GAIN
+    gains = numpy.array(table, dtype=float) / agave_model.UNITY_GAIN
 
     results = []
     for lane, setup in enumerate(case.lanes):
-        channel = signals.leakage_channel(reference, case.seed * 16 + lane, setup.config.taps)
+        if case.uniform:
+            channel = signals.hyperbolic_channel(case.seed * 16 + lane, setup.config.taps)
+            noise = signals.uniform_noise(case.count, case.seed * 16 + 8 + lane)
+        else:
+            channel = signals.leakage_channel(reference, case.seed * 16 + lane, setup.config.taps)
+            noise = signals.noise(case.count, case.seed * 16 + 8 + lane)
         leakage = signals.leakage(reference, channel, setup.config.delay, case.count)
-        input_signal = leakage + signals.noise(case.count, case.seed * 16 + 8 + lane)
+        input_signal = leakage + noise
         if setup.blocker is not None:
             input_signal = input_signal + setup.blocker
-        rx = signals.rx_stream(input_signal, setup.states, setup.overrange, setup.flag_clipping)
+        rx = signals.rx_stream(input_signal, setup.states, setup.overrange, setup.flag_clipping, table)
         for sample, component, value in setup.placed:
             i, q, gain, overrange = rx[sample]
             rx[sample] = (value, q, gain, overrange) if component == "i" else (i, value, gain, overrange)
@@ -368,6 +399,21 @@ def build_case(case):
         error_power = numpy.abs(cleaned / gains[setup.states]) ** 2
         results.append((rx, outputs, state, interference, error_power))
     return reference_samples, results
+
+
+def reconvergence_lines(state):
+    """RECONVERGE_LAST after each gain switch, with the sample whose record
+    ends the count. A switch whose count never ends gets ffff for both."""
+    ended = dict(state.reconvergences)
+    lines = []
+    for sample, *_ in state.switches:
+        if sample in ended:
+            lines.append(f"{sample:04x}{sample + ended[sample]:04x}{ended[sample]:04x}")
+        else:
+            lines.append(f"{sample:04x}ffffffff")
+    if len(lines) > MAX_SWITCHES:
+        raise ValueError(f"{len(lines)} gain switches in one lane, the testbench holds {MAX_SWITCHES}")
+    return lines
 
 
 def write_case(case, reference_samples, results):
@@ -391,6 +437,7 @@ def write_case(case, reference_samples, results):
         write_lines(directory / f"trace_{lane}.hex",
                     [f"{int(flagged) << 17 | int(applied) << 16 | residual:05x}"
                      for flagged, applied, residual in state.trace])
+        write_lines(directory / f"reconverge_{lane}.hex", reconvergence_lines(state))
         registers = state.registers()
         status += [f"{registers[name]:04x}" for name in STATUS_REGISTERS]
     write_lines(directory / "status.hex", status)

@@ -75,7 +75,7 @@ def leakage(reference, channel, delay, count):
 #  Rx stream
 # ------------------------------------------------------------------------------
 
-def rx_stream(input_signal, states, overrange=None, flag_clipping=True):
+def rx_stream(input_signal, states, overrange=None, flag_clipping=True, gain=None):
     """Apply the AGC gain of each sample's state, round and saturate to 16 bits.
 
     input_signal is input-referred (leakage, noise, blockers), so the noise
@@ -83,7 +83,8 @@ def rx_stream(input_signal, states, overrange=None, flag_clipping=True):
     on every clipped sample (unless flag_clipping is false) and wherever the
     overrange mask is set.
     """
-    gains = numpy.array(gain_table(), dtype=float)[states] / UNITY_GAIN
+    table = gain_table() if gain is None else gain
+    gains = numpy.array(table, dtype=float)[states] / UNITY_GAIN
     scaled = input_signal * gains
     i = numpy.rint(scaled.real)
     q = numpy.rint(scaled.imag)
@@ -99,3 +100,44 @@ def rx_stream(input_signal, states, overrange=None, flag_clipping=True):
 def noise(count, seed, rms=NOISE_RMS):
     generator = numpy.random.default_rng(seed)
     return rms * (generator.standard_normal(count) + 1j * generator.standard_normal(count))
+
+
+# ------------------------------------------------------------------------------
+#  Gain-step stimulus
+# ------------------------------------------------------------------------------
+
+STEP_DB           = 6.0
+STEP_NOISE_LIMIT  = 24.0
+
+
+def step_gain(state):
+    """Gain of a state in 6 dB steps from unity, repeating every four states."""
+    return 10.0 ** (-STEP_DB * (state % 4) / 20.0)
+
+
+def step_gain_table():
+    return tuple(min(0xFFFF, round(UNITY_GAIN * step_gain(state))) for state in range(GAIN_STATES))
+
+
+def step_inverse_gain_table():
+    return tuple(min(0xFFFF, round(UNITY_GAIN / step_gain(state))) for state in range(GAIN_STATES))
+
+
+def uniform_reference(count, seed):
+    """Independent components, uniform over the full 12-bit range."""
+    generator = numpy.random.default_rng(seed)
+    samples = generator.integers(-REFERENCE_PEAK, REFERENCE_PEAK + 1, size=(count, 2))
+    return samples[:, 0] + 1j * samples[:, 1]
+
+
+def hyperbolic_channel(seed, taps=TAPS):
+    """Tap k uniform within +-scale / (1 + k) per component, scale between 1 and 3."""
+    generator = numpy.random.default_rng(seed)
+    scale = generator.uniform(1.0, 3.0)
+    envelope = scale / (1.0 + numpy.arange(taps))
+    return envelope * (generator.uniform(-1.0, 1.0, taps) + 1j * generator.uniform(-1.0, 1.0, taps))
+
+
+def uniform_noise(count, seed, limit=STEP_NOISE_LIMIT):
+    generator = numpy.random.default_rng(seed)
+    return limit * (generator.uniform(-1.0, 1.0, count) + 1j * generator.uniform(-1.0, 1.0, count))

@@ -17,11 +17,14 @@
   // lasts until the next reconvergence ends.
   task automatic poll_reconvergence(input logic [7:0] mask);
     logic [15:0] value;
+    int          first_seen;
     while (!poll_stop) begin
       for (int k = 0; k < 8 && !poll_stop; k++) begin
         if (!mask[k]) continue;
+        first_seen = out_seen[k];
         ring_read(k + 1, LANE_RECONVERGE_LAST, value);
         if (int'(value) > reconverge_max) reconverge_max = int'(value);
+        check_polled_of(k, value, first_seen, out_seen[k]);
       end
     end
   endtask
@@ -222,20 +225,43 @@
   //  restore, rescale
   // ------------------------------------------------------------------------------
 
-  task automatic run_reconvergence(input string name);
-    int restore_largest;
-    arm_watchdog(900000.0);
-    power_on(100.0);
+  // Every switch that the case holds long enough is judged against the
+  // reconvergence target, from the cleaned samples and from the model's
+  // RECONVERGE_LAST, which the polled reads must show.
+  task automatic reconvergence_case(input string name, output int restore_largest);
+    int judged;
     load_case(name);
     apply_case_setup();
-
-    reconverge_max = 0;
     run_case_polled(STREAM_RATED);
 
     check_case_status(case_enable[0]);
     for (int k = 0; k < 8; k++)
       if (case_enable[0][k] && int'(case_status[4 * k]) > reconverge_max) reconverge_max = int'(case_status[4 * k]);
     check_restore_figures(case_enable[0], restore_largest);
+
+    judged = 0;
+    for (int k = 0; k < 8; k++) begin
+      if (!case_enable[0][k]) continue;
+      judged += judge_switches_of(k);
+      $display("%s lane %0d: %0d RECONVERGE_LAST reads compared", name, k, polled_checks_of(k));
+    end
+    $display("%s: %0d gain switches judged against the reconvergence target", name, judged);
+  endtask
+
+  // The restore run adds the gain-step case, whose steps of 12 and 18 dB
+  // give the reconvergence figure.
+  task automatic run_reconvergence(input string name);
+    int restore_largest;
+    int steps_largest;
+    arm_watchdog(900000.0);
+    power_on(100.0);
+    reconverge_max = 0;
+    reconvergence_case(name, restore_largest);
+    if (name == "restore") begin
+      power_on(100.0);
+      reconvergence_case("gain_steps", steps_largest);
+      if (steps_largest > restore_largest) restore_largest = steps_largest;
+    end
     $display("FIGURE reconverge_samples %0d", reconverge_max);
     $display("FIGURE restore_cycles %0d", restore_largest);
     $display("restore bound from port timing %0d cycles", largest_port_bound());

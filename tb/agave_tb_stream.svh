@@ -14,6 +14,11 @@
     real         rx_capture  [MAX_SAMPLES];
     real         rx_write    [MAX_SAMPLES];
     longint      out_cycle   [MAX_SAMPLES];
+    real         out_power   [MAX_SAMPLES];
+    logic [47:0] reconverge_event [MAX_SWITCHES];
+    real         gain_of     [16];
+    int          polled_checks = 0;
+    int          polled_misses = 0;
     bit          rx_skip     = 1'b0;
     bit          rx_writing  = 1'b0;
 
@@ -147,15 +152,116 @@
       return covered;
     endfunction
 
+    // ----------------------------------------------------------------------------
+    //  Reconvergence after gain switches
+    // ----------------------------------------------------------------------------
+
+    // Input-referred power of a cleaned sample, scaled by the gain of its tag
+    function automatic real input_power(input logic [67:0] word);
+      real scale;
+      real value_i;
+      real value_q;
+      scale   = (gain_of[word[67:64]] > 0.0 ? gain_of[word[67:64]] : 1.0) * 65536.0;
+      value_i = real'($signed(word[31:0])) / scale;
+      value_q = real'($signed(word[63:32])) / scale;
+      return value_i * value_i + value_q * value_q;
+    endfunction
+
+    function automatic real mean_power(input int first, input int last);
+      real sum;
+      sum = 0.0;
+      for (int index = first; index <= last; index++) sum += out_power[index];
+      return sum / real'(last - first + 1);
+    endfunction
+
+    function automatic int switch_sample(input int event_index);
+      if (event_index >= MAX_SWITCHES || reconverge_event[event_index][47:32] == 16'hFFFF) return -1;
+      return int'(reconverge_event[event_index][47:32]);
+    endfunction
+
+    // A switch is judged when its state lasts long enough for the target and
+    // one more block, and the state before it gives a level over 512 samples.
+    function automatic int judge_switches();
+      int  judged;
+      int  start;
+      int  next;
+      int  settled;
+      real level_before;
+      real level_after;
+      judged = 0;
+      for (int event_index = 0; switch_sample(event_index) >= 0; event_index++) begin
+        start = switch_sample(event_index);
+        next  = switch_sample(event_index + 1) >= 0 ? switch_sample(event_index + 1) : out_seen[k];
+        if (next - start <= RECONVERGE_TARGET + RECONVERGE_BLOCK || start < 2 * RESIDUAL_WINDOW) continue;
+        if (event_index > 0 && start - switch_sample(event_index - 1) < 2 * RESIDUAL_WINDOW) continue;
+        judged++;
+
+        if (reconverge_event[event_index][15:0] == 16'hFFFF ||
+            int'(reconverge_event[event_index][15:0]) > RECONVERGE_TARGET)
+          fail($sformatf("case %s lane %0d: the switch at sample %0d from state %0d to %0d sets no RECONVERGE_LAST within %0d samples",
+                         case_name, k, start, rx_vector[start - 1][35:32], rx_vector[start][35:32], RECONVERGE_TARGET));
+
+        level_before = mean_power(start - RESIDUAL_WINDOW, start - 1);
+        settled = -1;
+        for (int first = start + 1; first + RECONVERGE_BLOCK - 1 <= start + RECONVERGE_TARGET && settled < 0;
+             first += RECONVERGE_BLOCK)
+          if (mean_power(first, first + RECONVERGE_BLOCK - 1) <= level_before * RESIDUAL_LIMIT)
+            settled = first + RECONVERGE_BLOCK - 1 - start;
+        level_after = mean_power(next - RESIDUAL_WINDOW, next - 1);
+
+        $display("%s lane %0d: switch at %0d, state %0d to %0d, RECONVERGE_LAST %0d, residual within 1 dB after %0d samples, last %0d samples %.2f dB",
+                 case_name, k, start, rx_vector[start - 1][35:32], rx_vector[start][35:32],
+                 reconverge_event[event_index][15:0] == 16'hFFFF ? -1 : int'(reconverge_event[event_index][15:0]),
+                 settled, RESIDUAL_WINDOW, 10.0 * $log10(level_after / level_before));
+        if (settled < 0)
+          fail($sformatf("case %s lane %0d: after the switch at sample %0d no %0d-sample block within %0d samples is within 1 dB of the residual before it",
+                         case_name, k, start, RECONVERGE_BLOCK, RECONVERGE_TARGET));
+        if (level_after > level_before * RESIDUAL_LIMIT)
+          fail($sformatf("case %s lane %0d: the last %0d samples of the state entered at sample %0d hold the residual %.2f dB above its level before the switch",
+                         case_name, k, RESIDUAL_WINDOW, start, 10.0 * $log10(level_after / level_before)));
+      end
+      return judged;
+    endfunction
+
+    // A RECONVERGE_LAST read that falls wholly inside one state, after the
+    // sample that ended the count, must show that count.
+    function automatic void check_polled(input logic [15:0] value, input int first_seen, input int last_seen);
+      int start;
+      int next;
+      int ended;
+      for (int event_index = 0; switch_sample(event_index) >= 0; event_index++) begin
+        start = switch_sample(event_index);
+        next  = switch_sample(event_index + 1) >= 0 ? switch_sample(event_index + 1) : MAX_SAMPLES;
+        ended = int'(reconverge_event[event_index][31:16]);
+        if (first_seen <= start || last_seen > next || reconverge_event[event_index][31:16] == 16'hFFFF ||
+            first_seen < ended + RECORD_LAG)
+          continue;
+        polled_checks++;
+        if (value !== reconverge_event[event_index][15:0]) begin
+          if (polled_misses == 0)
+            fail($sformatf("case %s lane %0d: RECONVERGE_LAST %0d read between outputs %0d and %0d, expected %0d from the switch at %0d",
+                           case_name, k, value, first_seen, last_seen, reconverge_event[event_index][15:0], start));
+          polled_misses++;
+        end
+      end
+    endfunction
+
     // Vector load
     always @(load_request) begin
       for (int index = 0; index < MAX_SAMPLES; index++) begin
         rx_vector[index]  = '0;
         out_vector[index] = '0;
+        out_power[index]  = 0.0;
       end
+      for (int index = 0; index < MAX_SWITCHES; index++) reconverge_event[index] = '1;
+      for (int state = 0; state < 16; state++)
+        gain_of[state] = real'(setup_value(k + 1, LANE_GAIN + 8'(state), 16'h1000)) / 4096.0;
+      polled_checks = 0;
+      polled_misses = 0;
       $readmemh($sformatf("%s/rx_%0d.hex", case_path, k), rx_vector, 0, case_rx_count[k] - 1);
       $readmemh($sformatf("%s/out_%0d.hex", case_path, k), out_vector, 0, case_out_count[k] - 1);
       $readmemh($sformatf("%s/trace_%0d.hex", case_path, k), trace, 0, case_out_count[k] - 1);
+      $readmemh($sformatf("%s/reconverge_%0d.hex", case_path, k), reconverge_event);
       check_trace(setup_value(k + 1, LANE_THRESHOLD, 16'h7FFF));
       lanes_loaded[k] = 1'b1;
     end
@@ -205,6 +311,7 @@
         got   = {out_gain[k], out_q[k], out_i[k]};
         index = out_seen[k];
         if (index < MAX_SAMPLES) out_cycle[index] = core_cycle;
+        if (index < MAX_SAMPLES) out_power[index] = input_power(got);
         if (check_mode[k] == CHECK_EXACT && $realtime < check_until[k]) begin
           if (index >= out_expected[k]) begin
             if (mismatches[k] == 0)
@@ -268,6 +375,46 @@
       5: return lane[5].trace[index];
       6: return lane[6].trace[index];
       default: return lane[7].trace[index];
+    endcase
+  endfunction
+
+  function automatic int judge_switches_of(input int lane_index);
+    case (lane_index)
+      0: return lane[0].judge_switches();
+      1: return lane[1].judge_switches();
+      2: return lane[2].judge_switches();
+      3: return lane[3].judge_switches();
+      4: return lane[4].judge_switches();
+      5: return lane[5].judge_switches();
+      6: return lane[6].judge_switches();
+      default: return lane[7].judge_switches();
+    endcase
+  endfunction
+
+  function automatic void check_polled_of(input int lane_index, input logic [15:0] value, input int first_seen,
+                                          input int last_seen);
+    case (lane_index)
+      0: lane[0].check_polled(value, first_seen, last_seen);
+      1: lane[1].check_polled(value, first_seen, last_seen);
+      2: lane[2].check_polled(value, first_seen, last_seen);
+      3: lane[3].check_polled(value, first_seen, last_seen);
+      4: lane[4].check_polled(value, first_seen, last_seen);
+      5: lane[5].check_polled(value, first_seen, last_seen);
+      6: lane[6].check_polled(value, first_seen, last_seen);
+      default: lane[7].check_polled(value, first_seen, last_seen);
+    endcase
+  endfunction
+
+  function automatic int polled_checks_of(input int lane_index);
+    case (lane_index)
+      0: return lane[0].polled_checks;
+      1: return lane[1].polled_checks;
+      2: return lane[2].polled_checks;
+      3: return lane[3].polled_checks;
+      4: return lane[4].polled_checks;
+      5: return lane[5].polled_checks;
+      6: return lane[6].polled_checks;
+      default: return lane[7].polled_checks;
     endcase
   endfunction
 

@@ -23,6 +23,17 @@ module agave_top_tb;
   localparam real RING_RESET_MIN = 4.0 * RING_PERIOD + 0.005;
 
   localparam int MAX_SAMPLES    = 8192;
+  localparam int MAX_SWITCHES   = 64;
+
+  // Reconvergence target of the requirements, judged from the cleaned
+  // samples: a 64-sample block within 1 dB of the 512 samples before the
+  // switch, inside 1,024 samples, and the last 512 of the state as well.
+  // RECORD_LAG covers the cycles from a sample's output to its record in P.
+  localparam int  RECONVERGE_TARGET = 1024;
+  localparam int  RECONVERGE_BLOCK  = 64;
+  localparam int  RESIDUAL_WINDOW   = 512;
+  localparam real RESIDUAL_LIMIT    = 1.2589;
+  localparam int  RECORD_LAG        = 4;
   localparam int MAX_SETUP      = 512;
 
   localparam int STREAM_IDLE    = 0;
