@@ -221,17 +221,20 @@ Quantity               Format
 rx sample d            16-bit two's complement integer per component
 reference x            12-bit two's complement integer per component
 coefficient c24        24-bit two's complement per component, Q4.19
-filter coefficient     c16 = c24 >>> 8, 16 bits per component, Q4.11, used by
-                       the filter and stored in the snapshot
+filter coefficient     c18 = c24 >>> 6, 18 bits per component, Q4.13, used by
+                       the filter
+snapshot coefficient   c16 = c24 >>> 8, 16 bits per component, Q4.11, stored in
+                       the snapshot and used by a rescale
 gain, inv_gain         16-bit unsigned Q4.12 per gain state (4096 is 1.0)
 cleaned sample o       32-bit two's complement per component, Q16.16
 error e                16-bit two's complement per component
 =====================  ==========================================================
 
-In the rules below ``>>>`` is an arithmetic shift right (a floor), ``satN(v)``
-limits v to the range of an N-bit two's complement number, and n counts the rx
-samples consumed since enable, starting at 0. C(n) is the coefficient set in
-force for sample n, and D is the ``DELAY`` register.
+In the rules below ``>>>`` is an arithmetic shift right (a floor),
+``rnd(v, s)`` is (v + 2^(s - 1)) >>> s for s > 0 and v for s = 0, which rounds
+half up, ``satN(v)`` limits v to the range of an N-bit two's complement
+number, and n counts the rx samples consumed since enable, starting at 0. C(n)
+is the coefficient set in force for sample n, and D is the ``DELAY`` register.
 
 5.2 Reference pairing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -285,15 +288,15 @@ T                ``|d| > T``            ``|d| >= T``
 5.4 Estimate, output and error
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The estimate is a full-precision complex sum over the taps, with c16 taken
+The estimate is a full-precision complex sum over the taps, with c18 taken
 from C(n) and x_k = x_k(n)::
 
-    y_i = sum over k < TAPS of (c16_i,k * x_i,k - c16_q,k * x_q,k)
-    y_q = sum over k < TAPS of (c16_i,k * x_q,k + c16_q,k * x_i,k)
+    y_i = sum over k < TAPS of (c18_i,k * x_i,k - c18_q,k * x_q,k)
+    y_q = sum over k < TAPS of (c18_i,k * x_q,k + c18_q,k * x_i,k)
 
 The cleaned sample and the error are, per component::
 
-    o(n) = sat32((d << 16) - (y << 5))
+    o(n) = sat32((d << 16) - (y << 3))
     e(n) = sat16(o(n) >>> 16)
 
 The output carries gain tag g(n). One cleaned sample leaves for each consumed
@@ -320,10 +323,13 @@ k + 2 during sample n::
 
     p_i = e_i * x_i + e_q * x_q
     p_q = e_q * x_i - e_i * x_q
-    c24_k = sat24(c24_k + (p >>> SHIFT[st]))       per component
+    c24_k = sat24(c24_k + rnd(p, SHIFT[st]))       per component
 
 The add-and-saturate is the one-cycle step of the design. SHIFT[st] is the
-shift of the stage in effect for sample n.
+shift of the stage in effect for sample n. The step is rounded because a
+floored step is biased by half an LSB against the gradient. LMS then settles
+with a standing error correlated with the reference, which is fixed in rx
+units and so grows, referred to the input, with every step down in gain.
 
 5.6 Gain switch
 ~~~~~~~~~~~~~~~
@@ -388,9 +394,13 @@ therefore no refresh takes place.
 The residual is input-referred, so that a gain switch does not change its
 scale. For each sample that is not flagged::
 
-    f   = sat16((e(n) * inv_gain[g(n)]) >>> 12)       per component
-    pwr = f_i * f_i + f_q * f_q                        unsigned, at most 2^31
-    P   = P + ((pwr - P) >>> 6)                         33-bit signed temporary
+    f   = sat16(((2 * e(n) + 1) * inv_gain[g(n)]) >>> 13)    per component
+    pwr = f_i * f_i + f_q * f_q                             unsigned, at most 2^31
+    P   = P + rnd(pwr - P, 6)                                33-bit signed temporary
+
+The error is scaled at the middle of its LSB (2e + 1 in half LSBs), and the
+average is rounded. A floored error reads high by half an LSB per component,
+which the inverse gain magnifies, and a floored average reads low by about 32.
 
 P is 0 at enable and is held in 32 bits. ``RESIDUAL`` reads P[31:16].
 
@@ -409,6 +419,18 @@ inside the 1 dB of the target. Whole blocks are compared because the slow
 average P alone returns below the bound on the first sample after almost any
 switch. The figure therefore has a resolution of 64 samples. A new gain change
 restarts the count.
+
+The reconvergence target of 1,024 samples holds for gain steps of up to 18 dB
+down and 18 dB up, by restore or by rescale, with ``SHIFT`` and ``LENGTH`` at
+their reset values, a white reference at full scale and receiver noise 45 dB
+below the leakage. The step is limited because a step down raises the
+input-referred share of the rx rounding, of the error LSB and of the c18
+quantization by 6 dB of power for every 6 dB of step. Against the target, the
+testbench judges each switch from the cleaned samples as well. The
+input-referred power (o / 2^16 divided by the gain of the sample's state) is
+averaged over the 512 samples before the switch. A 64-sample block after the
+switch must come within 1 dB of that level inside 1,024 samples, and the last
+512 samples of the new state must stay within 1 dB of it.
 
 5.10 Symbol start
 ~~~~~~~~~~~~~~~~~

@@ -15,7 +15,8 @@ CTRL_ADAPT_ENABLE   = 0x2
 CTRL_RESTORE_ENABLE = 0x4
 
 COEFFICIENT_BITS  = 24
-FILTER_BITS       = 16
+FILTER_BITS       = 18
+SNAPSHOT_BITS     = 16
 OUTPUT_BITS       = 32
 ERROR_BITS        = 16
 LAST_STAGE        = 3
@@ -91,8 +92,19 @@ def floor_shift(value, amount):
     return value >> amount
 
 
+def round_shift(value, amount):
+    """Shift right with the half LSB added first, so ties round up."""
+    if amount == 0:
+        return value
+    return floor_shift(value + (1 << (amount - 1)), amount)
+
+
 def filter_value(coefficient):
     return floor_shift(coefficient, COEFFICIENT_BITS - FILTER_BITS)
+
+
+def snapshot_value(coefficient):
+    return floor_shift(coefficient, COEFFICIENT_BITS - SNAPSHOT_BITS)
 
 
 # ------------------------------------------------------------------------------
@@ -200,11 +212,11 @@ class Lane:
             sum_q += c_i * x_q + c_q * x_i
         return sum_i, sum_q
 
-    # cleaned sample and error
+    # cleaned sample and error, the estimate in Q.13
     @staticmethod
     def output(rx_i, rx_q, estimate_i, estimate_q):
-        out_i = saturate((rx_i << 16) - (estimate_i << 5), OUTPUT_BITS)
-        out_q = saturate((rx_q << 16) - (estimate_q << 5), OUTPUT_BITS)
+        out_i = saturate((rx_i << 16) - (estimate_i << 3), OUTPUT_BITS)
+        out_q = saturate((rx_q << 16) - (estimate_q << 3), OUTPUT_BITS)
         return out_i, out_q
 
     @staticmethod
@@ -225,12 +237,15 @@ class Lane:
         if self.counting:
             self.reconverge_count = min(self.reconverge_count + 1, 0xFFFF)
 
+        # The error is taken at the middle of its LSB (2e + 1 in half LSBs) and
+        # the average is rounded. Both floors would bias the level, the first by
+        # a margin that grows with the inverse gain.
         if not flagged:
             inverse = self.config.inv_gain[gain]
-            scaled_i = saturate(floor_shift(error[0] * inverse, 12), 16)
-            scaled_q = saturate(floor_shift(error[1] * inverse, 12), 16)
+            scaled_i = saturate(floor_shift((2 * error[0] + 1) * inverse, 13), 16)
+            scaled_q = saturate(floor_shift((2 * error[1] + 1) * inverse, 13), 16)
             power = scaled_i * scaled_i + scaled_q * scaled_q
-            self.power += floor_shift(power - self.power, 6)
+            self.power += round_shift(power - self.power, 6)
             if self.counting:
                 self.block_sum += power
                 self.block_length += 1
@@ -262,8 +277,8 @@ class Lane:
             x_i, x_q = self.tap_line[k + 2]
             product_i = error_i * x_i + error_q * x_q
             product_q = error_q * x_i - error_i * x_q
-            updated.append((saturate(coefficient_i + floor_shift(product_i, shift), COEFFICIENT_BITS),
-                            saturate(coefficient_q + floor_shift(product_q, shift), COEFFICIENT_BITS)))
+            updated.append((saturate(coefficient_i + round_shift(product_i, shift), COEFFICIENT_BITS),
+                            saturate(coefficient_q + round_shift(product_q, shift), COEFFICIENT_BITS)))
         self.coefficients = updated
         return True
 
@@ -273,7 +288,7 @@ class Lane:
             return
         index = self.refresh_index
         coefficient_i, coefficient_q = coefficients_read[index]
-        self.snapshot[self.gain_current * 16 + index] = (filter_value(coefficient_i), filter_value(coefficient_q))
+        self.snapshot[self.gain_current * 16 + index] = (snapshot_value(coefficient_i), snapshot_value(coefficient_q))
 
         mask = 1 << self.gain_current
         if self.first_pass and index == 0:
@@ -292,8 +307,8 @@ class Lane:
         else:
             ratio = min(0xFFFF, (self.config.gain[gain] * self.config.inv_gain[self.gain_current]) >> 12)
             self.coefficients = [
-                (saturate(floor_shift(filter_value(coefficient_i) * ratio, 4), COEFFICIENT_BITS),
-                 saturate(floor_shift(filter_value(coefficient_q) * ratio, 4), COEFFICIENT_BITS))
+                (saturate(floor_shift(snapshot_value(coefficient_i) * ratio, 4), COEFFICIENT_BITS),
+                 saturate(floor_shift(snapshot_value(coefficient_q) * ratio, 4), COEFFICIENT_BITS))
                 for coefficient_i, coefficient_q in coefficients_read]
             self.switches.append((self.sample_count, self.gain_current, gain, "rescale"))
         self.gain_current = gain

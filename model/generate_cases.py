@@ -193,7 +193,7 @@ def case_gain_steps():
     the step registers at their reset values. Even lanes start high and odd
     lanes low, so every step is taken once by rescale and once by restore."""
     count = 4800
-    delays = (0, 0, 9, 40, 0, 130, 255, 3)
+    delays = (0, 7, 9, 40, 0, 13, 25, 3)
     pairs = ((0, 3), (0, 3), (0, 2), (0, 2), (1, 3), (1, 3), (0, 3), (0, 3))
     lanes = []
     for lane, (delay, (high, low)) in enumerate(zip(delays, pairs)):

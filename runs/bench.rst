@@ -202,3 +202,74 @@ identical runs, both under that load. ring, reset_sweep and release are made
 of ring accesses of about 330 ns each, every one of which checks something,
 so they were left as they are. Coverage and gate-level simulation were not
 run on the new bench.
+
+------------------------------------
+6. Gain steps of 12 and 18 dB
+------------------------------------
+
+After a gain step of 12 dB or more down, with the step registers at their
+reset values, the input-referred residual did not come back within 1 dB, and
+at the low gain it kept rising. The restore run now adds the gain_steps case
+(AGAVE-SIC Specification, section 5.9): a white full-scale reference, 12-tap
+leakage channels, uniform receiver noise 45 dB below the leakage, gain states
+at 0, -6, -12 and -18 dB and states of 1,600 samples, so that steps of 12 and
+18 dB are taken down and up, by rescale and by restore. Every switch whose
+state lasts long enough is judged from the model's RECONVERGE_LAST, which the
+polled reads must show, and from the cleaned samples (a 64-sample block within
+1 dB inside 1,024 samples, and the last 512 samples of the state within 1 dB).
+
+With the arithmetic unchanged the restore run failed (commit a2ff048, lane
+configuration)::
+
+    ERROR 208945.000 ns: case gain_steps lane 0: the switch at sample 1600 from state 0 to 3 sets no RECONVERGE_LAST within 1024 samples
+    ERROR 208945.000 ns: case gain_steps lane 0: the last 512 samples of the state entered at sample 1600 hold the residual 5.38 dB above its level before the switch
+    BENCH FAIL 12 errors in run restore
+
+The cause was the floored LMS step. Each step was biased by half an LSB of
+c24 against the gradient, so LMS settled with a standing error correlated with
+the reference. That error is fixed in rx units, so referred to the input it
+grew by 6 dB of power for every 6 dB of step down. The 16-bit filter
+coefficient added a coarse quantization of the small coefficients of a low
+gain state, and the floored error and average biased the residual monitor.
+The step is now rounded half up, with its rounding bit as the carry of the
+coefficient add, the filter takes 18 bits of each coefficient (Q4.13), the
+monitor scales the error at the middle of its LSB, and its average is rounded
+(AGAVE-SIC Specification, sections 5.1, 5.4, 5.5 and 5.9).
+
+The figures of each judged switch are given in the following table, before
+the mend and after it. The level is that of the last 512 samples of the new
+state against the 512 samples before the switch. Lanes 5 and 6 ran at DELAY
+130 and 255 before and at 13 and 25 after, because at the larger delays they
+had not converged before their first switch. The figures after come from
+``signoff run signoff/agave_lane.toml --only lock,design,bench`` on the
+mended sources.
+
+====  ======  =========  ==================  ==================  ==========  ==========
+Lane  Sample  States     RECONVERGE_LAST     RECONVERGE_LAST     Level (dB)  Level (dB)
+                         before              after               before      after
+====  ======  =========  ==================  ==================  ==========  ==========
+0     1600    0 to 3     not set             320                 +5.38       +0.44
+0     3200    3 to 0     64                  64                  -4.98       -0.16
+1     1600    3 to 0     64                  128                 -5.46       -0.30
+1     3200    0 to 3     not set             64                  +4.42       +0.13
+2     1600    0 to 2     256                 128                 +1.85       +0.08
+2     3200    2 to 0     64                  64                  -1.94       -0.14
+3     1600    2 to 0     64                  64                  -1.71       +0.07
+3     3200    0 to 2     192                 64                  +1.75       -0.10
+4     1600    1 to 3     448                 64                  +4.37       +0.03
+4     3200    3 to 1     64                  64                  -4.58       -0.06
+5     1600    3 to 1     64                  128                 -5.15       -0.47
+5     3200    1 to 3     not set             256                 +4.50       +0.47
+6     1600    0 to 3     64                  64                  -3.71       +0.13
+6     3200    3 to 0     64                  64                  -5.73       -0.35
+7     1600    3 to 0     64                  192                 -4.95       -0.01
+7     3200    0 to 3     896                 128                 +4.32       +0.18
+====  ======  =========  ==================  ==================  ==========  ==========
+
+The bench figures after the mend are sample_cycles 18, restore_cycles 22 and
+reconverge_samples 384, the last from the restore case's 6 dB steps (lane 6,
+the switch at sample 1500). The largest RECONVERGE_LAST of the gain_steps case
+is 320. The restore run now takes about twice its simulated time, and the
+lane's runs took 87 s in all on the loaded machine, against the 40 s that
+keeps gate-level simulation and mutants quick. Mutants, coverage and
+gate-level simulation were not run on the mended sources.

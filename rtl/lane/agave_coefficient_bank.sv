@@ -10,8 +10,8 @@ module agave_coefficient_bank #(
     input  logic               clear,
 
     input  logic [3:0]         filter_tap,
-    output logic signed [15:0] filter_i,
-    output logic signed [15:0] filter_q,
+    output logic signed [17:0] filter_i,
+    output logic signed [17:0] filter_q,
 
     input  logic [3:0]         update_tap,
     output logic signed [23:0] update_i,
@@ -22,7 +22,9 @@ module agave_coefficient_bank #(
     input  logic signed [23:0] old_i,
     input  logic signed [23:0] old_q,
     input  logic signed [24:0] delta_i,
-    input  logic signed [24:0] delta_q
+    input  logic signed [24:0] delta_q,
+    input  logic               round_i,
+    input  logic               round_q
 );
 
     localparam logic signed [25:0] MAXIMUM = 26'sd8388607;
@@ -40,8 +42,10 @@ module agave_coefficient_bank #(
     logic signed [23:0] next_i;
     logic signed [23:0] next_q;
 
-    assign sum_i = 26'(old_i) + 26'(delta_i);
-    assign sum_q = 26'(old_q) + 26'(delta_q);
+    // The rounding bit of the step enters as the adder's carry, so rounding
+    // adds no stage to the one-cycle add and saturate.
+    assign sum_i = 26'(old_i) + 26'(delta_i) + 26'(round_i);
+    assign sum_q = 26'(old_q) + 26'(delta_q) + 26'(round_q);
 
     always_comb begin
         if (clear) begin
@@ -100,8 +104,8 @@ module agave_coefficient_bank #(
     //  Read ports
     // -------------------------------------------------------------------------
 
-    assign filter_i = coefficient_i[filter_tap][23:8];
-    assign filter_q = coefficient_q[filter_tap][23:8];
+    assign filter_i = coefficient_i[filter_tap][23:6];
+    assign filter_q = coefficient_q[filter_tap][23:6];
     assign update_i = coefficient_i[update_tap];
     assign update_q = coefficient_q[update_tap];
 

@@ -369,8 +369,8 @@ module agave_engine #(
         .update_q  (update_x_q)
     );
 
-    logic signed [15:0] coefficient_i;
-    logic signed [15:0] coefficient_q;
+    logic signed [17:0] coefficient_i;
+    logic signed [17:0] coefficient_q;
     logic [3:0]         update_read_tap;
     logic signed [23:0] update_read_i;
     logic signed [23:0] update_read_q;
@@ -380,6 +380,8 @@ module agave_engine #(
     logic signed [23:0] write_old_q;
     logic signed [24:0] write_delta_i;
     logic signed [24:0] write_delta_q;
+    logic               write_round_i;
+    logic               write_round_q;
 
     agave_coefficient_bank #(
         .TAPS (TAPS)
@@ -398,15 +400,17 @@ module agave_engine #(
         .old_i       (write_old_i),
         .old_q       (write_old_q),
         .delta_i     (write_delta_i),
-        .delta_q     (write_delta_q)
+        .delta_q     (write_delta_q),
+        .round_i     (write_round_i),
+        .round_q     (write_round_q)
     );
 
     // -------------------------------------------------------------------------
     //  Filter multiplier and accumulator
     // -------------------------------------------------------------------------
 
-    logic signed [15:0] filter_a_i;
-    logic signed [15:0] filter_a_q;
+    logic signed [17:0] filter_a_i;
+    logic signed [17:0] filter_a_q;
     logic signed [11:0] filter_b_i;
     logic signed [11:0] filter_b_q;
     logic [2:0]         filter_valid;
@@ -432,11 +436,11 @@ module agave_engine #(
         end
     end
 
-    logic signed [28:0] filter_product_i;
-    logic signed [28:0] filter_product_q;
+    logic signed [30:0] filter_product_i;
+    logic signed [30:0] filter_product_q;
 
     agave_complex_multiplier #(
-        .A_WIDTH     (16),
+        .A_WIDTH     (18),
         .B_WIDTH     (12),
         .B_LOW_WIDTH (6)
     ) u_filter_multiplier (
@@ -450,19 +454,19 @@ module agave_engine #(
         .product_q (filter_product_q)
     );
 
-    logic signed [32:0] estimate_i;
-    logic signed [32:0] estimate_q;
+    logic signed [34:0] estimate_i;
+    logic signed [34:0] estimate_q;
     logic               estimate_valid;
-    logic signed [32:0] accumulate_base_i;
-    logic signed [32:0] accumulate_base_q;
+    logic signed [34:0] accumulate_base_i;
+    logic signed [34:0] accumulate_base_q;
 
-    assign accumulate_base_i = filter_first[2] ? 33'sd0 : estimate_i;
-    assign accumulate_base_q = filter_first[2] ? 33'sd0 : estimate_q;
+    assign accumulate_base_i = filter_first[2] ? 35'sd0 : estimate_i;
+    assign accumulate_base_q = filter_first[2] ? 35'sd0 : estimate_q;
 
     always_ff @(posedge clk) begin
         if (filter_valid[2]) begin
-            estimate_i <= accumulate_base_i + 33'(filter_product_i);
-            estimate_q <= accumulate_base_q + 33'(filter_product_q);
+            estimate_i <= accumulate_base_i + 35'(filter_product_i);
+            estimate_q <= accumulate_base_q + 35'(filter_product_q);
         end
     end
 
@@ -545,8 +549,8 @@ module agave_engine #(
         .latch_gain      (detect_gain),
         .latch_timestamp (sample_timestamp),
         .slot            (slot),
-        .filter_i        (coefficient_i),
-        .filter_q        (coefficient_q),
+        .filter_i        (coefficient_i[17:2]),
+        .filter_q        (coefficient_q[17:2]),
         .op_valid        (load_valid),
         .op_restore      (load_restore),
         .op_tap          (load_tap),
@@ -566,8 +570,8 @@ module agave_engine #(
 
     logic               monitor_request;
     logic               monitor_square;
-    logic signed [15:0] monitor_operand_i;
-    logic signed [15:0] monitor_operand_q;
+    logic signed [16:0] monitor_operand_i;
+    logic signed [16:0] monitor_operand_q;
     logic [3:0]         monitor_gain;
     logic               monitor_grant;
     logic               scaled_valid;
@@ -760,6 +764,8 @@ module agave_engine #(
     //  Product stage
     // -------------------------------------------------------------------------
 
+    logic signed [35:0] step_wide_i;
+    logic signed [35:0] step_wide_q;
     logic signed [34:0] step_i;
     logic signed [34:0] step_q;
     logic signed [24:0] step_limited_i;
@@ -775,17 +781,19 @@ module agave_engine #(
     logic signed [23:0] restored_i;
     logic signed [23:0] restored_q;
 
-    assign step_i        = update_product_i >>> token_shift[2];
-    assign step_q        = update_product_q >>> token_shift[2];
+    assign step_wide_i   = $signed({update_product_i, 1'b0}) >>> token_shift[2];
+    assign step_wide_q   = $signed({update_product_q, 1'b0}) >>> token_shift[2];
+    assign step_i        = step_wide_i[35:1];
+    assign step_q        = step_wide_q[35:1];
     assign rescaled_i    = update_product_i >>> 4;
     assign rescaled_q    = update_product_q >>> 4;
-    assign scaled_full_i = update_product_i >>> 12;
-    assign scaled_full_q = update_product_q >>> 12;
+    assign scaled_full_i = update_product_i >>> 13;
+    assign scaled_full_q = update_product_q >>> 13;
     assign restored_i    = {snap_rdata[15:0], 8'h00};
     assign restored_q    = {snap_rdata[31:16], 8'h00};
 
     // Limiting the step to 25 bits before the add leaves sat24(c + step)
-    // unchanged, since c lies within 24 bits.
+    // unchanged, rounding bit included, since c lies within 24 bits.
     always_comb begin
         if (step_i > 35'sd16777215) begin
             step_limited_i = 25'sd16777215;
@@ -866,18 +874,24 @@ module agave_engine #(
                 write_old_q   <= update_read_q;
                 write_delta_i <= step_limited_i;
                 write_delta_q <= step_limited_q;
+                write_round_i <= step_wide_i[0];
+                write_round_q <= step_wide_q[0];
             end
             OP_RESCALE: begin
                 write_old_i   <= '0;
                 write_old_q   <= '0;
                 write_delta_i <= 25'(rescaled_limited_i);
                 write_delta_q <= 25'(rescaled_limited_q);
+                write_round_i <= 1'b0;
+                write_round_q <= 1'b0;
             end
             default: begin
                 write_old_i   <= '0;
                 write_old_q   <= '0;
                 write_delta_i <= 25'(restored_i);
                 write_delta_q <= 25'(restored_q);
+                write_round_i <= 1'b0;
+                write_round_q <= 1'b0;
             end
         endcase
     end

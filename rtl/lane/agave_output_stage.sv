@@ -9,8 +9,8 @@ module agave_output_stage (
     input  logic               enable,
 
     input  logic               estimate_valid,
-    input  logic signed [32:0] estimate_i,
-    input  logic signed [32:0] estimate_q,
+    input  logic signed [34:0] estimate_i,
+    input  logic signed [34:0] estimate_q,
     input  logic signed [15:0] sample_i,
     input  logic signed [15:0] sample_q,
     input  logic [3:0]         sample_gain,
@@ -42,8 +42,8 @@ module agave_output_stage (
     logic signed [31:0] cleaned_i;
     logic signed [31:0] cleaned_q;
 
-    assign difference_i = (39'(sample_i) <<< 16) - (39'(estimate_i) <<< 5);
-    assign difference_q = (39'(sample_q) <<< 16) - (39'(estimate_q) <<< 5);
+    assign difference_i = (39'(sample_i) <<< 16) - (39'(estimate_i) <<< 3);
+    assign difference_q = (39'(sample_q) <<< 16) - (39'(estimate_q) <<< 3);
 
     always_comb begin
         if (difference_i > MAXIMUM) begin

@@ -16,8 +16,8 @@ module agave_residual_monitor (
 
     output logic               request,
     output logic               request_square,
-    output logic signed [15:0] operand_i,
-    output logic signed [15:0] operand_q,
+    output logic signed [16:0] operand_i,
+    output logic signed [16:0] operand_q,
     output logic [3:0]         operand_gain,
     input  logic               grant,
 
@@ -122,12 +122,14 @@ module agave_residual_monitor (
     //  Multiplier requests
     // -------------------------------------------------------------------------
 
+    // The error is scaled at the middle of its LSB, as 2e + 1 in half LSBs,
+    // since the floored error alone reads high at a low gain.
     assign square_want     = square_valid & ~square_flagged & ~square_issued;
     assign scale_want      = scale_valid & ~scale_record.flagged & ~scale_issued & (~square_valid | square_issued);
     assign request         = square_want | scale_want;
     assign request_square  = square_want;
-    assign operand_i       = square_want ? square_i : scale_record.error_i;
-    assign operand_q       = square_want ? square_q : scale_record.error_q;
+    assign operand_i       = square_want ? 17'(square_i) : {scale_record.error_i, 1'b1};
+    assign operand_q       = square_want ? 17'(square_q) : {scale_record.error_q, 1'b1};
     assign operand_gain    = scale_record.gain;
 
     // -------------------------------------------------------------------------
@@ -242,7 +244,7 @@ module agave_residual_monitor (
                     block_length <= '0;
                 end else begin
                     if (!difference_flagged) begin
-                        residual_power <= residual_power + 32'(difference >>> 6);
+                        residual_power <= residual_power + 32'(difference >>> 6) + 32'(difference[5]);
                     end
                     if (counting) begin
                         if (count != 16'hFFFF) begin
