@@ -59,3 +59,67 @@ the tap rule (SIGNOFF PARTIAL, as every early run is).
 
 Clock tree, hold, routing, parasitics and every later stage were not run.
 The slacks use ideal clocks.
+
+--------------------------------------------
+4. Rounded LMS step and 18-bit filter
+--------------------------------------------
+
+The mend of the gain-step arithmetic (runs/bench.rst, section 6) widens the
+filter multiplier from 16 x 12 to 18 x 12 bits and the accumulator from 33 to
+35 bits, and adds the step's rounding bit as the carry of the coefficient add.
+Its cost was judged by placing the lane with ``make lane-place`` on the mended
+RTL (arith_place_1, commit 113f00f) against the same stage on the RTL before
+it (arith_place_0, commit ba07e23, a separate build of the same flow). Both
+figures are given in the following table, with ideal clocks at SS.
+
+=============================  ==============  ==============
+Figure                         arith_place_0   arith_place_1
+=============================  ==============  ==============
+synthesized cells              30,132          31,452
+synthesized area (um2)         4,086.5         4,248.2
+placed cells                   29,316          30,646
+placed cell area (um2)         4,417.2         4,582.0
+utilization                    58.5 %          60.6 %
+SLVT share                     9.5 %           12.1 %
+core_clk WNS / TNS (ps)        -24.8 / -24.8   -35.2 / -38.5
+failing core_clk endpoints     1               2
+=============================  ==============  ==============
+
+Both core_clk misses are register-to-pin outputs, which the timing ECO after
+routing repairs (``dly_wdata[3]`` before, ``dly_wdata[16]`` at -35.2 ps and
+``snap_addr[1]`` at -3.3 ps after), and neither lies in the changed logic.
+The register-to-register slacks of the arithmetic were read from each placed
+database in an OpenSTA session with placement parasitics. The worst slack
+into each group of registers is given in the following table.
+
+=======================================  ==============  ==============
+Endpoints                                arith_place_0   arith_place_1
+=======================================  ==============  ==============
+update multiplier, partial products      +12.9 ps        +27.7 ps
+filter multiplier, partial products      +20.1 ps        +30.9 ps
+coefficient registers (add, saturate)    +35.3 ps        +49.4 ps
+accumulator ``estimate``                 +41.8 ps        +28.5 ps
+output port registers ``out_i``, q       +44.9 ps        +41.1 ps
+step and operands of the coefficient     +118.5 ps       +119.0 ps
+add
+=======================================  ==============  ==============
+
+The update multiplier is unchanged, so its move of 15 ps shows how far
+synthesis and placement alone move a path. Within that spread the carry of
+the coefficient add cost nothing that can be seen. The accumulator lost about
+13 ps, because its select of the first tap drives 70 register inputs through
+two buffers (about 210 ps) before a 35-bit add, and it is now the worst path
+of the changed logic:
+
+.. code-block:: text
+
+   u_engine.filter_first[2]$_SDFF_PP0_/QN        70.3
+   place1314/Y (BUFx3_ASAP7_75t_L)              218.2
+   place1313/Y (BUFx5_ASAP7_75t_L)              326.9
+   ... 35-bit add, 15 gates ...
+   u_engine.estimate_i[33]$_DFFE_PP_/D          805.8
+   slack (MET)                                   28.5
+
+The clock tree, routing, the timing ECO and sign-off were not run on the
+mended lane, so its routed setup margin, which was +1.09 ps at SS on the
+release, is not known.

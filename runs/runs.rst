@@ -19,6 +19,8 @@ Run                 Level       Stage         WNS (ps)  TNS (ps)  Hold      Over
 ==================  ==========  ============  ========  ========  ========  ========  =====  ==========
 lane_place_1        agave_lane  placement     -5.8      -32.3     n/a       not run   n/a    4,028.1
 lane_place_2        agave_lane  placement     -6.3      -24.7     n/a       not run   n/a    4,036.9
+arith_place_0       agave_lane  placement     -24.8     -24.8     n/a       not run   n/a    4,417.2
+arith_place_1       agave_lane  placement     -35.2     -38.5     n/a       not run   n/a    4,582.0
 top_place_1         agave_top   placement     +168.6    0         n/a       0         n/a    2,907.6
 top_place_2         agave_top   placement     +187.5    0         n/a       not run   n/a    2,909.2
 lane_route_1        agave_lane  GDS           -5,004    -413,620  -137      0         pass   4,695.1
@@ -155,7 +157,7 @@ its ECO.
 The records are:
 
 - ``taps_sweep.rst``: the TAPS choice from the first lane synthesis,
-- ``lane_place.rst``: lane_place_1 and lane_place_2,
+- ``lane_place.rst``: lane_place_1, lane_place_2, and arith_place_0 and arith_place_1, the lane placed before and after the gain-step arithmetic,
 - ``top_place.rst``: top_place_1 and top_place_2,
 - ``lane_route.rst``: lane_route_1 to lane_route_9 (lane_route_10 of signoff_7, lane_route_11 of signoff_8, lane_route_12 of signoff_9, lane_route_13 of signoff_10 and lane_route_14 of signoff_11 repeat lane_route_9: their ECO repair reports and recorded sign-off figures are identical; they are recorded in ``signoff.rst``),
 - ``top_cts.rst``: the top's clock tree runs top_cts_0 to top_cts_19 (top_cts_15 is recorded with top_groute_4),
