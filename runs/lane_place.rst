@@ -120,6 +120,19 @@ of the changed logic:
    u_engine.estimate_i[33]$_DFFE_PP_/D          805.8
    slack (MET)                                   28.5
 
+The lane outline has been held since RTL freeze (``core_rows`` 299 and
+``core_sites`` 1745 in ``flow/agave_lane/setup.tcl``), so the added area
+raises the starting utilization beyond the floorplan check's margin of 0.5 %.
+``scripts/check_floorplan.tcl``, as CI runs it on each placed lane, gave::
+
+    arith_place_0   PASS utilization: 58.2 % of the core at the floorplan, target 58 %
+    arith_place_1   FAIL utilization: 60.3 % of the core at the floorplan, target 58 %
+
+Every other item of the check passed on arith_place_1, and the early sign-off
+run on it passed (constrained, sdc, exceptions, placement). The miss stands in
+``signoff/pending`` until the outline is grown by about 4 %, which also moves
+the top's floorplan.
+
 The clock tree, routing, the timing ECO and sign-off were not run on the
 mended lane, so its routed setup margin, which was +1.09 ps at SS on the
 release, is not known.
