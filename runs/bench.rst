@@ -266,6 +266,14 @@ Lane  Sample  States     RECONVERGE_LAST     RECONVERGE_LAST     Level (dB)  Lev
 7     3200    0 to 3     896                 128                 +4.32       +0.18
 ====  ======  =========  ==================  ==================  ==========  ==========
 
+Each new check was seen to fail. The three that judge the target failed on
+the arithmetic before the mend, as above. The compare of the polled reads
+failed on a copy of the case in which the first RECONVERGE_LAST of lane 0 was
+raised from 320 to 321 (``+cases=`` pointing at the copy)::
+
+    ERROR 144265.000 ns: case gain_steps lane 0: RECONVERGE_LAST 320 read between outputs 1945 and 1965, expected 321 from the switch at 1600
+    BENCH FAIL 1 errors in run restore
+
 The bench figures after the mend are sample_cycles 18, restore_cycles 22 and
 reconverge_samples 384, the last from the restore case's 6 dB steps (lane 6,
 the switch at sample 1500). The largest RECONVERGE_LAST of the gain_steps case
