@@ -279,5 +279,9 @@ reconverge_samples 384, the last from the restore case's 6 dB steps (lane 6,
 the switch at sample 1500). The largest RECONVERGE_LAST of the gain_steps case
 is 320. The restore run now takes about twice its simulated time, and the
 lane's runs took 87 s in all on the loaded machine, against the 40 s that
-keeps gate-level simulation and mutants quick. Mutants, coverage and
-gate-level simulation were not run on the mended sources.
+keeps gate-level simulation and mutants quick. On the lane configuration the
+mutants check passed with the same draws as before (28 of 30 over all
+modules, 17 of 20 in control logic; the five survivors are the changes of
+section 4, with lane 7 and 26 now drawn as 6 and 9) and the
+coverage check passed, both run on four processors. The top's mutants and
+coverage and gate-level simulation were not run on the mended sources.
