@@ -120,6 +120,14 @@ of the changed logic:
    u_engine.estimate_i[33]$_DFFE_PP_/D          805.8
    slack (MET)                                   28.5
 
+To split the cost, the mended RTL with the filter put back to 16 coefficient
+bits (rounded step and monitor kept) was synthesized in a scratch tree by the
+same script. It gave 30,310 cells and 4,110.9 um2, so the rounding and the
+monitor cost about 24 um2 (0.6 %) and the two filter bits about 137 um2
+(3.4 %). By the cell counts of the full mend against the release, most of
+the growth is in adder cells (XOR, XNOR, majority), and after placement 931
+more cells are SLVT.
+
 The lane outline has been held since RTL freeze (``core_rows`` 299 and
 ``core_sites`` 1745 in ``flow/agave_lane/setup.tcl``), so the added area
 raises the starting utilization beyond the floorplan check's margin of 0.5 %.
