@@ -97,7 +97,7 @@ set east [place_pin_row $reference_pins north [expr {$east + $group_gap}] $signa
 set east [place_pin_row $control_pins north [expr {$east + $group_gap}] $signal_pitch M5]
 set east [place_pin_row $output_pins north [expr {$east + $group_gap}] $signal_pitch M5]
 
-if {$west < $core_margin || $east > $die_width - $core_margin} {
+if {$west < $pin_margin || $east > $die_width - $pin_margin} {
     error "north edge pins span [format %.2f $west] to [format %.2f $east] um on a [format %.2f $die_width] um edge"
 }
 
@@ -106,7 +106,7 @@ if {$west < $core_margin || $east > $die_width - $core_margin} {
 # ------------------------------------------------------------------------------
 # The ring enters on the west side and leaves on the east side, at the ends
 # nearest the spine, so each hop joins neighbouring lanes across one channel.
-set ring_top [expr {$die_height - $core_margin - 0.5}]
+set ring_top [expr {$die_height - $pin_margin - 0.5}]
 place_pin_row [ports_in_order {ring_in_valid ring_in_data*}] west $ring_top $signal_pitch M4 -1
 place_pin_row [ports_in_order {ring_out_valid ring_out_data*}] east $ring_top $signal_pitch M4 -1
 

@@ -22,11 +22,14 @@ set logic_budget_ps  630
 # ------------------------------------------------------------------------------
 # The outline was sized at RTL freeze for 58 % of the synthesized cell area
 # with scan flops, in whole rows and the planned lane proportions, and is held
-# there since.
+# there since. The rounded LMS step and the 18-bit filter coefficients added
+# 4 % of cell area, so the core takes 6 rows and 30 sites of the margin and
+# stays at 58 %. The pins keep their places 1.08 um from the corners.
 set utilization      0.58
-set core_rows        299
-set core_sites       1745
-set core_margin      1.08
+set core_rows        305
+set core_sites       1775
+set core_margin      0.27
+set pin_margin       1.08
 
 # ------------------------------------------------------------------------------
 # Placement
