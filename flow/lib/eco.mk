@@ -8,7 +8,8 @@
 # The kit's clock gate conditions its CLK to GCLK arcs on ENA and SE. With
 # SE held by case analysis, OpenSTA drops them, and the scan inputs of the
 # flops behind every clock gate go untimed in shift, where sign-off times
-# them. The ECO reads a copy of the kit's Liberty without that condition.
+# them. The ECO and the shift hold repair read a copy of the kit's Liberty
+# without that condition.
 ECO_LIB_DIR := build/kit/lib_eco
 ECO_LIBS    := $(ECO_LIB_DIR)/unpacked.stamp
 
@@ -18,6 +19,8 @@ $(ECO_LIBS): $(KIT_LIBS)
 	    sed 's/^\( *\)when : "(ENA) + (!ENA \* SE)";//' $$file > $(@D)/$$(basename $$file) || exit 1; \
 	done
 	touch $@
+
+$(LANE)/5_hold.odb $(TOP)/5_hold.odb: $(ECO_LIBS)
 
 # ------------------------------------------------------------------------------
 # Sessions

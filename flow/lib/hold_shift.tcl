@@ -2,6 +2,11 @@
 # hold_shift.tcl  hold repair in scan shift
 # ==============================================================================
 
+# The kit's clock gate passes no rising edge with SE held at 1, which would
+# leave every flop behind a clock gate unclocked here and its scan input
+# without hold repair. The stage reads the ECO's copy of the Liberty, whose
+# clock gate passes both edges.
+set ::env(KIT_LIBS) build/kit/lib_eco
 source flow/lib/open.tcl
 if {[info exists ::env(BLOCK_LIBERTY)]} {
     foreach template $::env(BLOCK_LIBERTY) {
