@@ -62,8 +62,9 @@ MEASURE_FLAT := $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNE
 measure-flat: $(MEASURE_FLAT)
 	$(call measure_summary,$(MEASURE)/flat.txt)
 
-$(MEASURE)/flat/%.txt: measure-always $(KIT_LIBS)
+$(MEASURE)/flat/%.txt: measure-always $(ECO_LIBS)
 	$(call measure_session,env DESIGN=agave_top MODE=$(call measure_mode,$*) CORNER=$(call measure_corner,$*) \
+	    KIT_LIBS=$(ECO_LIB_DIR) \
 	    TOP_NETLIST=$(MEASURE_TOP_NETLIST) LANE_NETLIST=$(MEASURE_LANE_NETLIST) \
 	    TOP_SPEF=$(MEASURE_TOP_SPEF_DIR)/$(call measure_corner,$*).spef \
 	    LANE_SPEF=$(MEASURE_LANE_SPEF_DIR)/$(call measure_corner,$*).spef \
@@ -81,8 +82,9 @@ $(MEASURE)/lane/area.txt: measure-always
 	$(call measure_session,env DESIGN=agave_lane DATABASE=$(MEASURE_LANE_DATABASE) OUTPUT=$@ \
 	    $(MEASURE_OPENROAD) scripts/hold_area.tcl,$(MEASURE)/lane.txt)
 
-$(MEASURE)/lane/func_%.txt: measure-always $(KIT_LIBS)
-	$(call measure_session,env DESIGN=agave_lane MODE=func CORNER=$* LANE_NETLIST=$(MEASURE_LANE_NETLIST) \
+$(MEASURE)/lane/func_%.txt: measure-always $(ECO_LIBS)
+	$(call measure_session,env DESIGN=agave_lane MODE=func CORNER=$* KIT_LIBS=$(ECO_LIB_DIR) \
+	    LANE_NETLIST=$(MEASURE_LANE_NETLIST) \
 	    LANE_SPEF=$(MEASURE_LANE_SPEF_DIR)/$*.spef PARASITICS=$(MEASURE_PARASITICS) OUTPUT=$@ \
 	    $(MEASURE_STA) scripts/flat_timing.tcl,$(MEASURE)/lane.txt)
 

@@ -8,8 +8,8 @@
 # The kit's clock gate conditions its CLK to GCLK arcs on ENA and SE. With
 # SE held by case analysis, OpenSTA drops them, and the scan inputs of the
 # flops behind every clock gate go untimed in shift, where sign-off times
-# them. The ECO and the shift hold repair read a copy of the kit's Liberty
-# without that condition.
+# them. The ECO, the shift hold repair and flat timing read a copy of the
+# kit's Liberty without that condition.
 ECO_LIB_DIR := build/kit/lib_eco
 ECO_LIBS    := $(ECO_LIB_DIR)/unpacked.stamp
 
