@@ -229,7 +229,8 @@ include scripts/shift_exception.mk
 
 .PHONY: checks
 checks:
-	$(MAKE) -k measure check-scan-lane check-scan-top check-reset-lane check-reset-top check-floorplan-top
+	$(MAKE) -k measure check-scan-lane check-scan-top check-reset-lane check-reset-top check-floorplan-top \
+	    check-shift-exception
 
 # ------------------------------------------------------------------------------
 # Pictures of the routed levels

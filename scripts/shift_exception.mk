@@ -19,10 +19,10 @@ SHIFT_SRAM    := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
 
 check-shift-exception: check-shift-exception-lane check-shift-exception-top
 
-check-shift-exception-lane:
+check-shift-exception-lane: $(KIT_LIBS)
 	$(PYTHON) scripts/check_shift_exception.py --netlist $(SHIFT_LANE_NETLIST) --top agave_lane \
 	    --sdc constraints/agave_lane_shift.sdc --liberty $(SHIFT_LIBERTY)
 
-check-shift-exception-top:
+check-shift-exception-top: $(KIT_LIBS)
 	$(PYTHON) scripts/check_shift_exception.py --netlist $(SHIFT_TOP_NETLIST) --top agave_top \
 	    --sdc constraints/agave_top_shift.sdc --liberty $(SHIFT_LIBERTY) $(SHIFT_SRAM) $(SHIFT_LANE_VIEW)
