@@ -290,105 +290,103 @@ proc limited_list {title names} {
     return "$text\n"
 }
 
-if {$design eq "agave_top"} {
-    # Capture clock pins by instance
-    set capture_clocked [dict create]
-    set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
-    set macros [get_cells -quiet -hierarchical -filter "ref_name == fakeram7_256x32"]
-    set clock_pins [concat [all_registers -clock_pins] \
-                        [get_pins -quiet -of_objects $gates -filter "lib_pin_name == CLK"] \
-                        [get_pins -quiet -of_objects $macros -filter "name == clk"]]
-    set unclocked {}
-    foreach pin $clock_pins {
-        set name [get_full_name $pin]
-        set instance [register_cell $name]
-        set clocked [clocked $pin]
-        if {!$clocked} { lappend unclocked $name }
-        if {![dict exists $capture_clocked $instance] || !$clocked} { dict set capture_clocked $instance $clocked }
-    }
-    if {![dict size $capture_clocked]} { error "no register clock pin found" }
-
-    # Classes of every endpoint. Pins of other cells end paths only where
-    # case analysis blocks their arcs or where an output drives nothing
-    # (clock tree dummy loads, unread SRAM bits).
-    array set class_count {timed 0 hold 0 setup 0 constant 0 cut 0 unreached 0 blocked 0 unloaded 0 untimed 0}
-    set total 0
-    set untimed {}
-    foreach pin [sta::endpoints] {
-        incr total
-        if {[sta::pin_sim_logic_value $pin] in {0 1}} {
-            incr class_count(constant)
-            continue
-        }
-        set hold  [finite [get_property $pin slack_min]]
-        set setup [finite [get_property $pin slack_max]]
-        if {$hold}  { incr class_count(hold) }
-        if {$setup} { incr class_count(setup) }
-        if {$hold || $setup} {
-            incr class_count(timed)
-            continue
-        }
-        set name [get_full_name $pin]
-        set instance [register_cell $name]
-        if {[get_property $pin is_port]} {
-            set class [expr {[arrives $pin] ? "cut" : "unreached"}]
-        } elseif {[get_property $pin direction] eq "output"} {
-            set class unloaded
-        } elseif {![dict exists $capture_clocked $instance]} {
-            set class blocked
-        } elseif {![dict get $capture_clocked $instance]} {
-            set class untimed
-            lappend untimed $name
-        } else {
-            set class [expr {[arrives $pin] ? "cut" : "unreached"}]
-        }
-        incr class_count($class)
-    }
-    if {$total != [sta::endpoint_count]} { error "endpoint list holds $total of [sta::endpoint_count] endpoints" }
-
-    # A path that starts at an unclocked register or at an input without a
-    # delay reaches no endpoint, so both are checked at their start. The
-    # unconstrained endpoints of check_setup are the classes above.
-    set warnings {}
-    foreach warning [sta::check_timing_cmd 1 1 0 1 0 0 0] {
-        lappend warnings [lindex $warning 0]
-        foreach object [lrange $warning 1 end] {
-            lappend warnings "  [expr {[sta::is_object $object] ? [get_full_name $object] : $object}]"
-        }
-    }
-
-    figure untimed_endpoints [llength $untimed] 0 [expr {![llength $untimed]}]
-    figure unclocked_clock_pins [llength $unclocked] 0 [expr {![llength $unclocked]}]
-    figure check_setup_warnings [llength [lsearch -all -inline -not $warnings "  *"]] 0 [expr {![llength $warnings]}]
-    figure hold_endpoints $class_count(hold) ">0" [expr {$class_count(hold) > 0}]
-    if {$corner eq "SS"} {
-        figure setup_endpoints $class_count(setup) ">0" [expr {$class_count(setup) > 0}]
-    }
-
-    set stream [open $report a]
-    puts $stream "\nEndpoints, $design $mode $corner\n"
-    foreach {label count} [list \
-            "all"                           $total \
-            "timed"                         $class_count(timed) \
-            "  with a hold slack"           $class_count(hold) \
-            "  with a setup slack"          $class_count(setup) \
-            "cut, data arrives"             $class_count(cut) \
-            "cut, no data arrives"          $class_count(unreached) \
-            "constant"                      $class_count(constant) \
-            "other cells, arcs blocked"     $class_count(blocked) \
-            "other cells, unloaded outputs" $class_count(unloaded) \
-            "untimed"                       $class_count(untimed) \
-            "unclocked clock pins"          [llength $unclocked]] {
-        puts $stream [format "%-32s %8d" $label $count]
-    }
-    puts -nonewline $stream [limited_list "Untimed endpoints" $untimed]
-    puts -nonewline $stream [limited_list "Clock pins without both clock edges" $unclocked]
-    if {[llength $warnings]} {
-        puts $stream "\ncheck_setup\n"
-        puts $stream [join [lrange $warnings 0 99] "\n"]
-    }
-    close $stream
+# Capture clock pins by instance
+set capture_clocked [dict create]
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+set macros [get_cells -quiet -hierarchical -filter "ref_name == fakeram7_256x32"]
+set clock_pins [concat [all_registers -clock_pins] \
+                    [get_pins -quiet -of_objects $gates -filter "lib_pin_name == CLK"] \
+                    [get_pins -quiet -of_objects $macros -filter "name == clk"]]
+set unclocked {}
+foreach pin $clock_pins {
+    set name [get_full_name $pin]
+    set instance [register_cell $name]
+    set clocked [clocked $pin]
+    if {!$clocked} { lappend unclocked $name }
+    if {![dict exists $capture_clocked $instance] || !$clocked} { dict set capture_clocked $instance $clocked }
 }
+if {![dict size $capture_clocked]} { error "no register clock pin found" }
+
+# Classes of every endpoint. Pins of other cells end paths only where
+# case analysis blocks their arcs or where an output drives nothing
+# (clock tree dummy loads, unread SRAM bits).
+array set class_count {timed 0 hold 0 setup 0 constant 0 cut 0 unreached 0 blocked 0 unloaded 0 untimed 0}
+set total 0
+set untimed {}
+foreach pin [sta::endpoints] {
+    incr total
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+        incr class_count(constant)
+        continue
+    }
+    set hold  [finite [get_property $pin slack_min]]
+    set setup [finite [get_property $pin slack_max]]
+    if {$hold}  { incr class_count(hold) }
+    if {$setup} { incr class_count(setup) }
+    if {$hold || $setup} {
+        incr class_count(timed)
+        continue
+    }
+    set name [get_full_name $pin]
+    set instance [register_cell $name]
+    if {[get_property $pin is_port]} {
+        set class [expr {[arrives $pin] ? "cut" : "unreached"}]
+    } elseif {[get_property $pin direction] eq "output"} {
+        set class unloaded
+    } elseif {![dict exists $capture_clocked $instance]} {
+        set class blocked
+    } elseif {![dict get $capture_clocked $instance]} {
+        set class untimed
+        lappend untimed $name
+    } else {
+        set class [expr {[arrives $pin] ? "cut" : "unreached"}]
+    }
+    incr class_count($class)
+}
+if {$total != [sta::endpoint_count]} { error "endpoint list holds $total of [sta::endpoint_count] endpoints" }
+
+# A path that starts at an unclocked register or at an input without a
+# delay reaches no endpoint, so both are checked at their start. The
+# unconstrained endpoints of check_setup are the classes above.
+set warnings {}
+foreach warning [sta::check_timing_cmd 1 1 0 1 0 0 0] {
+    lappend warnings [lindex $warning 0]
+    foreach object [lrange $warning 1 end] {
+        lappend warnings "  [expr {[sta::is_object $object] ? [get_full_name $object] : $object}]"
+    }
+}
+
+figure untimed_endpoints [llength $untimed] 0 [expr {![llength $untimed]}]
+figure unclocked_clock_pins [llength $unclocked] 0 [expr {![llength $unclocked]}]
+figure check_setup_warnings [llength [lsearch -all -inline -not $warnings "  *"]] 0 [expr {![llength $warnings]}]
+figure hold_endpoints $class_count(hold) ">0" [expr {$class_count(hold) > 0}]
+if {$corner eq "SS"} {
+    figure setup_endpoints $class_count(setup) ">0" [expr {$class_count(setup) > 0}]
+}
+
+set stream [open $report a]
+puts $stream "\nEndpoints, $design $mode $corner\n"
+foreach {label count} [list \
+        "all"                           $total \
+        "timed"                         $class_count(timed) \
+        "  with a hold slack"           $class_count(hold) \
+        "  with a setup slack"          $class_count(setup) \
+        "cut, data arrives"             $class_count(cut) \
+        "cut, no data arrives"          $class_count(unreached) \
+        "constant"                      $class_count(constant) \
+        "other cells, arcs blocked"     $class_count(blocked) \
+        "other cells, unloaded outputs" $class_count(unloaded) \
+        "untimed"                       $class_count(untimed) \
+        "unclocked clock pins"          [llength $unclocked]] {
+    puts $stream [format "%-32s %8d" $label $count]
+}
+puts -nonewline $stream [limited_list "Untimed endpoints" $untimed]
+puts -nonewline $stream [limited_list "Clock pins without both clock edges" $unclocked]
+if {[llength $warnings]} {
+    puts $stream "\ncheck_setup\n"
+    puts $stream [join [lrange $warnings 0 99] "\n"]
+}
+close $stream
 
 # ------------------------------------------------------------------------------
 # Clock arrivals
