@@ -1,0 +1,172 @@
+=================================================
+Flat timing, shift hold and the shift cut proof
+=================================================
+
+Three of the project's own checks covered less than the specification
+states. Flat timing and the shift hold repair read the kit's stock Liberty,
+whose clock gate leaves every flop behind it unclocked in shift. Flat timing
+judged only the worst slack, so an unclocked endpoint did not fail it, and
+it judged the output bank's clock offset at SS alone. The proof of the
+shift-mode cut was run by no make target. The runs below were made on the
+ba07e23 build of the lane and top. That build stopped in the lane's timing
+ECO (``[ERROR EST-0104] inconsistent parasitics state`` in the func repair
+session), so it has no final lane and no top, and every figure here comes
+from the lane.
+
+-----------
+1. Cause
+-----------
+
+The kit's ICGx1 view gives its CLK to GCLK arcs the condition
+``when : "(ENA) + (!ENA * SE)"``. With scan_en held at 1 by the shift
+constraints, OpenSTA passes the falling clock edge through the gate but not
+the rising one, so the rising-edge flops behind it have no capture clock and
+their paths have no slack. Sign-off times them, and the timing ECO already
+read a run-time copy of the Liberty without that condition. The shift hold
+repair (``flow/lib/hold_shift.tcl``) and flat timing
+(``scripts/flat_timing.tcl``) did not.
+
+------------
+2. Changes
+------------
+
+The changes are listed in the following table.
+
+==============================  ==================================================
+File                            Change
+==============================  ==================================================
+``flow/lib/hold_shift.tcl``     reads the copy in ``build/kit/lib_eco``, which
+                                ``flow/lib/eco.mk`` now builds ahead of the stage
+``scripts/flat_timing.tcl``     reads the copy, classes every endpoint, fails on
+                                an untimed endpoint, on a clock pin without both
+                                clock edges and on a check_setup warning (no
+                                clock, no input or output delay), and judges the
+                                output bank's offset at SS, TT and FF
+``scripts/measure.mk``          passes the copy to every session
+``Makefile``                    ``make checks`` runs ``check-shift-exception``
+==============================  ==================================================
+
+An endpoint with a setup or hold slack is timed. One without a slack is cut
+when its capture clock arrives (by an exception, or because every path to it
+starts at a cut port), and untimed when it does not. Pins of other cells end
+paths only where case analysis blocks their arcs or where an output drives
+nothing, and are counted apart. A path that starts at an unclocked register
+or at an input without a delay reaches no endpoint, so both are checked at
+their start.
+
+--------------------------
+3. Shift hold repair
+--------------------------
+
+The stage was run alone on a copy of the lane's ``5_cts.odb`` (flat_checks_1),
+once with the script as it was and once with the copy. The base build's own
+routed lane shows what the stock stage left behind, in the ECO's report
+before repair:
+
+.. code-block:: text
+
+   shift  SS     hold       -51.02     -51.02        1
+   hold     -33.48  u_engine.u_coefficient_bank.coefficient_q[156]$_DFF_P_/SI from scan_in[0]   (FF)
+
+That flop sits behind a clock gate, and the stock stage never timed it. The
+stage's figures are given in the following table. Endpoints were counted in
+a session with the stage's constraints and placement parasitics.
+
+========================================  =============  =============
+Figure                                    Stock files    Copy
+========================================  =============  =============
+shift hold endpoints timed                3,209          4,719
+clock pins without both edges             1,425          0
+worst hold before repair                  -36.11 ps      -50.53 ps
+endpoints with hold violations (RSZ)      7              9
+hold buffers inserted                     22             31
+worst hold after repair                   +7.67 ps       +6.43 ps
+worst shift setup after repair            +0.09 ps       -3.89 ps
+========================================  =============  =============
+
+The repair with the copy, from the stage's log:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 9 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -50.527 | -346.291 | out_i[4]$_SDFFCE_PP1P_/SI
+       final |       0 |      31 |            0 |    +0.0% |   2.913 |   0.000 | u_engine.u_coefficient_bank.coefficient_q[156]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 31 hold buffers.
+
+The new setup miss is on ``scan_in[0]`` into the same gated flop, whose clock
+arrives 20 ps before the mean arrival that the port delay counts from
+(268.7 ps against 289.0 ps at SS, placement estimate). The path has 131 ps
+at SS after the 9,525 ps input delay and 300 ps of uncertainty, and with
+the three hold buffers now on that input it takes 135 ps. The timing ECO times shift
+at every corner and would have to mend it. That was not run.
+
+-------------------------------
+4. Endpoints of the routed lane
+-------------------------------
+
+``scripts/flat_timing.tcl`` was run alone on the lane's routed netlist with
+the ECO's extracted SPEF, in both modes at SS, TT and FF (flat_checks_2, 12
+sessions of about 60 s on one thread). With the copy every session passed.
+With the stock files the shift sessions failed at every corner:
+
+.. code-block:: text
+
+   lane_shift_SS_untimed_endpoints                    2849 0            FAIL
+   lane_shift_SS_unclocked_clock_pins                 1425 0            FAIL
+   lane_shift_SS_hold_endpoints                       3209 >0           PASS
+
+The endpoint classes in shift at SS are given in the following table. They
+were the same at TT and FF. In func both sets of files gave 9,547 timed
+endpoints (9,521 with a hold slack) and no untimed one.
+
+==============================  =============  =============
+Endpoints, shift, SS            Stock files    Copy
+==============================  =============  =============
+all                             9,669          9,669
+timed (setup and hold)          3,209          4,719
+cut, data arrives               3,247          4,695
+cut, no data arrives            241            132
+other cells, arcs blocked       1              1
+other cells, unloaded outputs   122            122
+untimed                         2,849          0
+clock pins without both edges   1,425          0
+==============================  =============  =============
+
+With the copy, 4,671 of the 4,827 cut endpoints are the D pins that the
+shift constraints cut (4,649 held scan flops and 22 first stages), 132 of
+them fed only from cut ports, and the other 156 are functional output ports.
+The blocked pin is a reset bypass gate held by scan_mode, and the unloaded
+outputs are the clock tree's dummy loads.
+
+---------------------------
+5. Proof of the shift cut
+---------------------------
+
+``check-shift-exception`` was run on the lane's placed netlist and on a
+netlist written from its routed database (flat_checks_3), since the build has
+no final netlist. Both passed, in 43 s and 47 s:
+
+.. code-block:: text
+
+   check_shift_exception: build/scratch/lane_route.v: 1 scan flop masters,
+       4649 scan flops, 4649 held, 4671 cut pins, 0 failures: PASS
+
+It failed on a copy of the placed netlist with one SE pin tied low, and on a
+missing top netlist:
+
+.. code-block:: text
+
+   FAIL adapt_enable$_SDFFE_PN1P_/SE is not held at 1 from scan_en
+   make: *** [scripts/shift_exception.mk:23: check-shift-exception-lane] Error 1
+
+----------------------
+6. Not run
+----------------------
+
+The ba07e23 build has no top, so flat timing across the levels was not run
+on it, neither with the script as it was nor with the mended one. The flat
+slack, the flat endpoint counts and the output bank's offset at SS, TT and
+FF are therefore not measured, and the proof was not run on a top netlist.
+The mended shift hold stage was not run at the top, and ``make checks`` was
+not run as a whole. The lane figures above come from the routed database
+before the timing ECO, not from a final one.
