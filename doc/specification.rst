@@ -761,8 +761,13 @@ that they replace. Swapped before the outline is sized, 4,641 scan flops bring
 the lane's cells to 4,410.8 um2, which at 58 % needs a core of 94.23 x
 80.73 um (299 rows), so the lane outline is 96.39 x 82.89 um. The die is then
 463.64 um wide and, at 2:1, 231.82 um high, with a spine of 56.05 um and
-channels of 9.98 to 10.03 um. These are the outlines routed. The regions of
-the first outline are listed in the following table.
+channels of 9.98 to 10.03 um. These are the outlines routed, and they are
+held since. The rounded update and the 18-bit filter coefficients (section
+5) bring the lane's cells with scan flops to 4,597.9 um2 (run signoff_13), so
+the core grows inside the held outline to 95.85 x 82.35 um (305 rows of 1,775
+sites) and keeps 58.3 %, with 0.27 um to the outline on each side. The lane
+pins and the M5 straps keep their places on the outline. The regions of the
+first outline are listed in the following table.
 
 =================  ============  =====================================================
 Region             Size (um)     Contents
