@@ -236,13 +236,15 @@ ci-lane-floorplan: $(LANE)/4_place.odb
 # ------------------------------------------------------------------------------
 # Every check on both levels. The lane's run goes side by side with the top's
 # flow, and the top's run follows, since it reads the lane. Each run records
-# its figures in runs/signoff.csv. The project's own checks follow the top's
-# flow, and every step runs even when one before it fails.
+# its figures in runs/signoff.csv. The project's own checks come last,
+# because flat timing reads the netlists and parasitics that the sign-off
+# runs write, and every step runs even when one before it fails.
 .PHONY: signoff signoff-lane signoff-top
 signoff:
 	$(MAKE) -k -j 2 signoff-lane top; first=$$?; \
-	$(MAKE) -k -j 2 signoff-top checks; second=$$?; \
-	exit $$(( first || second ))
+	$(MAKE) -k signoff-top; second=$$?; \
+	$(MAKE) -k checks; third=$$?; \
+	exit $$(( first || second || third ))
 
 signoff-lane: lane
 	signoff run signoff/agave_lane.toml -j 8 --record --out build/signoff/agave_lane
