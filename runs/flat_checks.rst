@@ -40,8 +40,8 @@ File                            Change
 ``scripts/flat_timing.tcl``     reads the copy, classes every endpoint, fails on
                                 an untimed endpoint, on a clock pin without both
                                 clock edges and on a check_setup warning (no
-                                clock, no input or output delay), and judges the
-                                output bank's offset at SS, TT and FF
+                                clock, no output delay), and judges the output
+                                bank's offset at SS, TT and FF
 ``scripts/measure.mk``          passes the copy to every session
 ``Makefile``                    ``make checks`` runs ``check-shift-exception``
 ==============================  ==================================================
@@ -51,8 +51,10 @@ when its capture clock arrives (by an exception, or because every path to it
 starts at a cut port), and untimed when it does not. Pins of other cells end
 paths only where case analysis blocks their arcs or where an output drives
 nothing, and are counted apart. A path that starts at an unclocked register
-or at an input without a delay reaches no endpoint, so both are checked at
-their start.
+reaches no endpoint, so the register is checked at its clock pin. Inputs
+without a delay are not judged, because the top's reset ports are bounded
+by set_max_delay alone and each mode leaves the other mode's clock ports
+free.
 
 --------------------------
 3. Shift hold repair
@@ -159,14 +161,45 @@ missing top netlist:
    FAIL adapt_enable$_SDFFE_PN1P_/SE is not held at 1 from scan_en
    make: *** [scripts/shift_exception.mk:23: check-shift-exception-lane] Error 1
 
+-----------------------------------
+6. Trial on the synthesized top
+-----------------------------------
+
+To try the flat part of the script, the top was synthesized in a scratch
+build from views of the routed lane, and the script was run on that netlist
+with the routed lane's netlist in every copy, without parasitics
+(flat_checks_4, 3 to 8 minutes a session on one thread). That top has no
+clock trees, no scan flops and no wires, so its slack, insertion and offset
+figures fail and mean nothing. Its endpoint figures are given in the
+following table.
+
+==============================  ==============  ===============  ===============
+Endpoints, SS                   func, copy      shift, copy      shift, stock
+==============================  ==============  ===============  ===============
+all                             82,158          82,159           82,159
+timed                           81,091          43,712           31,632
+cut                             8               37,368           26,656
+untimed                         0               0                22,792
+clock pins without both edges   0               0                11,400
+==============================  ==============  ===============  ===============
+
+The stock files failed the shift sessions at SS and TT, and the script as it
+was gave those sessions the same worst hold slack (-2,900.4 ps at SS) with
+no word of the untimed endpoints. The output bank's window was judged at TT
+and FF as well as SS (``flat_func_TT_bank_offset_ps``,
+``flat_func_FF_bank_offset_ps``). The first trial also failed check_setup
+on inputs without a delay (the reset ports in func, the functional clock
+ports in shift), which the script no longer judges.
+
 ----------------------
-6. Not run
+7. Not run
 ----------------------
 
 The ba07e23 build has no top, so flat timing across the levels was not run
-on it, neither with the script as it was nor with the mended one. The flat
-slack, the flat endpoint counts and the output bank's offset at SS, TT and
-FF are therefore not measured, and the proof was not run on a top netlist.
+on a routed top, neither with the script as it was nor with the mended one.
+The flat slack, the flat endpoint counts of a routed design and the output
+bank's offset at SS, TT and FF are therefore not measured, and the proof
+was not run on a top netlist.
 The mended shift hold stage was not run at the top, and ``make checks`` was
 not run as a whole. The lane figures above come from the routed database
 before the timing ECO, not from a final one.

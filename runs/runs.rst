@@ -165,7 +165,7 @@ The records are:
 - ``shift_exception.rst``: the shift cut on unselected D pins, timed on top_route_4,
 - ``flat_checks.rst``: the shift hold repair, flat timing's endpoint check and
   the shift cut proof on the lane of the ba07e23 build, flat_checks_1 to
-  flat_checks_3,
+  flat_checks_4,
 - ``lane_eco.rst``: the timing ECO stage, lane_eco_1 to lane_eco_5,
 - ``rtl_check.rst``: the lane's rtl check and the scratch runs rtl_names_1
   and rtl_names_2,
