@@ -285,3 +285,62 @@ modules, 17 of 20 in control logic; the five survivors are the changes of
 section 4, with lane 7 and 26 now drawn as 6 and 9) and the
 coverage check passed, both run on four processors. The top's mutants and
 coverage and gate-level simulation were not run on the mended sources.
+
+------------------------------------
+7. Core reset during a ring read
+------------------------------------
+
+A core reset that began while the ring side of a node waited for the core
+side's acknowledge of a read cleared the held read word before the ring side
+took it, and the ring side, which had not yet seen the reset, sent the cleared
+word as a valid read response. The reset_sweep run now ends with a read sweep
+at every node: the ID register at the top node and ``THRESHOLD`` of each lane,
+written to 0x2E6B before each read, with a minimum-length ``core_rst_n``
+started at 16 points a quarter ring_clk cycle apart across the node's
+handshake, 144 reads in all. Each answer must be op 0xC with data 0, or op 0xA
+with the register's value before or after the reset, and each node must show
+both kinds of answer.
+
+On the sources before the mend (commit 119c6b5) the run failed on 72 of the
+144 reads, eight steps of two ring_clk cycles at each node::
+
+    ERROR 325770.000 ns: read of hop 0 address 00, core_rst_n 80.0 ns after beat 0: read response with data 0000, expected a6e5 or a6e5
+    ERROR 346460.000 ns: read of hop 2 address 02, core_rst_n 120.0 ns after beat 0: read response with data 0000, expected 2e6b or 7fff
+    BENCH FAIL 72 errors in run reset_sweep
+
+The node now keeps the read word through a core reset, since the word is
+read only behind the acknowledge toggle (AGAVE-SIC Specification, section
+10). After the mend (commit fb81ccd) the sweep gave 36 refused reads and 108
+with the held value, and ``signoff run --only lock,design,bench`` passed on
+both configurations. The top's mutants check passed with 28 of 30 over all
+modules and 18 of 20 in control logic. The simulated time of reset_sweep grew
+from 323 to 428 us.
+
+---------------------------------------------
+8. Consecutive gain switches at TAPS = 16
+---------------------------------------------
+
+At TAPS of 15 and 16 the last coefficient loads of a restore or rescale fall
+in the cycles in which a gain switch in the next sample forms its gain ratio
+on the update multiplier, and the ratio took the multiplier, so the load of
+tap 14 or 15 was lost. ``make bench-taps16`` (run taps16, part of ``make
+ci``) builds the top testbench with every lane at ``TAPS`` = 16 and runs
+restores and rescales in consecutive samples, with pops 18 to 21 cycles
+apart, against the model of section 5 and the cycle rule of section 4.3.
+
+On the engine before the mend (commit 03bc785) the engine's assertion
+``fixed_operation_conflict`` fired 36 times, once at every predicted hold,
+every lane mismatched (3 to 212 samples each) and seven lanes read
+``RESTORE_MAX`` one short::
+
+    %Error: agave_engine.sv:913: Assertion failed in agave_top_tb.dut.u_lane_1.u_engine.fixed_operation_conflict: 'assert' failed.
+    ERROR 44343.168 ns: lane 1 sample 44: expected gain 5 q 00b718a0 i fd9a50c0, got gain 5 q 00b6eba0 i fd9ae4e0
+
+The ratio now keeps the multiplier and the load and every later load of the
+sequence wait one cycle, which can happen only from TAPS = 15 (AGAVE-SIC
+Specification, section 4.3). After the mend (commit 2ac3a63) the run passed
+with restore_cycles 30 and 36 held switches, seven of them on their last
+load, and the TAPS = 12 bench figures were unchanged (sample_cycles 18,
+restore_cycles 22). A Yosys induction check of the old and new reconvergence
+unit at TAPS = 12 proved all 163 equivalence points. TAPS 13 and 14 were not
+simulated, and TAPS 15 only in a build that was not kept.
