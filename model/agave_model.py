@@ -274,14 +274,15 @@ class Lane:
         if self.counting:
             self.reconverge_count = min(self.reconverge_count + 1, 0xFFFF)
 
-        # The error is taken at the middle of its LSB (2e + 1 in half LSBs) and
-        # the average is rounded. Both floors would bias the level, the first by
-        # a margin that grows with the inverse gain.
+        # The error is taken at the middle of its LSB (2e + 1) and kept in half
+        # LSBs until it is squared, and the average is rounded. A floored error,
+        # which a shift to whole LSBs gives at INV_GAIN below 2.0, or a floored
+        # average would bias the level.
         if not flagged:
             inverse = self.config.inv_gain[gain]
-            scaled_i = saturate(floor_shift((2 * error[0] + 1) * inverse, 13), 16)
-            scaled_q = saturate(floor_shift((2 * error[1] + 1) * inverse, 13), 16)
-            power = scaled_i * scaled_i + scaled_q * scaled_q
+            scaled_i = saturate(floor_shift((2 * error[0] + 1) * inverse, 12), 17)
+            scaled_q = saturate(floor_shift((2 * error[1] + 1) * inverse, 12), 17)
+            power = floor_shift(scaled_i * scaled_i + scaled_q * scaled_q, 2)
             self.power += round_shift(power - self.power, 6)
             if self.counting:
                 self.block_sum += power

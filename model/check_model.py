@@ -96,6 +96,28 @@ def check_step_rounding():
     return f"products {components} at SHIFT {shift} step {steps}"
 
 
+def check_residual_bias():
+    """Mean record power over errors of -64 to 63 against the power at the
+    middle of each error LSB. No inverse gain may read high, since a level
+    read high before a switch lets the block compare pass early."""
+    biases = []
+    for inverse in (2048, 4096, 8192, 32768):
+        lane = agave_model.Lane(LaneConfig(inv_gain=(inverse,) * agave_model.GAIN_STATES))
+        lane.counting = True
+        total = 0.0
+        errors = range(-64, 64)
+        for error in errors:
+            lane.block_sum = 0
+            lane.block_length = 0
+            lane.monitor_residual((error, -1 - error), 0, False, False)
+            middle = 2 * ((error + 0.5) * inverse / agave_model.UNITY_GAIN) ** 2
+            total += lane.block_sum - middle
+        biases.append(total / len(errors))
+    for inverse, bias in zip((2048, 4096, 8192, 32768), biases):
+        assert -0.5 <= bias <= 0.0, f"INV_GAIN {inverse}: record power {bias:+.3f} LSB^2 against the middle of the LSB"
+    return "record power against the LSB middle " + ", ".join(f"{bias:+.3f}" for bias in biases) + " LSB^2 at INV_GAIN 0.5 to 8.0"
+
+
 def check_pairing():
     reference = [(n % 2000 - 1000, 1000 - n % 1999) for n in range(600)]
     rx = [(0, 0, 8, 0)] * 600
@@ -155,8 +177,8 @@ def check_detector():
     return "flagged at or above THRESHOLD on I and Q, at 0x7FFF, 16384 and 0"
 
 
-CHECKS = (check_convergence, check_restore, check_rescale, check_step_rounding, check_pairing, check_pairing_converges, check_timing,
-          check_detector)
+CHECKS = (check_convergence, check_restore, check_rescale, check_step_rounding, check_residual_bias, check_pairing,
+          check_pairing_converges, check_timing, check_detector)
 
 
 if __name__ == "__main__":

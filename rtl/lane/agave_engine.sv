@@ -577,8 +577,8 @@ module agave_engine #(
     logic [3:0]         monitor_gain;
     logic               monitor_grant;
     logic               scaled_valid;
-    logic signed [15:0] scaled_i;
-    logic signed [15:0] scaled_q;
+    logic signed [16:0] scaled_i;
+    logic signed [16:0] scaled_q;
     logic               power_valid;
     logic [31:0]        power;
 
@@ -778,8 +778,8 @@ module agave_engine #(
     logic signed [23:0] rescaled_limited_q;
     logic signed [34:0] scaled_full_i;
     logic signed [34:0] scaled_full_q;
-    logic signed [15:0] scaled_limited_i;
-    logic signed [15:0] scaled_limited_q;
+    logic signed [16:0] scaled_limited_i;
+    logic signed [16:0] scaled_limited_q;
     logic signed [23:0] restored_i;
     logic signed [23:0] restored_q;
 
@@ -789,8 +789,8 @@ module agave_engine #(
     assign step_q        = step_wide_q[35:1];
     assign rescaled_i    = update_product_i >>> 4;
     assign rescaled_q    = update_product_q >>> 4;
-    assign scaled_full_i = update_product_i >>> 13;
-    assign scaled_full_q = update_product_q >>> 13;
+    assign scaled_full_i = update_product_i >>> 12;
+    assign scaled_full_q = update_product_q >>> 12;
     assign restored_i    = {snap_rdata[15:0], 8'h00};
     assign restored_q    = {snap_rdata[31:16], 8'h00};
 
@@ -837,22 +837,22 @@ module agave_engine #(
     end
 
     always_comb begin
-        if (scaled_full_i > 35'sd32767) begin
-            scaled_limited_i = 16'sd32767;
-        end else if (scaled_full_i < -35'sd32768) begin
-            scaled_limited_i = -16'sd32768;
+        if (scaled_full_i > 35'sd65535) begin
+            scaled_limited_i = 17'sd65535;
+        end else if (scaled_full_i < -35'sd65536) begin
+            scaled_limited_i = -17'sd65536;
         end else begin
-            scaled_limited_i = scaled_full_i[15:0];
+            scaled_limited_i = scaled_full_i[16:0];
         end
     end
 
     always_comb begin
-        if (scaled_full_q > 35'sd32767) begin
-            scaled_limited_q = 16'sd32767;
-        end else if (scaled_full_q < -35'sd32768) begin
-            scaled_limited_q = -16'sd32768;
+        if (scaled_full_q > 35'sd65535) begin
+            scaled_limited_q = 17'sd65535;
+        end else if (scaled_full_q < -35'sd65536) begin
+            scaled_limited_q = -17'sd65536;
         end else begin
-            scaled_limited_q = scaled_full_q[15:0];
+            scaled_limited_q = scaled_full_q[16:0];
         end
     end
 
@@ -903,8 +903,10 @@ module agave_engine #(
             scaled_i <= scaled_limited_i;
             scaled_q <= scaled_limited_q;
         end
+        // The scaled error is in half LSBs, so the sum of squares is shifted
+        // down by two to give LSB^2.
         if (token_kind[2] == OP_SQUARE) begin
-            power <= update_product_i[31:0];
+            power <= update_product_i[33:2];
         end
     end
 

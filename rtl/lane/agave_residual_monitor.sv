@@ -22,8 +22,8 @@ module agave_residual_monitor (
     input  logic               grant,
 
     input  logic               scaled_valid,
-    input  logic signed [15:0] scaled_i,
-    input  logic signed [15:0] scaled_q,
+    input  logic signed [16:0] scaled_i,
+    input  logic signed [16:0] scaled_q,
     input  logic               power_valid,
     input  logic [31:0]        power,
 
@@ -97,8 +97,8 @@ module agave_residual_monitor (
 
     logic               square_valid;
     logic               square_issued;
-    logic signed [15:0] square_i;
-    logic signed [15:0] square_q;
+    logic signed [16:0] square_i;
+    logic signed [16:0] square_q;
     logic               square_flagged;
     logic               square_change;
     logic               square_want;
@@ -122,14 +122,15 @@ module agave_residual_monitor (
     //  Multiplier requests
     // -------------------------------------------------------------------------
 
-    // The error is scaled at the middle of its LSB, as 2e + 1 in half LSBs,
-    // since the floored error alone reads high at a low gain.
+    // The error is scaled at the middle of its LSB, as 2e + 1, and the scaled
+    // value is kept in half LSBs. Dropping the half LSB before the square
+    // would floor the error again wherever INV_GAIN is below 2.0.
     assign square_want     = square_valid & ~square_flagged & ~square_issued;
     assign scale_want      = scale_valid & ~scale_record.flagged & ~scale_issued & (~square_valid | square_issued);
     assign request         = square_want | scale_want;
     assign request_square  = square_want;
-    assign operand_i       = square_want ? 17'(square_i) : {scale_record.error_i, 1'b1};
-    assign operand_q       = square_want ? 17'(square_q) : {scale_record.error_q, 1'b1};
+    assign operand_i       = square_want ? square_i : {scale_record.error_i, 1'b1};
+    assign operand_q       = square_want ? square_q : {scale_record.error_q, 1'b1};
     assign operand_gain    = scale_record.gain;
 
     // -------------------------------------------------------------------------
