@@ -64,9 +64,12 @@ class Timing:
 
     def busy(self, cycle, others):
         """Whether a fixed operation of another sample, given as (pop, applied,
-        change), holds the update multiplier in this cycle."""
+        change) in the order of their pops, holds the update multiplier in
+        this cycle."""
         switches = [pop for pop, _, change in others if change]
         for pop, applied, change in others:
+            if pop >= cycle:
+                break
             offset = cycle - pop
             if applied and self.first_tap <= offset <= self.last_tap:
                 return True
@@ -82,11 +85,13 @@ class Timing:
         """Cycle in which P takes each record, None for a flagged one, from
         every sample as (pop, applied, change, flagged). A record waits for
         the monitor's scale and square stages to be left by the record
-        before it, and a flagged record passes them with no multiplier cycle."""
+        before it, and a flagged record passes them with no multiplier cycle.
+        Every later sample popped before a cycle can hold it, not only the
+        next three, because a run of switches leaves one free cycle in 18."""
         taken = []
         scale_free = scale_wait = square_free = commit_free = 0
         for index, (pop, _, _, flagged) in enumerate(samples):
-            others = [sample[:3] for sample in samples[index + 1:index + 4]]
+            others = [sample[:3] for sample in samples[index + 1:]]
             cycle = max(pop + self.scale, scale_free)
             if flagged:
                 enter = max(cycle, square_free)

@@ -118,6 +118,48 @@ def check_residual_bias():
     return "record power against the LSB middle " + ", ".join(f"{bias:+.3f}" for bias in biases) + " LSB^2 at INV_GAIN 0.5 to 8.0"
 
 
+def gain_step_down(leakage_scale, seed=707, count=3200, switch=1600):
+    """An 18 dB step down (gain 1.0 to 0.125) on the gain_steps setup, with
+    uniform noise 45 dB below the leakage. Returns the leakage and the noise
+    at the lower gain state in RMS LSB, RECONVERGE_LAST, the first 64-sample
+    block within 1 dB of the level before the step, and the last 512 samples
+    against that level in dB."""
+    reference = signals.uniform_reference(count, seed)
+    channel = signals.hyperbolic_channel(seed * 16, agave_model.TAPS) * leakage_scale
+    leakage = signals.leakage(reference, channel, 0, count)
+    leakage_rms = numpy.sqrt(numpy.mean(numpy.abs(leakage) ** 2))
+    noise = signals.uniform_noise(count, seed * 16 + 8)
+    noise *= leakage_rms * 10 ** (-45 / 20) / numpy.sqrt(numpy.mean(numpy.abs(noise) ** 2))
+    states = segments(count, [(0, 0), (switch, 3)])
+    table = signals.step_gain_table()
+    lane_config = LaneConfig(ctrl=CTRL_ENABLE | CTRL_ADAPT_ENABLE | CTRL_RESTORE_ENABLE, gain=table,
+                             inv_gain=signals.step_inverse_gain_table())
+    rx = signals.rx_stream(leakage + noise, states, None, True, table)
+    outputs, lane = run_lane(lane_config, [(int(value.real), int(value.imag)) for value in reference], rx)
+
+    gains = numpy.array(table, dtype=float)[states] / agave_model.UNITY_GAIN
+    power = numpy.abs(numpy.array([i + 1j * q for _, i, q in outputs]) / 65536.0 / gains) ** 2
+    level = power[switch - 512:switch].mean()
+    blocks = [power[switch + 1 + 64 * block:switch + 65 + 64 * block].mean() for block in range(16)]
+    within = next((64 * (block + 1) for block, value in enumerate(blocks) if value <= level * 10 ** 0.1), None)
+    tail = 10 * numpy.log10(power[count - 512:].mean() / level)
+    low_noise = numpy.sqrt(numpy.mean(numpy.abs(noise) ** 2)) * table[3] / agave_model.UNITY_GAIN
+    return leakage_rms, low_noise, lane.registers()["RECONVERGE_LAST"], within, tail
+
+
+def check_gain_step_noise():
+    """The 18 dB step of the reconvergence target holds with at least 1.5 LSB
+    RMS of receiver noise at the lower gain state, and misses at 0.83 LSB."""
+    figures = []
+    for scale, holds in ((1.0, True), (0.9, True), (0.5, False)):
+        leakage_rms, low_noise, last, within, tail = gain_step_down(scale)
+        met = 0 < last <= 1024 and within is not None and tail <= 1.0
+        assert met == holds, (f"leakage {leakage_rms:.0f} LSB, noise {low_noise:.2f} LSB at the lower state: "
+                              f"RECONVERGE_LAST {last}, block within 1 dB at {within}, last 512 {tail:+.2f} dB")
+        figures.append(f"{low_noise:.2f} LSB {last} {within} {tail:+.2f} dB")
+    return "noise at 0.125, RECONVERGE_LAST, first block within 1 dB, last 512: " + "; ".join(figures)
+
+
 def check_pairing():
     reference = [(n % 2000 - 1000, 1000 - n % 1999) for n in range(600)]
     rx = [(0, 0, 8, 0)] * 600
@@ -156,11 +198,14 @@ def check_timing():
     assert not wide.busy(42, [(18, False, True), (36, False, True)])
     rated = [(spacing * index, True, False, False) for index in range(8)]
     assert timing.residual_chain(rated)[:4] == [46, 64, 82, 100]
+    switching_run = [(spacing * index, index < 6, index >= 6, index >= 6) for index in range(12)]
+    assert wide.residual_chain(switching_run)[5] == 5 * spacing + 84, wide.residual_chain(switching_run)
     narrow = agave_model.Timing(15)
     slow = [(pop, True, False, False) for pop in (0, 19, 38, 58, 79, 97, 115)]
     assert narrow.residual_chain(slow)[2] == 105, narrow.residual_chain(slow)
     return (f"RESTORE_LAST 22 with no wait, record taken at pop + 46, + 35, + {taken} after a switch; "
-            "at 16 taps a switch 19 or 20 cycles later holds the loads, RESTORE_LAST 28; "
+            "at 16 taps a switch 19 or 20 cycles later holds the loads, RESTORE_LAST 28, "
+            "and a record before a run of switches is taken at pop + 84; "
             "at 15 taps a record waits for the square of the one before it")
 
 
@@ -177,8 +222,8 @@ def check_detector():
     return "flagged at or above THRESHOLD on I and Q, at 0x7FFF, 16384 and 0"
 
 
-CHECKS = (check_convergence, check_restore, check_rescale, check_step_rounding, check_residual_bias, check_pairing,
-          check_pairing_converges, check_timing, check_detector)
+CHECKS = (check_convergence, check_restore, check_rescale, check_step_rounding, check_residual_bias, check_gain_step_noise,
+          check_pairing, check_pairing_converges, check_timing, check_detector)
 
 
 if __name__ == "__main__":

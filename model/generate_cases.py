@@ -41,7 +41,8 @@ CTRL_RUN          = CTRL_ENABLE | CTRL_ADAPT_ENABLE | CTRL_RESTORE_ENABLE
 CTRL_NO_RESTORE   = CTRL_ENABLE | CTRL_ADAPT_ENABLE
 
 STATUS_REGISTERS  = ("RECONVERGE_LAST", "SNAPSHOT_VALID", "SAMPLE_COUNT", "RESIDUAL")
-MAX_SWITCHES      = 64
+MAX_SWITCHES      = 256
+RUN_NOISE_RMS     = 1500.0
 TIMING_FIELDS     = ("output", "restore_done", "ratio", "first_tap", "last_tap", "first_load", "last_load",
                      "load_gap", "scale", "square", "commit", "readable", "symbol")
 
@@ -279,9 +280,13 @@ def alternating(first, count, states):
 
 # Gain switches in consecutive samples with the lanes built at 16 taps, restores
 # and rescales mixed. The testbench slows the rx clocks of lanes 5 to 7 over
-# samples 96 to 159, so their switches also pop 20 and 21 cycles apart.
+# samples 96 to 159, so their switches also pop 20 and 21 cycles apart. From
+# sample 256 every lane has runs of four switches after 28 adapting samples,
+# whose last record is taken only after the loads of the fourth switch. Noise
+# that no filter can cancel is added there, so that RESIDUAL moves at nearly
+# every record and a symbol start can tell the cycle in which P takes it.
 def case_taps16():
-    count = 256
+    count = 1536
     lengths = (1, 1, 1)
     switches = (
         (CTRL_RUN, 0, [(0, 0), (100, 1)] + alternating(200, 10, (0, 1))),
@@ -293,8 +298,15 @@ def case_taps16():
         (CTRL_RUN, 9, [(0, 0), (50, 1)] + alternating(103, 10, (0, 1))),
         (CTRL_NO_RESTORE, 1, [(0, 8)] + alternating(120, 8, (9, 10, 11, 10, 9, 8, 7, 6))),
     )
-    lanes = [LaneSetup(lane_config(ctrl=ctrl, delay=delay, lengths=lengths, taps=16), segments(count, changes))
-             for ctrl, delay, changes in switches]
+    lanes = []
+    for lane, (ctrl, delay, changes) in enumerate(switches):
+        settled, other = changes[-1][1], changes[-2][1]
+        changes = changes + [(start + 28 + index, (other, settled)[index % 2])
+                             for start in range(256, count, 32) for index in range(4)]
+        blocker = signals.noise(count, 7070 + lane, RUN_NOISE_RMS)
+        blocker[:256] = 0
+        lanes.append(LaneSetup(lane_config(ctrl=ctrl, delay=delay, lengths=lengths, taps=16), segments(count, changes),
+                               blocker=blocker))
     return Case("taps16", count, 707, lanes)
 
 

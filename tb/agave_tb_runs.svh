@@ -34,14 +34,19 @@
   // a chosen number of cycles after that sample's pop. The offsets sweep
   // across the cycle in which P takes the record, and SYMBOL_RESIDUAL must
   // equal the residual trace of the latest record taken by then.
-  localparam int PROBE_FIRST   = 32;
-  localparam int PROBE_SPAN    = 17;
-  localparam int PROBE_HORIZON = 40;
+  localparam int PROBE_FIRST     = 32;
+  localparam int PROBE_SPAN      = 17;
+  localparam int PROBE_HORIZON   = 40;
+  localparam int PROBE_LATER     = 5;
+  localparam int PROBE_RUN_FIRST = 80;
+  localparam int PROBE_RUN_SPAN  = 7;
 
   bit probe_stop    = 1'b0;
+  bit probe_runs    = 1'b0;
   int probe_first   = PROBE_FIRST;
   int probes_before = 0;
   int probes_after  = 0;
+  int run_probes    [8];
 
   function automatic bit residual_changes(input int lane_index, input int index);
     logic [17:0] entry;
@@ -70,10 +75,24 @@
 
       // Next sample that moves RESIDUAL, not yet out
       sample = out_seen[lane_index] + 1;
-      while (sample < out_seen[lane_index] + PROBE_HORIZON && sample + 4 <= out_expected[lane_index] &&
+      while (sample < out_seen[lane_index] + PROBE_HORIZON && sample + PROBE_LATER <= out_expected[lane_index] &&
              !residual_changes(lane_index, sample))
         sample++;
-      if (sample + 4 > out_expected[lane_index]) break;
+      if (sample + PROBE_LATER > out_expected[lane_index]) break;
+
+      // A record followed by four switches is taken only after the fourth
+      // switch's loads at 16 taps, so it gets a sweep of its own
+      if (probe_runs) begin
+        for (int later = sample; later < out_seen[lane_index] + PROBE_HORIZON &&
+             later + PROBE_LATER <= out_expected[lane_index]; later++) begin
+          if (residual_changes(lane_index, later) && before_switch_run_of(lane_index, later)) begin
+            sample = later;
+            offset = PROBE_RUN_FIRST + run_probes[lane_index] % PROBE_RUN_SPAN;
+            run_probes[lane_index]++;
+            break;
+          end
+        end
+      end
 
       // A lane inside a flagged burst has nothing to probe. Wait a sample, so
       // that the loop never spins without time passing.
@@ -94,9 +113,10 @@
       sym_strobe = 1'b0;
 
       ring_read(lane_index + 1, LANE_SYMBOL_RESIDUAL, value);
-      wait (out_seen[lane_index] >= sample + 4 || outputs_complete(mask) || probe_stop);
-      if (out_seen[lane_index] < sample + 4) break;
-      expected = residual_of(lane_index, taken_cycle, sample + 3, record);
+      // Every sample that can pop before the strobe must have left
+      wait (out_seen[lane_index] >= sample + PROBE_LATER || outputs_complete(mask) || probe_stop);
+      if (out_seen[lane_index] < sample + PROBE_LATER) break;
+      expected = residual_of(lane_index, taken_cycle, sample + PROBE_LATER - 1, record);
       if (record < 0) continue;
       if (value !== expected)
         fail($sformatf("lane %0d SYMBOL_RESIDUAL %h, expected %h: symbol start %0d cycles after the pop of sample %0d shows record %0d",
@@ -1266,6 +1286,7 @@
     int restore_largest;
     int held;
     int held_last;
+    int run_probe_count = 0;
     arm_watchdog(400000.0);
     power_on(100.0);
     load_case("taps16");
@@ -1281,8 +1302,17 @@
 
     // While every sample updates, a record is taken about 63 cycles after
     // its pop at 16 taps, against 46 at 12, so the probes sweep 56 to 72.
+    // A record before four switches is taken about 85 cycles after its pop.
+    // The rx streams run two samples ahead of the reference, the largest
+    // lead that the interface allows, so every restore figure includes the
+    // wait for the reference.
     probe_first = 56;
-    run_case_probed(STREAM_RATED, 0.0);
+    probe_runs  = 1'b1;
+    run_case_probed(STREAM_RATED, 2.0 * 2.0 * RX_PERIOD);
+    probe_runs  = 1'b0;
+    for (int k = 0; k < 8; k++) run_probe_count += run_probes[k];
+    $display("taps16: %0d probes of a record before four switches", run_probe_count);
+    if (run_probe_count == 0) fail("no probe fell on a record before four switches");
 
     check_case_status(case_enable[0]);
     check_restore_figures(case_enable[0], restore_largest);

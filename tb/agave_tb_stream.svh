@@ -52,6 +52,7 @@
       longint offset;
       for (int index = first; index <= last; index++) begin
         offset = cycle - pop_cycle(index);
+        if (offset <= 0) break;
         if (trace[index][16] && offset >= case_timing[TIMING_FIRST_TAP] && offset <= case_timing[TIMING_LAST_TAP])
           return 1'b1;
         if (switch_at(index) && offset == case_timing[TIMING_RATIO]) return 1'b1;
@@ -66,10 +67,11 @@
     endfunction
 
     // Cycle in which P takes the record of an unflagged sample, from the pops
-    // of the three samples after it that have left. Each record of the six
-    // before it may still hold the monitor's scale or square stage, which a
-    // flagged record passes with no multiplier cycle. The stage times follow
-    // the monitor's registers.
+    // of every later sample that has left. A run of switches leaves one free
+    // cycle in 18 at 16 taps, so a sample four or more places later can still
+    // hold the record. Each record of the six before it may still hold the
+    // monitor's scale or square stage, which a flagged record passes with no
+    // multiplier cycle. The stage times follow the monitor's registers.
     function automatic longint residual_taken(input int index);
       longint cycle;
       longint scale_cycle;
@@ -85,7 +87,7 @@
       square_free = 0;
       commit_free = 0;
       for (int record = index > 6 ? index - 6 : 0; record <= index; record++) begin
-        last  = record + 3 < out_seen[k] ? record + 3 : out_seen[k] - 1;
+        last  = out_seen[k] - 1;
         cycle = pop_cycle(record) + case_timing[TIMING_SCALE];
         if (cycle < scale_free) cycle = scale_free;
         if (!trace[record][17]) begin
@@ -110,6 +112,13 @@
         end
       end
       return 0;
+    endfunction
+
+    // An unflagged sample followed by four switches
+    function automatic bit before_switch_run(input int index);
+      if (trace[index][17]) return 1'b0;
+      for (int later = index + 1; later <= index + 4; later++) if (!switch_at(later)) return 1'b0;
+      return 1'b1;
     endfunction
 
     // RESIDUAL as it stood in a cycle, from the latest record taken by then
@@ -494,6 +503,19 @@
       5: return lane[5].threshold_cover(threshold);
       6: return lane[6].threshold_cover(threshold);
       default: return lane[7].threshold_cover(threshold);
+    endcase
+  endfunction
+
+  function automatic bit before_switch_run_of(input int lane_index, input int index);
+    case (lane_index)
+      0: return lane[0].before_switch_run(index);
+      1: return lane[1].before_switch_run(index);
+      2: return lane[2].before_switch_run(index);
+      3: return lane[3].before_switch_run(index);
+      4: return lane[4].before_switch_run(index);
+      5: return lane[5].before_switch_run(index);
+      6: return lane[6].before_switch_run(index);
+      default: return lane[7].before_switch_run(index);
     endcase
   endfunction
 

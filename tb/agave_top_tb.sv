@@ -23,7 +23,7 @@ module agave_top_tb;
   localparam real RING_RESET_MIN = 4.0 * RING_PERIOD + 0.005;
 
   localparam int MAX_SAMPLES    = 8192;
-  localparam int MAX_SWITCHES   = 64;
+  localparam int MAX_SWITCHES   = 256;
 
   // Reconvergence target of the requirements, judged from the cleaned
   // samples: a 64-sample block within 1 dB of the 512 samples before the
