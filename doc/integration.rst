@@ -380,6 +380,17 @@ restore_cycles      22        <= 72
 reconverge_samples  384       <= 1,024
 ==================  ========  =========
 
+Each lane pairs its rx and reference streams by count and starts a sample
+only when its reference sample has arrived. The restore figure therefore
+holds only while rx sample n reaches ``rxk_*`` at most two samples (32.6 ns)
+ahead of reference sample n at ``txref_*`` (AGAVE-SIC Interface
+Specification, section 2), and each further sample of rx lead adds about
+18.3 cycles to it. The transmit reference normally leads the leakage that it
+causes, so the reference stream should start first, with ``DELAY`` set lower
+by its lead in samples. The reconvergence figure holds for gain steps of up
+to 18 dB while the receiver noise at the lower gain state is at least
+1.5 LSB RMS at the rx port (AGAVE-SIC Specification, section 5.9).
+
 ------------------------------
 12. Estimates through SRAMs
 ------------------------------

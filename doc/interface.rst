@@ -63,6 +63,16 @@ which ``outk_valid`` is high. The delay from a received sample to its cleaned
 sample depends on the FIFO synchronization and the queue, so outputs are
 matched to inputs by order.
 
+A lane consumes reference sample n together with rx sample n, because the
+streams are paired by count, so it starts no rx sample before that sample's
+reference has arrived. Rx sample n must reach
+``rxk_*`` no more than two samples (32.6 ns) ahead of reference sample n at
+``txref_*``. Within this rule ``RESTORE_LAST`` stays within 72 core cycles at
+the rated rate, and every further sample of rx lead adds about 18.3 cycles to
+it (AGAVE-SIC Specification, section 17). The reference may lead by up to the
+16 samples that its FIFO holds. A reference that leads by k samples counts
+toward the alignment of the leakage, so ``DELAY`` is set k samples lower.
+
 2.1 Timing at the top ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -47,25 +47,28 @@ default of ``TAPS`` is the chosen value.
 
 The cell count of the lane for each value of ``TAPS`` is recorded in the
 following table. It was measured by the project's synthesis script (ASAP7,
-LVT with SLVT where needed) on the lane RTL of this release.
+LVT with SLVT where needed) on the lane RTL with the rounded step, the 18-bit
+filter coefficients and the residual monitor in half LSBs (run taps_sweep_2,
+``make lane-taps`` at commit 80f383f). The first sweep, on the RTL of RTL
+freeze, gave 30,127 to 30,930 cells.
 
 ====  ==========  ====================
 TAPS  Lane cells  Lane cell area (um2)
 ====  ==========  ====================
-12    30,127      4,072.5
-13    30,407      4,113.8
-14    30,749      4,165.4
-15    30,825      4,182.7
-16    30,930      4,210.1
+12    31,420      4,237.1
+13    31,589      4,274.9
+14    31,762      4,311.0
+15    31,852      4,336.7
+16    32,271      4,380.4
 ====  ==========  ====================
 
 Every value lies above 24,000, because a tap costs only about 200 cells and
-the two pipelined complex multipliers and about 4,900 flops (42 % of the
-area) dominate. ``TAPS`` is therefore set to 12, the value nearest 24,000,
-and the planned lane size is corrected to about 30,000 cells. The top's own
-content synthesizes to about 20,200 cells, so the design holds about 261,000
-placed cells in all (8 x 29,390 in the lanes and 20,446 at the top after
-placement). The locked sign-off limits carry 32,000 cells for the lane and
+the two pipelined complex multipliers and about 4,700 flops (32 % of the
+area at 12 taps) dominate. ``TAPS`` is therefore set to 12, the value nearest
+24,000, and the planned lane size is corrected to about 31,000 cells. The
+top's own content synthesizes to about 20,200 cells. Release 1.2 held about
+261,000 placed cells in all (8 x 29,390 in the lanes and 20,446 at the top
+after placement). The locked sign-off limits carry 32,000 cells for the lane and
 24,000 for the top as their planned sizes, and the size check allows 1.5 times
 these figures (48,000 and 36,000 cells).
 
@@ -134,9 +137,11 @@ output stage                cleaned sample, valid and gain tag
 ~~~~~~~~~~~~~~~~~~~
 
 The engine runs an 18-cycle schedule for each sample. Slots 0 to TAPS - 1
-handle one tap each on both multipliers, slot 16 forms the error power on the
-filter multiplier, and slot 17 holds the bookkeeping, including the snapshot
-refresh write. A schedule starts when an rx sample and a reference sample are
+handle one tap each on both multipliers, and slot 17 holds the bookkeeping,
+including the snapshot refresh write. The residual monitor scales and squares
+each error on the update multiplier, in cycles that no tap update, gain ratio
+or coefficient load takes (section 4.3), and never uses the filter
+multiplier. A schedule starts when an rx sample and a reference sample are
 both available. While both FIFOs hold data, consecutive schedules start exactly
 18 cycles apart, across gain switches as well, because a gain switch never
 stalls the engine.
@@ -178,8 +183,8 @@ and a reference sample is available.
 
 The cycles of a sample popped in cycle I are given in the following table,
 with T = ``TAPS``. L is 1 for T >= 15 and 0 otherwise, and H is 1 when the
-loads are held as described below. The last column gives the values at the
-delivered T = 12.
+loads are held by the gain ratio of the next switch, popped in cycle J, as
+described below. The last column gives the values at the delivered T = 12.
 
 ==========================================================  ===================  ===========
 Event                                                       Cycle                T = 12
@@ -187,9 +192,11 @@ Event                                                       Cycle               
 gain ratio on the update multiplier (gain change only)      I + 3                I + 3
 tap k read by the filter, and by the update if applied      I + 5 + k            I + 5 + k
 coefficient k loaded by a restore or rescale, k < 14        I + 7 + k            I + 7 + k
-coefficient k loaded by a restore or rescale, k >= 14       I + 8 + k, or        none
-                                                            I + 9 + k when held
-last restored or rescaled coefficient written               I + T + 10 + L + H   I + 22
+coefficient k loaded by a restore or rescale, k >= 14       I + 8 + k, and one   none
+                                                            cycle later for a
+                                                            load from J + 3 on
+                                                            when held
+write of the last restored or rescaled coefficient enabled  I + T + 10 + L + H   I + 22
 cleaned sample on the lane's ``out_*``, ``out_valid`` high  I + T + 9            I + 21
 cleaned sample on ``outk_*``, ``outk_valid`` high           I + T + 10           I + 22
 residual record scaled on the update multiplier (S)         first free cycle     from I + 24
@@ -203,24 +210,38 @@ The loads leave out cycle I + 21, where the gain ratio of a switch popped 18
 cycles later falls. From T = 15 the loads of taps 14 and 15 lie in cycles
 I + 22 and I + 23, where the ratio of a switch popped in J = I + 19, or at
 T = 16 also in J = I + 20, can fall as well. The ratio then keeps the update
-multiplier, and the load in that cycle and every load after it move one cycle
-later (H = 1). A sample holds the loads of only the switch before it, so a
-sequence is held at most once. Below T = 15 every load ends by I + 20 and H is
-always 0.
+multiplier in cycle J + 3, and the load in that cycle and every load after it
+move one cycle later (H = 1). With J = I + 20 only the load of tap 15 moves,
+and tap 14 stays in I + 22. A sample holds the loads of only the switch
+before it, so a sequence is held at most once. Below T = 15 every load ends
+by I + 20 and H is always 0.
 
-``RESTORE_LAST`` of a gain change is therefore (I + T + 10 + L + H) - R, which
-is 22 at T = 12 when the sample is popped in the cycle it becomes readable.
-At T = 16 it is 27, or 28 when the next sample is a switch popped 19 or 20
-cycles later. Every cycle that the sample waits in the rx FIFO adds one.
+The last event of a sequence is the cycle in which the write of its last
+coefficient is enabled. The coefficient register takes the write at the next
+edge, so the new set shows from cycle I + T + 11 + L + H.
+``RESTORE_LAST`` of a gain change is (I + T + 10 + L + H) - R, which is 22 at
+T = 12 when the sample is popped in the cycle it becomes readable. At T = 16
+it is 27, or 28 when the next sample is a switch popped 19 or 20 cycles
+later. Every cycle W = I - R that the sample waits adds one, whether it waits
+behind an earlier sample or for its own reference sample (section 17).
 
 The residual monitor uses the update multiplier only in free cycles. A cycle
 is taken by a fixed operation of another sample, popped in cycle J, in three
 cases: J + 5 to J + T + 4 when that sample applies an update, and J + 3 and
-its load cycles of the table when it is a gain change. A flagged sample leaves
-P as it is and takes no multiplier cycle. At 18 cycles per sample with no gain
-change, a record enters P in cycle I + 46 at T = 12 (I + 63 at T = 16) when
-the next sample applies an update, and in cycle I + 35 (I + 39) when it does
-not.
+its load cycles of the table when it is a gain change. The test applies to
+every later sample popped before the cycle, not only to the next few. A
+flagged sample leaves P as it is and takes no multiplier cycle. At 18 cycles
+per sample with no gain change, a record enters P in cycle I + 46 at T = 12
+(I + 63 at T = 16) when the next sample applies an update, and in cycle
+I + 35 (I + 39) when it does not.
+
+Consecutive switches at T = 16 leave one free cycle in 18 (J + 6 of each
+switch), so a record can wait behind four later samples. When the samples
+up to I apply updates 18 cycles apart and switches follow in I + 18, I + 36,
+I + 54 and I + 72, the record of sample I is scaled in I + 60. Its square
+waits for the ratio of the fourth switch (I + 75) and the last two loads of
+the third (I + 76 and I + 77), so Q is I + 78 and P takes the record in
+cycle I + 84.
 
 The monitor holds one record in its scale stage and one in its square stage,
 and a flagged record passes both with no multiplier cycle. A record therefore
@@ -430,13 +451,19 @@ therefore no refresh takes place.
 The residual is input-referred, so that a gain switch does not change its
 scale. For each sample that is not flagged::
 
-    f   = sat16(((2 * e(n) + 1) * inv_gain[g(n)]) >>> 13)    per component
-    pwr = f_i * f_i + f_q * f_q                             unsigned, at most 2^31
+    f   = sat17(((2 * e(n) + 1) * inv_gain[g(n)]) >>> 12)    per component, half LSBs
+    pwr = (f_i * f_i + f_q * f_q) >> 2                      unsigned, at most 2^31
     P   = P + rnd(pwr - P, 6)                                33-bit signed temporary
 
-The error is scaled at the middle of its LSB (2e + 1 in half LSBs), and the
-average is rounded. A floored error reads high by half an LSB per component,
-which the inverse gain magnifies, and a floored average reads low by about 32.
+The error is scaled at the middle of its LSB (2e + 1) and kept in half LSBs
+until it is squared, and the average is rounded. A floored error reads about
+0.25 LSB^2 high per component, which the inverse gain magnifies. Scaled to
+whole LSBs, f would floor the error again for every ``INV_GAIN`` below 8192
+(2.0), and at unity it would equal e. The final shift drops at most
+0.5 LSB^2 of the sum. The model check
+check_residual_bias holds the mean record power over errors of -64 to 63
+within 0.5 LSB^2 below the power at the middle of the LSB, for ``INV_GAIN``
+of 0.5 to 8.0. A floored average reads low by about 32.
 
 P is 0 at enable and is held in 32 bits. ``RESIDUAL`` reads P[31:16].
 
@@ -458,11 +485,34 @@ restarts the count.
 
 The reconvergence target of 1,024 samples holds for gain steps of up to 18 dB
 down and 18 dB up, by restore or by rescale, with ``SHIFT`` and ``LENGTH`` at
-their reset values, a white reference at full scale and receiver noise 45 dB
-below the leakage. The step is limited because a step down raises the
+their reset values, a white reference at full scale, and receiver noise of at
+least 1.5 LSB RMS (complex, at the rx port) in the lower of the two gain
+states. The step and the noise are limited because a step down raises the
 input-referred share of the rx rounding, of the error LSB and of the c18
-quantization by 6 dB of power for every 6 dB of step. Against the target, the
-testbench judges each switch from the cleaned samples as well. The
+quantization by 6 dB of power for every 6 dB of step. These terms are fixed
+in rx units, so they must stay small against the receiver noise at the lower
+gain. The gain_steps case has 2.45 LSB RMS there (uniform noise of 19.6 LSB
+RMS at unity gain).
+
+The limit is shown by the model check check_gain_step_noise (on the model
+arithmetic of commit 80f383f), which steps the
+gain_steps setup from gain 1.0 to 0.125 with uniform noise 45 dB below the
+leakage and the leakage scaled as in the following table.
+
+=============  =================  ===============  =================  ===============
+Leakage at     Noise at 0.125     RECONVERGE_LAST  First 64-sample    Last 512
+unity (LSB)    (LSB RMS)                           block within 1 dB  samples
+=============  =================  ===============  =================  ===============
+2,361          1.67               64               64                 +0.64 dB
+2,125          1.51               320              64                 +0.48 dB
+1,181          0.84               not reached      none in 1,024      +1.67 dB
+=============  =================  ===============  =================  ===============
+
+At 1,181 LSB the 64-sample blocks after the step stay 1.2 to 3.8 dB above the
+level before it.
+
+Against the target, the testbench judges each switch from the cleaned
+samples as well. The
 input-referred power (o / 2^16 divided by the gain of the sample's state) is
 averaged over the 512 samples before the switch. A 64-sample block after the
 switch must come within 1 dB of that level inside 1,024 samples, and the last
@@ -1029,16 +1079,23 @@ overflow       rx and reference FIFO overflow, sticky bits, stop of adaptation,
 release        ring and core resets released with a packet arriving in the release
                cycle, at several phases
 phases         DELAY 0, 255 and mid with several rx and reference clock phases,
-               rx leading and lagging, bit exact
+               rx up to six samples ahead and behind, bit exact. The case has
+               no gain change, and an rx lead above two samples lies outside
+               the restore bound.
 =============  ==================================================================
 
 The delivered lanes have TAPS = 12, and the sign-off runs build them so. A
 thirteenth run, taps16, is made by ``make bench-taps16`` on the same testbench
 with every lane built at TAPS = 16. Its case has restores and rescales in
-consecutive samples, popped 18 to 21 cycles apart. It compares every cleaned
-sample, predicts ``RESTORE_LAST`` and ``RESTORE_MAX`` with the held loads of
-section 4.3, probes the residual timing with symbol starts, and fails unless
-both a last load and an earlier one were held.
+consecutive samples, popped 18 to 21 cycles apart. From sample 256 every lane
+repeats 28 adapting samples and four switches, with added noise that keeps
+``RESIDUAL`` moving. The rx streams run two samples ahead of the reference,
+the largest lead that the AGAVE-SIC Interface Specification allows. The run
+compares every cleaned sample, predicts ``RESTORE_LAST`` and ``RESTORE_MAX``
+with the held loads of section 4.3, and probes the residual timing with
+symbol starts, aimed in part at the record before four switches. It fails
+unless both a last load and an earlier one were held and such a record was
+probed.
 
 The testbench prints three figures, which are held to the goals in the
 following table.
@@ -1050,18 +1107,29 @@ sample_cycles       core cycles between consecutive outputs of a lane whose    <
                     FIFO is not empty
 restore_cycles      core cycles from the first sample at a new gain state      <= 72
                     becoming readable in the rx FIFO (visible through the
-                    synchronized write pointer) to the last restored or
-                    rescaled coefficient written (RESTORE_MAX)
+                    synchronized write pointer) to the cycle in which the
+                    write of the last restored or rescaled coefficient is
+                    enabled (RESTORE_MAX)
 reconverge_samples  samples from a gain switch until the input-referred        <= 1,024
                     residual is within 1 dB of its level before the event
                     (RECONVERGE_LAST)
 ==================  =========================================================  ========
 
-Note that restore_cycles includes the time the sample waits behind earlier
-samples in the rx FIFO. At the rated rate at most one sample waits ahead of
-it, and each further waiting sample adds 18 cycles. A run that keeps the FIFO
-backlogged must therefore keep its bursts short enough that a gain-change
-sample has at most one sample ahead of it.
+restore_cycles is W + T + 10 + L + H of section 4.3, so the goal of 72 cycles
+leaves a wait W of 44 cycles at T = 16 and 50 at T = 12. A sample waits for
+two reasons. It waits behind an earlier sample only while samples arrive
+faster than one per 18 cycles, and at the rated rate at most one sample waits
+ahead of it. It also waits until its own reference sample is readable,
+because the streams are paired by count. The AGAVE-SIC Interface
+Specification (section 2) therefore lets rx sample n reach the top ports at
+most two samples (32.6 ns) ahead of reference sample n. That lead costs about
+2 x 18.31 = 37 cycles plus the difference between the two crossings. The
+taps16 run keeps that lead and gives restore_cycles of 66 (``make
+bench-taps16`` at commit 0e4bc82). A lead of more than about 2.4 samples at
+T = 16, or 2.7 at T = 12, breaks the goal. A run that
+keeps the rx FIFO backlogged must keep its bursts short enough that a
+gain-change sample has at most one sample ahead of it, and each further
+waiting sample adds 18 cycles.
 
 The project's own scripts cover what the sign-off command does not measure: a
 scan shift simulation through every chain, a short four-state simulation

@@ -156,7 +156,8 @@ its ECO.
 
 The records are:
 
-- ``taps_sweep.rst``: the TAPS choice from the first lane synthesis,
+- ``taps_sweep.rst``: the TAPS choice from the first lane synthesis, and
+  taps_sweep_2 on the gain-step arithmetic,
 - ``lane_place.rst``: lane_place_1, lane_place_2, and arith_place_0 and arith_place_1, the lane placed before and after the gain-step arithmetic,
 - ``top_place.rst``: top_place_1 and top_place_2,
 - ``lane_route.rst``: lane_route_1 to lane_route_9 (lane_route_10 of signoff_7, lane_route_11 of signoff_8, lane_route_12 of signoff_9, lane_route_13 of signoff_10 and lane_route_14 of signoff_11 repeat lane_route_9: their ECO repair reports and recorded sign-off figures are identical; they are recorded in ``signoff.rst``),
