@@ -11,9 +11,11 @@ review worked concrete cases through the plan for ordinary operation, for
 limits and mode changes, and for budgets, and reported only faults that it
 could show with a failing case. Findings R1 to R11 come from that review.
 Cases S1 to S5 come from the review of the later changes to the architecture,
-and C1 to C11 from the review of the clock trunks (section 3). Every R and S
-finding is fixed in the AGAVE-SIC Specification, and the sections cited below
-are sections of that document.
+S6 to S13 from a review of the later changes to the arithmetic, the cycle
+schedule and the ring node, and C1 to C11 from the review of the clock trunks
+(section 3). Every R and S finding is fixed in the AGAVE-SIC Specification,
+S6 in the AGAVE-SIC Interface Specification as well, and the sections cited
+below are sections of the Specification.
 
 The findings are listed in the following table, with the testbench run or the
 flow run that covers each of them.
@@ -122,6 +124,52 @@ flow run that covers each of them.
 |     |                                      |          | drop is checked with the opening       |                        |
 |     |                                      |          | (sections 13 and 15).                  |                        |
 +-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| S6  | With rx six samples ahead of the     | serious  | The AGAVE-SIC Interface Specification  | taps16 at a two-sample |
+|     | reference, as in the phases run,     |          | (section 2) and the integration notes  | rx lead,               |
+|     | each rx sample waits about 110       |          | let rx lead by at most two samples     | restore_cycles 66      |
+|     | cycles for its reference, so a gain  |          | (32.6 ns), and section 17 derives the  |                        |
+|     | change gives RESTORE_LAST of about   |          | 72-cycle bound from that. The phases   |                        |
+|     | 137 at TAPS = 16 and 132 at 12. No   |          | run's lead lies outside the bound.     |                        |
+|     | document limited the lead.           |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| S7  | An 18 dB step down at 1,181 LSB RMS  | serious  | Section 5.9 requires at least 1.5 LSB  | model check            |
+|     | of leakage, with noise 45 dB below,  |          | RMS of receiver noise in the lower     | check_gain_step_noise  |
+|     | stayed 1.2 to 3.8 dB above the level |          | gain state and gives the model's       |                        |
+|     | before it, and the last 512 samples  |          | figures.                               |                        |
+|     | +1.67 dB. Section 5.9 set no level.  |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| S8  | Below an INV_GAIN of 8192, ((2e + 1) | minor    | f stays in half LSBs, sat17(((2e + 1)  | model check            |
+|     | x inv) >>> 13 floored the error      |          | x inv) >>> 12), and pwr = (f_i^2 +     | check_residual_bias,   |
+|     | again (f = e at unity), so the level |          | f_q^2) >> 2 on the same 17 x 17 update | every case bit exact   |
+|     | before a step down read about 0.25   |          | multiplier with no added logic depth   |                        |
+|     | LSB^2 high per component and the     |          | (section 5.9).                         |                        |
+|     | block compare could pass early.      |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| S9  | The model and the testbench looked   | minor    | Every later sample popped before a     | model check            |
+|     | three samples ahead for a busy       |          | cycle counts (section 4.3). The taps16 | check_timing, taps16   |
+|     | update multiplier. At TAPS = 16 a    |          | case repeats the pattern and the       | (8 misses with a       |
+|     | record before four switches was      |          | testbench aims probes at it.           | three-sample look-     |
+|     | predicted in I + 81, and P takes it  |          |                                        | ahead)                 |
+|     | in I + 84.                           |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| S10 | The load row of section 4.3 moved    | minor    | The row moves every load from J + 3 on | taps16                 |
+|     | taps 14 and 15 to I + 9 + k when     |          | by one cycle (section 4.3).            |                        |
+|     | held, but with J = I + 20 at TAPS =  |          |                                        |                        |
+|     | 16 only tap 15 moves.                |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| S11 | Section 4.1 formed the error power   | minor    | Section 4.1 is corrected.              | taps16 symbol-start    |
+|     | on the filter multiplier in slot 16. |          |                                        | probes                 |
+|     | The RTL squares the record on the    |          |                                        |                        |
+|     | update multiplier in free cycles.    |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| S12 | The last restored coefficient was    | minor    | The event is the cycle in which that   | capacity, restore      |
+|     | said to be written one cycle before  |          | write is enabled, so RESTORE_LAST      |                        |
+|     | the register takes it, in cycle I +  |          | keeps its value, 22 at TAPS = 12       |                        |
+|     | T + 10 + L + H.                      |          | (sections 4.3 and 17).                 |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| S13 | The cell counts of section 2         | minor    | Measured again at 31,420 to 32,271     | taps_sweep_2           |
+|     | predated the gain-step arithmetic.   |          | cells (section 2).                     |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
 
 ---------------------
 2. Status of the runs
@@ -130,7 +178,11 @@ flow run that covers each of them.
 Every testbench run named in the table passes in the sign-off tool's bench
 check at commit c66ccb0, on the RTL and on the synthesized and routed lane
 netlists, except taps16, which is no sign-off run. It is made by ``make
-bench-taps16`` in CI, on lanes built at TAPS = 16. The placement runs lane_place_2 and top_place_2 cover R10 and R11
+bench-taps16`` in CI, on lanes built at TAPS = 16. At commit 0e4bc82 the
+bench check of both levels passes on the RTL with every run, ``make
+bench-taps16`` passes, and the model checks pass, which covers S6 to S13
+together with taps_sweep_2. The gate-level runs of that commit were not made.
+The placement runs lane_place_2 and top_place_2 cover R10 and R11
 (see the run register). R9 is covered by the flat timing run of the routed
 levels (``make measure-flat``), with the hold-buffer area of each level and the
 clock arrival of each register group, on the layouts of lane_route_3 and
