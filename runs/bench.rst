@@ -344,3 +344,48 @@ load, and the TAPS = 12 bench figures were unchanged (sample_cycles 18,
 restore_cycles 22). A Yosys induction check of the old and new reconvergence
 unit at TAPS = 12 proved all 163 equivalence points. TAPS 13 and 14 were not
 simulated, and TAPS 15 only in a build that was not kept.
+
+-----------------------------------------------
+9. Record timing before four switches
+-----------------------------------------------
+
+At TAPS = 16 a run of switches leaves one free cycle of the update multiplier
+in 18, so the residual record of the last updating sample before four
+switches is squared only after the ratio of the fourth switch and P takes it
+in I + 84. The model and the testbench looked three samples ahead and
+predicted I + 81. The taps16 case now repeats 28 adapting samples and four
+switches from sample 256, with noise that keeps ``RESIDUAL`` moving, and the
+run aims symbol-start probes at 80 to 86 cycles after the pop of the record
+before each run. The rx streams also run two samples ahead of the
+reference, the largest lead that the AGAVE-SIC Interface Specification
+allows.
+
+With the look-ahead set back to three samples (the testbench, case and RTL
+of commit 0e4bc82, with no rx lead) the run failed on eight probes::
+
+    ERROR 53815.000 ns: lane 1 SYMBOL_RESIDUAL 004a, expected 0049: symbol start 82 cycles after the pop of sample 603 shows record 603
+    ERROR 66895.000 ns: lane 7 SYMBOL_RESIDUAL 004b, expected 004a: symbol start 83 cycles after the pop of sample 1403 shows record 1403
+    BENCH FAIL 8 errors in run taps16
+
+The busy test now covers every later sample popped before a cycle (AGAVE-SIC
+Specification, section 4.3), and the probe is judged once five later samples
+have left. The runs compare as given in the following table.
+
+============================  ===============  ===============  ===============
+Figure                        Three samples,   Every sample,    Every sample,
+                              lead 0           lead 0           two-sample lead
+============================  ===============  ===============  ===============
+SYMBOL_RESIDUAL errors        8                0                0
+probes before / after record  18 / 25          26 / 17          23 / 20
+probes of a record before     28               28               28
+four switches
+restore_cycles                30               30               66
+verdict                       BENCH FAIL       BENCH PASS       BENCH PASS
+============================  ===============  ===============  ===============
+
+The first two columns use the testbench of commit 0e4bc82 with no rx lead,
+and the last is ``make bench-taps16`` at that commit. The model check
+check_timing holds the same case, 174 cycles where the three-sample model
+gave 171. The two-sample lead adds 36 cycles to restore_cycles, close to two
+sample periods of 18.31 cycles. TAPS = 12 was not run with an rx lead, and
+neither were the capacity and restore runs.

@@ -70,6 +70,13 @@ TAPS  First sweep  taps_sweep_2   Area (um2), first
 12 stays the value nearest 24,000, so ``TAPS`` is unchanged, and every value
 lies under the 32,000 cells that the locked limits carry for the lane.
 
+The same script on the RTL of commit 6627a49, before the residual monitor
+kept its scaled error in half LSBs, gave 31,604 cells and 4,256.6 um2 at
+12 taps, so that change did not grow the lane. OpenSTA on both synthesized
+netlists (SS, functional constraints, ideal clocks, no wires) met setup
+everywhere, and the registers that the change touches kept at least 426 ps
+of slack before it and 503 ps after it.
+
 --------------
 4. Not checked
 --------------
