@@ -1125,8 +1125,9 @@ Specification (section 2) therefore lets rx sample n reach the top ports at
 most two samples (32.6 ns) ahead of reference sample n. That lead costs about
 2 x 18.31 = 37 cycles plus the difference between the two crossings. The
 taps16 run keeps that lead and gives restore_cycles of 66 (``make
-bench-taps16`` at commit 0e4bc82). A lead of more than about 2.4 samples at
-T = 16, or 2.7 at T = 12, breaks the goal. A run that
+bench-taps16`` at commit 0e4bc82), and the restore and rescale runs at
+T = 12 gave 61 with it (run lead_check_1). A lead of more than about 2.4
+samples at T = 16, or 2.7 at T = 12, breaks the goal. A run that
 keeps the rx FIFO backlogged must keep its bursts short enough that a
 gain-change sample has at most one sample ahead of it, and each further
 waiting sample adds 18 cycles.

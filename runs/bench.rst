@@ -387,5 +387,12 @@ The first two columns use the testbench of commit 0e4bc82 with no rx lead,
 and the last is ``make bench-taps16`` at that commit. The model check
 check_timing holds the same case, 174 cycles where the three-sample model
 gave 171. The two-sample lead adds 36 cycles to restore_cycles, close to two
-sample periods of 18.31 cycles. TAPS = 12 was not run with an rx lead, and
-neither were the capacity and restore runs.
+sample periods of 18.31 cycles.
+
+At TAPS = 12 the same lead was tried once, in run lead_check_1, on a copy of
+the testbench of commit 84906e1 whose polled and capacity runs start rx two
+samples ahead, with the RTL and cases of that commit. The restore run (with
+gain_steps) and the rescale run each gave restore_cycles 61 and passed, which
+is 39 cycles of wait on top of the 22 without a lead. The capacity run gave
+22, so its bursts did not keep rx ahead at its switches. That copy is not
+part of the testbench.
