@@ -153,7 +153,7 @@ proc upsize_cell {name} {
 # Steps each cell of the worst path to an output port up in size, one size
 # at a time, from the port back to the launching register. A step stays only
 # where it gains setup slack and leaves hold at or above zero.
-proc upsize_port_path {pin target} {
+proc upsize_port_path {pin target {hold_floor 0}} {
     set path [lindex [find_timing_paths -path_delay max -to $pin -sort_by_slack] 0]
     set cells {}
     foreach point [get_property $path points] {
@@ -168,7 +168,7 @@ proc upsize_port_path {pin target} {
             set master [get_full_name [get_lib_cells -of_objects [get_cells $name]]]
             upsize_cell $name
             if {[get_full_name [get_lib_cells -of_objects [get_cells $name]]] eq $master} break
-            if {[reported_slack $pin setup] <= $before + 0.5 || [reported_slack $pin hold] < 0} {
+            if {[reported_slack $pin setup] <= $before + 0.5 || [reported_slack $pin hold] < $hold_floor} {
                 replace_cell [get_cells $name] [lindex [split $master /] end]
                 break
             }
@@ -182,7 +182,7 @@ proc upsize_port_path {pin target} {
         if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} fast]} continue
         set before [reported_slack $pin setup]
         replace_cell [get_cells $name] $fast
-        if {[reported_slack $pin setup] <= $before + 0.5 || [reported_slack $pin hold] < 0} {
+        if {[reported_slack $pin setup] <= $before + 0.5 || [reported_slack $pin hold] < $hold_floor} {
             replace_cell [get_cells $name] $master
         }
     }
@@ -434,6 +434,7 @@ if {$step eq "repair"} {
     # 2 ps, ref_data_q[22] of the lane of signoff_3 went from +3.8 ps at the
     # repair to -1.9 ps once routed and extracted.
     set setup_repair_target 8.0
+    set port_paths {}
     foreach failure [lsort -unique -index 1 [lsearch -all -inline -index 0 $failures setup]] {
         set pin [find_endpoint [lindex $failure 1]]
         if {$pin eq ""} continue
@@ -442,12 +443,37 @@ if {$step eq "repair"} {
         # endpoint (ring_out_valid of the lane in signoff_4), so the cells
         # of such a path are stepped up in size instead.
         if {[$pin is_top_level_port]} {
-            upsize_port_path $pin $setup_repair_target
+            lappend port_paths [list $pin 0]
+            continue
+        }
+
+        # A path from an input port runs through the hold buffers in front of
+        # its flop, and repair_setup_pin speeds them up with no regard to hold
+        # (signoff_13's lane: snap_rdata_q[11] went from -16.5 ps of setup to
+        # +83.3 ps, and to -23.4 ps of hold). Such a path is stepped up like
+        # an output port's, each step keeping hold at the level's margin or
+        # at what the endpoint had.
+        if {[llength [get_ports -quiet [lindex $failure 2]]]} {
+            lappend port_paths [list $pin [expr {min($hold_margin, [reported_slack $pin hold])}]]
             continue
         }
         for {set pass 0} {$pass < 10 && [reported_slack $pin setup] < $setup_repair_target} {incr pass} {
             rsz::repair_setup_pin $pin
         }
+
+        # What the resizer leaves short is stepped up like a port path
+        # (signoff_13's lane: u_engine.u_filter_multiplier.qq_high[23] at
+        # -3.06 ps after ten passes).
+        if {[reported_slack $pin setup] < $setup_repair_target} {
+            lappend port_paths [list $pin [expr {min($hold_margin, [reported_slack $pin hold])}]]
+        }
+    }
+
+    # The port paths come last, because the resizer stops with EST-0104 in
+    # its next repair once a cell has been replaced in a session that read
+    # extracted parasitics.
+    foreach entry $port_paths {
+        upsize_port_path {*}[linsert $entry 1 $setup_repair_target]
     }
 
     # A cell that the setup repair resized, even one put back to its old
