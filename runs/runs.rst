@@ -92,6 +92,8 @@ eco1_lane_6         agave_lane  ECO 1 route   n/a       n/a       n/a       n/a 
 eco1_lane_7         agave_lane  ECO 1 route   n/a       n/a       n/a       n/a       fail   n/a
 eco1_lane_8         agave_lane  ECO 1 route   n/a       n/a       n/a       n/a       fail   n/a
 eco1_lane_9         agave_lane  ECO 1 route   n/a       n/a       n/a       n/a       fail   n/a
+lane_route_16       agave_lane  ECO route     -28.50    -334.67   +8.78     0         n/a    n/a
+lane_route_17       agave_lane  ECO route     -6.32     -8.66     -23.03    0         n/a    n/a
 ==================  ==========  ============  ========  ========  ========  ========  =====  ==========
 
 The eco1 rows are ECO 1 (release 1.3) on signoff_11's build
@@ -112,6 +114,11 @@ and eco1_lane_9 (section 2.3) carry on from eco1_lane_6's second routing
 session with the router's rule checker as the check; their DRC column is
 sign-off's routing check (``--only routing``) on a repaired database, and
 none of them reached a lane for sign-off.
+
+lane_route_16 and lane_route_17 are the lanes of signoff_13 and signoff_14,
+the first layouts of the sources after release 1.2 (``signoff.rst``, section
+15). Their figures are the flow's own, from the routed lane before its
+timing ECO, and neither reached a sign-off run before work stopped.
 
 lane_route_15 and top_route_16 are the levels of signoff_12, a clean
 ``make signoff`` from a fresh clone of commit 9f70db6: SIGNOFF PASS at both

@@ -649,3 +649,71 @@ On a new build folder the release lane and top were built once more, by
 those of release 1.2), for eco1_lane_6 (``eco1_layout.rst``, section 2.2).
 Their final DEFs again have the MD5 sums above. No sign-off run was made
 on that build.
+
+--------------------------------------------------------------
+15. signoff_13 and signoff_14, first layouts after release 1.2
+--------------------------------------------------------------
+
+signoff_13 is ``make signoff`` from a fresh clone of commit b939aef with an
+empty build folder (started 14:21 UTC on 2026-12-27), the first layout of
+the sources after release 1.2: ECO 1's detector rule, the ring node's held
+read word, the rounded LMS step with 18-bit filter coefficients, the held
+loads at TAPS 15 and 16, the grown lane core, the shift hold repair with the
+Liberty copy and the timing ECO's EST-0104 fix. signoff_14 is the same from
+a fresh clone of commit da06ec9 (started 15:28 UTC), which adds the residual
+monitor's half-LSB scaling and the fixes of the review of these changes
+(``doc/design_review.rst``, S6 to S13). The ba07e23 build is ``make lane``
+of ECO 1's rule alone on release 1.2's sources and flow, built for the work
+on the project's checks. Its lane's timing ECO stopped with EST-0104, whose
+fix (commit bb31eb4) it then took.
+
+The lane's figures before its timing ECO are given in the following table,
+from the flow's reports (worst slack in ps at SS, and in shift hold at FF as
+well).
+
+==========================  ============  ============  ============
+Figure                      ba07e23       signoff_13    signoff_14
+==========================  ============  ============  ============
+cells with scan flops       4,425.4 um2   4,597.9 um2   4,578.8 um2
+starting utilization        58.2 %        58.3 %        58.0 %
+setup, placement            -24.8         -27.1         -22.4
+setup, clock tree           -14.1         -1.1          -14.9
+setup, global route         -1.6          -17.6         -2.5
+detailed route              4,594 s       4,295 s       3,756 s
+func setup, routed          -2.00 (4)     -28.50 (45)   -6.32 (2)
+func hold, routed           -18.55        +26.35        -23.03
+shift setup, routed         +3.39         -10.64        -1.16
+shift hold, routed, SS      -51.02        +26.35        +19.34
+shift hold, routed, FF      -33.48        +8.78         +4.44
+==========================  ============  ============  ============
+
+The shift hold repair of the ba07e23 build read the stock Liberty, so the
+scan inputs behind clock gates reached the routed lane with up to 51 ps of
+hold missing (``u_engine.u_coefficient_bank.coefficient_q[156]`` from
+``scan_in[0]``), which the timing ECO then had to mend. With the Liberty copy
+both later runs reached routing with shift hold met. signoff_13's 45
+functional setup failures at SS are input port paths (``ref_data``,
+``snap_rdata``, ``dly_rdata``) through the hold buffers in front of their
+flops, and one path of the filter multiplier::
+
+    setup  SS    -28.50  ref_data_q[21]$_DFF_P_/D from ref_data[21]
+    setup  SS    -16.49  snap_rdata_q[11]$_DFF_P_/D from snap_rdata[11]
+    setup  SS     -2.20  u_engine.u_filter_multiplier.qq_high[23]$_DFF_P_/D from u_engine.filter_b_q[11]$_DFF_P_/QN
+
+The timing ECO of commit b939aef mended the port paths with
+``repair_setup_pin``, which sped up their hold buffers and broke hold (for
+``snap_rdata_q[11]``, setup from -16.49 to +83.31 ps and hold to -23.42 ps).
+Commit 89234e8 steps such paths up cell by cell with hold held at the
+level's margin, after every call of the resizer, which stops with EST-0104
+once a cell has been replaced in the session. On signoff_13's routed lane
+its repair session ended every port path at +8.1 to +13.5 ps of setup and
++15.6 to +21.4 ps of hold. The filter multiplier path stayed at -3.06 ps: a
+``BUFx2`` drives 22 partial-product loads of ``filter_b_q[11]`` with 150 ps
+of delay, and the 18-bit filter widened that fanout.
+
+signoff_13's ECO route stopped on DRT-1231 (``u_ring_node.read_data[15]``,
+a pin without an access point), and the scripted retry routed again from
+the guides. signoff_14's timing ECO ran with the script of commit 89234e8,
+copied into its clone before the stage began, so it is not a clean run. Its
+repair session mended every failing endpoint by its own estimate but left
+16 of 19 slew violations at SS.
