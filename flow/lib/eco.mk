@@ -28,7 +28,9 @@ $(LANE)/5_hold.odb $(TOP)/5_hold.odb: $(ECO_LIBS)
 # Each report session times one mode at one corner, as sign-off does. Each
 # repair session takes one mode at every corner, and writes a database whose
 # changed nets have no wires. The routing session routes those nets, and is
-# run a second time only after DRT-1231.
+# run again only after DRT-1231, twice at most, each time with the wires of
+# every net named so far removed (signoff_13's lane met a second pin
+# without an access point in its first retry).
 ECO_MODES   := func shift
 ECO_CORNERS := SS TT FF
 
@@ -56,7 +58,9 @@ $(call eco_session,$(1),$(2),7_eco_repair_shift,\
 	$(RUN) $(1)/logs/7_eco_route.log env $(2) KIT_LIBS=$(ECO_LIB_DIR) ECO_STEP=route ECO_FROM=7_eco_placed \
 	    $(OPENROAD) flow/lib/eco.tcl || \
 	$(RUN) $(1)/logs/7_eco_route_retry.log env $(2) KIT_LIBS=$(ECO_LIB_DIR) ECO_STEP=route ECO_FROM=7_eco_placed \
-	    ECO_RETRY_LOG=$(1)/logs/7_eco_route.log $(OPENROAD) flow/lib/eco.tcl
+	    ECO_RETRY_LOG=$(1)/logs/7_eco_route.log $(OPENROAD) flow/lib/eco.tcl || \
+	$(RUN) $(1)/logs/7_eco_route_retry2.log env $(2) KIT_LIBS=$(ECO_LIB_DIR) ECO_STEP=route ECO_FROM=7_eco_placed \
+	    ECO_RETRY_LOG="$(1)/logs/7_eco_route.log $(1)/logs/7_eco_route_retry.log" $(OPENROAD) flow/lib/eco.tcl
 $(call eco_session,$(1),$(2),7_eco_extract_after,ECO_STEP=extract ECO_FROM=7_eco)
 $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(call eco_session,$(1),$(2),7_eco_after_$(mode)_$(corner),\
     ECO_STEP=report ECO_TAG=after ECO_FROM=7_eco ECO_MODE=$(mode) CORNERS=$(corner))))

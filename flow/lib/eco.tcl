@@ -660,12 +660,15 @@ set block [ord::get_db_block]
 # (escapes included); an owner named PIN is read as a port. An owner that
 # the database does not hold stops the retry.
 if {[info exists ::env(ECO_RETRY_LOG)]} {
-    set input [open $::env(ECO_RETRY_LOG)]
-    set log [read $input]
-    close $input
+    set log ""
+    foreach file $::env(ECO_RETRY_LOG) {
+        set input [open $file]
+        append log [read $input]
+        close $input
+    }
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log]
     if {![llength $pins]} {
-        error "no DRT-1231 in $::env(ECO_RETRY_LOG), so a second attempt would fail the same way"
+        error "no DRT-1231 in $::env(ECO_RETRY_LOG), so another attempt would fail the same way"
     }
     foreach {match owner term} $pins {
         if {$owner eq "PIN"} {
