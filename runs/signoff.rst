@@ -712,8 +712,17 @@ its repair session ended every port path at +8.1 to +13.5 ps of setup and
 of delay, and the 18-bit filter widened that fanout.
 
 signoff_13's ECO route stopped on DRT-1231 (``u_ring_node.read_data[15]``,
-a pin without an access point), and the scripted retry routed again from
-the guides. signoff_14's timing ECO ran with the script of commit 89234e8,
+a pin without an access point), and the scripted retry, with that net's
+wires removed, stopped on DRT-1231 at another pin after 2,211 s::
+
+    [ERROR DRT-1231] Pin u_engine.u_tap_line.entry\[219\]$_SDFF_PP0_/D does not have access point
+
+The lane therefore had no final database. ``make signoff`` of commit b939aef
+then went on to its second step, which ran the project's checks beside the
+top's rule and rebuilt the lane's ECO twice side by side, so the run was
+stopped by hand at 17:03 UTC. Commit f61f4b6 runs the checks after the
+top's sign-off run, and commit b2b6282 adds a second retry with the wires of
+every net named so far removed; that retry has not yet run. signoff_14's timing ECO ran with the script of commit 89234e8,
 copied into its clone before the stage began, so it is not a clean run. Its
 repair session mended every failing endpoint by its own estimate but left
 16 of 19 slew violations at SS.
