@@ -119,6 +119,8 @@ lane_route_16 and lane_route_17 are the lanes of signoff_13 and signoff_14,
 the first layouts of the sources after release 1.2 (``signoff.rst``, section
 15). Their figures are the flow's own, from the routed lane before its
 timing ECO, and neither reached a sign-off run before work stopped.
+lane_route_16's ECO route stopped twice on DRT-1231, and its run was
+stopped.
 
 lane_route_15 and top_route_16 are the levels of signoff_12, a clean
 ``make signoff`` from a fresh clone of commit 9f70db6: SIGNOFF PASS at both
