@@ -725,4 +725,6 @@ top's sign-off run, and commit b2b6282 adds a second retry with the wires of
 every net named so far removed; that retry has not yet run. signoff_14's timing ECO ran with the script of commit 89234e8,
 copied into its clone before the stage began, so it is not a clean run. Its
 repair session mended every failing endpoint by its own estimate but left
-16 of 19 slew violations at SS.
+16 of 19 slew violations at SS. Its ECO route was still running (186
+violations after its second iteration) when work stopped, so signoff_14
+gave no final lane either.
