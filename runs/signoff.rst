@@ -726,5 +726,5 @@ every net named so far removed; that retry has not yet run. signoff_14's timing 
 copied into its clone before the stage began, so it is not a clean run. Its
 repair session mended every failing endpoint by its own estimate but left
 16 of 19 slew violations at SS. Its ECO route was still running (186
-violations after its second iteration) when work stopped, so signoff_14
+violations after its first optimization iteration) when work stopped, so signoff_14
 gave no final lane either.
