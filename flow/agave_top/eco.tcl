@@ -203,6 +203,14 @@ proc eco_block_under {macros x1 y1 x2 y2} {
 
 proc eco_level_repair {} {
     if {$::mode ne "func"} return
+    # The slew repair's resized cells leave the resizer's parasitics
+    # inconsistent with the extracted ones, and the first insert_buffer of
+    # the hold repair behind the lanes then stops with EST-0104 (the top of
+    # signoff_15, with 30 slew violations and 9 such hold endpoints). The
+    # parasitics are estimated and read again, as after the setup repair.
+    if {$::slew_violations} {
+        read_parasitics
+    }
     eco_lane_hold
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
