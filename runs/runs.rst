@@ -94,6 +94,8 @@ eco1_lane_8         agave_lane  ECO 1 route   n/a       n/a       n/a       n/a 
 eco1_lane_9         agave_lane  ECO 1 route   n/a       n/a       n/a       n/a       fail   n/a
 lane_route_16       agave_lane  ECO route     -28.50    -334.67   +8.78     0         n/a    n/a
 lane_route_17       agave_lane  ECO route     -6.32     -8.66     -23.03    0         n/a    n/a
+eco_route_trial_1   agave_lane  ECO route     +2.29     0         +2.99     n/a       n/a    n/a
+lane_route_18       agave_lane  GDS (ECO)     +2.29     0         +2.99     0         pass   4,820.3
 ==================  ==========  ============  ========  ========  ========  ========  =====  ==========
 
 The eco1 rows are ECO 1 (release 1.3) on signoff_11's build
@@ -114,6 +116,13 @@ and eco1_lane_9 (section 2.3) carry on from eco1_lane_6's second routing
 session with the router's rule checker as the check; their DRC column is
 sign-off's routing check (``--only routing``) on a repaired database, and
 none of them reached a lane for sign-off.
+
+lane_route_18 is the lane of signoff_15, ``make signoff`` from a fresh clone
+of commit a63e68f with an empty build folder: SIGNOFF PASS (``signoff.rst``,
+section 16). It equals lane_route_17 up to the timing ECO's placed database
+(the same MD5 sums). eco_route_trial_1 is lane_route_17's ECO route run to
+its end in a scratch clone of commit a63e68f, with the flow's own figures
+after the ECO; it gave lane_route_18's ECO database.
 
 lane_route_16 and lane_route_17 are the lanes of signoff_13 and signoff_14,
 the first layouts of the sources after release 1.2 (``signoff.rst``, section

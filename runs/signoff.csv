@@ -4,19 +4,19 @@ agave_lane,bench_restore_cycles,22
 agave_lane,bench_sample_cycles,18
 agave_lane,bench_traffic_end_ns,95441
 agave_lane,bench_traffic_start_ns,28735
-agave_lane,cell_area_um2,4691.17
-agave_lane,core_area_um2,7607.19
+agave_lane,cell_area_um2,4820.25
+agave_lane,core_area_um2,7893.25
 agave_lane,die_area_um2,7989.77
-agave_lane,excepted_endpoints,5858
+agave_lane,excepted_endpoints,5887
 agave_lane,exceptions,24
-agave_lane,hold_slack_ns,0.001637
+agave_lane,hold_slack_ns,0.002993
 agave_lane,max_delays_ns,1.088
 agave_lane,period_ns,0.888
-agave_lane,power_mw,10.345
-agave_lane,setup_slack_ns,0.001088
-agave_lane,synth_cells,30358
-agave_lane,timed_endpoints,14272
-agave_lane,wire_length_um,136373
+agave_lane,power_mw,10.7037
+agave_lane,setup_slack_ns,0.002294
+agave_lane,synth_cells,31420
+agave_lane,timed_endpoints,14379
+agave_lane,wire_length_um,139652
 agave_lane_eco1,bench_reconverge_samples,384
 agave_lane_eco1,bench_restore_cycles,22
 agave_lane_eco1,bench_sample_cycles,18

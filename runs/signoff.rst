@@ -728,3 +728,104 @@ repair session mended every failing endpoint by its own estimate but left
 16 of 19 slew violations at SS. Its ECO route was still running (186
 violations after its first optimization iteration) when work stopped, so signoff_14
 gave no final lane either.
+
+------------------------------------------------
+16. signoff_15, the layout of the mended sources
+------------------------------------------------
+
+signoff_15 is ``make signoff`` from a fresh clone of commit a63e68f with an
+empty build folder (started 17:47 UTC on 2026-12-27), with no flow file
+changed during its first pass. Its lane (lane_route_18) repeats signoff_14's
+lane bit for bit up to the timing ECO: ``7_route.odb`` and
+``7_eco_placed.odb`` have signoff_14's MD5 sums, and the ECO's repair
+reports are the same. Stage times: placement 144 s, detailed route 3,301 s,
+ECO repair 133 s, ECO route 2,497 s with no DRT-1231 (four optimization
+iterations, 320, 186, 188 and 6 violations, then 0).
+
+The ECO route of signoff_14's lane, which was still running when work
+stopped, was run again to its end in a scratch clone of the same commit
+from signoff_14's ``7_eco_placed.odb`` (eco_route_trial_1). It gave the same
+``7_eco.odb`` as signoff_15 (the same MD5 sum), 55 minutes ahead of it.
+
+The lane's timing ECO, from its report (worst slack in ps from the flow's
+extraction, failing endpoints in brackets):
+
+.. code-block:: text
+
+   26 cells changed, 41 nets routed again.
+   mode   corner check     before_ps  failing     after_ps  failing
+   func   FF     hold         -18.67        8         2.99        0
+   func   SS     setup         -6.32        2         3.19        0
+   func   SS     hold         -23.03        5        18.08        0
+   func   TT     hold         -20.28        7         5.83        0
+   shift  SS     setup         -1.16        1         2.29        0
+   shift  FF     hold           4.44        0         4.66        0
+
+The slew count that the repair session gives after its repair (16 of 19
+at SS) uses placement estimates on the nets that it changed. Read from the
+extracted parasitics of the ECO's result, no pin is over the limit at any
+corner, and the sign-off run gives 305.0 ps at FF as the worst (the 19
+violations before the repair, up to 342.1 ps at FF, were the loads of one
+``BUFx10`` with 98 partial-product loads, which the repair made a
+``BUFx16f``).
+
+The lane's sign-off run:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 104 s
+   PASS  electrical   13 of 13 items passed, 103 s
+   PASS  mutants      2 of 2 items passed, 1750 s
+   SIGNOFF PASS agave_lane: 27 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults, record
+
+Its figures: setup +3.19 ps in func and +2.29 ps in shift at SS
+(``scan_in[2]`` to ``dly_wdata[11]``); hold +18.08 / +5.83 / +2.99 ps in
+func and +19.52 / +9.86 / +4.66 ps in shift at SS / TT / FF; worst slew
+305.0 ps at FF; clock slew 37.5 ps at TT; IR drop 0.27 %; power 10.70 mW;
+cell area 4,820.3 um2 and 61.5 % utilization; 14,379 timed endpoints.
+The mutant draw caught 28 of 30 over all modules and 18 of 20 in control
+logic; the survivors are 6, 9, 103 and 106, the changes that
+``runs/bench.rst`` (section 4) gives as lane 7, 26, 103 and 107. The
+earlier draw's survivor lane 105, in the ring node's held read word, is
+not among them.
+
+The lane's release run on the same build, in its own output folder
+(``signoff run signoff/agave_lane.toml --release``, started after the
+lane's sign-off run):
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS agave_lane: 28 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults
+
+The top (top_route_17) was built beside the lane's sign-off run from the
+lane's views. Before its timing ECO it met setup at every corner (+132.91
+ps at SS in func) and hold (+2.97 ps at FF, ``lane_ref_data[141]`` in both
+modes), with 30 slew violations. Its functional repair session then
+stopped::
+
+    [ERROR EST-0104] inconsistent parasitics state
+    Error: eco.tcl, 628 EST-0104
+
+The slew repair had resized five cells of the top, and the first
+``insert_buffer`` of the hold repair behind the lanes (``eco_lane_hold``,
+nine endpoints) met the resizer's parasitics in the state that EST-0104
+names, as the lane's setup repair had in the ba07e23 build. ``make -k``
+went on to the top's sign-off rule, which ran the top's timing ECO again and
+stopped the same way, and to ``make checks``, which failed for want of the
+top's final netlist, and ``make signoff`` ended with status 2
+at 20:56 UTC. The top's first pass therefore has no final database, and
+signoff_15 as one clean ``make signoff`` failed.
+
+Commit 975de82 reads the parasitics again after the slew repair, ahead of
+the hold repair behind the lanes, in the top's own ECO script. Its repair
+session then ended on a copy of the top's ``7_route.odb`` (41 cells
+changed: five resized, 27 slew split buffers and nine hold buffers). The
+clone was moved to that commit and the run went on in the same build folder
+(``make -k top``, ``make -k signoff-top``, ``make -k checks``, the steps of
+``make signoff`` after the lane). The content stamps redid the top's timing
+ECO and the stages after it and nothing else; the lane and the top up to
+its detailed route are those of the clean first pass. This second pass is
+signoff_15b.
