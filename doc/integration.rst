@@ -68,13 +68,12 @@ checks/views.txt,        read-back results                             ``make ha
 gds.txt, timing_*.txt
 =======================  ============================================  =========================
 
-Two sets of these views are written, one for each release. Release 1.2's
-stand in ``build/handoff``. Release 1.3's, from ECO 1 (section 10 on the
-detector's threshold), stand in ``build/eco1/root/build/handoff`` and are
-written by ``make handoff-eco1`` in the ECO's tree from its lane and the
-released top. ``make handoff`` writes both sets. The top's netlist, LEF,
-SPEF and constraints are the same in both. The lane's netlist and SPEF, the
-top's GDS (with the ECO's lane layout) and the top's timing models differ.
+``make handoff`` writes one set of these views, from the build's final
+databases. The views of release 1.2 are handoff_5's. ECO 1's views
+(release 1.3) were written by ``make handoff-eco1`` at commit a75ea8f, and
+that target has left the build with ECO 1's other rules. ``make handoff``
+has not been run on the current sources (signoff_15), so the figures of
+this note are release 1.2's.
 
 The flow extracts the parasitics with the kit's single rule file, so there is
 one SPEF per level. The timing models are written from the functional

@@ -191,15 +191,45 @@ and FF as well as SS (``flat_func_TT_bank_offset_ps``,
 on inputs without a delay (the reset ports in func, the functional clock
 ports in shift), which the script no longer judges.
 
-----------------------
-7. Not run
-----------------------
+----------------------------------
+7. Routed top of signoff_15b
+----------------------------------
 
-The ba07e23 build has no top, so flat timing across the levels was not run
-on a routed top, neither with the script as it was nor with the mended one.
-The flat slack, the flat endpoint counts of a routed design and the output
-bank's offset at SS, TT and FF are therefore not measured, and the proof
-was not run on a top netlist.
-The mended shift hold stage was not run at the top, and ``make checks`` was
-not run as a whole. The lane figures above come from the routed database
-before the timing ECO, not from a final one.
+``make checks`` ran on signoff_15b's build, the first routed top of the
+mended checks (``runs/signoff.rst``, section 16): flat timing of the
+top's netlist with the lane's in every copy, each level's SPEF from its
+sign-off run, in both modes at SS, TT and FF, with the Liberty copy. All
+74 figures passed. Every endpoint was timed in both modes at every corner,
+and every clock pin had both edges.
+
+==============================  =============  =============  =============
+Figure                          SS             TT             FF
+==============================  =============  =============  =============
+func hold endpoints timed       86,269         86,269         86,269
+func setup endpoints timed      86,441         n/a            n/a
+shift hold endpoints timed      43,903         43,903         43,903
+untimed endpoints, both modes   0              0              0
+unclocked clock pins            0              0              0
+flat setup, func                +7.2 ps        n/a            n/a
+flat hold, func                 +14.0 ps       +9.6 ps        +3.0 ps
+flat setup, shift               +1,755.6 ps    n/a            n/a
+flat hold, shift                +19.8 ps       +12.3 ps       +3.0 ps
+bank offset (0 +- 30 ps)        -7.0 ps        -8.8 ps        -11.0 ps
+top offset (0 +- 30 ps)         -9.0 ps        -6.9 ps        -6.5 ps
+==============================  =============  =============  =============
+
+Setup is judged at SS alone, as before. With the stock files the trial
+top of section 6 timed 31,632 shift endpoints and left 22,792 untimed, and
+release 1.2's bank offset was judged at SS alone (+3.6 ps in signoff_11).
+
+``make checks`` ran the proof of the shift cut on both final netlists of
+the same build, and both passed::
+
+    check_shift_exception: build/agave_lane/final.v: 2 scan flop masters, 4686 scan flops, 4686 held, 4708 cut pins, 0 failures: PASS
+    check_shift_exception: build/agave_top/final.v: 1 scan flop masters, 4729 scan flops, 4729 held, 4863 cut pins, 0 failures: PASS
+
+The shift hold stage with the Liberty copy ran at both levels of signoff_15,
+and both reached routing with shift hold met (the lane +4.44 ps and the top
++2.97 ps at FF before the timing ECO). The lane's figures of sections 3 to
+5 come from the ba07e23 build and were not taken again.
+

@@ -96,6 +96,7 @@ lane_route_16       agave_lane  ECO route     -28.50    -334.67   +8.78     0   
 lane_route_17       agave_lane  ECO route     -6.32     -8.66     -23.03    0         n/a    n/a
 eco_route_trial_1   agave_lane  ECO route     +2.29     0         +2.99     n/a       n/a    n/a
 lane_route_18       agave_lane  GDS (ECO)     +2.29     0         +2.99     0         pass   4,820.3
+top_route_17        agave_top   GDS (ECO)     +128.28   0         +2.98     0         pass   3,851.0
 ==================  ==========  ============  ========  ========  ========  ========  =====  ==========
 
 The eco1 rows are ECO 1 (release 1.3) on signoff_11's build
@@ -123,6 +124,9 @@ section 16). It equals lane_route_17 up to the timing ECO's placed database
 (the same MD5 sums). eco_route_trial_1 is lane_route_17's ECO route run to
 its end in a scratch clone of commit a63e68f, with the flow's own figures
 after the ECO; it gave lane_route_18's ECO database.
+top_route_17 is the top of signoff_15: its stages up to the detailed route
+come from the clean first pass, and its timing ECO and the stages after it
+from the second pass on the same build after commit 975de82 (signoff_15b).
 
 lane_route_16 and lane_route_17 are the lanes of signoff_13 and signoff_14,
 the first layouts of the sources after release 1.2 (``signoff.rst``, section
@@ -202,8 +206,8 @@ and ``agave_top_place.png``, written by the flow's picture steps
 (``flow/lib/picture.tcl``, ``flow/agave_top/picture.tcl``), and those of the
 routed lane and top are ``agave_lane_route.png`` and ``agave_top_route.png``,
 written by ``flow/lib/route_picture.tcl`` (``make pictures``) from the final
-databases of signoff_10; signoff_11's pictures, written by the same step
-from its final databases, are equal to them byte for byte.
-``signoff.csv`` holds the figures of signoff_10's recording runs of both
-levels; signoff_11's recording runs wrote the same content, and its
-release runs' record checks passed against it.
+databases of signoff_15 (lane_route_18) and signoff_15b (top_route_17).
+The placement pictures are those of signoff_10.
+``signoff.csv`` holds the figures of signoff_15's recording run of the lane
+(its release run's record check passed against it) and of signoff_15b's
+recording run of the top; the rows of the eco1 configurations are ECO 1's.

@@ -40,19 +40,19 @@ agave_top,bench_restore_cycles,22
 agave_top,bench_sample_cycles,18
 agave_top,bench_traffic_end_ns,95441
 agave_top,bench_traffic_start_ns,28735
-agave_top,cell_area_um2,3847.79
+agave_top,cell_area_um2,3851
 agave_top,core_area_um2,104423
 agave_top,die_area_um2,107483
 agave_top,excepted_endpoints,5935
 agave_top,exceptions,28
-agave_top,hold_slack_ns,0.002365
+agave_top,hold_slack_ns,0.002982
 agave_top,max_delays_ns,10.888
 agave_top,period_ns,0.888
-agave_top,power_mw,156.424
-agave_top,setup_slack_ns,0.072505
-agave_top,synth_cells,20195
+agave_top,power_mw,159.438
+agave_top,setup_slack_ns,0.128275
+agave_top,synth_cells,20210
 agave_top,timed_endpoints,18976
-agave_top,wire_length_um,401925
+agave_top,wire_length_um,392297
 agave_top_eco1,bench_reconverge_samples,384
 agave_top_eco1,bench_restore_cycles,22
 agave_top_eco1,bench_sample_cycles,18

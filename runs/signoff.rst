@@ -829,3 +829,81 @@ clone was moved to that commit and the run went on in the same build folder
 ECO and the stages after it and nothing else; the lane and the top up to
 its detailed route are those of the clean first pass. This second pass is
 signoff_15b.
+
+In signoff_15b the top's functional repair session ended as on the copy.
+Its ECO route stopped on DRT-1231 after its second optimization iteration
+(80 violations), on a pin whose net the repair had not touched::
+
+    [ERROR DRT-1231] Pin u_reference_channel_0.u_fifo.entry\[12\]\[21\]$_DFFE_PP_/SI does not have access point
+
+The scripted retry removed that net's wires (``_00470_``) and routed clean
+in 2,003 s. The top's timing ECO, from its report (worst slack in ps from
+the flow's extraction):
+
+.. code-block:: text
+
+   41 cells changed, 70 nets routed again.
+   mode   corner check     before_ps  failing     after_ps  failing
+   func   FF     hold           2.97        0         2.98        0
+   func   SS     setup        132.91        0       128.28        0
+   func   SS     hold           7.45        0        14.03        0
+   func   TT     hold           9.64        0         9.64        0
+   shift  FF     hold           2.97        0         2.98        0
+   shift  SS     hold          19.79        0        19.80        0
+
+The top's final database was written at 22:22 UTC. The wrapper that ran
+the second pass was then ended by hand, so that the project's checks could
+run beside the top's sign-off run instead of after it, to land the record
+within the session: ``make -k signoff-top`` started at 22:22, and ``make -k
+checks`` at 22:32, once the sign-off run had written the final netlist and
+the parasitics that flat timing reads. The top's sign-off run ended at 23:12 UTC:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 547 s
+   PASS  electrical   13 of 13 items passed, 546 s
+   PASS  clocks       16 of 16 items passed, 815 s
+   PASS  ir           2 of 2 items passed, 1285 s
+   PASS  mutants      2 of 2 items passed, 2636 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS agave_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+   faults, record
+
+Its figures: setup +128.28 ps at SS
+(``u_reference_channel_4.u_fifo.rd_binary[1]`` to ``lane_ref_data[104]``);
+hold +14.03 / +9.64 / +2.98 ps in func and +19.80 / +12.33 / +2.98 ps in
+shift at SS / TT / FF, the FF figure at ``lane_ref_data[141]`` in both
+modes; worst slew 298.8 ps at SS; clock slew 31.2 ps at TT; static IR drop
+1.81 % on VDD and 1.40 % on VSS, at the root buffer of a launch trunk
+(``clkbuf_0_core_launch_3_net``); power 159.44 mW; cell area 3,851.0 um2;
+18,976 timed endpoints. The mutant draw caught 28 of 30 over all modules
+and 18 of 20 in control logic, with the survivors 8, 27, 97 and 107 of
+``runs/bench.rst``, section 4. The recording run wrote the top's rows of
+``runs/signoff.csv``. The top's release run was not made before work
+stopped.
+
+``make checks`` on this build ended with status 0 at 23:11 UTC, every
+figure passing:
+
+- lane (measure-lane): hold buffers 2.64 % of cell area, SLVT 10.01 %,
+  utilization 61.46 %, core_clk insertion 220.2 / 159.9 / 127.1 ps and
+  skew 20.3 / 15.0 / 12.5 ps at SS / TT / FF, rx_clk 90.8 ps and 4.8 ps at
+  SS, no untimed endpoint and no unclocked clock pin at any corner;
+- top (measure-top): hold buffers 7.43 %, SLVT 7.23 % top and 9.76 % chip,
+  channels 9.98 to 10.03 um with no logic;
+- flat timing (``runs/flat_checks.rst``, section 7): setup +7.2 ps at SS,
+  hold +14.0 / +9.6 / +3.0 ps in func and +19.8 / +12.3 / +3.0 ps in shift
+  at SS / TT / FF, 86,269 functional and 43,903 shift hold endpoints timed
+  at every corner and none untimed, core_clk insertion from the top root
+  487.5 / 368.4 / 302.6 ps, skew across the levels 84.5 / 67.5 / 59.7 ps,
+  group offsets at SS: SRAM -135.2, bank -7.0, launch +10.4, top -9.0 ps,
+  and the bank at TT and FF -8.8 and -11.0 ps;
+- scan shift simulation: 8 lane chains of 585 or 586 flops, and 8 top
+  chains of 5,271 to 5,280 flops, each bit compared;
+- four-state reset simulation of both levels;
+- check-shift-exception::
+
+      check_shift_exception: build/agave_lane/final.v: 2 scan flop masters, 4686 scan flops, 4686 held, 4708 cut pins, 0 failures: PASS
+      check_shift_exception: build/agave_top/final.v: 1 scan flop masters, 4729 scan flops, 4729 held, 4863 cut pins, 0 failures: PASS
+
+- the top's floorplan check (22 passed).
