@@ -72,8 +72,9 @@ gds.txt, timing_*.txt
 databases. The views of release 1.2 are handoff_5's. ECO 1's views
 (release 1.3) were written by ``make handoff-eco1`` at commit a75ea8f, and
 that target has left the build with ECO 1's other rules. ``make handoff``
-has not been run on the current sources (signoff_15), so the figures of
-this note are release 1.2's.
+ran on signoff_15b's build of the current sources and every read-back
+passed (handoff_6, ``runs/handoff.rst``, section 7). That build is not a
+release, and the figures of this note are still release 1.2's.
 
 The flow extracts the parasitics with the kit's single rule file, so there is
 one SPEF per level. The timing models are written from the functional

@@ -181,3 +181,18 @@ Its first call stopped after the views and their checks had passed, since
 it asked the tree's make for ``handoff``, which now calls ``handoff-eco1``
 again. The rule now asks for ``handoff-views handoff-checks``, and the
 second call passed.
+
+--------------------------------
+7. handoff_6 (signoff_15b)
+--------------------------------
+
+``make handoff`` ran on signoff_15b's build (``signoff.rst``, section 16)
+after the top's sign-off run and ``make checks`` had ended, from 23:14 to
+23:20 UTC. Every read-back passed: the views (7 passed: the LEF's outline
+of 463.644 x 231.822 um, 2 supply and 941 signal pins, an unobstructed
+keep-out, and 943 pins in each Liberty view matching the LEF), the GDS (7
+passed: 8 lane and 16 SRAM placements) and the timing of both netlists in
+both modes (3 passed each). Top func setup read +128.28 ps against
+sign-off's +128.28 ps. The lane's func setup read +3.19 ps against the
+sign-off run's worst setup of +2.29 ps, which is its shift figure
+(difference +0.89 ps, inside the check's 2 ps).

@@ -97,6 +97,7 @@ lane_route_17       agave_lane  ECO route     -6.32     -8.66     -23.03    0   
 eco_route_trial_1   agave_lane  ECO route     +2.29     0         +2.99     n/a       n/a    n/a
 lane_route_18       agave_lane  GDS (ECO)     +2.29     0         +2.99     0         pass   4,820.3
 top_route_17        agave_top   GDS (ECO)     +128.28   0         +2.98     0         pass   3,851.0
+handoff_6           both        hand-off      +128.28   n/a       n/a       n/a       n/a    n/a
 ==================  ==========  ============  ========  ========  ========  ========  =====  ==========
 
 The eco1 rows are ECO 1 (release 1.3) on signoff_11's build
@@ -127,6 +128,7 @@ after the ECO; it gave lane_route_18's ECO database.
 top_route_17 is the top of signoff_15: its stages up to the detailed route
 come from the clean first pass, and its timing ECO and the stages after it
 from the second pass on the same build after commit 975de82 (signoff_15b).
+handoff_6 is ``make handoff`` on that build (``handoff.rst``, section 7).
 
 lane_route_16 and lane_route_17 are the lanes of signoff_13 and signoff_14,
 the first layouts of the sources after release 1.2 (``signoff.rst``, section
