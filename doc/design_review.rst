@@ -132,7 +132,7 @@ flow run that covers each of them.
 |     | 137 at TAPS = 16 and 132 at 12. No   |          | run's lead lies outside the bound.     |                        |
 |     | document limited the lead.           |          |                                        |                        |
 +-----+--------------------------------------+----------+----------------------------------------+------------------------+
-| S7  | An 18 dB step down at 1,181 LSB RMS  | serious  | Section 5.9 requires at least 1.5 LSB  | model check            |
+| S7  | An 18 dB step down at 1,181 LSB RMS  | serious  | Section 5.9 requires at least 2 LSB    | model check            |
 |     | of leakage, with noise 45 dB below,  |          | RMS of receiver noise in the lower     | check_gain_step_noise  |
 |     | stayed 1.2 to 3.8 dB above the level |          | gain state and gives the model's       |                        |
 |     | before it, and the last 512 samples  |          | figures.                               |                        |

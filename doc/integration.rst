@@ -389,7 +389,7 @@ Specification, section 2), and each further sample of rx lead adds about
 causes, so the reference stream should start first, with ``DELAY`` set lower
 by its lead in samples. The reconvergence figure holds for gain steps of up
 to 18 dB while the receiver noise at the lower gain state is at least
-1.5 LSB RMS at the rx port (AGAVE-SIC Specification, section 5.9).
+2 LSB RMS at the rx port (AGAVE-SIC Specification, section 5.9).
 
 ------------------------------
 12. Estimates through SRAMs

@@ -486,7 +486,7 @@ restarts the count.
 The reconvergence target of 1,024 samples holds for gain steps of up to 18 dB
 down and 18 dB up, by restore or by rescale, with ``SHIFT`` and ``LENGTH`` at
 their reset values, a white reference at full scale, and receiver noise of at
-least 1.5 LSB RMS (complex, at the rx port) in the lower of the two gain
+least 2 LSB RMS (complex, at the rx port) in the lower of the two gain
 states. The step and the noise are limited because a step down raises the
 input-referred share of the rx rounding, of the error LSB and of the c18
 quantization by 6 dB of power for every 6 dB of step. These terms are fixed
@@ -494,10 +494,18 @@ in rx units, so they must stay small against the receiver noise at the lower
 gain. The gain_steps case has 2.45 LSB RMS there (uniform noise of 19.6 LSB
 RMS at unity gain).
 
-The limit is shown by the model check check_gain_step_noise (on the model
-arithmetic of commit 80f383f), which steps the
-gain_steps setup from gain 1.0 to 0.125 with uniform noise 45 dB below the
-leakage and the leakage scaled as in the following table.
+The gain_steps case of the testbench's restore run, at 2.45 LSB RMS in its
+lowest state, meets the target at every switch. Below the limit the figure
+depends on the leakage channel and the noise drawn: at about 1.5 LSB RMS the
+residual at the lower state and the one 64-sample value of P_ref together
+can use up the 0.97 dB of the compare, so that no block meets it and
+``RECONVERGE_LAST`` keeps the figure of the previous event. No check of the
+project runs a set of channels at exactly 2 LSB RMS. The model check
+check_gain_step_noise (on the model arithmetic of commit 80f383f) steps the
+gain_steps setup, with its one set of channels, from gain 1.0 to 0.125 with
+uniform noise 45 dB below the leakage and the leakage scaled as in the
+following table. Its rows below 2 LSB RMS show only that setup, not the
+limit.
 
 =============  =================  ===============  =================  ===============
 Leakage at     Noise at 0.125     RECONVERGE_LAST  First 64-sample    Last 512

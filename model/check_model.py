@@ -148,8 +148,9 @@ def gain_step_down(leakage_scale, seed=707, count=3200, switch=1600):
 
 
 def check_gain_step_noise():
-    """The 18 dB step of the reconvergence target holds with at least 1.5 LSB
-    RMS of receiver noise at the lower gain state, and misses at 0.83 LSB."""
+    """In the gain_steps setup, with its one set of channels, the 18 dB step
+    meets the reconvergence target with 1.67 and 1.51 LSB RMS of receiver
+    noise at the lower gain state, and misses it at 0.84 LSB RMS."""
     figures = []
     for scale, holds in ((1.0, True), (0.9, True), (0.5, False)):
         leakage_rms, low_noise, last, within, tail = gain_step_down(scale)
