@@ -13,24 +13,23 @@ pins and two supply pins. Its function, registers and the ring protocol are
 given in the AGAVE-SIC Specification and the AGAVE-SIC Interface
 Specification.
 
-The figures of this note come from signoff_10, in which both levels are
-signed off (SIGNOFF PASS), and stand in tables with the run that produced
-them. signoff_11, the run of record (one clean ``make signoff``), built the
-same final databases at both levels (lane_route_14 and top_route_15, the
-same DEFs), repeated each sign-off and project figure, and wrote views
-that differ from handoff_4's in their dates only (handoff_5). The runs named in this note are listed in the
-following table.
+The figures of this note come from signoff_15 and signoff_15b, in which
+both levels of the current sources are signed off (SIGNOFF PASS), and stand
+in tables with the run that produced them. That build is not a release,
+since signoff_15 as one clean ``make signoff`` failed in the top's timing
+ECO; release 1.2's figures are in ``runs/signoff.rst``, section 12. The runs
+named in this note are listed in the following table.
 
 =============  ============================================================
 Run            Content
 =============  ============================================================
-lane_route_13  routed lane of signoff_10, with its sign-off run (SIGNOFF
+lane_route_18  routed lane of signoff_15, with its sign-off run (SIGNOFF
                PASS) and the project's lane measurements
-top_route_14   routed top of signoff_10, with its sign-off run (SIGNOFF
+top_route_17   routed top of signoff_15b, with its sign-off run (SIGNOFF
                PASS), the project's measurements (``make measure``) and
                scan and reset simulations
-handoff_4      ``make handoff`` and the read-back of every view, on the
-               databases of signoff_10
+handoff_6      ``make handoff`` and the read-back of every view, on the
+               databases of signoff_15b
 =============  ============================================================
 
 -----------------
@@ -69,12 +68,11 @@ gds.txt, timing_*.txt
 =======================  ============================================  =========================
 
 ``make handoff`` writes one set of these views, from the build's final
-databases. The views of release 1.2 are handoff_5's. ECO 1's views
-(release 1.3) were written by ``make handoff-eco1`` at commit a75ea8f, and
-that target has left the build with ECO 1's other rules. ``make handoff``
-ran on signoff_15b's build of the current sources and every read-back
-passed (handoff_6, ``runs/handoff.rst``, section 7). That build is not a
-release, and the figures of this note are still release 1.2's.
+databases. On signoff_15b's build it wrote every view and each read-back
+passed (handoff_6, ``runs/handoff.rst``, section 7). The
+views of release 1.2 are handoff_5's. ECO 1's views (release 1.3) were
+written by ``make handoff-eco1`` at commit a75ea8f, and that target has
+left the build with ECO 1's other rules.
 
 The flow extracts the parasitics with the kit's single rule file, so there is
 one SPEF per level. The timing models are written from the functional
@@ -83,28 +81,31 @@ enter every arc. The SDCs source the sign-off tool's ``sdc.tcl`` for
 ``at_mean_arrival``, which must be present where they are read.
 
 Each view is read back by the tool that consumes it, and a view that does not
-load fails ``make handoff``. The results of handoff_4 are given in the
+load fails ``make handoff``. The results of handoff_6 are given in the
 following table.
 
 ============================  =========  ===============================================
-Check                         Tool       Result (handoff_4)
+Check                         Tool       Result (handoff_6)
 ============================  =========  ===============================================
 LEF                           OpenROAD   block 463.644 x 231.822 um, 941 signal pins,
                                          VDD and VSS, no obstruction in the keep-out
 Liberty SS, TT, FF            OpenSTA    each loads, 943 pins equal to the LEF's
-GDS                           KLayout    top cell agave_top, 166 cells, 8 agave_lane and
+GDS                           KLayout    top cell agave_top, 170 cells, 8 agave_lane and
                                          16 fakeram7_256x32 placements, outline equal to
                                          the LEF, no mask shape in the keep-out
-top netlist and SPEF, func    OpenSTA    setup +72.51 ps at SS, sign-off +72.50 ps
-lane netlist and SPEF, func   OpenSTA    setup +1.09 ps at SS, sign-off +1.09 ps
-top and lane, shift           OpenSTA    both load and time at SS (setup +1,568.37 and
-                                         +5.53 ps)
+top netlist and SPEF, func    OpenSTA    setup +128.28 ps at SS, sign-off +128.28 ps
+lane netlist and SPEF, func   OpenSTA    setup +3.19 ps at SS, sign-off +3.19 ps in
+                                         func and +2.29 ps in shift
+top and lane, shift           OpenSTA    both load and time at SS (setup +1,700.38 and
+                                         +3.28 ps)
 ============================  =========  ===============================================
 
 The functional setup slack of each netlist must agree with its level's last
 recorded sign-off figure within 2 ps. Both come from the same netlist,
 parasitics, views and constraints, so only rounding separates them, and one
-buffer at SS (about 20 ps) is far outside the tolerance. The top is timed with
+buffer at SS (about 20 ps) is far outside the tolerance. The lane's record
+holds its worst setup over both modes, +2.29 ps in shift, so its functional
+figure stands 0.89 ps above the recorded one. The top is timed with
 the lane's timing view, as in its sign-off. In every netlist the fill, tap and
 decap cells have no timing view, and the tree builder's dummy loads
 (``clkload*``) drive no wire, so they carry no parasitics.
@@ -117,58 +118,64 @@ Every functional clock enters at its own port, passes a clock mux at the top
 beside the port, and selects scan_clk while ``scan_mode`` is high. The
 insertion delay from each clock pin is given in the following table, in ps,
 for an ideal edge at the pin, read in the hand-off session of each corner
-(handoff_4, ``build/handoff/reports/clocks_*.txt``). Lane registers are
+(handoff_6, ``build/handoff/reports/clocks_*.txt``). Lane registers are
 reached through the lane clock pin and the lane's own tree, whose range is
 taken from the lane's timing view.
 
 ==========  ======  ============  ============  ===========
 Pin         Corner  Top regs      Lane pins     Lane tree
 ==========  ======  ============  ============  ===========
-core_clk    SS      372.0-498.6   231.7-254.8   170.5-220.8
-core_clk    TT      279.5-380.0   175.8-194.7   127.8-163.5
-core_clk    FF      226.5-313.9   145.2-162.1   103.5-131.1
-ref_clk     SS      283.5-448.1   none          none
-ref_clk     TT      210.0-342.7   none          none
-ref_clk     FF      170.7-284.0   none          none
-ring_clk    SS      371.1-511.9   342.6-376.9   62.1-77.5
-ring_clk    TT      274.2-381.4   253.8-283.8   48.5-61.7
-ring_clk    FF      219.5-313.1   205.7-232.9   40.5-53.1
-rx_clk_k    SS      none          39.5-114.6    76.0-85.7
-rx_clk_k    TT      none          30.2-82.4     57.1-64.7
-rx_clk_k    FF      none          24.6-64.6     46.5-53.1
+core_clk    SS      372.4-494.1   227.9-251.4   180.7-216.0
+core_clk    TT      278.5-372.6   172.9-192.8   134.9-159.5
+core_clk    FF      225.4-306.5   142.5-160.5   109.0-128.1
+ref_clk     SS      189.8-373.7   none          none
+ref_clk     TT      144.1-283.3   none          none
+ref_clk     FF      120.7-234.9   none          none
+ring_clk    SS      347.4-502.2   351.6-377.0   59.5-103.8
+ring_clk    TT      255.2-379.1   261.2-282.9   46.5-79.7
+ring_clk    FF      204.7-312.4   211.5-231.1   39.1-65.8
+rx_clk_k    SS      none          40.2-136.9    75.8-86.6
+rx_clk_k    TT      none          30.7-97.6     56.8-65.5
+rx_clk_k    FF      none          24.9-77.0     46.2-53.6
 ==========  ======  ============  ============  ===========
 
 Each rx_clk_k reaches lane k only, and the range is over the eight lanes.
-The flat timing of top_route_14 (``make measure-flat``) gives 478.9 ps at
-SS, 361.5 ps at TT and 296.8 ps at FF from the core_clk pin to the latest
-register, against the 600 ps target, and 80.1 / 62.8 / 53.6 ps of skew
-across the levels, against 100 ps. The SRAM clock pins stand 135.4 ps ahead
-of the mean lane register at SS (planned 130 ps), the output bank 3.6 ps
-behind, the launch registers into the lanes 3.4 ps behind and the top's
-other registers 8.1 ps ahead.
+The flat timing of top_route_17 (``make measure-flat``) gives 487.5 ps at
+SS, 368.4 ps at TT and 302.6 ps at FF from the core_clk pin to the latest
+register, against the 600 ps target, and 84.5 / 67.5 / 59.7 ps of skew
+across the levels, against 100 ps. The SRAM clock pins stand 135.2 ps ahead
+of the mean lane register at SS (planned 130 ps), the output bank 7.0 ps
+ahead (8.8 ps at TT, 11.0 ps at FF), the launch registers into the lanes
+10.4 ps behind and the top's other registers 9.0 ps ahead.
 
 The port budgets of section 4 count from the clock arrival at one register,
 the one nearest the mean arrival over the registers of that clock, which the
 constraints choose with ``at_mean_arrival``. The registers and their arrivals
 in the timing of the top's hand-off netlist with its SPEF and constraints,
 with the driving cell on the clock ports, are given in the following table
-(handoff_4, SS).
+(handoff_6, SS).
 
 ==========  ======================================================  ===========
 Clock       Register clock pin                                      Arrival
 ==========  ======================================================  ===========
-core_clk    lane_ref_data[57]$_DFF_P_                               425.9 ps
-ref_clk     u_reference_channel_2.u_fifo.entry[5][20]$_DFFE_PP_     327.9 ps
-ring_clk    u_ring_node.request_addr[0]$_SDFFE_PN0P_                425.9 ps
-rx_clk_k    u_lane_k/rx_clk                                         73.7 to
-                                                                    112.4 ps
-scan_clk    scan_lockup_3_33880, shift mode                         638.1 ps
+core_clk    out1_q[2]$_DFF_P_                                       419.8 ps
+ref_clk     u_reference_channel_2.u_fifo.entry[10][4]$_DFFE_PP_     333.9 ps
+ring_clk    u_ring_node.request_data[9]$_SDFFE_PN0P_                421.0 ps
+rx_clk_k    u_lane_k/rx_clk                                         74.7 to
+                                                                    134.1 ps
+scan_clk    u_reference_channel_1.u_fifo.entry[8][0]$_DFFE_PP_,     643.2 ps
+            shift mode
 ==========  ======================================================  ===========
+
+The rx_clk_k arrivals, the mean of the early and the late arrival at each
+lane's pin, were read in an OpenSTA session of their own on handoff_6's
+netlist, SPEF and constraints at SS, since the hand-off's timing check
+names no register for a clock without a top register.
 
 Note that a session which holds the routed database leaves the lanes and
 SRAMs out of that choice. The timing models were written in such a session,
-so their budgets count from the mean over the top's own registers (422.9 ps
-for core_clk at SS, 317.9 ps at TT, 258.7 ps at FF) and, for rx_clk_k, from
+so their budgets count from the mean over the top's own registers (416.4 ps
+for core_clk at SS, 312.3 ps at TT, 253.4 ps at FF) and, for rx_clk_k, from
 the edge at the port.
 
 ----------------
@@ -257,8 +264,8 @@ the following table.
 ==========  ======  =================================  ==============
 Level       Limit   Measured                           Run
 ==========  ======  =================================  ==============
-agave_lane  1 %     0.18 %                             lane_route_13
-agave_top   2 %     1.32 %                             top_route_14
+agave_lane  1 %     0.27 %                             lane_route_18
+agave_top   2 %     1.81 %                             top_route_17
 ==========  ======  =================================  ==============
 
 --------------
@@ -276,10 +283,10 @@ not on a chain. The chain figures are given in the following table.
 ==============================  =====================  ==============
 Figure                          Value                  Run
 ==============================  =====================  ==============
-chains                          8                      top_route_14
-flops per chain                 5,239 to 5,248         top_route_14
-flops per lane segment          581 or 582             lane_route_13
-lockup latches per segment      2 or 3                 lane_route_13
+chains                          8                      top_route_17
+flops per chain                 5,271 to 5,280         top_route_17
+flops per lane segment          585 or 586             lane_route_18
+lockup latches per segment      1 to 3                 lane_route_18
 shift clock                     scan_clk, 100 MHz      constraints
 ==============================  =====================  ==============
 
@@ -329,18 +336,18 @@ The figures of the last recorded runs are given in the following table.
 ==========  ======  =========  =================  ========================  ========================
 Level       Limit   Cells      Area               Hold func SS / TT / FF    Hold shift SS / TT / FF
 ==========  ======  =========  =================  ========================  ========================
-agave_lane  < 8 %   1,985      144.9 um2, 3.09 %  +16.5 / +6.5 / +2.2 ps    +21.0 / +7.1 / +1.6 ps
-agave_top   < 10 %  3,927      286.3 um2, 7.44 %  +10.5 / +7.6 / +2.4 ps    +10.5 / +7.6 / +2.4 ps
+agave_lane  < 8 %   1,727      127.4 um2, 2.64 %  +18.1 / +5.8 / +3.0 ps    +19.5 / +9.9 / +4.7 ps
+agave_top   < 10 %  3,924      286.1 um2, 7.43 %  +14.0 / +9.6 / +3.0 ps    +19.8 / +12.3 / +3.0 ps
 ==========  ======  =========  =================  ========================  ========================
 
-The shares are of the level's own standard-cell area (4,691.2 um2 in a lane,
-3,847.8 um2 at the top), from ``make measure`` on signoff_10
+The shares are of the level's own standard-cell area (4,820.3 um2 in a lane,
+3,851.0 um2 at the top), from ``make measure`` on signoff_15b's build
 (``scripts/hold_area.tcl``), and the hold figures are the sign-off runs' of
-lane_route_13 and top_route_14. Flat timing of both levels together, with
-every lane's SPEF, reads functional hold of +10.5 / +7.6 / +2.4 ps and
-shift hold of +10.5 / +7.6 / +2.4 ps at SS / TT / FF, the same as the top's
-own reading with the lane views at the 0.1 ps to which the flat figures
-are rounded.
+lane_route_18 and top_route_17, rounded to 0.1 ps. Flat timing of both
+levels together, with every lane's SPEF, reads functional hold of +14.0 /
++9.6 / +3.0 ps and shift hold of +19.8 / +12.3 / +3.0 ps at SS / TT / FF,
+the same as the top's own reading with the lane views at the 0.1 ps to
+which the flat figures are rounded.
 
 -------------------------
 10. Saturation threshold
@@ -368,9 +375,9 @@ addition each component whose magnitude equals it.
 -----------------------
 
 The testbench figures of record are given in the following table. They come
-from the bench of signoff_10's sign-off runs (both levels, commits f299c92
-and b95c3ab, whose RTL and bench are the same), and are recorded in
-``runs/signoff.csv``.
+from the bench of signoff_15's lane sign-off run (commit a63e68f) and of
+signoff_15b's top sign-off run (commit 975de82), whose RTL and bench are
+the same, and are recorded in ``runs/signoff.csv``.
 
 ==================  ========  =========
 Figure              Value     Goal
