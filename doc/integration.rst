@@ -15,10 +15,12 @@ Specification.
 
 The figures of this note come from signoff_15 and signoff_15b, in which
 both levels of the current sources are signed off (SIGNOFF PASS), and stand
-in tables with the run that produced them. That build is not a release,
-since signoff_15 as one clean ``make signoff`` failed in the top's timing
-ECO; release 1.2's figures are in ``runs/signoff.rst``, section 12. The runs
-named in this note are listed in the following table.
+in tables with the run that produced them. signoff_16, the run of release
+1.4 (one clean ``make signoff``), built the same final databases at both
+levels (lane_route_19 and top_route_18, the same DEFs), repeated each
+sign-off and project figure, and wrote views that differ from handoff_6's
+in their dates only (handoff_7). The runs named in this note are listed in
+the following table.
 
 =============  ============================================================
 Run            Content
@@ -30,6 +32,12 @@ top_route_17   routed top of signoff_15b, with its sign-off run (SIGNOFF
                scan and reset simulations
 handoff_6      ``make handoff`` and the read-back of every view, on the
                databases of signoff_15b
+lane_route_19  routed lane of signoff_16 (release 1.4), the same DEF as
+               lane_route_18
+top_route_18   routed top of signoff_16 (release 1.4), the same DEF as
+               top_route_17
+handoff_7      ``make handoff`` on signoff_16's build, the views of
+               release 1.4
 =============  ============================================================
 
 -----------------
@@ -69,10 +77,11 @@ gds.txt, timing_*.txt
 
 ``make handoff`` writes one set of these views, from the build's final
 databases. On signoff_15b's build it wrote every view and each read-back
-passed (handoff_6, ``runs/handoff.rst``, section 7). The
-views of release 1.2 are handoff_5's. ECO 1's views (release 1.3) were
-written by ``make handoff-eco1`` at commit a75ea8f, and that target has
-left the build with ECO 1's other rules.
+passed (handoff_6, ``runs/handoff.rst``, section 7). The views of release
+1.4 are handoff_7's, written on signoff_16's build (``runs/handoff.rst``,
+section 8). The views of release 1.2 are handoff_5's. ECO 1's views
+(release 1.3) were written by ``make handoff-eco1`` at commit a75ea8f, and
+that target has left the build with ECO 1's other rules.
 
 The flow extracts the parasitics with the kit's single rule file, so there is
 one SPEF per level. The timing models are written from the functional

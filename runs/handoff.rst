@@ -196,3 +196,18 @@ both modes (3 passed each). Top func setup read +128.28 ps against
 sign-off's +128.28 ps. The lane's func setup read +3.19 ps against the
 sign-off run's worst setup of +2.29 ps, which is its shift figure
 (difference +0.89 ps, inside the check's 2 ps).
+
+--------------------------------
+8. handoff_7 (signoff_16)
+--------------------------------
+
+``make handoff`` ran on signoff_16's build (``signoff.rst``, section 17),
+the build of release 1.4, from 05:40 to 05:46 UTC, after the top's sign-off
+run and beside that build's ``make checks`` and the top's release run. It
+ended with status 0, and every read-back passed, with the same result
+files as handoff_6 (views 7 passed, GDS 7 passed, timing 3 passed for each
+netlist and mode; top func setup +128.28 ps, sign-off +128.28 ps). Against
+handoff_6's, the LEF, the three Liberty views, both netlists and the clock
+reports are the same files byte for byte. The top's SPEF differs only in
+its ``*DATE`` line, and the GDS in its record dates: KLayout's LayoutDiff
+found its 170 cells and their shapes identical to handoff_6's.

@@ -98,6 +98,8 @@ eco_route_trial_1   agave_lane  ECO route     +2.29     0         +2.99     n/a 
 lane_route_18       agave_lane  GDS (ECO)     +2.29     0         +2.99     0         pass   4,820.3
 top_route_17        agave_top   GDS (ECO)     +128.28   0         +2.98     0         pass   3,851.0
 handoff_6           both        hand-off      +128.28   n/a       n/a       n/a       n/a    n/a
+lane_route_19       agave_lane  GDS (ECO)     +2.29     0         +2.99     0         pass   4,820.3
+top_route_18        agave_top   GDS (ECO)     +128.28   0         +2.98     0         pass   3,851.0
 ==================  ==========  ============  ========  ========  ========  ========  =====  ==========
 
 The eco1 rows are ECO 1 (release 1.3) on signoff_11's build
@@ -118,6 +120,12 @@ and eco1_lane_9 (section 2.3) carry on from eco1_lane_6's second routing
 session with the router's rule checker as the check; their DRC column is
 sign-off's routing check (``--only routing``) on a repaired database, and
 none of them reached a lane for sign-off.
+
+lane_route_19 and top_route_18 are the levels of signoff_16, ``make
+signoff`` from a fresh clone of commit b24bdcb with an empty build folder,
+the run of release 1.4 (``signoff.rst``, section 17). They have the final
+DEFs of lane_route_18 and top_route_17 byte for byte, and their sign-off
+runs gave the same figures.
 
 lane_route_18 is the lane of signoff_15, ``make signoff`` from a fresh clone
 of commit a63e68f with an empty build folder: SIGNOFF PASS (``signoff.rst``,
@@ -188,7 +196,7 @@ The records are:
 - ``top_cts.rst``: the top's clock tree runs top_cts_0 to top_cts_19 (top_cts_15 is recorded with top_groute_4),
 - ``top_route.rst``: top_route_1 to top_route_15, top_route_8_pre, eco_retry_1, the top_eco_9, top_route_9_ndr, top_route_10_retry and top_sram_1 trials and top_groute_1 to top_groute_6,
 - ``bench.rst``: the testbench, coverage and mutant rounds,
-- ``handoff.rst``: handoff_1, the top floorplan check, handoff_3, handoff_4, handoff_5 and handoff_eco1_1,
+- ``handoff.rst``: handoff_1, the top floorplan check, handoff_3, handoff_4, handoff_5, handoff_eco1_1, handoff_6 and handoff_7,
 - ``shift_exception.rst``: the shift cut on unselected D pins, timed on top_route_4,
 - ``flat_checks.rst``: the shift hold repair, flat timing's endpoint check and
   the shift cut proof on the lane of the ba07e23 build, flat_checks_1 to
@@ -196,7 +204,7 @@ The records are:
 - ``lane_eco.rst``: the timing ECO stage, lane_eco_1 to lane_eco_5,
 - ``rtl_check.rst``: the lane's rtl check and the scratch runs rtl_names_1
   and rtl_names_2,
-- ``signoff.rst``: the sign-off runs signoff_1 to signoff_12 of ``make
+- ``signoff.rst``: the sign-off runs signoff_1 to signoff_16 of ``make
   signoff``, the ECO 1 sign-off runs and the release runs,
 - ``eco1_function.rst``: ECO 1's patches, its testbench cases, the run on
   the released RTL, and its mutants and coverage,
@@ -211,5 +219,6 @@ written by ``flow/lib/route_picture.tcl`` (``make pictures``) from the final
 databases of signoff_15 (lane_route_18) and signoff_15b (top_route_17).
 The placement pictures are those of signoff_10.
 ``signoff.csv`` holds the figures of signoff_15's recording run of the lane
-(its release run's record check passed against it) and of signoff_15b's
-recording run of the top; the rows of the eco1 configurations are ECO 1's.
+and of signoff_15b's recording run of the top, which signoff_16's recording
+runs wrote again unchanged and against which release 1.4's record checks
+ran; the rows of the eco1 configurations are ECO 1's.

@@ -907,3 +907,92 @@ figure passing:
       check_shift_exception: build/agave_top/final.v: 1 scan flop masters, 4729 scan flops, 4729 held, 4863 cut pins, 0 failures: PASS
 
 - the top's floorplan check (22 passed).
+
+---------------------------------------------------
+17. signoff_16, release 1.4
+---------------------------------------------------
+
+signoff_16 is ``make signoff`` from a fresh clone of commit b24bdcb with an
+empty build folder (started 00:19 UTC on 2026-12-28), with no file changed
+during the run. Commit b24bdcb differs from 975de82, the sources of
+signoff_15b, in documents and records only. Every stage database of the
+lane, ``7_route.odb``, ``7_eco_placed.odb`` and ``7_eco.odb`` among them,
+has signoff_15's MD5 sum, and its ``final.def`` is signoff_15's byte for
+byte. The top's ``7_route.odb`` and ``7_eco.odb`` have the MD5 sums of
+signoff_15 and signoff_15b, and its ``final.def`` is signoff_15b's byte
+for byte. So signoff_16 builds, in one pass from an empty folder, the
+databases that signoff_15 and signoff_15b built in two.
+
+Stage times of the lane: detailed route 3,512 s, ECO repair 252 s,
+ECO route 2,614 s with no DRT-1231; of the top: placement 282 s, detailed
+route 2,462 s. The top's ECO route stopped on
+DRT-1231 on the same pin as in signoff_15b
+(``u_reference_channel_0.u_fifo.entry[12][21]/SI``), and the scripted retry
+removed the wires of ``_00470_`` and routed clean in 1,852 s (the stopped first attempt took 1,778 s).
+
+The lane's sign-off run gave SIGNOFF PASS agave_lane (27 passed), with
+every figure of signoff_15's run (section 16) but the testbench's run time
+(70.1 s against 66.5 s). Its recording run wrote ``runs/signoff.csv``
+unchanged. The lane's release run, in its own output folder after the
+lane's sign-off run had ended:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS agave_lane: 28 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults
+
+The lane's sign-off run ended at 03:03 UTC, and the top's at 05:29 (lines
+of its summary; the other 21 checks passed as well):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 480 s
+   PASS  slack        36 of 36 items passed, 481 s
+   PASS  clocks       16 of 16 items passed, 865 s
+   PASS  ir           2 of 2 items passed, 1418 s
+   PASS  mutants      2 of 2 items passed, 2522 s
+   PASS  drc          3 of 3 items passed, 2812 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS agave_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+   faults, record
+
+Its figures are signoff_15b's (section 16), all but the testbench's run
+time (67.8 s against 67.3 s): setup +128.28 ps at SS; hold +14.03 / +9.64
+/ +2.98 ps in func and +19.80 / +12.33 / +2.98 ps in shift at SS / TT /
+FF; worst slew 298.8 ps; clock slew 31.2 ps at TT; static IR drop 1.81 %;
+power 159.44 mW; cell area 3,851.0 um2; mutants 28 of 30 and 18 of 20 in
+control logic, with the survivors 8, 27, 97 and 107. Its recording run
+wrote ``runs/signoff.csv`` unchanged.
+
+``make checks`` on this build then ran as the last step of ``make
+signoff``, which ended with status 0 at 06:02 UTC, 5 hours 43 minutes
+after it started. Its result files ``flat.txt``, ``lane.txt`` and
+``top.txt`` are signoff_15b's byte for byte (section 16), and the scan and
+reset simulations' reports differ from signoff_15b's only in their run
+times: flat timing of every endpoint in both modes at SS, TT and FF (0
+untimed of 86,269 functional and 43,903 shift hold endpoints), flat setup
++7.2 ps, flat hold +14.0 / +9.6 / +3.0 ps in func and +19.8 / +12.3 /
++3.0 ps in shift, the bank offset -7.0 / -8.8 / -11.0 ps, scan chains of
+585 or 586 flops in the lane and 5,271 to 5,280 at the top, the reset
+simulations of both levels, the floorplan check (22 passed) and the
+shift-cut proof on both final netlists::
+
+    check_shift_exception: build/agave_lane/final.v: 2 scan flop masters, 4686 scan flops, 4686 held, 4708 cut pins, 0 failures: PASS
+    check_shift_exception: build/agave_top/final.v: 1 scan flop masters, 4729 scan flops, 4729 held, 4863 cut pins, 0 failures: PASS
+
+The top's release run on the same build, in its own output folder
+(``signoff run signoff/agave_top.toml --release``), ran from 05:30 to 06:13
+UTC beside ``make checks`` and ``make handoff``:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS agave_top: 30 passed; not applicable: frozen, antenna, rebuilt,
+   faults
+
+With SIGNOFF PASS at both levels from one clean ``make signoff``, and its
+``make checks`` passing, release 1.4 is recorded on signoff_16's build.
+``make handoff`` on the same build (handoff_7, ``handoff.rst``, section 8)
+wrote the release's views.
