@@ -406,6 +406,8 @@ causes, so the reference stream should start first, with ``DELAY`` set lower
 by its lead in samples. The reconvergence figure holds for gain steps of up
 to 18 dB while the receiver noise at the lower gain state is at least
 2 LSB RMS at the rx port (AGAVE-SIC Specification, section 5.9).
+``RECONVERGE_LAST`` is an estimate of the figure (AGAVE-SIC Specification,
+section 5.9).
 
 ------------------------------
 12. Estimates through SRAMs

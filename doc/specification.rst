@@ -487,25 +487,59 @@ The reconvergence target of 1,024 samples holds for gain steps of up to 18 dB
 down and 18 dB up, by restore or by rescale, with ``SHIFT`` and ``LENGTH`` at
 their reset values, a white reference at full scale, and receiver noise of at
 least 2 LSB RMS (complex, at the rx port) in the lower of the two gain
-states. The step and the noise are limited because a step down raises the
+states. ``RECONVERGE_LAST`` compares each block with one value of P, so after
+a switch whose P_ref reads low it can exceed 1,024, or keep the previous
+figure, also above the limit (near it, about one 12 dB step down to -18 dB in
+two thousand). The target is judged on the cleaned samples, as below. The
+step and the noise are limited because a step down raises the
 input-referred share of the rx rounding, of the error LSB and of the c18
 quantization by 6 dB of power for every 6 dB of step. These terms are fixed
 in rx units, so they must stay small against the receiver noise at the lower
-gain. The gain_steps case has 2.45 LSB RMS there (uniform noise of 19.6 LSB
-RMS at unity gain).
+gain. The gain_steps case has 2.47 LSB RMS there (uniform noise of 19.6 LSB
+RMS at unity gain, and a ``GAIN`` of 516 at -18 dB).
 
-The gain_steps case of the testbench's restore run, at 2.45 LSB RMS in its
-lowest state, meets the target at every switch. Below the limit the figure
-depends on the leakage channel and the noise drawn: at about 1.5 LSB RMS the
-residual at the lower state and the one 64-sample value of P_ref together
-can use up the 0.97 dB of the compare, so that no block meets it and
-``RECONVERGE_LAST`` keeps the figure of the previous event. No check of the
-project runs a set of channels at exactly 2 LSB RMS. The model check
+The gain_steps case of the testbench's restore run, at 2.47 LSB RMS in its
+lowest state, meets the target at every switch of its channels, both in
+``RECONVERGE_LAST`` and on the cleaned samples. P_ref is one value of an average over about
+64 samples, so its relative spread does not depend on the noise level, while
+the residual at the lower state takes more of the 0.97 dB of the compare the
+lower the noise is. A run of the model on 2026-12-28, whose script is given
+in the message of the commit that added this paragraph, used the gain_steps
+stimulus: a uniform reference at full scale, 12-tap channels with tap k
+uniform within +/-s / (1 + k) per component and s between 1 and 3,
+``DELAY`` matched, and gain states of 0, -6, -12 and -18 dB. It drew
+16,000 lanes, each with 1,600 samples in a state of 0 or -6 dB, then 1,600 in
+a state 12 or 18 dB lower, then both again, and read ``RECONVERGE_LAST``
+1,200 samples after each switch, with uniform noise of +/-19.46 LSB and, as in
+the gain_steps case, +/-24 LSB per component before the gain. The following
+table gives its steps down to -18 dB.
+
+==========  =====  ======  ========================  ======================
+Noise at    Step   Steps   ``RECONVERGE_LAST``       Last 512 samples
+-18 dB                     above 1,024, or not set   more than 1 dB above
+(LSB RMS)                  in the state              the level before
+==========  =====  ======  ========================  ======================
+2.00        12 dB  16,072  8                         1 (+1.00 dB)
+2.00        18 dB  7,836   0                         0
+2.47        12 dB  15,978  3                         1 (+1.05 dB)
+2.47        18 dB  7,922   1                         0
+==========  =====  ======  ========================  ======================
+
+Every other switch of the run, up or down to -12 dB, set ``RECONVERGE_LAST``
+within 1,024 samples and kept the last 512 samples within 1 dB. After every
+switch of the run a 64-sample block of the cleaned samples came within 1 dB
+of the level before it inside 1,024 samples, by 576 samples at most. In the
+two misses of the last 512 samples the level before the switch read low:
+against the 1,024 samples before the switch, those last 512 samples stood at
++0.56 and +0.80 dB.
+
+Below the limit the residual at the lower state and a low P_ref together can
+use up the 0.97 dB of the compare, so that no block meets it and
+``RECONVERGE_LAST`` keeps the figure of the previous event. The model check
 check_gain_step_noise (on the model arithmetic of commit 80f383f) steps the
 gain_steps setup, with its one set of channels, from gain 1.0 to 0.125 with
 uniform noise 45 dB below the leakage and the leakage scaled as in the
-following table. Its rows below 2 LSB RMS show only that setup, not the
-limit.
+following table.
 
 =============  =================  ===============  =================  ===============
 Leakage at     Noise at 0.125     RECONVERGE_LAST  First 64-sample    Last 512
